@@ -1,0 +1,253 @@
+===========================
+Tongariro-MTT design review
+===========================
+
+Before design work the plan was reviewed from the requirements and the plan
+alone. The review worked concrete cases through it (ordinary operation, limits,
+errors and mode changes, and the budgets) and reported only faults it could
+show. Every finding was accepted, and the Tongariro-MTT specification carries
+each fix. A serious finding gives wrong results, stops progress or misses a
+target. A minor one takes away margin that another budget needs.
+
+Each finding names the bench run (``+test=NAME``) or flow run that covers it.
+None of these runs has been made yet.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - Back-to-back single-page hits at random addresses need one guest line
+       and one host line per cycle. With one response port per side both
+       land on one side in half the cycles, and the rate falls to about 0.75
+       pages per cycle.
+     - serious
+     - Four walker response ports, one per kind on each side. The issue stage
+       looks ahead to pair lookups for two different banks.
+     - ``+test=workload`` (at least 0.95 pages per cycle),
+       ``+test=random_hits`` (prints its rate)
+     - not yet run
+   * - O2
+     - Banks 0 and 2 both hold responses and the west arbiter grants bank 0.
+       Bank 2 must refuse the lookup reaching its tag SRAM in the same cycle,
+       so the refusal crosses bank 0, the top, bank 2, the top and the walker
+       within 909 ps.
+     - serious
+     - A three-entry response FIFO per bank, and ``lk_ready`` from a
+       registered count of free entries against the lookups in T and D.
+     - ``+test=random_hits``, ``+test=misses`` (no lost or repeated
+       response), flat timing script (no path from a response grant to a
+       tag SRAM address)
+     - not yet run
+   * - O3
+     - A lookup of line A reads the tags of set 5 and hits way 0. In the next
+       cycle a fill of line B takes way 0, and in D the lookup reads B's data,
+       giving four pages of another VM's memory. The mirror case reads a line
+       twice.
+     - serious
+     - A fill never writes a set that a lookup in T or D is reading, and the
+       MSHR match includes a fill completing in the same cycle.
+     - ``make model`` (pipeline model), ``+test=retry_storm``,
+       ``+test=misses``
+     - not yet run
+   * - O4
+     - A deregistered region whose table entry is invalid or carries another
+       key. The fill writes it, the replay misses again and reads again
+       forever, and the in-order front end stops every VF.
+     - serious
+     - A valid flop per descriptor entry. The fill writes the missing
+       request's index into the entry and clears the entry's valid field when
+       the fetched descriptor does not match, so the replay hits and ends in
+       a key fault.
+     - ``+test=faults`` (invalid and foreign descriptors end in status 1)
+     - not yet run
+   * - O5
+     - A single-page hit held a context for about 13 cycles, so 8 contexts
+       gave 0.62 pages per cycle, while four MSHRs per bank capped misses at
+       any context count. Hit throughput scaled with the contexts and miss
+       tolerance did not, the reverse of the requirement.
+     - serious
+     - Contexts are groups of four page slots in one in-order ring with no
+       gaps, each bank has eight MSHRs, and a miss finding none free gets a
+       retry.
+     - ``+test=workload`` at ``WALK_CONTEXTS`` 8 and at the chosen value,
+       ``+test=misses`` (pages in flight grow with ``WALK_CONTEXTS``)
+     - not yet run
+   * - L1
+     - A host leaf line is being read when the hypervisor changes the entry
+       and invalidates. The old fill then installs the old entry, and a lookup
+       that joined its MSHR after the invalidation gets stale data.
+     - serious
+     - An invalidation marks busy MSHRs and the walker's descriptor read
+       stale. A stale fill answers only the lookups already waiting and
+       installs nothing. The acknowledgement waits for every stale fill.
+     - ``make model`` (protocol model), ``+test=invalidate``
+     - not yet run
+   * - L2
+     - A read is outstanding when ``rst_n`` pulses. After the reset its ARID
+       is reused, the old beat arrives first and is installed as the new
+       line. Gating ARVALID with reset also drops it before ARREADY.
+     - serious
+     - The AXI port's handshake and outstanding state are reset by
+       ``m_axi_aresetn``. After a core reset the port discards old beats and
+       reuses no ARID that still has an old read outstanding.
+     - ``+test=core_reset`` (slow fabric, a request needing a fill in the
+       first cycle after reset)
+     - not yet run
+   * - L3
+     - A port gated by an asynchronously asserted copy of reset changes
+       ``wr_ready`` and ``run_valid`` between clock edges. On release it opens
+       cycles before the walker leaves reset, and a request taken then is
+       lost.
+     - serious
+     - Each port is gated by the same registered reset that resets the logic
+       behind it.
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=idle_reset``
+       (an access in the first cycle after each reset, no handshake while in
+       reset)
+     - not yet run
+   * - L4
+     - A core reset while a bank is idle gives its gated flops no clock edge.
+       Valid bits and MSHRs keep their old state, and the first lookup after
+       reset hits a line from before it.
+     - serious
+     - Each coarse clock enable includes reset, and the leaf gates are
+       checked for it.
+     - ``+test=idle_reset`` on the RTL and on the netlist of the first
+       synthesis
+     - not yet run
+   * - L5
+     - A host leaf fill returns SLVERR and is installed with invalid entries,
+       so later requests through the line fault until an invalidation. A
+       descriptor fill with DECERR either caches garbage or reads again
+       forever.
+     - serious
+     - An error fill answers its waiters with an error and installs nothing.
+       A descriptor read error ends its request with status 5 and no replay.
+     - ``+test=faults`` (SLVERR and DECERR on each fill kind, then a good
+       access to the same line)
+     - not yet run
+   * - B1
+     - At 46% the first walker outline held 2,592 um2 of cells, less than the
+       scan flops of 16 contexts of four 85-bit slots and the VF table alone
+       (about 7,800 flops, 2,800 um2). A bank landed near 34%, and walker
+       chains would have held about 2,350 flops.
+     - serious
+     - Each partition is sized from its own flops, macros and growth (banks
+       91 x 99 um, walker 91 x 126 um in the same die). One page field per
+       slot, eight walker chains, and the outlines are set again from the
+       first synthesis.
+     - first synthesis (area per partition), placement of each level
+       (utilization)
+     - not yet run
+   * - B2
+     - Partitions at 230 and 290 ps of internal insertion both passed a 300
+       ps cap, giving 130 ps of flat skew. The top's fill register, fed from
+       the trunk, sat 300 ps before its destinations and missed hold at FF by
+       about 250 ps across the fill bus.
+     - serious
+     - One flat target arrival for every register. Each partition's pin
+       arrival is the target less its internal mean, and the top's register
+       groups are delayed to the target.
+     - flat timing script (skew, insertion, hold at FF across the hierarchy)
+     - not yet run
+   * - B3
+     - Shares of 35%, 30% and 35% filled the period and left nothing for OCV
+       on the top's clock branches and the spread of pin arrivals, so the top
+       really had about 248 ps.
+     - minor
+     - The top keeps 27% (245 ps) and 3% is reserved.
+     - flat timing script
+     - not yet run
+   * - B4
+     - At 1.0 to 1.2 W/mm2 with bumps on a 50 um grid the top grid drops 1.7
+       to 2.0% against a 2.0% share, while a partition drops about 0.2%
+       against 1.0%.
+     - minor
+     - 2.5% for the top's grid and 0.5% inside a partition, with the bumps
+       fed along the straps under each pad.
+     - signoff ir at each level
+     - not yet run
+   * - B5
+     - The 12 um west mouth holds 218 pins on M4 and M6 at two-track spacing,
+       ten fewer than the 228 work request and run descriptor pins.
+     - minor
+     - One-track spacing for these pins.
+     - placement of each level (pin check), global route of the top
+     - not yet run
+
+
+Findings on the revised plan
+============================
+
+A later review of the plan worked the bank's fill rule, the invalidation, the
+write-protection ECO and the ring station through their own cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - 64 one-page requests to regions whose first guest lines all fall in
+       bank 0 set 0. Retried lookups keep T and D busy on that set, so a
+       waiting fill never finds them empty and never completes.
+     - serious
+     - While a fill waits the bank holds ``lk_ready`` low until T and D are
+       empty, then writes the fill and answers its waiters. The fill finishes
+       in bounded time.
+     - ``+test=retry_storm``
+     - not yet run
+   * - R2
+     - An invalidation acknowledged as soon as the caches were cleared, while
+       page slots or an open run still held translations from before it.
+     - serious
+     - After clearing, ``wr_ready`` is held low and the write is acknowledged
+       only when every accepted request has had its last descriptor taken and
+       no stale fill or descriptor read is outstanding.
+     - ``+test=inval_drain``
+     - not yet run
+   * - R3
+     - A descriptor read in flight across an invalidation returns after it
+       and reinstalls a region that software has just revoked.
+     - serious
+     - The invalidation marks the read stale, its data is discarded, the
+       request reads the descriptor again, and the acknowledgement waits for
+       the stale read.
+     - ``+test=inval_drain``
+     - not yet run
+   * - R4
+     - The write-protection ECO could need more than 300 instances: a write
+       flop per slot (64), their checks and a 64-to-1 select of the VF
+       number.
+     - serious
+     - Open. The base keeps a 3-bit status per slot written by every fault
+       source, and the ECO reuses it. The estimate of 230 to 300 instances is
+       in the Tongariro-MTT specification, section ECO readiness, and the
+       route to fit the limit is to be settled before netlist freeze.
+     - write-protection ECO on the frozen database (instance count)
+     - not yet run
+   * - R5
+     - A second ring access arriving while one is pending, or a reply meeting
+       a flit that must be forwarded, had nowhere to go.
+     - serious
+     - The ring master keeps one access outstanding on the whole ring. A
+       request arriving while one is pending gets a busy reply in the slot it
+       arrived in, and the station's reply waits in a one-entry buffer behind
+       forwarded flits.
+     - ``+test=ring_pipelined``
+     - not yet run

@@ -1,0 +1,988 @@
+===========================
+Tongariro-MTT specification
+===========================
+
+Tongariro-MTT is the memory region translator of our VM-facing RDMA adapter.
+It takes work requests from the 32 virtual functions (VFs) of the adapter, each
+naming a memory region by key and a range of guest virtual addresses, and
+returns the host physical memory behind that range as runs of contiguous bytes.
+
+Translation has two stages. The region's page array in host memory gives a
+guest-physical page for each virtual page, and the VF's flat host leaf table
+gives the host page for each guest-physical page. Pages whose host ranges follow
+one another are merged into one run, and runs leave in request order.
+
+The block is built in ASAP7 for 1.1 GHz. It holds about 118,000 placed cells and
+25 SRAM macros in one top level (``mtt``) and two kinds of hardened partition,
+one walker (``mtt_walker``) and four identical banks (``mtt_bank``). Everything
+seen at the ports and registers is specified in the Tongariro-MTT interface,
+which is the reference for verification.
+
+
+Function
+========
+
+A work request carries the VF, a 24-bit key, a 48-bit virtual address, a length
+in bytes, a write flag and a tag. The walker reads the region descriptor for the
+key from its 256-entry descriptor cache, or fetches it from the region table in
+host memory on a miss, and checks key, VF, bounds and access rights. A request
+that passes is cut into 4 KiB guest pages.
+
+Each page is translated by two lookups. The guest-line lookup reads the 256-bit
+line of the region's page array that holds the page's entry and yields the
+guest-physical page. The host-leaf lookup reads the line of the VF's leaf table
+that holds the entry for that guest-physical page and yields the host page. Both
+kinds of line are cached in the four banks, interleaved by line address, and
+are read over one AXI4 port on a miss.
+
+The merge stage takes the pages in order, one per cycle. It extends the open run
+while the next page starts at the run's end address, and otherwise sends the run
+and opens a new one. The last run of a request carries a last flag. A fault ends
+the request with one descriptor that carries the status code.
+
+The caches are not coherent with host memory. Software changes a descriptor, a
+page array or a leaf table, then writes the INVALIDATE register, and requests
+accepted after the write's reply see the change.
+
+
+Formats
+=======
+
+All host and guest-physical addresses are 52 bits and pages are 4 KiB. A cache
+line is 256 bits and holds four 64-bit entries. Bit positions and the address
+arithmetic are given in the Tongariro-MTT interface, section Formats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Item
+     - Bits
+     - Contents
+   * - Work request
+     - 128
+     - length, virtual address, key, VF, write flag, tag
+   * - Run descriptor
+     - 96
+     - host address, length, status, last flag, low byte of the tag
+   * - Region descriptor
+     - 128
+     - valid, VF, key, read and write rights, first virtual page, length in
+       pages, page array base
+   * - Guest page array entry
+     - 64
+     - valid, guest-physical page
+   * - Host leaf entry
+     - 64
+     - valid, write permission (W), host page
+   * - Cache line
+     - 256
+     - four entries, entry 0 in the low bits
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 46 10 10
+
+   * - Level
+     - Instances
+     - Units
+     - Cells (plan)
+     - Macros
+   * - ``mtt``
+     - top
+     - request crossbar, response crossbar, AXI read port and fill bus,
+       register ring station, reset synchronizers, clock root
+     - 12,000
+     - none
+   * - ``mtt_walker``
+     - ``u_walker``
+     - front end, descriptor cache, page splitter, page slots, lookup issue,
+       response handling, merge and run output, VF table and registers
+     - 18,000
+     - 1 x 256x128
+   * - ``mtt_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - lookup pipeline, guest-line cache, host-leaf cache, MSHRs, fill,
+       invalidation
+     - 22,000 each
+     - 2 x 64x256, 4 x 32x46 each
+
+The total of the plan is 118,000 cells. The cell counts of the first synthesis
+will be entered in this table next to the plan.
+
+Walker
+------
+
+The front end registers the request, reads the descriptor cache and checks
+the request against the descriptor and the VF table. A descriptor miss is sent
+to the AXI port and the request is replayed once the fill is written. The front
+end is in order, so a miss holds the requests behind it.
+
+The splitter cuts a checked request into guest pages, which take page slots in
+order. The slots form one ring of 4 x ``WALK_CONTEXTS`` entries that is
+allocated and retired in request order, with no gaps between requests. A walk
+context is a group of four slots and is the unit by which the parameter sizes
+the ring. A slot holds the guest-physical page until its host lookup leaves and
+then the host page in the same field, with a status code, the byte offsets and
+a few flags. Fields of the whole request that the merge needs travel with its
+first and last slots.
+
+The issue stage sends at most one guest-line lookup and one host-leaf lookup
+per cycle, each toward the side that holds its bank (west for banks 0 and 2,
+east for banks 1 and 3). It looks ahead over the ready slots to pair lookups for
+two different banks. Pages of one request that fall in one line share one
+lookup, and the response carries the tag of the leading slot.
+
+The walker has four response ports, one per kind on each side, so a guest line
+and a host leaf line that arrive together never compete. A retry response puts
+its lookup back in the queue.
+
+The merge stage takes the oldest slot's page each cycle. The run-extend loop
+compares the page's start address with the open run's end address and either
+extends the run or sends it and opens a new one, in one cycle. The end address
+is kept in its own register so that the loop is an equality compare and a
+select.
+
+The VF table holds 32 entries in flops (enable, leaf table base, leaf table
+size). It sits with the other registers and the invalidation control, which the
+ring station reaches over the register bus.
+
+Bank
+----
+
+A bank caches the lines whose line address has bits [1:0] equal to its number.
+Each kind (guest line, host leaf) is 2-way set associative with 32 sets. Four
+32x46 SRAMs hold the tags, one per way and kind, and two 64x256 SRAMs hold the
+data, one per kind, addressed by set and way. Valid and LRU bits are flops, so
+that an invalidation clears a whole cache in one cycle.
+
+The lookup pipeline has two SRAM stages. In stage T both tag SRAMs of the
+requested kind are read. In stage D the tags are compared, the hit way is
+selected and the data SRAM is read. The line then enters a three-entry response
+FIFO, whose output register is the bank's response register. ``lk_ready`` comes
+from a register that counts free FIFO entries against the lookups in T and D, so
+a stalled response never has to reach the walker within a cycle.
+
+A miss allocates or joins one of eight MSHRs, each with four waiter entries, and
+sends a miss request to the AXI port. A miss that can neither join nor allocate
+gets a retry response, so hits never wait for an MSHR.
+
+Top
+---
+
+The request crossbar has one 2:1 round-robin arbiter per bank, between the
+walker's guest-line and host-leaf lookups on that bank's side. The response
+crossbar has one 2:1 round-robin arbiter and 256-bit mux per walker response
+port, between the two banks of its side. The crossbars have no register stage.
+Every partition port is registered on the partition side, except the bank's
+lookup input, which goes straight to the tag SRAM address.
+
+The AXI port arbitrates the four banks' miss requests and the walker's
+descriptor reads, issues single-beat reads and registers each R beat once. The
+registered beat is broadcast on the fill bus to all five requesters, which
+always accept it.
+
+The ring station forwards ring flits, takes the accesses addressed to this
+block and passes them to the core domain by a request and acknowledge
+handshake.
+
+
+Pipeline and latency
+====================
+
+A single-page request that hits in all three caches, without contention,
+counted in ``clk`` edges from the edge of the work request handshake:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Unit
+     - Step
+   * - 0
+     - walker
+     - request register
+   * - 1
+     - walker
+     - descriptor SRAM read
+   * - 2
+     - walker
+     - key, VF, bounds and rights check
+   * - 3
+     - walker
+     - slot allocation, guest line address
+   * - 4
+     - walker
+     - guest lookup register
+   * - 5
+     - bank
+     - tag SRAMs read (stage T)
+   * - 6
+     - bank
+     - compare, way select, data SRAM read (stage D)
+   * - 7
+     - bank
+     - response register (FIFO bypassed when empty)
+   * - 8
+     - walker
+     - response register
+   * - 9
+     - walker
+     - host leaf line address
+   * - 10
+     - walker
+     - host lookup register
+   * - 11 to 13
+     - bank
+     - stage T, stage D, response register
+   * - 14
+     - walker
+     - response register
+   * - 15
+     - walker
+     - merge (run-extend loop)
+   * - 16
+     - walker
+     - run register, ``run_valid`` high
+
+The limit is 21 edges, which leaves five. A register added in the lookup or
+response path costs two of them, because every page passes the banks twice, so
+placed timing can still take two such registers and one in the walker's own
+stages.
+
+Slots needed for one page per cycle
+-----------------------------------
+
+On a hit a page holds its slot from allocation (edge 3) until the merge (edge
+15), about 13 cycles. One page per cycle therefore needs 13 slots in flight. We
+allow three more for a lost arbitration or a response waiting in a bank FIFO, so
+16 slots sustain one page per cycle. The smallest setting, ``WALK_CONTEXTS`` = 8,
+gives 32 slots, so hit throughput is the same for every setting from 8 to 20.
+The target is at least 0.95 pages merged per cycle on multi-page requests whose
+guest pages need one host lookup each.
+
+Misses are where the slot count matters. A page that misses in both caches holds
+its slot for about 13 + 2L cycles, where L is the fabric's read latency in
+cycles, so a stream of such pages runs at about 4 x ``WALK_CONTEXTS`` / (13 + 2L)
+pages per cycle. The banks bound it again at 32 lines outstanding (four banks of
+eight MSHRs).
+
+The ``WALK_CONTEXTS`` value chosen from the first synthesis will be recorded
+here. It is the value in 8 to 20 that brings the total nearest 118,000 placed
+cells.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 22 28
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Where
+     - Use
+   * - fakeram7_64x256
+     - 33.25 x 46.80
+     - 8
+     - 2 per bank
+     - guest-line data, host-leaf data
+   * - fakeram_32x46
+     - 6.08 x 11.20
+     - 16
+     - 4 per bank
+     - tags, one per way and kind (40-bit tag, a valid copy, 5 spare bits)
+   * - fakeram_256x128
+     - 16.72 x 84.00
+     - 1
+     - walker
+     - region descriptor cache
+
+All three are single-port kit macros with only a typical Liberty view. We time
+them with a 10% derate, and every figure in this document that rests on their
+timing or power is marked as an estimate. Each macro sits behind an RTL wrapper.
+The kit has no simulation model of the 64x256, so we keep our own.
+
+A read returns data after the clock edge at which the macro is enabled without
+write. A write replaces the whole word.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 20 40
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk``
+     - 0.909 ns (func), 10 ns (shift)
+     - ``clk`` port, south edge
+     - everything except the ring side of the ring station
+   * - ``ring_clk``
+     - 10 ns
+     - ``ring_clk`` port, south edge
+     - ring side of the ring station
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
+clocks run at 100 MHz. The two clocks are asynchronous.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous to both clocks.
+Each is synchronized by two flops in its own domain. The top registers the
+synchronized core reset once per partition, and each partition registers it
+once more and uses that register as its synchronous reset. Every partition
+therefore leaves reset in the same cycle. ``m_axi_aresetn`` is the memory
+fabric's reset. It is synchronous to ``clk``, is registered once in the AXI port
+and resets only the port's handshake and outstanding-read state. It is asserted
+only together with ``rst_n``.
+
+Functional flops have a synchronous reset or none, so every one of them can
+become a scan flop. Each port's valid or ready is gated by the same registered
+reset that resets the logic behind it, so no port takes a transfer while that
+logic is in reset and no port output changes between clock edges. Each coarse
+clock enable includes reset, so that gated logic sees clock edges while in
+reset.
+
+A reset of one domain alone does the following.
+
+- ``rst_n`` alone clears the descriptor cache, the bank caches and MSHRs, the
+  slots, the VF table and the registers. Requests in flight are dropped without
+  descriptors. The AXI port keeps running: a read waiting for ``ARREADY`` is still
+  issued, beats of reads issued before the reset are taken and discarded, and no
+  ID is reused while such a read is outstanding. The ring station keeps
+  forwarding flits and answers accesses to this block with status "core in
+  reset".
+- ``ring_rst_n`` alone resets the ring side of the station. Flits arriving
+  during the reset are dropped and ``ring_out_valid`` stays low. A pending
+  access is dropped without a reply and may or may not have taken effect. Core
+  traffic runs on undisturbed. The handshake into the core domain recovers from
+  a reset of either side with no spurious or lost access.
+- ``m_axi_aresetn`` comes only with ``rst_n``. The port then also clears its AR
+  register and its outstanding and orphan state, and holds ``m_axi_arvalid``
+  and ``m_axi_rready`` low. Nothing issued before the reset is expected back.
+
+The outcome at each port, and of both orders of core and ring reset, is given in
+the Tongariro-MTT interface, section Resets.
+
+Clock domain crossings
+----------------------
+
+The ring station's request and acknowledge handshake crosses through a
+two-flop synchronizer in each direction, and the access fields are held stable
+while the request is high. The core's in-reset state is synchronized into the
+ring domain. Crossings are constrained by ``set_max_delay -ignore_clock_latency``
+of one core period (0.909 ns) with hold cut, and the reset inputs get the same
+bound to their first synchronizer flop.
+
+
+Floorplan
+=========
+
+The die is 301 x 214 um (1.41:1, wider than tall). The banks sit in a 2 x 2
+grid, and a vertical spine between the bank columns holds the walker, with the
+top's AXI region above it and the ring region below it. Channels between
+partitions are 12 um. Coordinates below are in um from the lower left corner.
+
+::
+
+                x=2          93  105           196  208          299
+                                  north: m_axi_*
+         y=212  +------------+   +-------------+   +------------+
+                | u_bank0 R0 |   | AXI region  |   | u_bank1 MY |
+                |            |   +-------------+   |            |
+                |            |   |             |   |            |
+         y=113  +------------+   |  u_walker   |   +------------+
+   wr_*, run_* ->                |             |
+         y=101  +------------+   |             |   +------------+
+                | u_bank2 MX |   |             |   | u_bank3    |
+                |            |   +-------------+   | R180       |
+                |            |   | ring region |   |            |
+         y=2    +------------+   +-------------+   +------------+
+                     south: ring_*, clk, ring_clk, rst_n, ring_rst_n, scan_*
+
+Across, the die is two 2 um edge margins, two 91 um bank columns, two 12 um
+channels and the 91 um spine. Up, it is the margins, two 99 um banks and one
+12 um channel. The spine is 44 + 126 + 44 um. The walker spans y 44 to 170, and
+the AXI region (y 170 to 214) and ring region (y 0 to 44) reach the die edge.
+
+The reasons for this arrangement:
+
+- Partitions own M1 to M6, and over a partition the top has only M7, which is
+  vertical. Long top wires therefore run north and south, and east-west top
+  wires cross only one 12 um channel.
+- All of a bank's pins are on its inner edge, facing the spine. Fill and miss
+  pins are at the outer end of that edge, near the AXI or ring region. Lookup
+  and response pins are at the inner end, near the die's mid-height, where the
+  walker's side ports are. One abstract serves all four banks through R0, MY,
+  MX and R180.
+- The fill bus leaves the AXI region sideways into banks 0 and 1 and runs south
+  on M7 over the walker to the ring region, which feeds banks 2 and 3. Misses of
+  banks 2 and 3 return the same way.
+- Work requests and run descriptors enter at the west edge in the mouth of the
+  west horizontal channel (y 101 to 113) and reach the walker's west edge
+  through it. Their 228 pins are placed at one-track spacing on M4 and M6.
+- The AXI port's 341 pins are on the north edge over the spine, and the ring,
+  clock, reset and scan pins on the south edge over the spine.
+
+Inside a bank the two 64x256 SRAMs are stacked at the outer edge (93.6 um of the
+99 um height) with their pins facing the logic, and the tag SRAMs sit between
+the data SRAMs and the lookup pins. In the walker the 256x128 stands upright
+next to the front end.
+
+Track budgets
+-------------
+
+Tracks are the cut length over the layer pitch (M3 36 nm, M4 and M5 48 nm, M6
+and M7 64 nm), before power. Use is signals over tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 22 18
+
+   * - Cut
+     - Signals
+     - Tracks
+     - Use
+   * - West channel at mid-height, 12 um
+     - about 380: one bank's response bus (268) and the guest and host lookups
+       (2 x 56)
+     - M3 333, M5 250, M7 187
+     - 49%
+   * - West horizontal channel mouth, 12 um
+     - 228: ``wr_*`` (130) and ``run_*`` (98)
+     - M4 250, M6 187
+     - 52%
+   * - M7 over the walker, 91 um
+     - about 400: fill bus (264), misses of banks 2 and 3 (2 x 52), clock
+       trunk, resets, scan
+     - M7 1,421
+     - 28%
+   * - Bank inner edge, 99 um
+     - about 660 pins
+     - M4 2,062, M6 1,546
+     - 18%
+   * - Walker west edge, 126 um
+     - about 880 pins
+     - M4 2,625, M6 1,968
+     - 19%
+
+At two-track spacing the mouth holds only 125 + 93 = 218 pins, so the 228 work
+request and run descriptor pins use every track. The west channel is the
+tightest cut inside the die. The east side is its mirror.
+
+Outline sizing
+--------------
+
+Utilization is standard-cell area (taps included, fill excluded) over core area
+less macro area. The target is 46% in both partitions at the final database.
+We size each partition from its own flops, macros and growth. Scan flops are
+SDFHx1 (0.3645 um2), and we assume 0.09 um2 for the average other cell after
+repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Bank
+     - Walker (16 contexts)
+     - Source
+   * - Outline
+     - 91 x 99 = 9,009 um2
+     - 91 x 126 = 11,466 um2
+     - floorplan
+   * - Macro area
+     - 3,385 um2
+     - 1,404 um2
+     - kit LEF
+   * - Area for cells
+     - 5,624 um2
+     - 10,061 um2
+     -
+   * - Cell area at 46%
+     - 2,587 um2
+     - 4,628 um2
+     -
+   * - Flops
+     - about 2,100
+     - about 10,300
+     - table below
+   * - Flop area
+     - 765 um2
+     - 3,754 um2
+     -
+   * - Other cells
+     - 19,900 x 0.09 = 1,791 um2
+     - 7,700 x 0.09 = 693 um2
+     -
+   * - Estimated utilization
+     - 45%
+     - 44%
+     - estimate
+
+Each 0.01 um2 of average cell area moves the bank by about 3.5 points. One walk
+context is about 340 flops and 700 other cells (about 190 um2), so each step of
+``WALK_CONTEXTS`` moves the walker by about 1.9 points. The walker's estimate
+leaves it with fewer non-flop cells than we expect from its slot write selects
+and issue look-ahead. If the first synthesis counts more, ``WALK_CONTEXTS`` comes
+down from 16 before the outline grows.
+
+The bank's estimate keeps a fill's line only in the fill input register. Fills
+are always accepted and a response stall can hold a fill's waiters for many
+cycles, so the bank must either keep one line per MSHR or answer its waiters by
+reading the line back from the data SRAM after the write. A line per MSHR is
+2,048 more flops (about 750 um2), which would put the bank near 59%. The
+read-back costs no flops but must keep a stale fill's way out of use until its
+waiters are answered. The first synthesis count shows which the bank does, and
+the bank outline follows from it.
+
+The outlines set again from the first synthesis will be entered here, with the
+placed utilization of each partition.
+
+Flop estimates
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Level
+     - Group
+     - Flops
+   * - walker
+     - page slots, 64 x 85 bits
+     - 5,440
+   * - walker
+     - VF table, 32 x (1 + 40 + 32)
+     - 2,336
+   * - walker
+     - response input registers, 4 x 266
+     - 1,064
+   * - walker
+     - request register, descriptor check and splitter
+     - 560
+   * - walker
+     - fill input register
+     - 264
+   * - walker
+     - lookup output registers, 4 x 55
+     - 220
+   * - walker
+     - merge and run register
+     - 250
+   * - walker
+     - registers, register bus, invalidation, descriptor miss
+     - 200
+   * - bank
+     - MSHRs, 8 x (line, kind, state, four 7-bit waiter tags)
+     - 650
+   * - bank
+     - response FIFO, 3 x 266
+     - 800
+   * - bank
+     - fill input register
+     - 264
+   * - bank
+     - stages T and D
+     - 110
+   * - bank
+     - valid and LRU flops, 2 x 32 x (2 + 1)
+     - 192
+   * - bank
+     - miss register and control
+     - 80
+   * - top
+     - AXI port (AR register, 40 outstanding and 40 orphan bits, R register)
+     - 400
+   * - top
+     - ring station, both sides
+     - 260
+   * - top
+     - reset synchronizers and registers, arbiter state
+     - 20
+
+This gives about 10,300 flops in the walker, 2,100 in each bank and 680 in the
+top, about 19,400 in all. The first synthesis count will be entered beside
+each group.
+
+
+Timing budgets
+==============
+
+Partition ports are registered on the partition side, so a boundary path runs
+from a register in one partition through the top to a register in another. The
+period is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Share
+     - Of 909 ps
+     - Use
+   * - 35%
+     - 318 ps
+     - each partition's side of the path, launching or capturing, its own
+       30 ps uncertainty included
+   * - 27%
+     - 245 ps
+     - the top's arbiters, muxes and wires
+   * - 3%
+     - 27 ps
+     - OCV on the top's clock branches and the spread of partition pin
+       arrivals
+   * - 65%
+     - 591 ps
+     - input and output delay in each partition's SDC (100% less its own 35%)
+
+Two partition sides, the top and the reserve add up to the whole period. The
+flat timing script checks each path's sum across the hierarchy. Paths through
+the top to a walker ready input (``lk_ready`` and the bank arbiter's grant) and
+to a bank ready input (the response arbiter's grant) pass two partitions and
+the top once, like any other boundary path.
+
+The bank's lookup input goes straight to the tag SRAM address, so the bank's
+318 ps covers the input wire, 30 ps uncertainty and the SRAM setup (55 ps,
+estimate), which leaves about 230 ps for the wire to the macro.
+
+The top's ports follow the specification's input and output delays, counted
+from the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Ports
+     - Outside
+     - Inside
+     - Path inside
+   * - ``wr_*``
+     - 320 ps
+     - 559 ps
+     - west pins to the walker's input register, ``wr_ready`` back
+   * - ``run_*``
+     - 365 ps
+     - 514 ps
+     - walker run register to west pins, ``run_ready`` in
+   * - ``m_axi_*``
+     - 500 ps
+     - 379 ps
+     - AXI region registers to north pins
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4 ns
+     - 5.97 ns
+     - ring region registers to south pins, at 10 ns
+
+Inside is the period less the outside delay and 30 ps uncertainty. Top I/O
+registers sit in the spine regions or in the walker next to the pins.
+
+Known tight paths, from the typical-only SRAM views with derate (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget
+   * - Bank tag SRAM output, 40-bit compare and way select, data SRAM address
+     - 909 - 30 - 240 (SRAM clock to output) - 55 (setup) = 584 ps
+   * - Walker descriptor SRAM output, key, VF, bounds and rights check, register
+     - 909 - 30 - 240 - 20 = 619 ps
+   * - Run-extend loop, 52-bit equality compare, select, run length add
+     - about 810 ps register to register
+
+The descriptor check is planned as compares only. The end of the request
+(``va + len``) is computed in the request register stage, so no adder follows the
+SRAM output.
+
+
+Clock tree
+==========
+
+Insertion delay must stay within 590 ps and skew within 100 ps over every
+register, measured flat. Every register, the top's own included, has one flat
+target arrival of about 500 ps, and arrivals fall between 450 and 550 ps. That
+leaves 40 ps of insertion margin.
+
+Inside a partition skew is at most 40 ps, which leaves 60 ps for the spread of
+pin arrivals and the top's register groups. Each partition's clock pin arrival
+is set to the target less the partition's measured internal mean. A bank at a
+230 ps mean gets its pin at 270 ps and a walker at 290 ps gets its pin at 210
+ps. The top's own register groups are delayed to the target after their coarse
+gates. The flat timing script checks every arrival against the target.
+
+The SRAM clock pins sit at the early end of the window, to absorb the macros'
+50 ps hold rather than add five hold buffers on each of a bank's 740 SRAM
+inputs. Paths into the SRAMs lose up to the partition's 40 ps of skew for it.
+
+The tree starts at ``clk`` on the south edge at the centre of the spine, runs
+north up the spine and branches to the banks' clock pins at the middle of their
+inner edges and to the walker's south edge. The ``ring_clk`` tree stays in the
+ring region.
+
+Clock gating
+------------
+
+Each partition has one coarse clock gate at the root of its tree, and the top
+has one per crossbar half and one for the AXI region, eight in all. Registers
+that capture a partition's inputs stay on the free clock behind leaf gates and
+raise the coarse enable one cycle before work reaches the gated logic. Synthesis
+adds leaf gates on every register group with an enable. Every clock gate takes
+``scan_en`` on its test enable.
+
+Leaf gating alone does not meet the idle target, because the tree above the
+leaf gates and their clock pins keep switching. Idle power is measured with all
+coarse gates closed.
+
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Idle budget, share of full-load standard-cell power
+     - Budget
+   * - clock trunk to the eight coarse gates, synchronizers, reset registers,
+       station core side
+     - 3%
+   * - leaf gate clock pins of the free-clock input registers
+     - 2%
+   * - leakage
+     - 10%
+   * - total (the specification's limit)
+     - 15%
+
+Leakage is held by the Vt mix. LVT is the base flavour for flops and clock
+cells. SLVT is used only by timing repair and on at most 32% of cells, and RVT
+recovers leakage where slack allows.
+
+Power grid and IR drop
+----------------------
+
+Partitions have M1 and M2 rails, M5 and M6 straps and supply pins on M6. The top
+adds M7 straps over the partitions to reach those pins, and M8 and M9 carry
+power across the die. The top is fed at bump positions on a 50 um grid per rail
+over M9, at points along the straps under each bump's pad.
+
+The drops of the two levels add, so the 3% static limit per rail is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Grid
+     - Share
+     - Expected drop
+   * - top (M7 to M9, bumps)
+     - 2.5%
+     - 1.7 to 2.0% at 1.0 to 1.2 W/mm2 (estimate)
+   * - partition (M1 to M6)
+     - 0.5%
+     - about 0.2% (estimate)
+
+At 1.0 to 1.2 W/mm2 the die draws 64 to 77 mW. The SRAMs are taken at 2.0 mW per
+64x256, 0.5 mW per 32x46 and 2.5 mW for the 256x128, which is 6 mW per bank,
+2.5 mW in the walker and 26.5 mW in all. These SRAM figures rest on the
+typical-only views and are estimates.
+
+
+Scan
+====
+
+After synthesis an odb script turns every functional flop into SDFHx1. The
+kit's scan flop has only QN, so chains invert. Chains are stitched by location
+and never cross a clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Chains
+     - Top ports
+     - Flops per chain (estimate)
+   * - each bank
+     - 4
+     - bank 0 [3:0] to bank 3 [15:12]
+     - about 525
+   * - walker
+     - 8
+     - [23:16]
+     - about 1,290
+   * - top, ``clk``
+     - 1
+     - [24]
+     - about 500
+   * - top, ``ring_clk``
+     - 1
+     - [25]
+     - about 180
+
+We aim for no chain longer than about 1,200 flops. At 16 contexts the walker's
+chains come out a little over that, and the first synthesis count and the
+``WALK_CONTEXTS`` setting settle it. Reset synchronizer flops stay out of the
+chains.
+
+
+Design rules
+============
+
+These rules close the hazards listed in the Tongariro-MTT design review. The
+outcomes they give at the ports are in the Tongariro-MTT interface, section
+Concurrent cases.
+
+- A fill never writes a set that a lookup in T or D is reading, because that
+  lookup would read another line's data in D. When fill data arrives the bank
+  holds ``lk_ready`` low, waits until T and D are empty, writes data and tag,
+  answers its waiters one per cycle and only then frees the MSHR and raises
+  ``lk_ready``. Holding new lookups also bounds the fill's wait, which retried
+  lookups could otherwise push back forever.
+- An MSHR stays busy until its last waiter is answered, so a lookup that misses
+  on a line whose fill is pending always finds it.
+- A miss that can neither join nor allocate an MSHR gets a retry, and the walker
+  re-queues the lookup. Hits never wait for an MSHR.
+- An error fill answers its waiters with an error and installs nothing. A
+  descriptor fill with an error ends its request with status 5 and no replay.
+- A descriptor fill writes the missing request's key index into the entry and
+  clears the entry's valid field when the fetched descriptor is invalid or
+  carries another key. The replay then always hits and shows a key fault where
+  one is due, rather than fetching again.
+- An invalidation clears the named valid flops in one cycle, marks busy MSHRs of
+  that kind stale and marks the walker's outstanding descriptor read stale. A
+  stale bank fill answers only the lookups already waiting and installs
+  nothing. Stale descriptor data is discarded and the request reads again.
+- After an invalidation ``wr_ready`` stays low until every accepted request has
+  had its last descriptor taken and no stale fill or descriptor read is
+  outstanding. Only then is the register write acknowledged, so no slot or open
+  run still holds an old translation.
+- The AXI port's handshake and outstanding-read state are on
+  ``m_axi_aresetn``, not ``rst_n``, so a core reset never drops ``ARVALID``
+  before ``ARREADY``. After a core reset the port discards beats of earlier reads
+  and never reuses an ID that still has one outstanding.
+- Each port is gated by the registered reset of the logic behind it, and each
+  coarse clock enable includes reset.
+- The ring master keeps one access outstanding on the whole ring. A request
+  that arrives while the station holds one gets a busy reply in the ring slot it
+  arrived in. The station's own reply waits in a one-entry buffer behind
+  forwarded flits.
+- Response port readies are registered, and ``lk_ready`` comes from the FIFO
+  count, so no ready output of a partition depends combinationally on its
+  inputs.
+
+
+ECO readiness
+=============
+
+Two changes come after netlist freeze. The floorplan, macros, pins, clock tree
+and power grid stay frozen, and each ECO may add or move at most 300 instances.
+New flops join nearby leaf clock nets and the nearest scan chain. Spare cells
+(SDFHx1, NAND2, NOR2, AOI22, MUX2 and inverters) are placed after global
+placement in the top near the arbiters and in the walker near the merge stage
+and the register decode.
+
+Crossbar arbitration
+--------------------
+
+At each bank a host-leaf lookup wins over a guest-line lookup, and a guest-line
+lookup waits at most four cycles. Each bank's arbiter is its own module
+(``mtt_req_arbiter``) in the base, so the ECO replaces four small arbiters. We
+expect about 15 instances per bank (a 3-bit wait count and the priority
+select), about 60 in all, well within the limit (estimate).
+
+Write protection
+----------------
+
+An RDMA write whose host leaf entry has W clear ends with status 6 on its fault
+descriptor and sets a sticky fault bit with the VF number, readable on the ring.
+In the base each slot keeps a 3-bit status written by every fault source and
+carried to the run descriptor, and the register decode has room for the FAULT
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Change
+     - Instances (estimate)
+   * - W capture per slot at the host response: one more bit on the 4-to-1
+       entry select of each slot
+     - about 128
+   * - status bit 1 path per slot
+     - about 64
+   * - compare with the request's write flag in the merge stage
+     - about 10
+   * - FAULT register (sticky bit, VF number) and its ring read path
+     - about 30
+   * - total
+     - about 230 to 300
+
+The count fits the limit only if the W bit shares the entry select that already
+steers the host page into each slot. A select of its own per slot would break
+it. This estimate is open, and the route to fit the limit must be settled
+before netlist freeze.
+
+
+Verification
+============
+
+This specification and a Python reference model come before the RTL. The
+bank's miss, fill, retry and invalidation protocol and the bank pipeline are
+model-checked with Murphi (``make model``). The self-checking top-level testbench
+is written from the Tongariro-MTT interface by someone other than the RTL's
+author. It has an AXI memory model with random latency and a ring master, and it
+checks every descriptor against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - sustained multi-page hits, prints ``FIGURE pages_per_cycle`` (at least
+       0.95), ends with an idle window for idle power
+   * - ``+test=latency``
+     - single-page hit, prints ``FIGURE hit_latency_cycles`` (at most 21)
+   * - ``+test=random_hits``
+     - single-page hits at random addresses, prints its rate
+   * - ``+test=misses``
+     - misses, ordering and random ``run_ready`` back-pressure
+   * - ``+test=faults``
+     - status codes 1 to 5, invalid and foreign descriptors, SLVERR and DECERR on
+       each fill kind followed by a good access
+   * - ``+test=invalidate``
+     - invalidation with fills outstanding, new data afterwards
+   * - ``+test=inval_drain``
+     - invalidation with requests in flight and a descriptor read outstanding
+   * - ``+test=retry_storm``
+     - 64 one-page requests whose guest lines share bank 0 set 0
+   * - ``+test=core_reset``
+     - core reset in mid-traffic with reads outstanding, access in the first
+       cycle after it
+   * - ``+test=ring_reset``
+     - ring reset in mid-access, access in the first cycle after it
+   * - ``+test=idle_reset``
+     - core reset at idle, then a request that must miss
+   * - ``+test=ring_pipelined``
+     - a second ring access while one is pending, replies meeting forwarded
+       flits
+
+Sign-off levels are ``mtt_bank``, ``mtt_walker`` and ``mtt``, each in ``func``
+and ``shift``, and the ECO revision has its own configurations with the same
+limits. Results will be entered in the run table as the runs are made. None of
+these runs has been made yet.

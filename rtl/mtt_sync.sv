@@ -1,0 +1,17 @@
+// Two-flop synchronizer for level signals entering a clock domain.
+module mtt_sync #(
+  parameter int unsigned WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
