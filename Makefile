@@ -1,0 +1,43 @@
+# Tongariro-MTT: simulation, models, flow and sign-off entry points.
+
+SHELL := /bin/bash
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CORES ?= 8
+
+.PHONY: help
+help:
+	@echo "make ci          what CI runs: lock, design, bench and mutants, model tests, the bank flow through global placement, early checks"
+	@echo "make lint        Verilator lint of the whole design"
+	@echo "make bench       every bench run under Verilator"
+	@echo "make bench-wc8   the workload with WALK_CONTEXTS at 8"
+	@echo "make model       Murphi models of the bank protocol and pipeline (outside CI)"
+	@echo "make place-partitions place-mtt   the flow through placement at every level"
+	@echo "make early       signoff --early at every level"
+
+include $(ROOT)/tb/bench.mk
+include $(ROOT)/model/model.mk
+include $(ROOT)/flow/partition.mk
+include $(ROOT)/flow/top.mk
+
+# LINT
+LINT_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ROOT)/designs/mtt.json'))['files']))"))
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall --top-module mtt $(LINT_FILES) $(wildcard $(ROOT)/sim/models/*.v)
+
+# SIGN-OFF CHECKS THAT NEED ONLY THE SOURCES
+.PHONY: signoff-sources
+signoff-sources:
+	signoff run signoff/mtt.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mtt.sources
+
+# CI
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory check-design-files
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory signoff-sources
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory check-floorplan-cases
+	$(MAKE) --no-print-directory early

@@ -1,0 +1,1956 @@
+`timescale 1ns/1ps
+
+module mtt_tb;
+
+  import mtt_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 0.909;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic m_axi_aresetn = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // The ring clock starts at an odd offset so that its edges drift against clk.
+  initial begin
+    #3.217;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+    end
+  end
+
+  // DESIGN
+  logic         wr_valid = 0;
+  logic         wr_ready;
+  logic [127:0] wr_data = '0;
+  logic         run_valid;
+  logic         run_ready = 0;
+  logic [95:0]  run_data;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [51:0]  m_axi_araddr;
+  logic [5:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [5:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         ring_in_valid = 0;
+  logic [63:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [63:0]  ring_out_data;
+  logic         scan_en = 0;
+  logic [25:0]  scan_in = '0;
+  logic [25:0]  scan_out;
+
+  mtt dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .m_axi_aresetn  (m_axi_aresetn),
+    .wr_valid       (wr_valid),
+    .wr_ready       (wr_ready),
+    .wr_data        (wr_data),
+    .run_valid      (run_valid),
+    .run_ready      (run_ready),
+    .run_data       (run_data),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  mtt_tb_axi_memory u_memory (
+    .clk     (clk),
+    .aresetn (m_axi_aresetn),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arid    (m_axi_arid),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rid     (m_axi_rid),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  // SCOREBOARD
+  class expectation;
+    request_t    request;
+    run_list_t   primary;
+    run_list_t   secondary;
+    bit          loose;
+    bit          primary_matches;
+    bit          secondary_matches;
+    run_list_t   received;
+    longint      accept_cycle;
+  endclass
+
+  expectation  pending[$];
+  request_t    send_queue[$];
+  longint      cycle = 0;
+  longint      watchdog_cycles = 200000;
+  longint      completion_bound = 4000;
+  int          wr_gap_percent = 0;
+  int          run_ready_percent = 100;
+  bit          run_hold = 0;
+  bit          change_window = 0;      // requests accepted now may see the old or the new image
+  int unsigned completed_requests = 0;
+  longint      completed_pages = 0;
+  longint      last_run_cycle = 0;
+  realtime     last_run_time = 0;
+  longint      completion_cycle [int];   // by request tag, when its last descriptor was taken
+  longint      accept_cycle_of [int];
+  realtime     accept_time_of [int];
+  bit [15:0]   next_tag = 16'h0100;
+
+  // Requests accepted while this tag is incomplete fail the run (invalidation drain check).
+  bit          drain_watch = 0;
+  int          drain_tag = 0;
+
+  // Latency probe
+  bit          probe_armed = 0;
+  bit          probe_waiting = 0;
+  longint      probe_handshake_cycle = 0;
+  int          probe_result = -1;
+
+  // Reset tracking, bit 0 newest
+  bit [7:0]    core_history = '0;
+  bit [7:0]    core_known = '0;      // history bits that come from real samples
+  bit          core_was_held = 1;
+  localparam int FIRST_ACCEPT_LIMIT = 8;
+  int unsigned first_edge_acceptances = 0;
+  bit          first_edge_waiting = 0;
+  longint      first_edge_cycle = 0;
+  bit          ar_was_waiting = 0;
+  bit          run_was_waiting = 0;
+  bit [95:0]   run_waiting_data;
+
+  function automatic bit core_held();
+    return core_history[CORE_RESET_EDGES - 1] == 0;
+  endfunction
+
+  // Outputs are judged only once the reset has reached the partitions.
+  function automatic bit core_surely_held();
+    return core_held() && core_known[CORE_RESET_EDGES];
+  endfunction
+
+  function automatic bit core_first_edge();
+    return core_history[CORE_RESET_EDGES - 1] && !core_history[CORE_RESET_EDGES];
+  endfunction
+
+  function automatic void accept_request(request_t request);
+    expectation entry;
+    entry = new;
+    entry.request = request;
+    entry.primary = host::translate(request, 0);
+    entry.loose = change_window;
+    if (change_window) begin
+      entry.secondary = host::translate(request, 1);
+    end
+    entry.primary_matches = 1;
+    entry.secondary_matches = entry.loose;
+    entry.accept_cycle = cycle;
+    pending.push_back(entry);
+    accept_cycle_of[int'(request.tag)] = cycle;
+    accept_time_of[int'(request.tag)] = $realtime;
+  endfunction
+
+  // Requests in flight when memory changes may see either image.
+  function automatic void loosen_in_flight();
+    foreach (pending[index]) begin
+      if (!pending[index].loose) begin
+        pending[index].loose = 1;
+        pending[index].secondary = host::translate(pending[index].request, 0);
+        pending[index].secondary_matches = 1;
+        for (int position = 0; position < pending[index].received.size(); position++) begin
+          if (position >= pending[index].secondary.size()
+              || pending[index].secondary[position] != pending[index].received[position]) begin
+            pending[index].secondary_matches = 0;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Requests in flight must now see the new image only.
+  function automatic void retarget_in_flight();
+    foreach (pending[index]) begin
+      pending[index].primary = host::translate(pending[index].request, 0);
+      pending[index].loose = 0;
+      pending[index].secondary_matches = 0;
+    end
+  endfunction
+
+  function automatic string expected_text(run_list_t runs);
+    string text;
+    text = "";
+    foreach (runs[index]) begin
+      text = {text, " ", run_text(runs[index])};
+    end
+    return text;
+  endfunction
+
+  function automatic void check_run(run_t run);
+    expectation entry;
+    int position;
+    if (pending.size() == 0) begin
+      fail($sformatf("run descriptor %s with no request outstanding", run_text(run)));
+    end
+    entry = pending[0];
+    position = entry.received.size();
+    if (position >= entry.primary.size() || entry.primary[position] != run) begin
+      entry.primary_matches = 0;
+    end
+    if (!entry.loose || position >= entry.secondary.size() || entry.secondary[position] != run) begin
+      entry.secondary_matches = 0;
+    end
+    if (!entry.primary_matches && !entry.secondary_matches) begin
+      fail($sformatf("request %s descriptor %0d is %s, expected%s%s", request_text(entry.request), position,
+                     run_text(run), expected_text(entry.primary),
+                     entry.loose ? {" or", expected_text(entry.secondary)} : ""));
+    end
+    entry.received.push_back(run);
+    if (run.last) begin
+      void'(pending.pop_front());
+      completed_requests++;
+      if (run.status == STATUS_OK) begin
+        completed_pages += page_count(entry.request);
+      end
+      completion_cycle[int'(entry.request.tag)] = cycle;
+      last_run_cycle = cycle;
+      last_run_time = $realtime;
+    end
+  endfunction
+
+  // CORE PORTS
+  always @(posedge clk) begin
+    request_t presented;
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: the test did not finish in %0d cycles", watchdog_cycles));
+    end
+
+    // reset windows
+    if (core_surely_held()) begin
+      if (wr_ready) begin
+        fail("wr_ready high while the walker is in reset");
+      end
+      if (run_valid) begin
+        fail("run_valid high while the walker is in reset");
+      end
+    end
+    if (core_surely_held() && !core_history[CORE_RESET_EDGES] && m_axi_arvalid && !ar_was_waiting) begin
+      fail($sformatf("new AXI read of %013h issued while the core is in reset", m_axi_araddr));
+    end
+    ar_was_waiting = m_axi_arvalid && !m_axi_arready;
+
+    // run port
+    if (run_was_waiting && !core_held() && (!run_valid || run_data != run_waiting_data)) begin
+      fail($sformatf("run descriptor %s withdrawn or changed before run_ready", run_text(run_waiting_data)));
+    end
+    run_was_waiting = run_valid && !run_ready;
+    run_waiting_data = run_data;
+    if (run_valid && run_ready) begin
+      check_run(run_data);
+    end
+    if (probe_waiting && run_valid) begin
+      probe_result = int'(cycle - probe_handshake_cycle - 1);
+      probe_waiting = 0;
+    end
+
+    // work request port
+    // A request held across the end of a core reset must be taken soon after it.
+    if (core_first_edge() && wr_valid) begin
+      first_edge_waiting = 1;
+      first_edge_cycle = cycle;
+    end
+    if (first_edge_waiting && !(wr_valid && wr_ready) && cycle - first_edge_cycle >= FIRST_ACCEPT_LIMIT) begin
+      fail($sformatf("request held across the core reset not accepted within %0d cycles", FIRST_ACCEPT_LIMIT));
+    end
+    if (first_edge_waiting && wr_valid && wr_ready) begin
+      $display("request held across the core reset accepted %0d cycles after the partitions left reset",
+               cycle - first_edge_cycle);
+      first_edge_waiting = 0;
+      first_edge_acceptances++;
+    end
+    if (wr_valid && wr_ready) begin
+      presented = wr_data;
+      if (drain_watch && !completion_cycle.exists(drain_tag)) begin
+        fail($sformatf("request %s accepted while an invalidation waits for request %04h to drain",
+                       request_text(presented), drain_tag));
+      end
+      accept_request(presented);
+      if (probe_armed) begin
+        probe_armed = 0;
+        probe_waiting = 1;
+        probe_handshake_cycle = cycle;
+      end
+    end
+
+    // a core reset drops everything in flight
+    if (core_held() && !core_was_held) begin
+      pending.delete();
+      reset_registers();
+    end
+    core_was_held = core_held();
+
+    if (pending.size() != 0 && !core_held() && cycle - pending[0].accept_cycle > completion_bound) begin
+      fail($sformatf("request %s not complete %0d cycles after it was accepted (%0d descriptors taken, %0d AXI reads outstanding)",
+                     request_text(pending[0].request), completion_bound, pending[0].received.size(), axi_outstanding));
+    end
+
+    // drive
+    if (!wr_valid || wr_ready) begin
+      if (send_queue.size() != 0 && $urandom_range(99) >= wr_gap_percent) begin
+        wr_data <= send_queue.pop_front();
+        wr_valid <= 1;
+      end else begin
+        wr_valid <= 0;
+      end
+    end
+    run_ready <= !run_hold && $urandom_range(99) < run_ready_percent;
+    core_history <= {core_history[6:0], rst_n};
+    core_known <= {core_known[6:0], 1'b1};
+  end
+
+  // RING MASTER
+  typedef struct {
+    flit_t  flit;
+    bit     at_restart;                  // drive in the first cycle after a ring reset
+    bit     idle;                        // leave the ring input empty for one cycle
+  } transmit_t;
+
+  typedef struct {
+    flit_t  flit;
+    flit_t  mask;
+    longint due;
+  } forward_t;
+
+  typedef struct {
+    int     id;
+    bit     write;
+    bit [11:0] address;
+    bit [31:0] data;
+  } access_t;
+
+  typedef struct {
+    int     id;
+    flit_t  flit;
+    longint cycle;
+    longint core_cycle;
+  } reply_t;
+
+  transmit_t ring_transmit[$];
+  forward_t  ring_forwards[$];
+  access_t   ring_waiting[$];
+  reply_t    ring_replies[$];
+  longint    ring_cycle = 0;
+  int        ring_serial = 0;
+  bit [7:0]  ring_history = '0;
+  bit [7:0]  ring_known = '0;
+  longint    ring_last_driven_cycle = 0;
+  longint    ring_idle_cycle = 0;
+  int        ring_restart_sends = 0;
+
+  // The station is out of reset at this ring edge.
+  function automatic bit ring_running();
+    return ring_history[RING_RESET_EDGES - 1] == 1;
+  endfunction
+
+  // The next ring edge is the first one after a ring reset.
+  function automatic bit ring_restarting();
+    return ring_history[RING_RESET_EDGES - 2] && !ring_history[RING_RESET_EDGES - 1];
+  endfunction
+
+  always @(posedge ring_clk) begin
+    flit_t observed;
+    flit_t expected;
+    bit    matched;
+    transmit_t next;
+    access_t access;
+    reply_t reply;
+
+    // ring output
+    observed = ring_out_data;
+    if (!ring_history[RING_RESET_EDGES] && ring_known[RING_RESET_EDGES] && ring_out_valid) begin
+      fail("ring_out_valid high while the ring side is in reset");
+    end
+    if (ring_forwards.size() != 0 && ring_forwards[0].due < ring_cycle) begin
+      fail($sformatf("flit %016h was not forwarded in its ring cycle", ring_forwards[0].flit));
+    end
+    if (ring_forwards.size() != 0 && ring_forwards[0].due == ring_cycle) begin
+      expected = ring_forwards[0].flit;
+      if (!ring_out_valid || (observed & ring_forwards[0].mask) != (expected & ring_forwards[0].mask)) begin
+        fail($sformatf("ring_out cycle %0d: expected flit %016h (mask %016h), saw valid %0d data %016h",
+                       ring_cycle, expected, ring_forwards[0].mask, ring_out_valid, observed));
+      end
+      void'(ring_forwards.pop_front());
+    end else if (ring_out_valid) begin
+      matched = 0;
+      if (observed.station == STATION_ID && observed.reply) begin
+        for (int index = 0; index < ring_waiting.size(); index++) begin
+          if (ring_waiting[index].write == observed.write && ring_waiting[index].address == observed.address) begin
+            matched = 1;
+            if (observed.write && observed.data != ring_waiting[index].data) begin
+              fail($sformatf("write reply %016h does not echo the write data %08h", observed,
+                             ring_waiting[index].data));
+            end
+            reply.id = ring_waiting[index].id;
+            reply.flit = observed;
+            reply.cycle = ring_cycle;
+            reply.core_cycle = cycle;
+            ring_replies.push_back(reply);
+            invalidation_open = 0;
+            ring_waiting.delete(index);
+            break;
+          end
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("spurious flit %016h on ring_out", observed));
+      end
+    end
+
+    // ring input
+    ring_in_valid <= 0;
+    if (ring_transmit.size() != 0) begin
+      next = ring_transmit[0];
+      if (next.idle && ring_running()) begin
+        void'(ring_transmit.pop_front());
+        ring_idle_cycle = ring_cycle;
+      end else if (next.at_restart ? ring_restarting() : ring_running()) begin
+        void'(ring_transmit.pop_front());
+        ring_in_valid <= 1;
+        ring_in_data <= next.flit;
+        ring_last_driven_cycle = ring_cycle;
+        if (next.at_restart) begin
+          ring_restart_sends++;
+        end
+        if (next.flit.station != STATION_ID || next.flit.reply) begin
+          ring_forwards.push_back('{flit: next.flit, mask: '1, due: ring_cycle + 2});
+        end else if (ring_waiting.size() != 0) begin
+          // The station holds an access, so this one is answered busy in its own slot.
+          expected = next.flit;
+          expected.reply = 1;
+          expected.status = RING_BUSY;
+          ring_forwards.push_back('{flit: expected, mask: next.flit.write ? 64'hFFF0_0FFF_FFFF_FFFF
+                                                                     : 64'hFFF0_0FFF_0000_0000,
+                                    due: ring_cycle + 2});
+        end else begin
+          if (next.flit.write && next.flit.address == REG_INVALIDATE) begin
+            invalidations_sent++;
+            invalidation_open = 1;
+          end
+          access.id = int'(next.flit.reserved);
+          access.write = next.flit.write;
+          access.address = next.flit.address;
+          access.data = next.flit.data;
+          ring_waiting.push_back(access);
+        end
+      end
+    end
+
+    ring_cycle <= ring_cycle + 1;
+    ring_history <= {ring_history[6:0], ring_rst_n};
+    ring_known <= {ring_known[6:0], 1'b1};
+  end
+
+  // The reserved field of a request carries the access number, which the
+  // station does not echo, so replies are matched by address and direction.
+  function automatic int ring_request(bit write, bit [11:0] address, bit [31:0] data, bit at_restart = 0);
+    transmit_t entry;
+    ring_serial = (ring_serial + 1) % 256;
+    entry.flit = '{station: STATION_ID, reply: 1'b0, write: write, status: 2'b00, reserved: 8'(ring_serial),
+                   address: address, data: write ? data : $urandom()};
+    entry.at_restart = at_restart;
+    entry.idle = 0;
+    ring_transmit.push_back(entry);
+    return ring_serial;
+  endfunction
+
+  // IMAGE LAYOUT
+  localparam bit [51:0] TABLE_BASE = 52'h1_2340_0567_8000;
+  localparam bit [39:0] ARRAY_AREA = 40'h02_0000_0000;
+  localparam bit [39:0] LEAF_AREA = 40'h03_0000_0000;
+
+  typedef struct {
+    bit [15:0] index;
+    bit [23:0] key;
+    bit [4:0]  vf;
+    bit        read;
+    bit        write;
+    bit [35:0] first_vpage;
+    bit [19:0] npages;
+    bit [39:0] array_base;
+  } region_t;
+
+  region_t   regions[$];
+  bit [39:0] layout_leaf_base [32];
+  bit [31:0] layout_leaf_size [32];
+  bit        layout_enable [32];
+  bit        layout_used [32];
+  bit [39:0] next_host_page;
+  longint    next_guest_line [32];
+
+  function automatic descriptor_t region_descriptor(region_t region, bit valid);
+    descriptor_t descriptor;
+    descriptor.valid = valid;
+    descriptor.vf = region.vf;
+    descriptor.key = region.key;
+    descriptor.read = region.read;
+    descriptor.write = region.write;
+    descriptor.first_vpage = region.first_vpage;
+    descriptor.npages = region.npages;
+    descriptor.array_base = region.array_base;
+    return descriptor;
+  endfunction
+
+  function automatic void use_vf(int vf, bit enable = 1, bit [31:0] leaf_size = 32'h0010_0000);
+    layout_used[vf] = 1;
+    layout_enable[vf] = enable;
+    layout_leaf_base[vf] = LEAF_AREA + 40'(vf) * 40'h0001_0000;
+    layout_leaf_size[vf] = leaf_size;
+  endfunction
+
+  function automatic int add_region(bit [15:0] index, int vf, bit [19:0] npages, bit read = 1, bit write = 1);
+    region_t region;
+    region.index = index;
+    region.key = {index, 8'($urandom)};
+    region.vf = 5'(vf);
+    region.read = read;
+    region.write = write;
+    region.first_vpage = {4'($urandom), 12'($urandom), 20'h00000};
+    region.npages = npages;
+    region.array_base = ARRAY_AREA + 40'(regions.size()) * 40'd4;
+    regions.push_back(region);
+    host::write_descriptor(TABLE_BASE, index, region_descriptor(region, 1));
+    return regions.size() - 1;
+  endfunction
+
+  function automatic void write_region(int region, bit valid = 1);
+    host::write_descriptor(TABLE_BASE, regions[region].index, region_descriptor(regions[region], valid));
+  endfunction
+
+  // A guest page whose leaf entry sits alone in its line, so every page needs its own host lookup.
+  function automatic bit [39:0] fresh_guest_page(int vf);
+    bit [39:0] page;
+    page = 40'(next_guest_line[vf]) * 40'd4 + 40'($urandom_range(3));
+    next_guest_line[vf]++;
+    return page;
+  endfunction
+
+  // Host pages are never handed out twice, so a line answered for the wrong lookup shows.
+  function automatic bit [39:0] host_page_after(bit [39:0] previous, int contiguous_percent);
+    if ($urandom_range(99) < contiguous_percent && previous + 40'd1 > next_host_page) begin
+      next_host_page = previous + 40'd1;
+    end else begin
+      next_host_page = next_host_page + 40'($urandom_range(4000, 16));
+    end
+    return next_host_page;
+  endfunction
+
+  function automatic void map_page(int region, int page_index, bit [39:0] guest_page, bit [39:0] host_page,
+                                   bit guest_valid = 1, bit host_valid = 1);
+    host::write_guest_entry(regions[region].array_base, 36'(page_index), guest_valid, guest_page);
+    host::write_leaf_entry(layout_leaf_base[regions[region].vf], guest_page, host_valid, 1, host_page);
+  endfunction
+
+  function automatic bit [39:0] guest_page_of(int region, int page_index);
+    bit [63:0] entry;
+    entry = host::read_entry(guest_entry_address(regions[region].array_base, 36'(page_index)), 0);
+    return entry[51:12];
+  endfunction
+
+  function automatic bit [46:0] descriptor_line(int region);
+    bit [51:0] address;
+    address = descriptor_address(TABLE_BASE, regions[region].index);
+    return address[51:5];
+  endfunction
+
+  function automatic bit [46:0] guest_line(int region, int page_index);
+    bit [51:0] address;
+    address = guest_entry_address(regions[region].array_base, 36'(page_index));
+    return address[51:5];
+  endfunction
+
+  function automatic bit [46:0] leaf_line(int vf, bit [39:0] guest_page);
+    bit [51:0] address;
+    address = leaf_entry_address(layout_leaf_base[vf], guest_page);
+    return address[51:5];
+  endfunction
+
+  // Maps pages [first, first + count) of a region, each guest page in its own leaf line.
+  function automatic void map_pages(int region, int first, int count, int contiguous_percent);
+    bit [39:0] host_page;
+    host_page = next_host_page;
+    for (int page = first; page < first + count; page++) begin
+      host_page = host_page_after(host_page, contiguous_percent);
+      map_page(region, page, fresh_guest_page(regions[region].vf), host_page);
+    end
+  endfunction
+
+  // A request over pages [page_index, page_index + pages) with random first and last offsets.
+  function automatic request_t make_request(int region, int page_index, int pages, bit write = 0);
+    request_t request;
+    longint unsigned start;
+    longint unsigned finish;
+    start = ((longint'(regions[region].first_vpage) + longint'(page_index)) << 12) + longint'($urandom_range(4095));
+    finish = ((longint'(regions[region].first_vpage) + longint'(page_index + pages - 1)) << 12)
+             + longint'($urandom_range(4096, 1));
+    if (finish <= start) begin
+      finish = start + 1 + longint'($urandom_range(4095 - int'(start & 64'hFFF)));
+    end
+    request.tag = next_tag;
+    next_tag++;
+    request.reserved = 2'($urandom);
+    request.write = write;
+    request.vf = regions[region].vf;
+    request.key = regions[region].key;
+    request.va = 48'(start);
+    request.len = 32'(finish - start);
+    return request;
+  endfunction
+
+  function automatic request_t raw_request(bit [4:0] vf, bit [23:0] key, bit [47:0] va, bit [31:0] len,
+                                           bit write = 0);
+    request_t request;
+    request.tag = next_tag;
+    next_tag++;
+    request.reserved = 2'b00;
+    request.write = write;
+    request.vf = vf;
+    request.key = key;
+    request.va = va;
+    request.len = len;
+    return request;
+  endfunction
+
+  function automatic bit [47:0] page_va(int region, int page_index);
+    return 48'((longint'(regions[region].first_vpage) + longint'(page_index)) << 12);
+  endfunction
+
+  // WORKING SET
+  // Region r uses pages [16r, 16r + 16) of its array, so its guest lines take
+  // set r in all four banks, and page k of the set has its leaf entry alone in
+  // line k of its VF's table. The 128 pages fit one way of both caches.
+  localparam int WORKING_REGIONS = 8;
+  localparam int WORKING_PAGES = 16;
+  int working_region [WORKING_REGIONS];
+
+  // Timed sequences live in a class so that Verilator keeps each one a
+  // function of its own instead of inlining it at every call.
+  class bench;
+
+    static task ring_wait(int id, output reply_t reply, input int timeout = 400);
+      int waited;
+      bit found;
+      waited = 0;
+      found = 0;
+      while (!found) begin
+        for (int index = 0; index < ring_replies.size(); index++) begin
+          if (ring_replies[index].id == id) begin
+            reply = ring_replies[index];
+            ring_replies.delete(index);
+            found = 1;
+            break;
+          end
+        end
+        if (!found) begin
+          if (waited >= timeout) begin
+            fail($sformatf("no ring reply to access %0d after %0d ring cycles", id, timeout));
+          end
+          @(posedge ring_clk);
+          waited++;
+        end
+      end
+    endtask
+
+    static task ring_access(bit write, bit [11:0] address, bit [31:0] data, output bit [1:0] status,
+                               output bit [31:0] read_data, input int timeout = 400);
+      reply_t reply;
+      int id;
+      id = ring_request(write, address, data);
+      ring_wait(id, reply, timeout);
+      status = reply.flit.status;
+      read_data = reply.flit.data;
+    endtask
+
+    static task register_write(bit [11:0] address, bit [31:0] data, input int timeout = 400);
+      bit [1:0] status;
+      bit [31:0] read_data;
+      ring_access(1, address, data, status, read_data, timeout);
+      if (status != RING_OK) begin
+        fail($sformatf("register write %03h = %08h answered with status %0d", address, data, status));
+      end
+      shadow_register_write(address, data);
+    endtask
+
+    static task register_check(bit [11:0] address);
+      bit [1:0] status;
+      bit [1:0] expected_status;
+      bit [31:0] read_data;
+      bit [31:0] expected;
+      expected_status = shadow_register_read(address, expected);
+      ring_access(0, address, '0, status, read_data);
+      if (status != expected_status) begin
+        fail($sformatf("register read %03h answered with status %0d, expected %0d", address, status,
+                       expected_status));
+      end
+      if (status == RING_OK && read_data != expected) begin
+        fail($sformatf("register %03h reads %08h, expected %08h", address, read_data, expected));
+      end
+    endtask
+
+    // SEQUENCES
+    static task send(request_t request);
+      send_queue.push_back(request);
+    endtask
+
+    static function request_t retagged(request_t request);
+      request_t copy;
+      copy = request;
+      copy.tag = next_tag;
+      next_tag++;
+      return copy;
+    endfunction
+
+    static task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task wait_ring_cycles(int count);
+      repeat (count) @(posedge ring_clk);
+    endtask
+
+    static task wait_idle(int timeout = 20000);
+      int waited;
+      waited = 0;
+      while (send_queue.size() != 0 || wr_valid || pending.size() != 0) begin
+        if (waited >= timeout) begin
+          fail($sformatf("traffic not drained after %0d cycles (%0d requests pending)", timeout, pending.size()));
+        end
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
+    static task wait_accepted(request_t request, int timeout = 200);
+      int waited;
+      waited = 0;
+      while (!accept_cycle_of.exists(int'(request.tag))) begin
+        if (waited >= timeout) begin
+          fail($sformatf("request %s not accepted within %0d cycles", request_text(request), timeout));
+        end
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
+    static task wait_line_outstanding(bit [46:0] line, int timeout, string what);
+      int waited;
+      waited = 0;
+      while (outstanding_of(line) == 0) begin
+        if (waited >= timeout) begin
+          fail($sformatf("no read of %s line %012h within %0d cycles", what, line, timeout));
+        end
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
+    static task wait_ring_drained(int timeout = 1000);
+      int waited;
+      waited = 0;
+      while (ring_transmit.size() != 0) begin
+        if (waited >= timeout) begin
+          fail("ring flits not sent");
+        end
+        @(posedge ring_clk);
+        waited++;
+      end
+    endtask
+
+    static task program_registers(bit [16:0] entries = 17'd1024);
+      register_write(REG_RTB_LO, {TABLE_BASE[31:12], 12'h000});
+      register_write(REG_RTB_HI, {12'h000, TABLE_BASE[51:32]});
+      register_write(REG_NENT, {15'h0000, entries});
+      for (int vf = 0; vf < 32; vf++) begin
+        if (layout_used[vf]) begin
+          register_write(REG_VF_BASE + 12'(4 * vf + 1), {layout_leaf_base[vf][19:0], 12'h000});
+          register_write(REG_VF_BASE + 12'(4 * vf + 2), {12'h000, layout_leaf_base[vf][39:20]});
+          register_write(REG_VF_BASE + 12'(4 * vf + 3), layout_leaf_size[vf]);
+          register_write(REG_VF_BASE + 12'(4 * vf + 0), {31'h0, layout_enable[vf]});
+        end
+      end
+    endtask
+
+    static task invalidate(bit [2:0] kinds, input int timeout = 3000);
+      register_write(REG_INVALIDATE, {29'h0, kinds}, timeout);
+    endtask
+
+    static task core_reset_assert();
+      int waited;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 0;
+      core_reset_count++;
+      waited = 0;
+      while (!core_held()) begin
+        if (waited >= 20) begin
+          fail("the core did not enter reset");
+        end
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
+    static task core_reset_release();
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1;
+    endtask
+
+    static task wait_core_running(int timeout = 100);
+      int waited;
+      waited = 0;
+      while (core_held()) begin
+        if (waited >= timeout) begin
+          fail("the core did not leave reset");
+        end
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
+    static task power_up();
+      rst_n = 0;
+      ring_rst_n = 0;
+      m_axi_aresetn = 0;
+      repeat (6) @(posedge ring_clk);
+      @(posedge clk);
+      m_axi_aresetn <= 1;
+      #(period_ns * 0.3);
+      rst_n = 1;
+      @(posedge ring_clk);
+      #3.0;
+      ring_rst_n = 1;
+      repeat (4) @(posedge ring_clk);
+      wait_core_running();
+    endtask
+
+    static function void build_working_set(int contiguous_percent);
+      int r;
+      bit [39:0] guest_page;
+      for (int vf = 0; vf < 4; vf++) begin
+        use_vf(vf);
+      end
+      for (int index = 0; index < WORKING_REGIONS; index++) begin
+        working_region[index] = add_region(16'h0010 + 16'(index), index % 4,
+                                           20'(WORKING_PAGES * index + 3 * WORKING_PAGES));
+      end
+      for (int k = 0; k < WORKING_REGIONS * WORKING_PAGES; k++) begin
+        r = k / WORKING_PAGES;
+        guest_page = 40'(k) * 40'd4 + 40'($urandom_range(3));
+        if (k % WORKING_PAGES == 0 || $urandom_range(99) >= contiguous_percent) begin
+          next_host_page = next_host_page + 40'($urandom_range(4000, 16));
+        end else begin
+          next_host_page = next_host_page + 40'd1;
+        end
+        map_page(working_region[r], WORKING_PAGES * r + k % WORKING_PAGES, guest_page, next_host_page);
+      end
+      for (int vf = 0; vf < 4; vf++) begin
+        next_guest_line[vf] = 4096;
+      end
+    endfunction
+
+    static function request_t working_request(int r, int first, int pages, bit write = 0);
+      return make_request(working_region[r], WORKING_PAGES * r + first, pages, write);
+    endfunction
+
+    // Pages [16r + 16, 16r + 48) of the working regions, not read until a test asks for them.
+    static function void map_cold_pages(int regions_used);
+      for (int r = 0; r < regions_used; r++) begin
+        map_pages(working_region[r], WORKING_PAGES * r + WORKING_PAGES, 2 * WORKING_PAGES, 50);
+      end
+    endfunction
+
+    static task warm_working_set();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int r = 0; r < WORKING_REGIONS; r++) begin
+          send(working_request(r, 0, WORKING_PAGES));
+        end
+      end
+      wait_idle();
+    endtask
+
+    // TESTS
+    static task test_workload();
+      longint busy_start;
+      longint busy_end;
+      int unsigned reads_before;
+      longint pages_before;
+      int unsigned requests_before;
+      int queued_pages;
+      request_t request;
+      request_t first_request;
+      int r;
+      int first;
+      int pages;
+
+      build_working_set(75);
+      program_registers();
+      warm_working_set();
+      wait_cycles(20);
+
+      reads_before = axi_reads;
+      pages_before = completed_pages;
+      requests_before = completed_requests;
+      queued_pages = 0;
+      while (queued_pages < 3000) begin
+        r = $urandom_range(WORKING_REGIONS - 1);
+        first = $urandom_range(WORKING_PAGES - 4);
+        pages = $urandom_range(WORKING_PAGES - first, 4);
+        request = working_request(r, first, pages);
+        if (queued_pages == 0) begin
+          first_request = request;
+        end
+        send(request);
+        queued_pages += page_count(request);
+      end
+      wait_idle();
+      busy_start = accept_cycle_of[int'(first_request.tag)];
+      busy_end = last_run_cycle;
+      if (axi_reads != reads_before) begin
+        fail($sformatf("%0d AXI reads during the hit workload", axi_reads - reads_before));
+      end
+      $display("workload: %0d requests, %0d pages in %0d cycles", completed_requests - requests_before,
+               completed_pages - pages_before, busy_end - busy_start);
+      $display("FIGURE pages_per_cycle %0.4f", real'(completed_pages - pages_before) / real'(busy_end - busy_start));
+      $display("FIGURE busy_start_ns %0.3f", accept_time_of[int'(first_request.tag)]);
+      $display("FIGURE busy_end_ns %0.3f", last_run_time);
+
+      wait_cycles(50);
+      $display("FIGURE idle_start_ns %0.3f", $realtime);
+      wait_cycles(600);
+      $display("FIGURE idle_end_ns %0.3f", $realtime);
+    endtask
+
+    static task test_latency();
+      int worst;
+      request_t request;
+      build_working_set(50);
+      program_registers();
+      warm_working_set();
+      worst = 0;
+      for (int sample = 0; sample < 8; sample++) begin
+        wait_cycles(40);
+        request = working_request(sample, $urandom_range(WORKING_PAGES - 1), 1);
+        probe_result = -1;
+        probe_armed = 1;
+        send(request);
+        wait_idle(200);
+        if (probe_result < 0) begin
+          fail("the latency probe saw no run descriptor");
+        end
+        $display("latency sample %0d: %0d cycles", sample, probe_result);
+        if (probe_result > worst) begin
+          worst = probe_result;
+        end
+      end
+      $display("FIGURE hit_latency_cycles %0d", worst);
+    endtask
+
+    static task test_random_hits();
+      longint pages_before;
+      request_t request;
+      request_t first_request;
+      build_working_set(50);
+      program_registers();
+      warm_working_set();
+      axi_arready_stall_percent = 30;
+      run_ready_percent = 70;
+      pages_before = completed_pages;
+      for (int count = 0; count < 1200; count++) begin
+        request = working_request($urandom_range(WORKING_REGIONS - 1), $urandom_range(WORKING_PAGES - 1), 1,
+                                  1'($urandom_range(1)));
+        if (count == 0) begin
+          first_request = request;
+        end
+        send(request);
+      end
+      wait_idle();
+      $display("FIGURE random_hit_pages_per_cycle %0.4f",
+               real'(completed_pages - pages_before) / real'(last_run_cycle - accept_cycle_of[int'(first_request.tag)]));
+    endtask
+
+    static task test_misses();
+      int region;
+      int page;
+      int pages;
+      int count;
+      bit [39:0] guest_page;
+      bit [39:0] host_page;
+      for (int vf = 0; vf < 6; vf++) begin
+        use_vf(vf);
+      end
+      // Guest pages run in short sequences so that some pages share a leaf line.
+      for (int r = 0; r < 24; r++) begin
+        void'(add_region(16'h0040 + 16'(r * 3), r % 6, 20'd160));
+        guest_page = 40'($urandom_range(60000));
+        host_page = next_host_page;
+        for (int index = 0; index < 160; index++) begin
+          guest_page = $urandom_range(99) < 60 ? guest_page + 40'd1 : 40'($urandom_range(60000));
+          host_page = host_page_after(host_page, 60);
+          map_page(r, index, guest_page, host_page, $urandom_range(99) >= 2, $urandom_range(99) >= 2);
+        end
+      end
+      program_registers();
+      axi_latency_min = 20;
+      axi_latency_max = 300;
+      axi_arready_stall_percent = 20;
+      run_ready_percent = 75;
+      wr_gap_percent = 20;
+      completion_bound = 20000;
+      count = 0;
+      for (int burst = 0; burst < 6; burst++) begin
+        for (int index = 0; index < 50; index++) begin
+          region = $urandom_range(23);
+          pages = $urandom_range(12, 1);
+          page = $urandom_range(160 - pages);
+          send(make_request(region, page, pages, 1'($urandom_range(1))));
+          count++;
+        end
+        wait_cycles($urandom_range(1500, 200));
+      end
+      wait_idle(40000);
+      $display("misses: %0d requests, %0d AXI reads", count, axi_reads);
+    endtask
+
+    static task send_and_wait(request_t request, int timeout = 3000);
+      send(request);
+      wait_idle(timeout);
+    endtask
+
+    // An erroring read ends its request with status 5 and installs nothing, so
+    // the same request reads the line again once the error is gone.
+    static task bus_error_case(request_t request, bit [46:0] line, bit [1:0] response, string what);
+      int unsigned reads_before;
+      reads_before = reads_of(line);
+      error_lines[line] = response;
+      send_and_wait(request);
+      if (reads_of(line) != reads_before + 1) begin
+        fail($sformatf("%s: line %012h read %0d times, expected once", what, line, reads_of(line) - reads_before));
+      end
+      error_lines.delete(line);
+      send_and_wait(retagged(request));
+      if (reads_of(line) != reads_before + 2) begin
+        fail($sformatf("%s: the good access after the error did not read line %012h again", what, line));
+      end
+    endtask
+
+    static task test_faults();
+      int good;
+      int invalid;
+      int foreign;
+      int other_vf;
+      int disabled;
+      int read_only;
+      int write_only;
+      int small_leaf;
+      int holes;
+      int low;
+      int high;
+      int error_region [6];
+      region_t region;
+      request_t request;
+      int unsigned reads_before;
+      bit [39:0] guest_page;
+
+      use_vf(0);
+      use_vf(1, 1, 32'd64);
+      use_vf(2);
+      use_vf(5, 0);
+      completion_bound = 3000;
+
+      good = add_region(16'h0020, 0, 20'd64);
+      map_pages(good, 0, 64, 50);
+      invalid = add_region(16'h0021, 0, 20'd8);
+      map_pages(invalid, 0, 8, 50);
+      write_region(invalid, 0);
+      foreign = add_region(16'h0022, 0, 20'd8);
+      map_pages(foreign, 0, 8, 50);
+      region = regions[foreign];
+      region.key[23:8] = 16'h0122;
+      host::write_descriptor(TABLE_BASE, 16'h0022, region_descriptor(region, 1));
+      other_vf = add_region(16'h0024, 2, 20'd8);
+      map_pages(other_vf, 0, 8, 50);
+      disabled = add_region(16'h0025, 5, 20'd8);
+      map_pages(disabled, 0, 8, 50);
+      read_only = add_region(16'h0026, 0, 20'd8, 1, 0);
+      map_pages(read_only, 0, 8, 50);
+      write_only = add_region(16'h0027, 0, 20'd8, 0, 1);
+      map_pages(write_only, 0, 8, 50);
+      small_leaf = add_region(16'h0028, 1, 20'd8);
+      for (int page = 0; page < 8; page++) begin
+        map_page(small_leaf, page, 40'(page == 7 ? 64 : page == 6 ? 63 : 50 + page), 40'h8_0000_0000 + 40'(page));
+      end
+      holes = add_region(16'h0029, 0, 20'd16);
+      map_pages(holes, 0, 16, 50);
+      for (int page = 0; page < 16; page++) begin
+        guest_page = guest_page_of(holes, page);
+        if (page == 0 || page == 3 || page == 12) begin
+          host::write_guest_entry(regions[holes].array_base, 36'(page), 0, guest_page);
+        end
+        if (page == 6 || page == 10) begin
+          host::write_leaf_entry(layout_leaf_base[0], guest_page, 0, 1, 40'h1234);
+        end
+      end
+      low = add_region(16'h0005, 0, 20'd8);
+      map_pages(low, 0, 8, 50);
+      high = add_region(16'h0105, 0, 20'd8);
+      map_pages(high, 0, 8, 50);
+      for (int index = 0; index < 6; index++) begin
+        error_region[index] = add_region(16'h0030 + 16'(4 * index), 0, 20'd16);
+        map_pages(error_region[index], 0, 16, 50);
+      end
+      program_registers(17'h0200);
+
+      // key faults
+      reads_before = axi_reads;
+      send_and_wait(raw_request(0, {16'h0200, 8'h00}, page_va(good, 0), 32'd64));
+      send_and_wait(raw_request(0, {16'hFFFF, 8'h11}, page_va(good, 0), 32'd64));
+      if (axi_reads != reads_before) begin
+        fail("a key index beyond NENT read the region table");
+      end
+      send_and_wait(make_request(invalid, 0, 1));
+      reads_before = axi_reads;
+      send_and_wait(make_request(invalid, 1, 2));
+      send_and_wait(raw_request(0, regions[invalid].key, page_va(invalid, 0), 32'd0));
+      if (axi_reads != reads_before) begin
+        fail("a second request to an invalid descriptor read the region table again");
+      end
+      send_and_wait(make_request(foreign, 0, 1));
+      reads_before = axi_reads;
+      send_and_wait(make_request(foreign, 2, 1));
+      if (axi_reads != reads_before) begin
+        fail("a second request to a foreign descriptor read the region table again");
+      end
+      request = make_request(good, 0, 1);
+      request.key[7:0] = request.key[7:0] ^ 8'h5A;
+      send_and_wait(request);
+      request = make_request(other_vf, 0, 1);
+      request.vf = 0;
+      send_and_wait(request);
+      send_and_wait(make_request(disabled, 0, 2));
+      send_and_wait(make_request(disabled, 0, 2, 1));
+      send_and_wait(raw_request(5, regions[disabled].key, page_va(disabled, 7), 32'h2000));
+
+      // descriptor cache entries that share key[15:8]
+      for (int index = 0; index < 4; index++) begin
+        send_and_wait(make_request(index % 2 == 0 ? low : high, index, 2));
+      end
+
+      // bounds
+      send_and_wait(raw_request(0, regions[good].key, page_va(good, 3), 32'd0));
+      send_and_wait(raw_request(0, regions[good].key, page_va(good, 0) - 48'd1, 32'd2));
+      send_and_wait(raw_request(0, regions[good].key, page_va(good, 63) + 48'd100, 32'd3997));
+      send_and_wait(raw_request(0, regions[good].key, page_va(good, 63) + 48'd100, 32'd3996));
+      send_and_wait(raw_request(0, regions[good].key, page_va(good, 5), 32'hFFFF_FFFF));
+      send_and_wait(raw_request(0, regions[good].key, page_va(good, 0), 32'd64 * 32'd4096), 6000);
+      send_and_wait(raw_request(0, regions[invalid].key, page_va(invalid, 0), 32'd0));
+
+      // access rights
+      send_and_wait(make_request(read_only, 1, 2, 1));
+      send_and_wait(make_request(read_only, 1, 2, 0));
+      send_and_wait(make_request(write_only, 1, 2, 0));
+      send_and_wait(make_request(write_only, 1, 2, 1));
+      send_and_wait(raw_request(0, regions[read_only].key, page_va(read_only, 7), 32'h2000, 1));
+
+      // page faults
+      send_and_wait(make_request(holes, 0, 2));
+      send_and_wait(make_request(holes, 1, 4));
+      send_and_wait(make_request(holes, 4, 4));
+      send_and_wait(make_request(holes, 8, 5));
+      send_and_wait(make_request(holes, 13, 3));
+      send_and_wait(make_request(small_leaf, 4, 3));
+      send_and_wait(make_request(small_leaf, 5, 3));
+
+      // bus errors on each fill kind
+      bus_error_case(make_request(error_region[0], 2, 2), descriptor_line(error_region[0]), 2'b10,
+                     "descriptor SLVERR");
+      bus_error_case(make_request(error_region[1], 2, 2), descriptor_line(error_region[1]), 2'b11,
+                     "descriptor DECERR");
+      bus_error_case(make_request(error_region[2], 2, 4), guest_line(error_region[2], 4), 2'b10,
+                     "guest line SLVERR");
+      bus_error_case(make_request(error_region[3], 2, 4), guest_line(error_region[3], 4), 2'b11,
+                     "guest line DECERR");
+      bus_error_case(make_request(error_region[4], 1, 4), leaf_line(0, guest_page_of(error_region[4], 3)), 2'b10,
+                     "host leaf SLVERR");
+      bus_error_case(make_request(error_region[5], 1, 4), leaf_line(0, guest_page_of(error_region[5], 3)), 2'b11,
+                     "host leaf DECERR");
+
+      // faults in flight together
+      completion_bound = 6000;
+      run_ready_percent = 60;
+      for (int index = 0; index < 60; index++) begin
+        case ($urandom_range(5))
+          0: send(make_request(good, $urandom_range(60), $urandom_range(4, 1), 1'($urandom_range(1))));
+          1: send(make_request(holes, $urandom_range(12), $urandom_range(4, 1)));
+          2: send(make_request(read_only, $urandom_range(6), 2, 1'($urandom_range(1))));
+          3: send(make_request(invalid, 0, 1));
+          4: send(make_request(small_leaf, $urandom_range(5), 3));
+          default: send(make_request(disabled, $urandom_range(6), 2));
+        endcase
+      end
+      wait_idle(20000);
+    endtask
+
+    // Invalidates after memory has changed under a cached line and under a line
+    // whose read is outstanding, with other requests in flight. Requests
+    // accepted after the reply must see the new image and read both lines again.
+    static task invalidate_with_fill(bit [2:0] kind, request_t cached_request, bit [46:0] cached_line,
+                                        request_t outstanding_request, bit [46:0] outstanding_line,
+                                        int unsigned outstanding_reads, string what);
+      int unsigned cached_reads;
+      cached_reads = reads_of(cached_line);
+      loosen_in_flight();
+      change_window = 1;
+      for (int index = 0; index < 6; index++) begin
+        send(working_request($urandom_range(WORKING_REGIONS - 1, 4), $urandom_range(WORKING_PAGES - 1), 1));
+      end
+      send(retagged(cached_request));
+      invalidate(kind, 4000);
+      if (outstanding_of(outstanding_line) != 0) begin
+        fail($sformatf("%s acknowledged with the stale read of line %012h outstanding", what, outstanding_line));
+      end
+      change_window = 0;
+      end_change();
+      axi_latency_min = 10;
+      axi_latency_max = 60;
+
+      send(retagged(cached_request));
+      send(retagged(outstanding_request));
+      wait_idle(6000);
+      if (reads_of(outstanding_line) <= outstanding_reads) begin
+        fail($sformatf("%s: line %012h was not read again", what, outstanding_line));
+      end
+      if (reads_of(cached_line) <= cached_reads) begin
+        fail($sformatf("%s: cached line %012h was not read again", what, cached_line));
+      end
+    endtask
+
+    static task test_invalidate();
+      int extra;
+      int page;
+      bit [39:0] guest_page;
+      bit [46:0] cached_line;
+      bit [46:0] outstanding_line;
+      request_t cached_request;
+      request_t outstanding_request;
+
+      build_working_set(50);
+      map_cold_pages(4);
+      extra = add_region(16'h0080, 1, 20'd32);
+      map_pages(extra, 0, 32, 50);
+      program_registers();
+      warm_working_set();
+      completion_bound = 8000;
+      run_ready_percent = 80;
+
+      // guest lines
+      page = WORKING_PAGES * 1 + WORKING_PAGES + 8;
+      cached_request = working_request(0, 2, 1);
+      cached_line = guest_line(working_region[0], 2);
+      outstanding_request = make_request(working_region[1], page, 1);
+      outstanding_line = guest_line(working_region[1], page);
+      axi_latency_min = 300;
+      axi_latency_max = 500;
+      send(outstanding_request);
+      wait_line_outstanding(outstanding_line, 2000, "guest");
+      begin_change();
+      map_page(working_region[0], 2, fresh_guest_page(0), host_page_after(next_host_page, 0));
+      map_page(working_region[1], page, fresh_guest_page(1), host_page_after(next_host_page, 0));
+      invalidate_with_fill(INVALIDATE_GUEST, cached_request, cached_line, outstanding_request, outstanding_line,
+                           reads_of(outstanding_line), "guest line invalidation");
+
+      // host leaf lines; the outstanding request reads its guest line first
+      page = WORKING_PAGES * 2 + WORKING_PAGES + 20;
+      cached_request = working_request(3, 5, 1);
+      guest_page = guest_page_of(working_region[3], WORKING_PAGES * 3 + 5);
+      cached_line = leaf_line(3, guest_page);
+      outstanding_request = make_request(working_region[2], page, 1);
+      outstanding_line = leaf_line(2, guest_page_of(working_region[2], page));
+      axi_latency_min = 300;
+      axi_latency_max = 500;
+      send(outstanding_request);
+      wait_line_outstanding(outstanding_line, 3000, "host leaf");
+      begin_change();
+      host::write_leaf_entry(layout_leaf_base[3], guest_page, 1, 1, host_page_after(next_host_page, 0));
+      host::write_leaf_entry(layout_leaf_base[2], guest_page_of(working_region[2], page), 1, 1,
+                       host_page_after(next_host_page, 0));
+      invalidate_with_fill(INVALIDATE_LEAF, cached_request, cached_line, outstanding_request, outstanding_line,
+                           reads_of(outstanding_line), "host leaf invalidation");
+
+      // descriptors
+      cached_request = working_request(2, 3, 1);
+      cached_line = descriptor_line(working_region[2]);
+      outstanding_request = make_request(extra, 4, 2);
+      outstanding_line = descriptor_line(extra);
+      axi_latency_min = 300;
+      axi_latency_max = 500;
+      send(outstanding_request);
+      wait_line_outstanding(outstanding_line, 2000, "descriptor");
+      begin_change();
+      regions[working_region[2]].read = 0;
+      write_region(working_region[2]);
+      write_region(extra, 0);
+      invalidate_with_fill(INVALIDATE_DESCRIPTORS, cached_request, cached_line, outstanding_request,
+                           outstanding_line, reads_of(outstanding_line), "descriptor invalidation");
+
+      // all kinds at once, with mixed traffic and slow fills
+      axi_latency_min = 100;
+      axi_latency_max = 400;
+      for (int index = 0; index < 12; index++) begin
+        send(make_request(working_region[index % 4], WORKING_PAGES * (index % 4) + WORKING_PAGES
+                          + $urandom_range(2 * WORKING_PAGES - 3), 2));
+      end
+      wait_cycles(150);
+      begin_change();
+      for (int r = 0; r < 4; r++) begin
+        for (int index = 0; index < 4; index++) begin
+          page = WORKING_PAGES * r + WORKING_PAGES + $urandom_range(2 * WORKING_PAGES - 1);
+          map_page(working_region[r], page, fresh_guest_page(r), host_page_after(next_host_page, 0));
+          guest_page = guest_page_of(working_region[r], WORKING_PAGES * r + $urandom_range(WORKING_PAGES - 1));
+          host::write_leaf_entry(layout_leaf_base[r], guest_page, 1, 1, host_page_after(next_host_page, 0));
+        end
+      end
+      regions[working_region[2]].read = 1;
+      write_region(working_region[2]);
+      loosen_in_flight();
+      change_window = 1;
+      for (int index = 0; index < 10; index++) begin
+        send(working_request($urandom_range(3), $urandom_range(3 * WORKING_PAGES - 1), 1));
+      end
+      invalidate(INVALIDATE_DESCRIPTORS | INVALIDATE_GUEST | INVALIDATE_LEAF, 4000);
+      change_window = 0;
+      end_change();
+      axi_latency_min = 10;
+      axi_latency_max = 60;
+      for (int index = 0; index < 60; index++) begin
+        send(working_request($urandom_range(3), $urandom_range(3 * WORKING_PAGES - 4), 4));
+      end
+      wait_idle(10000);
+    endtask
+
+    static task test_inval_drain();
+      request_t held;
+      request_t early;
+      request_t late;
+      int revoked;
+      int id;
+      reply_t reply;
+      bit [46:0] line;
+      int unsigned reads_before;
+
+      build_working_set(50);
+      revoked = add_region(16'h0090, 0, 20'd8);
+      map_pages(revoked, 0, 8, 50);
+      program_registers();
+      warm_working_set();
+      completion_bound = 8000;
+
+      // A translation held in the walker by run_ready. A request accepted
+      // before the invalidation reaches the core may see either image, one
+      // presented after it waits for the drain and sees the new image.
+      run_hold = 1;
+      held = working_request(0, 4, 4);
+      send(held);
+      wait_cycles(100);
+      if (completion_cycle.exists(int'(held.tag))) begin
+        fail("the held request completed with run_ready low");
+      end
+      begin_change();
+      for (int page = 4; page < 8; page++) begin
+        host::write_leaf_entry(layout_leaf_base[0], guest_page_of(working_region[0], page), 1, 1,
+                         host_page_after(next_host_page, 0));
+      end
+      change_window = 1;
+      early = retagged(held);
+      send(early);
+      wait_accepted(early);
+      id = ring_request(1, REG_INVALIDATE, {29'h0, INVALIDATE_LEAF});
+      wait_ring_cycles(30);
+      change_window = 0;
+      drain_tag = int'(early.tag);
+      drain_watch = 1;
+      late = retagged(held);
+      send(late);
+      wait_ring_cycles(30);
+      if (ring_replies.size() != 0 || ring_waiting.size() != 1) begin
+        fail("invalidation acknowledged while a request still holds its descriptors");
+      end
+      run_hold = 0;
+      ring_wait(id, reply, 2000);
+      if (reply.flit.status != RING_OK) begin
+        fail($sformatf("invalidation answered with status %0d", reply.flit.status));
+      end
+      shadow_register_write(REG_INVALIDATE, {29'h0, INVALIDATE_LEAF});
+      if (!completion_cycle.exists(drain_tag) || completion_cycle[drain_tag] > reply.core_cycle) begin
+        fail("invalidation acknowledged before the requests ahead of it drained");
+      end
+      drain_watch = 0;
+      end_change();
+      send(retagged(held));
+      wait_idle();
+
+      // a descriptor read across a descriptor invalidation
+      axi_latency_min = 400;
+      axi_latency_max = 600;
+      line = descriptor_line(revoked);
+      reads_before = reads_of(line);
+      send(make_request(revoked, 1, 2));
+      wait_line_outstanding(line, 2000, "descriptor");
+      write_region(revoked, 0);
+      retarget_in_flight();
+      invalidate(INVALIDATE_DESCRIPTORS, 4000);
+      axi_latency_min = 10;
+      axi_latency_max = 60;
+      send(make_request(revoked, 3, 1));
+      wait_idle();
+      if (reads_of(line) != reads_before + 2) begin
+        fail($sformatf("a request behind a stale descriptor read made %0d reads of its line, expected 2",
+                       reads_of(line) - reads_before));
+      end
+    endtask
+
+    static task test_retry_storm();
+      int storm [64];
+      int hazard [3];
+      for (int vf = 0; vf < 4; vf++) begin
+        use_vf(vf);
+      end
+      for (int index = 0; index < 64; index++) begin
+        storm[index] = add_region(16'h0100 + 16'(index), index % 4, 20'd4);
+        map_pages(storm[index], 0, 4, 50);
+      end
+      program_registers();
+      completion_bound = 30000;
+
+      // Fill the descriptor cache alone: a zero length ends in the bounds check.
+      for (int index = 0; index < 64; index++) begin
+        send(raw_request(regions[storm[index]].vf, regions[storm[index]].key, page_va(storm[index], 0), 32'd0));
+      end
+      wait_idle();
+
+      axi_latency_min = 40;
+      axi_latency_max = 250;
+      axi_arready_stall_percent = 25;
+      for (int round = 0; round < 2; round++) begin
+        for (int index = 0; index < 64; index++) begin
+          send(make_request(storm[index], 0, 1));
+        end
+        wait_idle(40000);
+        invalidate(INVALIDATE_GUEST | INVALIDATE_LEAF, 4000);
+      end
+
+      // Fills against lookups of the same set. Three one-page regions whose
+      // guest lines and leaf lines all fall in set 0 of bank 0: two are
+      // cached, and the third misses while lookups of the first two stream
+      // through stages T and D, so its fills evict a way that is being read.
+      for (int index = 0; index < 3; index++) begin
+        hazard[index] = add_region(16'h0180 + 16'(index), 0, 20'd1);
+        map_page(hazard[index], 0, 40'h2000 * 40'(index + 1), host_page_after(next_host_page, 0));
+      end
+      axi_latency_min = 20;
+      axi_latency_max = 40;
+      axi_arready_stall_percent = 0;
+      send(make_request(hazard[0], 0, 1));
+      send(make_request(hazard[1], 0, 1));
+      wait_idle();
+      axi_latency_min = 150;
+      axi_latency_max = 250;
+      send(make_request(hazard[2], 0, 1));
+      for (int index = 0; index < 600; index++) begin
+        send(make_request(hazard[index % 2], 0, 1));
+      end
+      wait_idle(40000);
+      send(make_request(hazard[2], 0, 1));
+      send(make_request(hazard[0], 0, 1));
+      send(make_request(hazard[1], 0, 1));
+      wait_idle();
+    endtask
+
+    static task test_core_reset();
+      int cold;
+      int id;
+      int waited;
+      reply_t reply;
+      bit [1:0] status;
+      bit [31:0] read_data;
+      bit [39:0] guest_page;
+
+      build_working_set(50);
+      map_cold_pages(WORKING_REGIONS);
+      cold = add_region(16'h00A0, 2, 20'd8);
+      map_pages(cold, 0, 8, 50);
+      program_registers();
+      warm_working_set();
+      completion_bound = 10000;
+
+      // slow fabric with misses in flight
+      axi_latency_min = 3000;
+      axi_latency_max = 4000;
+      run_ready_percent = 70;
+      for (int index = 0; index < 24; index++) begin
+        if (index % 3 == 0) begin
+          send(working_request(index % WORKING_REGIONS, $urandom_range(WORKING_PAGES - 2), 2));
+        end else begin
+          send(working_request(index % WORKING_REGIONS, WORKING_PAGES + $urandom_range(2 * WORKING_PAGES - 3), 3));
+        end
+      end
+      send(make_request(cold, 0, 2));
+      id = ring_request(1, REG_INVALIDATE, {29'h0, INVALIDATE_GUEST});
+      wait_ring_cycles(20);
+      if (axi_outstanding < 6) begin
+        fail($sformatf("only %0d reads outstanding before the core reset", axi_outstanding));
+      end
+
+      // The beats in flight carry the old image, and the new one differs in every line they read.
+      for (int r = 0; r < WORKING_REGIONS; r++) begin
+        for (int page = WORKING_PAGES; page < 3 * WORKING_PAGES; page++) begin
+          guest_page = guest_page_of(working_region[r], WORKING_PAGES * r + page);
+          host::write_leaf_entry(layout_leaf_base[r % 4], guest_page, 1, 1, host_page_after(next_host_page, 0));
+          map_page(working_region[r], WORKING_PAGES * r + page, fresh_guest_page(r % 4),
+                   host_page_after(next_host_page, 0));
+        end
+      end
+      regions[cold].first_vpage = regions[cold].first_vpage + 36'd1;
+      write_region(cold);
+
+      core_reset_assert();
+      send_queue.delete();
+      send(working_request(0, 1, 1));
+      ring_wait(id, reply, 100);
+      if (reply.flit.status != RING_CORE_RESET) begin
+        fail($sformatf("access in progress at the core reset answered with status %0d", reply.flit.status));
+      end
+      ring_access(1, REG_NENT, 32'h0000_0055, status, read_data);
+      if (status != RING_CORE_RESET) begin
+        fail($sformatf("register write during the core reset answered with status %0d", status));
+      end
+      axi_latency_min = 10;
+      axi_latency_max = 40;
+      core_reset_release();
+      wait_core_running();
+      wait_cycles(2);
+      wait_ring_cycles(RING_CORE_RESET_CYCLES + 1);
+      if (first_edge_acceptances != 1) begin
+        fail("no request was held on the port across the end of the core reset");
+      end
+      if (axi_orphan_reads == 0) begin
+        fail("no read stayed outstanding across the core reset");
+      end
+
+      // registers are back at their reset values
+      register_check(REG_NENT);
+      register_check(REG_RTB_LO);
+      register_check(REG_VF_BASE + 12'd1);
+      program_registers();
+      if (axi_orphan_reads == 0) begin
+        fail("the reads from before the core reset returned before the new requests");
+      end
+      for (int r = 0; r < WORKING_REGIONS; r++) begin
+        send(working_request(r, WORKING_PAGES, 2 * WORKING_PAGES));
+      end
+      send(make_request(cold, 1, 2));
+      wait_idle(20000);
+      waited = 0;
+      while (axi_orphan_reads != 0) begin
+        if (waited >= 10000) begin
+          fail("reads from before the core reset never returned");
+        end
+        @(posedge clk);
+        waited++;
+      end
+      for (int r = 0; r < WORKING_REGIONS; r++) begin
+        send(working_request(r, WORKING_PAGES, 2 * WORKING_PAGES));
+        send(working_request(r, 0, WORKING_PAGES));
+      end
+      send(make_request(cold, 1, 2));
+      wait_idle(8000);
+    endtask
+
+    static task test_ring_reset();
+      int id;
+      reply_t reply;
+
+      build_working_set(50);
+      map_cold_pages(WORKING_REGIONS);
+      program_registers();
+      warm_working_set();
+      axi_latency_min = 50;
+      axi_latency_max = 200;
+      run_ready_percent = 80;
+      wr_gap_percent = 30;
+      completion_bound = 10000;
+
+      for (int index = 0; index < 150; index++) begin
+        send(working_request($urandom_range(WORKING_REGIONS - 1), $urandom_range(3 * WORKING_PAGES - 3), 3));
+      end
+      wait_cycles(300);
+
+      // A pending invalidation keeps the access open while the ring resets.
+      run_hold = 1;
+      id = ring_request(1, REG_INVALIDATE, {29'h0, INVALIDATE_LEAF});
+      wait_ring_cycles(15);
+      if (ring_waiting.size() != 1) begin
+        fail("the invalidation was answered before the ring reset");
+      end
+      #3.0;
+      ring_rst_n = 0;
+      wait_ring_cycles(RING_RESET_EDGES + 1);
+      ring_waiting.delete();
+      wait_ring_cycles(5);
+      #3.0;
+      ring_rst_n = 1;
+      id = ring_request(0, REG_ID, '0, 1);
+      wait_ring_cycles(10);
+      if (ring_restart_sends != 1) begin
+        fail("the access after the ring reset was not sent in the first cycle");
+      end
+      run_hold = 0;
+      ring_wait(id, reply, 2000);
+      if (reply.flit.status != RING_OK || reply.flit.data != ID_VALUE) begin
+        fail($sformatf("access after the ring reset answered %016h", reply.flit));
+      end
+
+      // core traffic and registers are untouched
+      for (int index = 0; index < 50; index++) begin
+        send(working_request($urandom_range(WORKING_REGIONS - 1), $urandom_range(3 * WORKING_PAGES - 3), 3));
+      end
+      wait_idle(20000);
+      register_check(REG_RTB_LO);
+      register_check(REG_RTB_HI);
+      register_check(REG_NENT);
+      register_check(REG_VF_BASE + 12'd7);
+      invalidate(INVALIDATE_LEAF);
+
+      // ring reset, then core reset while the ring side is still in reset
+      for (int index = 0; index < 40; index++) begin
+        send(working_request($urandom_range(WORKING_REGIONS - 1), $urandom_range(3 * WORKING_PAGES - 3), 3));
+      end
+      run_hold = 1;
+      id = ring_request(1, REG_INVALIDATE, {29'h0, INVALIDATE_GUEST});
+      wait_ring_cycles(10);
+      #3.0;
+      ring_rst_n = 0;
+      wait_ring_cycles(RING_RESET_EDGES + 1);
+      ring_waiting.delete();
+      core_reset_assert();
+      send_queue.delete();
+      run_hold = 0;
+      wait_ring_cycles(5);
+      #3.0;
+      ring_rst_n = 1;
+      wait_ring_cycles(2);
+      core_reset_release();
+      wait_core_running();
+      wait_ring_cycles(RING_CORE_RESET_CYCLES + 1);
+      register_check(REG_NENT);
+      program_registers();
+
+      // core reset, then ring reset with an access in the station
+      core_reset_assert();
+      wait_ring_cycles(3);
+      id = ring_request(0, REG_NENT, '0);
+      wait_ring_cycles(1);
+      #3.0;
+      ring_rst_n = 0;
+      wait_ring_cycles(RING_RESET_EDGES + 1);
+      ring_waiting.delete();
+      foreach (ring_replies[index]) begin
+        if (ring_replies[index].flit.status != RING_CORE_RESET) begin
+          fail($sformatf("access during the core reset answered %016h", ring_replies[index].flit));
+        end
+      end
+      ring_replies.delete();
+      wait_ring_cycles(2);
+      core_reset_release();
+      wait_ring_cycles(2);
+      #3.0;
+      ring_rst_n = 1;
+      wait_core_running();
+      wait_ring_cycles(RING_CORE_RESET_CYCLES + 1);
+      register_check(REG_NENT);
+      program_registers();
+      for (int index = 0; index < 20; index++) begin
+        send(working_request($urandom_range(WORKING_REGIONS - 1), $urandom_range(3 * WORKING_PAGES - 3), 3));
+      end
+      wait_idle();
+    endtask
+
+    static task test_idle_reset();
+      bit [46:0] lines [3];
+      int unsigned reads_before [3];
+      request_t request;
+      int region;
+
+      build_working_set(50);
+      program_registers();
+      warm_working_set();
+      wait_cycles(200);
+
+      region = working_region[5];
+      request = working_request(5, 9, 1);
+      lines[0] = descriptor_line(region);
+      lines[1] = guest_line(region, WORKING_PAGES * 5 + 9);
+      lines[2] = leaf_line(regions[region].vf, guest_page_of(region, WORKING_PAGES * 5 + 9));
+      for (int index = 0; index < 3; index++) begin
+        reads_before[index] = reads_of(lines[index]);
+      end
+
+      core_reset_assert();
+      send(working_request(5, 9, 1));
+      wait_ring_cycles(6);
+      core_reset_release();
+      wait_core_running();
+      wait_idle();
+      wait_ring_cycles(RING_CORE_RESET_CYCLES + 1);
+      if (first_edge_acceptances != 1) begin
+        fail("no request was held on the port across the end of the core reset");
+      end
+      program_registers();
+      send(request);
+      wait_idle();
+      for (int index = 0; index < 3; index++) begin
+        if (reads_of(lines[index]) != reads_before[index] + 1) begin
+          fail($sformatf("line %012h (%s) read %0d times after the core reset, expected once", lines[index],
+                         index == 0 ? "descriptor" : index == 1 ? "guest line" : "host leaf",
+                         reads_of(lines[index]) - reads_before[index]));
+        end
+      end
+    endtask
+
+    static task send_flit(flit_t flit);
+      transmit_t entry;
+      entry.flit = flit;
+      entry.at_restart = 0;
+      entry.idle = 0;
+      ring_transmit.push_back(entry);
+    endtask
+
+    static task send_ring_gap();
+      transmit_t entry;
+      entry.flit = '0;
+      entry.at_restart = 0;
+      entry.idle = 1;
+      ring_transmit.push_back(entry);
+    endtask
+
+    static function flit_t passing_flit(int index);
+      flit_t flit;
+      flit = {$urandom(), $urandom()};
+      flit.station = 8'h10 + 8'(index % 16);
+      return flit;
+    endfunction
+
+    static task test_ring_pipelined();
+      int first;
+      int id;
+      reply_t reply;
+      flit_t flit;
+      bit [1:0] status;
+      bit [31:0] read_data;
+      longint slot;
+      bit [11:0] bad [5];
+
+      use_vf(3);
+      program_registers(17'd300);
+
+      // register map
+      register_check(REG_ID);
+      register_check(REG_RTB_LO);
+      register_check(REG_RTB_HI);
+      register_check(REG_NENT);
+      register_check(REG_INVALIDATE);
+      register_check(REG_FAULT);
+      for (int address = 12; address < 16; address++) begin
+        register_check(REG_VF_BASE + 12'(address));
+      end
+      register_check(REG_VF_BASE + 12'd127);
+      ring_access(0, REG_STATUS, '0, status, read_data);
+      if (status != RING_OK || read_data[1:0] != 2'b01) begin
+        fail($sformatf("STATUS reads %08h with status %0d at idle", read_data, status));
+      end
+      register_write(REG_RTB_LO, 32'hFFFF_FFFF);
+      register_write(REG_RTB_HI, 32'hFFFF_FFFF);
+      register_write(REG_NENT, 32'hFFFF_FFFF);
+      for (int address = 40; address < 44; address++) begin
+        register_write(REG_VF_BASE + 12'(address), 32'hFFFF_FFFF);
+      end
+      register_check(REG_RTB_LO);
+      register_check(REG_RTB_HI);
+      register_check(REG_NENT);
+      for (int address = 40; address < 44; address++) begin
+        register_check(REG_VF_BASE + 12'(address));
+      end
+      bad = '{12'h007, 12'h0FF, 12'h180, 12'h7FF, 12'hFFF};
+      foreach (bad[index]) begin
+        register_check(bad[index]);
+        ring_access(1, bad[index], 32'h1234_5678, status, read_data);
+        if (status != RING_BAD_ADDRESS) begin
+          fail($sformatf("write to %03h answered with status %0d", bad[index], status));
+        end
+      end
+      register_write(REG_INVALIDATE, 32'h0000_0007);
+      register_write(REG_ID, 32'h0BAD_0BAD);
+      register_write(REG_STATUS, 32'hFFFF_FFFF);
+      register_write(REG_FAULT, 32'hFFFF_FFFF);
+      register_check(REG_ID);
+      register_check(REG_FAULT);
+
+      // forwarding, back to back and with gaps; replies of this station pass too
+      for (int index = 0; index < 60; index++) begin
+        flit = {$urandom(), $urandom()};
+        if (index % 10 == 9) begin
+          flit.station = STATION_ID;
+          flit.reply = 1;
+        end else if (flit.station == STATION_ID) begin
+          flit.station = flit.station + 8'd1;
+        end
+        send_flit(flit);
+        if ($urandom_range(3) == 0) begin
+          wait_ring_drained();
+          wait_ring_cycles($urandom_range(3, 1));
+        end
+      end
+      wait_ring_drained();
+      wait_ring_cycles(4);
+
+      // a second access while one is pending gets a busy reply in its own slot
+      first = ring_request(1, REG_NENT, 32'd77);
+      void'(ring_request(1, REG_NENT, 32'd99));
+      ring_wait(first, reply);
+      if (reply.flit.status != RING_OK) begin
+        fail($sformatf("first of two accesses answered with status %0d", reply.flit.status));
+      end
+      shadow_register_write(REG_NENT, 32'd77);
+      register_check(REG_NENT);
+      first = ring_request(0, REG_ID, '0);
+      void'(ring_request(0, REG_NENT, '0));
+      ring_wait(first, reply);
+      if (reply.flit.status != RING_OK || reply.flit.data != ID_VALUE) begin
+        fail($sformatf("first of two reads answered %016h", reply.flit));
+      end
+
+      // A reply waits behind passing flits and takes the first free slot.
+      id = ring_request(0, REG_ID, '0);
+      for (int index = 0; index < 40; index++) begin
+        send_flit(passing_flit(index));
+      end
+      wait_ring_drained();
+      slot = ring_last_driven_cycle + 3;
+      ring_wait(id, reply, 200);
+      if (reply.cycle != slot) begin
+        fail($sformatf("reply behind a train left in ring cycle %0d, expected %0d", reply.cycle, slot));
+      end
+      wait_ring_cycles(4);
+
+      id = ring_request(0, REG_NENT, '0);
+      for (int index = 0; index < 40; index++) begin
+        if (index == 24) begin
+          send_ring_gap();
+        end
+        send_flit(passing_flit(index));
+      end
+      wait_ring_drained();
+      slot = ring_idle_cycle + 2;
+      ring_wait(id, reply, 200);
+      if (reply.cycle != slot) begin
+        fail($sformatf("reply left in ring cycle %0d, the free slot in the train was %0d", reply.cycle, slot));
+      end
+      wait_ring_cycles(4);
+    endtask
+
+  endclass
+
+  // MAIN
+  initial begin
+    string test;
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    next_host_page = 40'h8_1000_0000;
+    for (int vf = 0; vf < 32; vf++) begin
+      layout_used[vf] = 0;
+      layout_enable[vf] = 0;
+      layout_leaf_base[vf] = '0;
+      layout_leaf_size[vf] = '0;
+      next_guest_line[vf] = 0;
+    end
+    reset_registers();
+    if (!$value$plusargs("test=%s", test)) begin
+      fail("no +test given");
+    end
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    bench::power_up();
+    case (test)
+      "workload": bench::test_workload();
+      "latency": bench::test_latency();
+      "random_hits": bench::test_random_hits();
+      "misses": bench::test_misses();
+      "faults": bench::test_faults();
+      "invalidate": bench::test_invalidate();
+      "inval_drain": bench::test_inval_drain();
+      "retry_storm": bench::test_retry_storm();
+      "core_reset": bench::test_core_reset();
+      "ring_reset": bench::test_ring_reset();
+      "idle_reset": bench::test_idle_reset();
+      "ring_pipelined": bench::test_ring_pipelined();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    bench::wait_idle();
+    if (ring_waiting.size() != 0 || ring_forwards.size() != 0 || ring_transmit.size() != 0) begin
+      fail("ring accesses left without replies at the end of the test");
+    end
+    $display("%s: %0d requests, %0d pages, %0d cycles", test, completed_requests, completed_pages, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
