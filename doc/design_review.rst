@@ -9,8 +9,9 @@ show. Every finding was accepted, and the Tongariro-MTT specification carries
 each fix. A serious finding gives wrong results, stops progress or misses a
 target. A minor one takes away margin that another budget needs.
 
-Each finding names the bench run (``+test=NAME``) or flow run that covers it.
-None of these runs has been made yet.
+Each finding names the model, bench (``+test=NAME``) or flow run that covers
+it. The Murphi model runs are entered below, from the Bank protocol and pipeline
+models, section Results. No bench or flow result is recorded here yet.
 
 Findings on the plan
 ====================
@@ -35,7 +36,7 @@ Findings on the plan
        looks ahead to pair lookups for two different banks.
      - ``+test=workload`` (at least 0.95 pages per cycle),
        ``+test=random_hits`` (prints its rate)
-     - not yet run
+     - not recorded
    * - O2
      - Banks 0 and 2 both hold responses and the west arbiter grants bank 0.
        Bank 2 must refuse the lookup reaching its tag SRAM in the same cycle,
@@ -47,18 +48,20 @@ Findings on the plan
      - ``+test=random_hits``, ``+test=misses`` (no lost or repeated
        response), flat timing script (no path from a response grant to a
        tag SRAM address)
-     - not yet run
+     - not recorded
    * - O3
      - A lookup of line A reads the tags of set 5 and hits way 0. In the next
        cycle a fill of line B takes way 0, and in D the lookup reads B's data,
        giving four pages of another VM's memory. The mirror case reads a line
        twice.
      - serious
-     - A fill never writes a set that a lookup in T or D is reading, and the
-       MSHR match includes a fill completing in the same cycle.
-     - ``make model`` (pipeline model), ``+test=retry_storm``,
-       ``+test=misses``
-     - not yet run
+     - A fill never writes a set that a lookup in T or D is reading, and an
+       MSHR is freed only after its waiters are answered. A lookup that joins
+       at the edge its line's fill arrives is kept.
+     - ``make model`` (bank_pipeline: fills against lookups in T and D, joins
+       at the fill's edge, FIFO writes and credit, invalidation at the write),
+       ``+test=retry_storm``, ``+test=misses``
+     - bank_pipeline passes (1,311,025 states, 54 s), bench not recorded
    * - O4
      - A deregistered region whose table entry is invalid or carries another
        key. The fill writes it, the replay misses again and reads again
@@ -69,7 +72,7 @@ Findings on the plan
        the fetched descriptor does not match, so the replay hits and ends in
        a key fault.
      - ``+test=faults`` (invalid and foreign descriptors end in status 1)
-     - not yet run
+     - not recorded
    * - O5
      - A single-page hit held a context for about 13 cycles, so 8 contexts
        gave 0.62 pages per cycle, while four MSHRs per bank capped misses at
@@ -81,7 +84,7 @@ Findings on the plan
        retry.
      - ``+test=workload`` at ``WALK_CONTEXTS`` 8 and at the chosen value,
        ``+test=misses`` (pages in flight grow with ``WALK_CONTEXTS``)
-     - not yet run
+     - not recorded
    * - L1
      - A host leaf line is being read when the hypervisor changes the entry
        and invalidates. The old fill then installs the old entry, and a lookup
@@ -90,8 +93,11 @@ Findings on the plan
      - An invalidation marks busy MSHRs and the walker's descriptor read
        stale. A stale fill answers only the lookups already waiting and
        installs nothing. The acknowledgement waits for every stale fill.
-     - ``make model`` (protocol model), ``+test=invalidate``
-     - not yet run
+     - ``make model`` (bank_protocol: stale and error fills, invalidation at
+       any time, ID reuse, one MSHR per line, with two ways and with one),
+       ``+test=invalidate``
+     - bank_protocol passes (4,307,482 states, 69 s, and 2,667,291 states,
+       41 s with one way), bench not recorded
    * - L2
      - A read is outstanding when ``rst_n`` pulses. After the reset its ARID
        is reused, the old beat arrives first and is installed as the new
@@ -102,7 +108,7 @@ Findings on the plan
        reuses no ARID that still has an old read outstanding.
      - ``+test=core_reset`` (slow fabric, a request needing a fill in the
        first cycle after reset)
-     - not yet run
+     - not recorded
    * - L3
      - A port gated by an asynchronously asserted copy of reset changes
        ``wr_ready`` and ``run_valid`` between clock edges. On release it opens
@@ -114,7 +120,7 @@ Findings on the plan
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=idle_reset``
        (an access in the first cycle after each reset, no handshake while in
        reset)
-     - not yet run
+     - not recorded
    * - L4
      - A core reset while a bank is idle gives its gated flops no clock edge.
        Valid bits and MSHRs keep their old state, and the first lookup after
@@ -124,7 +130,7 @@ Findings on the plan
        checked for it.
      - ``+test=idle_reset`` on the RTL and on the netlist of the first
        synthesis
-     - not yet run
+     - not recorded
    * - L5
      - A host leaf fill returns SLVERR and is installed with invalid entries,
        so later requests through the line fault until an invalidation. A
@@ -135,7 +141,7 @@ Findings on the plan
        A descriptor read error ends its request with status 5 and no replay.
      - ``+test=faults`` (SLVERR and DECERR on each fill kind, then a good
        access to the same line)
-     - not yet run
+     - not recorded
    * - B1
      - At 46% the first walker outline held 2,592 um2 of cells, less than the
        scan flops of 16 contexts of four 85-bit slots and the VF table alone
@@ -148,7 +154,7 @@ Findings on the plan
        first synthesis.
      - first synthesis (area per partition), placement of each level
        (utilization)
-     - not yet run
+     - not recorded
    * - B2
      - Partitions at 230 and 290 ps of internal insertion both passed a 300
        ps cap, giving 130 ps of flat skew. The top's fill register, fed from
@@ -159,7 +165,7 @@ Findings on the plan
        arrival is the target less its internal mean, and the top's register
        groups are delayed to the target.
      - flat timing script (skew, insertion, hold at FF across the hierarchy)
-     - not yet run
+     - not recorded
    * - B3
      - Shares of 35%, 30% and 35% filled the period and left nothing for OCV
        on the top's clock branches and the spread of pin arrivals, so the top
@@ -167,7 +173,7 @@ Findings on the plan
      - minor
      - The top keeps 27% (245 ps) and 3% is reserved.
      - flat timing script
-     - not yet run
+     - not recorded
    * - B4
      - At 1.0 to 1.2 W/mm2 with bumps on a 50 um grid the top grid drops 1.7
        to 2.0% against a 2.0% share, while a partition drops about 0.2%
@@ -176,14 +182,14 @@ Findings on the plan
      - 2.5% for the top's grid and 0.5% inside a partition, with the bumps
        fed along the straps under each pad.
      - signoff ir at each level
-     - not yet run
+     - not recorded
    * - B5
      - The 12 um west mouth holds 218 pins on M4 and M6 at two-track spacing,
        ten fewer than the 228 work request and run descriptor pins.
      - minor
      - One-track spacing for these pins.
      - placement of each level (pin check), global route of the top
-     - not yet run
+     - not recorded
 
 
 Findings on the revised plan
@@ -209,9 +215,12 @@ write-protection ECO and the ring station through their own cases.
      - serious
      - While a fill waits the bank holds ``lk_ready`` low until T and D are
        empty, then writes the fill and answers its waiters. The fill finishes
-       in bounded time.
-     - ``+test=retry_storm``
-     - not yet run
+       in bounded time. In the pipeline model (two MSHRs of two waiters) the
+       MSHR is freed at the latest nine edges after it takes its fill, not
+       counting edges at which the FIFO is full and ``rsp_ready`` is low. At
+       full size the same steps give about 50 cycles (estimate).
+     - ``make model`` (bank_pipeline, fill bound), ``+test=retry_storm``
+     - bank_pipeline passes, bench not recorded
    * - R2
      - An invalidation acknowledged as soon as the caches were cleared, while
        page slots or an open run still held translations from before it.
@@ -220,7 +229,7 @@ write-protection ECO and the ring station through their own cases.
        only when every accepted request has had its last descriptor taken and
        no stale fill or descriptor read is outstanding.
      - ``+test=inval_drain``
-     - not yet run
+     - not recorded
    * - R3
      - A descriptor read in flight across an invalidation returns after it
        and reinstalls a region that software has just revoked.
@@ -229,7 +238,7 @@ write-protection ECO and the ring station through their own cases.
        request reads the descriptor again, and the acknowledgement waits for
        the stale read.
      - ``+test=inval_drain``
-     - not yet run
+     - not recorded
    * - R4
      - The write-protection ECO could need more than 300 instances: a write
        flop per slot (64), their checks and a 64-to-1 select of the VF
@@ -240,7 +249,7 @@ write-protection ECO and the ring station through their own cases.
        in the Tongariro-MTT specification, section ECO readiness, and the
        route to fit the limit is to be settled before netlist freeze.
      - write-protection ECO on the frozen database (instance count)
-     - not yet run
+     - not recorded
    * - R5
      - A second ring access arriving while one is pending, or a reply meeting
        a flit that must be forwarded, had nowhere to go.
@@ -250,4 +259,4 @@ write-protection ECO and the ring station through their own cases.
        arrived in, and the station's reply waits in a one-entry buffer behind
        forwarded flits.
      - ``+test=ring_pipelined``
-     - not yet run
+     - not recorded

@@ -340,17 +340,17 @@ Requests and checks
 Every work request produces at least one descriptor. The front end checks each
 request in this order, and the first check that fails decides the status:
 
-1. Key fault (1) when key[23:8] is not below NENT (no read is made), or the
-   descriptor is invalid, or its key differs in any of the 24 bits, or its VF
-   differs.
-2. Bounds fault (2) when ``len`` is 0, or [va, va + len) is not inside
+1. Key fault (1) when key[23:8] is not below NENT. No read is made.
+2. Bus error (5) when the descriptor read returned an AXI error. The request is
+   not retried and nothing is cached.
+3. Key fault (1) when the descriptor is invalid, or its key differs in any of
+   the 24 bits, or its VF differs.
+4. Bounds fault (2) when ``len`` is 0, or [va, va + len) is not inside
    [first_vpage x 4096, (first_vpage + npages) x 4096). The sum is taken
    without overflow.
-3. Key fault (1) when the VF's enable bit is 0. Otherwise access fault (3) when
+5. Key fault (1) when the VF's enable bit is 0. Otherwise access fault (3) when
    ``write`` is 1 and the region has no write right, or ``write`` is 0 and the
    region has no read right.
-4. Bus error (5) when the descriptor read returned an AXI error. The request is
-   not retried and nothing is cached.
 
 A request that fails a check issues no lookup and produces one descriptor with
 ``addr`` = va, ``len`` = 0, the status, ``last`` = 1 and the tag.
@@ -506,15 +506,18 @@ The station behaves as follows.
 
 - A flit for another station, and any reply flit, is forwarded unchanged on
   ``ring_out`` exactly one ``ring_clk`` cycle after it arrived.
-- A request flit for ``STATION_ID`` is removed from the ring. The station holds
-  the access from then until its reply has left.
-- A request that arrives while the station holds an access is answered with
-  status 2 and not performed. The busy reply goes out in the slot the request
-  arrived in, one cycle later.
-- The reply of a held access goes out when the access has finished, in the
-  first cycle in which no forwarded flit or busy reply needs ``ring_out``. It
-  waits in a one-entry buffer until then.
-- Read data of a reply that is not status 0 is don't care.
+- A request flit for ``STATION_ID`` is removed from the ring. If the station
+  already holds an access, the request is answered with status 2. Otherwise, if
+  the core is in reset, it is answered with status 1. Either reply goes out at
+  once, in the slot the request frees (one cycle later), and the request is not
+  performed.
+- Any other request for ``STATION_ID`` becomes the held access, from its
+  arrival until its reply has left.
+- The reply of the held access goes out when the access has finished, in the
+  first cycle in which no forwarded flit or refusal needs ``ring_out``. It
+  waits until then in a one-entry buffer, which holds only this reply.
+- The reply's data field is the read data of a performed read. Every other
+  reply (a write, or any status other than 0) echoes the request's data field.
 
 The ring master must keep one access outstanding on the whole ring until its
 reply returns. Under that rule the station never answers busy, and the busy
@@ -596,7 +599,8 @@ Resets
 ======
 
 Each reset must last at least four ``ring_clk`` cycles with both clocks
-running. While the logic behind a port is in reset the port takes no transfer.
+running, and the ring station recovers from a reset only with a ``clk`` period
+below about 7 ns. While the logic behind a port is in reset the port takes no transfer.
 
 .. list-table::
    :header-rows: 1
@@ -634,13 +638,16 @@ AXI port does not reuse an ID whose read was issued before the reset until that
 read's beat has arrived. With ``m_axi_aresetn`` the fabric is reset too, and
 nothing issued before is expected back.
 
-The partitions leave reset on the fourth ``clk`` edge at which ``rst_n`` is
-high, counting the edge that first samples it (two synchronizer flops and two
-reset registers), and ``wr_ready`` can rise from then on. A sender may hold a
-request on the port from the first cycle after ``rst_n`` rises. The ring side
-leaves reset within three ``ring_clk`` cycles after ``ring_rst_n`` rises, and
-flits arriving before then may be dropped. An access that arrives within four
-``ring_clk`` cycles after ``rst_n`` rises may still be answered with status 1.
+Edges are counted from the first edge that samples the reset input's new
+level. The core is in reset from the fourth ``clk`` edge after ``rst_n`` falls
+to the fourth edge after it rises (two synchronizer flops, the top's register
+for each partition and the partition's own register). ``wr_ready`` rises at the
+fifth edge after ``rst_n`` rises, so a request held on the port is taken at the
+sixth edge at the earliest. A sender may hold a request on the port from the
+first cycle after ``rst_n`` rises. Ring accesses may be answered with status 1
+for up to four ``ring_clk`` cycles after ``rst_n`` rises. After a ring reset the
+first access may be sent on the third ``ring_clk`` edge after ``ring_rst_n``
+rises, and flits sent before then may be dropped.
 
 A ring reset drops the access that the station holds, and no reply is sent. The
 access may or may not have taken effect in the core. If it had already reached
@@ -665,16 +672,21 @@ Concurrent cases
    * - Two lookups of one line missing in consecutive cycles
      - The second joins the MSHR that the first allocated. One read is made.
    * - A fill against lookups in stages T and D
-     - The bank stops taking lookups (``lk_ready`` low). The lookups in T and
-       D finish against the cache as it was before the fill. One that misses
-       on the filling line joins its MSHR, or gets a retry when the MSHR's
-       four waiter entries are taken. The fill is then written, its waiters
-       are answered and ``lk_ready`` rises. Later lookups see the line.
+     - The bank stops taking lookups (``lk_ready`` low), though one more can
+       be taken in the cycle after the fill arrives. The lookups already
+       taken finish against the cache as it was before the fill. One that
+       misses on the filling line joins its MSHR, even at the edge the fill
+       arrives, or gets a retry when the MSHR's four waiter entries are
+       taken. The fill is then written, its waiters are answered and
+       ``lk_ready`` rises. Later lookups see the line. Error and stale fills
+       take the same steps and write nothing.
    * - An invalidation against outstanding fills
-     - Busy MSHRs of the named kind become stale. A stale fill answers its
-       waiters with its data (or an error) and installs nothing. A later miss
-       on the line allocates a new MSHR, so a second read of the line can be
-       outstanding. The reply waits until every stale fill has returned.
+     - Busy MSHRs of the named kind become stale, including those whose data
+       has arrived and is not yet written. A stale fill answers its waiters
+       with its data (or an error) and installs nothing, and so does a fill
+       written at the invalidation's edge. A later miss on the line allocates
+       a new MSHR, so a second read of the line can be outstanding. The reply
+       waits until every stale fill has returned.
    * - A retry against a fill
      - The walker issues the lookup again, in an order that is free. While
        the fill is pending the lookup joins it or is retried again, and after
@@ -696,7 +708,9 @@ Concurrent cases
    * - A ring access during a core reset
      - Answered with status 1 and not performed. An access in progress when
        the core reset begins is answered with status 1, and any effect it had
-       is cleared by the reset.
+       is cleared by the reset. An access still requested across the end of
+       the core reset is answered with status 1 and not performed, and the
+       core starts an access only after it has seen the request low.
    * - Core reset, then ring reset
      - An access held when the ring reset begins is dropped without a reply
        (it may already have been answered with status 1). After both resets
@@ -822,6 +836,8 @@ A lookup's tag is the index of its leading slot (0 to 4 x ``WALK_CONTEXTS`` -
 1), and the response to it carries the same tag. The walker drives each lookup
 valid from a register and holds valid and payload until ready. The lookup ready
 is combinational in the top (the bank's ``lk_ready`` and its arbiter's grant).
+``dmiss_ready`` is also combinational in the top, from ``dmiss_valid`` and the
+AXI port's flops, and stays low while the walker's ID has a read outstanding.
 The four response readies come from registers.
 
 The station issues one register access at a time and the next only after
@@ -915,6 +931,18 @@ installs it (an invalid way first, otherwise the way not most recently used).
 An error fill answers with error 1 and installs nothing. A stale fill answers
 with its data and its error bit and installs nothing. A stale MSHR takes no new
 waiters.
+
+Let F be the edge at which the bank's input register captures a fill. The MSHR
+takes it at F+1, and ``lk_ready`` falls at F+1, so one lookup can still be
+taken at that edge. With no other fill held, the line is written at F+4 at the latest
+and the first waiter's answer enters the response FIFO one edge after the
+write. The other waiters follow one per cycle while the FIFO has room. The MSHR
+is freed at the edge of its last answer, and ``lk_ready`` can rise at that edge
+when no other fill is held.
+
+``miss_ready`` is combinational in the top, from the bank's ``miss_valid`` and
+``miss_slot`` and the AXI port's flops. It stays low while the slot's ID has a
+read outstanding.
 
 When an invalidation makes an MSHR stale, the bank raises ``stale_busy`` no
 later than the second ``clk`` edge after its input register takes ``inv_valid``

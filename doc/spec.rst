@@ -167,9 +167,26 @@ FIFO, whose output register is the bank's response register. ``lk_ready`` comes
 from a register that counts free FIFO entries against the lookups in T and D, so
 a stalled response never has to reach the walker within a cycle.
 
+A lookup's credit is held from the edge that raises ``lk_ready`` until its
+response leaves the FIFO, four edges in all, so a bank takes at most three
+lookups in four cycles even with ``rsp_ready`` always high. Back-to-back hits to
+one bank were measured at 0.77 lookups per cycle on a short run and at 0.75 over
+1,000 cycles. The workload needs about 1.25 lookups per page, spread over four
+banks, so this rate carries one page per cycle. A fourth FIFO entry would give
+one lookup per cycle per bank.
+
+The data SRAM address takes its way from the way-1 tag compare alone, so
+neither the valid flops nor the MSHR match sit on the bank's tightest path.
+This is safe because a set never holds one tag in both ways. An install goes to
+an invalid way first, and when both ways are invalid it writes way 0 and clears
+way 1's tag word in the same cycle.
+
 A miss allocates or joins one of eight MSHRs, each with four waiter entries, and
 sends a miss request to the AXI port. A miss that can neither join nor allocate
-gets a retry response, so hits never wait for an MSHR.
+gets a retry response, so hits never wait for an MSHR. Each MSHR keeps its fill
+data until its last waiter is answered, because the fill bus cannot be stalled
+and a second fill can arrive while the first waits. This costs 8 x 256 flops per
+bank, which the first size estimate did not include.
 
 Top
 ---
@@ -182,13 +199,24 @@ Every partition port is registered on the partition side, except the bank's
 lookup input, which goes straight to the tag SRAM address.
 
 The AXI port arbitrates the four banks' miss requests and the walker's
-descriptor reads, issues single-beat reads and registers each R beat once. The
-registered beat is broadcast on the fill bus to all five requesters, which
-always accept it.
+descriptor reads and issues single-beat reads. Accepted misses queue in two
+entries ahead of the AR register, so ``miss_ready`` and ``dmiss_ready`` never
+depend on ``m_axi_arready``. They are combinational from the requester's miss
+valid and slot and from the port's own flops, and a miss is refused while its
+ARID has a read outstanding. Each R beat goes straight into a register, the
+orphan and outstanding-read logic works from that register, and a second
+register drives the fill bus to all five requesters, which always accept it.
+The fill bus therefore leaves the top one cycle after the beat is captured.
+
+Counted from the edge at which the port takes a bank's miss request to the edge
+at which the bank's input register captures the fill, the read latency seen by
+a bank is the fabric's latency (AR handshake to R handshake) plus 3 cycles, with
+``m_axi_arready`` high.
 
 The ring station forwards ring flits, takes the accesses addressed to this
-block and passes them to the core domain by a request and acknowledge
-handshake.
+block (``STATION_ID``, a parameter of ``mtt``, default 8'h2A) and passes them to
+the core domain by a request and acknowledge handshake. Its core side, about 90
+flops, runs on the free ``clk``, because an access can arrive at any time.
 
 
 Pipeline and latency
@@ -266,10 +294,11 @@ gives 32 slots, so hit throughput is the same for every setting from 8 to 20.
 The target is at least 0.95 pages merged per cycle on multi-page requests whose
 guest pages need one host lookup each.
 
-Misses are where the slot count matters. A page that misses in both caches holds
-its slot for about 13 + 2L cycles, where L is the fabric's read latency in
-cycles, so a stream of such pages runs at about 4 x ``WALK_CONTEXTS`` / (13 + 2L)
-pages per cycle. The banks bound it again at 32 lines outstanding (four banks of
+Misses are where the slot count matters. A miss adds the bank's read latency
+(L + 3, where L is the fabric's read latency in cycles) and about six cycles of
+miss request and fill handling to its lookup. A page that misses in both caches
+therefore holds its slot for about 13 + 2(L + 9) = 31 + 2L cycles, and a stream
+of such pages runs at about 4 x ``WALK_CONTEXTS`` / (31 + 2L) pages per cycle. The banks bound it again at 32 lines outstanding (four banks of
 eight MSHRs).
 
 The ``WALK_CONTEXTS`` value chosen from the first synthesis will be recorded
@@ -386,6 +415,12 @@ while the request is high. The core's in-reset state is synchronized into the
 ring domain. Crossings are constrained by ``set_max_delay -ignore_clock_latency``
 of one core period (0.909 ns) with hold cut, and the reset inputs get the same
 bound to their first synchronizer flop.
+
+After a core reset the core side starts an access only once it has seen the
+request low. A request still high from before the reset is acknowledged with
+status 1 and not performed, in case the ring side missed a short core reset.
+The recovery from either reset relies on the reset length and ``clk`` period
+given in the Tongariro-MTT interface, section Resets.
 
 
 Floorplan
@@ -517,11 +552,11 @@ repair.
      - 4,628 um2
      -
    * - Flops
-     - about 2,100
+     - about 4,150
      - about 10,300
      - table below
    * - Flop area
-     - 765 um2
+     - 1,513 um2
      - 3,754 um2
      -
    * - Other cells
@@ -529,7 +564,7 @@ repair.
      - 7,700 x 0.09 = 693 um2
      -
    * - Estimated utilization
-     - 45%
+     - 59%
      - 44%
      - estimate
 
@@ -540,14 +575,10 @@ leaves it with fewer non-flop cells than we expect from its slot write selects
 and issue look-ahead. If the first synthesis counts more, ``WALK_CONTEXTS`` comes
 down from 16 before the outline grows.
 
-The bank's estimate keeps a fill's line only in the fill input register. Fills
-are always accepted and a response stall can hold a fill's waiters for many
-cycles, so the bank must either keep one line per MSHR or answer its waiters by
-reading the line back from the data SRAM after the write. A line per MSHR is
-2,048 more flops (about 750 um2), which would put the bank near 59%. The
-read-back costs no flops but must keep a stale fill's way out of use until its
-waiters are answered. The first synthesis count shows which the bank does, and
-the bank outline follows from it.
+The bank keeps one line per MSHR (section Bank). That is 2,048 flops (about
+750 um2) beyond the first estimate and about 2,000 cells above the bank's plan
+of 22,000, and it puts the bank at about 59% in its present outline. The bank
+outline is set again from the first synthesis count.
 
 The outlines set again from the first synthesis will be entered here, with the
 placed utilization of each partition.
@@ -590,6 +621,9 @@ Flop estimates
      - MSHRs, 8 x (line, kind, state, four 7-bit waiter tags)
      - 650
    * - bank
+     - MSHR fill data, 8 x 256
+     - 2,048
+   * - bank
      - response FIFO, 3 x 266
      - 800
    * - bank
@@ -605,17 +639,18 @@ Flop estimates
      - miss register and control
      - 80
    * - top
-     - AXI port (AR register, 40 outstanding and 40 orphan bits, R register)
-     - 400
+     - AXI port (AR register and two queue entries, 40 outstanding and 40
+       orphan bits, R register, fill register)
+     - 780
    * - top
-     - ring station, both sides
+     - ring station, both sides (about 90 on the core side)
      - 260
    * - top
      - reset synchronizers and registers, arbiter state
      - 20
 
-This gives about 10,300 flops in the walker, 2,100 in each bank and 680 in the
-top, about 19,400 in all. The first synthesis count will be entered beside
+This gives about 10,300 flops in the walker, 4,150 in each bank and 1,060 in the
+top, about 28,000 in all. The first synthesis count will be entered beside
 each group.
 
 
@@ -697,7 +732,8 @@ Known tight paths, from the typical-only SRAM views with derate (estimates):
 
    * - Path
      - Budget
-   * - Bank tag SRAM output, 40-bit compare and way select, data SRAM address
+   * - Bank tag SRAM output, 41-bit compare of way 1 (tag and valid copy), data
+       SRAM address
      - 909 - 30 - 240 (SRAM clock to output) - 55 (setup) = 584 ps
    * - Walker descriptor SRAM output, key, VF, bounds and rights check, register
      - 909 - 30 - 240 - 20 = 619 ps
@@ -819,7 +855,7 @@ and never cross a clock domain.
    * - each bank
      - 4
      - bank 0 [3:0] to bank 3 [15:12]
-     - about 525
+     - about 1,040
    * - walker
      - 8
      - [23:16]
@@ -827,7 +863,7 @@ and never cross a clock domain.
    * - top, ``clk``
      - 1
      - [24]
-     - about 500
+     - about 890
    * - top, ``ring_clk``
      - 1
      - [25]
@@ -848,14 +884,32 @@ Concurrent cases.
 
 - A fill never writes a set that a lookup in T or D is reading, because that
   lookup would read another line's data in D. When fill data arrives the bank
-  holds ``lk_ready`` low, waits until T and D are empty, writes data and tag,
+  holds ``lk_ready`` low and waits until every lookup already taken has left D
+  and written its response or reached an MSHR. It then writes data and tag,
   answers its waiters one per cycle and only then frees the MSHR and raises
   ``lk_ready``. Holding new lookups also bounds the fill's wait, which retried
   lookups could otherwise push back forever.
+- Error and stale fills hold ``lk_ready`` and wait in the same way, although
+  they install nothing, because their answers need the response FIFO's single
+  write port.
+- ``lk_ready`` is registered, so one lookup can still be taken in the cycle
+  after a fill arrives, and the fill waits for that lookup too. The edges are
+  given in the Tongariro-MTT interface, section mtt_bank.
+- Each MSHR keeps its fill data until its waiters are answered, because the
+  fill bus cannot be stalled and another fill can arrive while one is held. In
+  the pipeline model (two MSHRs of two waiters) an MSHR is freed at the latest
+  nine edges after it takes its fill, not counting edges at which the FIFO is
+  full and ``rsp_ready`` is low (Bank protocol and pipeline models, section
+  Bound on the fill wait). At full size the same steps give about 50 cycles
+  (estimate).
 - An MSHR stays busy until its last waiter is answered, so a lookup that misses
-  on a line whose fill is pending always finds it.
+  on a line whose fill is pending always finds it. A lookup that joins in D at
+  the edge its line's fill arrives is kept, because the fill's capture leaves
+  the waiter list alone.
 - A miss that can neither join nor allocate an MSHR gets a retry, and the walker
-  re-queues the lookup. Hits never wait for an MSHR.
+  re-queues the lookup. A miss on a line whose MSHR has no free waiter entry is
+  retried even when another MSHR is free, because a second MSHR for the line
+  could install it in two ways. Hits never wait for an MSHR.
 - An error fill answers its waiters with an error and installs nothing. A
   descriptor fill with an error ends its request with status 5 and no replay.
 - A descriptor fill writes the missing request's key index into the entry and
@@ -866,6 +920,13 @@ Concurrent cases.
   that kind stale and marks the walker's outstanding descriptor read stale. A
   stale bank fill answers only the lookups already waiting and installs
   nothing. Stale descriptor data is discarded and the request reads again.
+- An MSHR whose fill has arrived but is not yet written is marked stale too,
+  and the stale test is made at the write. A write at the invalidation's edge
+  installs nothing, because the clear wins over the set on the valid flops. An
+  MSHR allocated at that edge is not stale, because its read leaves after it. A
+  stale MSHR keeps its ARID until its own fill returns.
+- Stage D compares against the valid flops, never the valid copy in the tag
+  SRAM, so a lookup whose tags are read at the invalidation's edge misses.
 - After an invalidation ``wr_ready`` stays low until every accepted request has
   had its last descriptor taken and no stale fill or descriptor read is
   outstanding. Only then is the register write acknowledged, so no slot or open
@@ -877,9 +938,11 @@ Concurrent cases.
 - Each port is gated by the registered reset of the logic behind it, and each
   coarse clock enable includes reset.
 - The ring master keeps one access outstanding on the whole ring. A request
-  that arrives while the station holds one gets a busy reply in the ring slot it
-  arrived in. The station's own reply waits in a one-entry buffer behind
-  forwarded flits.
+  for this station that arrives while the station holds an access gets status
+  2 (busy), and otherwise one that arrives while the core is in reset gets
+  status 1. Either reply goes out at once, in the ring slot the request frees.
+  The one-entry buffer holds only the reply of the access being performed,
+  which waits behind forwarded flits.
 - Response port readies are registered, and ``lk_ready`` comes from the FIFO
   count, so no ready output of a partition depends combinationally on its
   inputs.
@@ -942,7 +1005,10 @@ Verification
 
 This specification and a Python reference model come before the RTL. The
 bank's miss, fill, retry and invalidation protocol and the bank pipeline are
-model-checked with Murphi (``make model``). The self-checking top-level testbench
+model-checked with Murphi (``make model``, outside CI). Both models pass at a
+reduced size, and the rules they needed are among the design rules above (Bank
+protocol and pipeline models, sections Results and Decisions for the
+specification). The self-checking top-level testbench
 is written from the Tongariro-MTT interface by someone other than the RTL's
 author. It has an AXI memory model with random latency and a ring master, and it
 checks every descriptor against the reference model.
@@ -984,5 +1050,9 @@ checks every descriptor against the reference model.
 
 Sign-off levels are ``mtt_bank``, ``mtt_walker`` and ``mtt``, each in ``func``
 and ``shift``, and the ECO revision has its own configurations with the same
-limits. Results will be entered in the run table as the runs are made. None of
-these runs has been made yet.
+limits. Each level is described by ``designs/<level>.json`` (sources, bench
+runs, clocks, resets, macros and flow files), which
+``flow/scripts/design_files.py`` generates from the ``rtl`` and ``tb`` folders.
+``make design-files`` rewrites them, and ``make ci`` stops when they are out of
+date (``make check-design-files``). Results will be entered in the run table as the
+runs are made. No sign-off result is recorded yet.
