@@ -1,0 +1,54 @@
+export DESIGN_NAME = mtt
+export PLATFORM = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../../..)
+
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/mtt.sdc
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/mtt.json'))['files']))"))
+
+# PARTITIONS
+# Each partition is a black box here. Its abstract and slow-corner timing view come from
+# the partition flow; until the abstract exists, a stub of the same outline and pins
+# stands in, and the boundary is not timed.
+export PARTITION_BUILD ?= $(PROJECT_ROOT)/build/flow
+export STUB_DIR ?= $(PARTITION_BUILD)/mtt/stubs
+BANK_LEF = $(firstword $(wildcard $(PARTITION_BUILD)/mtt_bank/mtt_bank.lef) $(STUB_DIR)/mtt_bank.lef)
+WALKER_LEF = $(firstword $(wildcard $(PARTITION_BUILD)/mtt_walker/mtt_walker.lef) $(STUB_DIR)/mtt_walker.lef)
+PARTITION_LIBS = $(wildcard $(PARTITION_BUILD)/mtt_bank/mtt_bank_slow.lib $(PARTITION_BUILD)/mtt_walker/mtt_walker_slow.lib)
+export ADDITIONAL_LEFS = $(BANK_LEF) $(WALKER_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_LIBS)
+
+# The partitions' RTL names the SRAMs, so their kit views are read as black boxes too.
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram_32x46.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SYNTH_BLACKBOXES = mtt_bank mtt_walker
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/top_synth.tcl
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_ICG_CELL = ICGx1_ASAP7_75t_R
+export SYNTH_ICG_MIN_FLOPS ?= 4
+
+# FLOORPLAN
+# The outline follows from the partitions' outlines, 12 um channels and a 2 um margin,
+# each snapped down to the site and row grid.
+export CHANNEL_WIDTH = 12
+export CORE_MARGIN = 2
+export MACRO_HALO = 1.08
+export MIN_ROW_WIDTH = 4
+export PIN_LAYERS_VERTICAL_EDGE = M4 M6
+export PIN_LAYERS_HORIZONTAL_EDGE = M5
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY ?= 0.55

@@ -1,0 +1,43 @@
+export DESIGN_NAME = mtt_walker
+export PLATFORM = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../../..)
+
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/mtt_walker.sdc
+export WALKER_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/walker/*.sv)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/mtt_pkg.sv \
+  $(PROJECT_ROOT)/rtl/mtt_clock_gate.sv \
+  $(PROJECT_ROOT)/rtl/mtt_sram_256x128.sv \
+  $(WALKER_RTL)
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export SYNTH_ICG_CELL = ICGx1_ASAP7_75t_R
+export SYNTH_ICG_MIN_FLOPS ?= 4
+export WALK_CONTEXTS ?= 16
+export VERILOG_TOP_PARAMS = WALK_CONTEXTS $(WALK_CONTEXTS)
+
+# FLOORPLAN
+export MACRO_HALO = 2.16
+export MACRO_ORIENTATION = fakeram_256x128 MY
+export MIN_ROW_WIDTH = 14
+export PIN_LAYERS_VERTICAL_EDGE = M4 M6
+export PIN_LAYERS_HORIZONTAL_EDGE = M5
+
+# SCAN
+export SCAN_CHAINS = 8
+
+# PLACEMENT
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY ?= 0.60
+export PLACE_REPAIR_TIMING ?= 1

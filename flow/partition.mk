@@ -1,0 +1,186 @@
+PARTITION_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PARTITION_BUILD ?= $(PARTITION_ROOT)/build/flow
+PARTITION_SCRIPTS = $(PARTITION_ROOT)/flow/scripts
+
+# SETTINGS
+PARTITION_CORES ?= 4
+WALK_CONTEXTS ?= 16
+BANK_WIDTH ?= 91.044
+BANK_HEIGHT ?= 99.09
+WALKER_WIDTH ?= 91.044
+WALKER_HEIGHT ?= 126.09
+BANK_RTL ?= $(wildcard $(PARTITION_ROOT)/rtl/bank/*.sv)
+WALKER_RTL ?= $(wildcard $(PARTITION_ROOT)/rtl/walker/*.sv)
+
+export PARTITION_CORES WALK_CONTEXTS BANK_WIDTH BANK_HEIGHT WALKER_WIDTH WALKER_HEIGHT \
+  BANK_RTL WALKER_RTL
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
+# this list itself, so it is given on make's command line.
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+mtt_bank_RTL = $(BANK_RTL)
+mtt_walker_RTL = $(WALKER_RTL)
+mtt_bank_SYNTHESIS = BANK_RTL='$(BANK_RTL)'
+mtt_walker_SYNTHESIS = WALKER_RTL='$(WALKER_RTL)' WALK_CONTEXTS=$(WALK_CONTEXTS)
+mtt_bank_OUTLINE = PARTITION_WIDTH=$(BANK_WIDTH) PARTITION_HEIGHT=$(BANK_HEIGHT)
+mtt_walker_OUTLINE = PARTITION_WIDTH=$(WALKER_WIDTH) PARTITION_HEIGHT=$(WALKER_HEIGHT)
+
+# ORFS make for one level: $(1) level, $(2) another configuration if given
+partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(or $(2),$(PARTITION_ROOT)/flow/orfs/$(1)/config.mk) \
+  PROJECT_ROOT=$(PARTITION_ROOT) \
+  RESULTS_DIR=$(PARTITION_BUILD)/$(1) \
+  LOG_DIR=$(PARTITION_BUILD)/$(1)/logs \
+  REPORTS_DIR=$(PARTITION_BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(PARTITION_BUILD)/$(1)/objects \
+  NUM_CORES=$(PARTITION_CORES) \
+  DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  ADDER_MAP_FILE= \
+  $($(1)_SYNTHESIS) $($(1)_OUTLINE)
+
+# one OpenROAD script of a level: $(1) level, $(2) script, $(3) log name
+partition_run = $(call partition_orfs,$(1)) run \
+  RUN_SCRIPT=$(PARTITION_SCRIPTS)/$(2) RUN_LOG_NAME_STEM=$(3) QT_QPA_PLATFORM=offscreen
+
+# Runs a stage's commands and adds its wall time to the level's record.
+# $(1) level, $(2) stage, $(3) commands
+define partition_timed
+	@mkdir -p $(PARTITION_BUILD)/$(1)
+	@start=$$(date +%s); $(3) && \
+	  echo "$(2) $$(( $$(date +%s) - start ))" >> $(PARTITION_BUILD)/$(1)/stage_times.txt
+endef
+
+# A stage runs again when the content of its inputs or settings changes.
+# The stamp is rewritten only then, so that its date moves only then.
+define partition_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out partition-force,$^); echo '$(STAMP_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: partition-force
+partition-force:
+
+define partition_level
+PARTITION_$(1) = $(PARTITION_BUILD)/$(1)
+PARTITION_CONFIG_$(1) = $(PARTITION_ROOT)/flow/orfs/$(1)/config.mk
+PARTITION_SDC_$(1) = $(PARTITION_ROOT)/flow/sdc/$(1).sdc
+PARTITION_COMMON_$(1) = $$(PARTITION_CONFIG_$(1)) $(PARTITION_SCRIPTS)/common.tcl
+
+# SYNTHESIS
+$$(PARTITION_$(1))/1_synth.hash: STAMP_SETTINGS = $$($(1)_SYNTHESIS) $(PARTITION_DONT_USE)
+$$(PARTITION_$(1))/1_synth.hash: $$($(1)_RTL) $$(PARTITION_COMMON_$(1)) $$(PARTITION_SDC_$(1)) \
+    $(PARTITION_SCRIPTS)/synth.tcl $(PARTITION_SCRIPTS)/synth_report.tcl partition-force
+	$$(partition_stamp)
+
+$$(PARTITION_$(1))/1_2_yosys.v: $$(PARTITION_$(1))/1_synth.hash
+	@test -n "$$(strip $$($(1)_RTL))" || { echo "$(1): no RTL found"; exit 1; }
+	$$(call partition_timed,$(1),synthesis,$$(call partition_orfs,$(1)) do-yosys-canonicalize do-yosys)
+	$$(call partition_run,$(1),synth_report.tcl,1_3_synth_report)
+
+# FLOORPLAN
+$$(PARTITION_$(1))/2_floorplan.hash: STAMP_SETTINGS = $$($(1)_OUTLINE)
+$$(PARTITION_$(1))/2_floorplan.hash: $$(PARTITION_$(1))/1_2_yosys.v $$(PARTITION_COMMON_$(1)) \
+    $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/floorplan.tcl $(PARTITION_SCRIPTS)/floorplan_$(1).tcl \
+    partition-force
+	$$(partition_stamp)
+
+$$(PARTITION_$(1))/2_floorplan.odb: $$(PARTITION_$(1))/2_floorplan.hash
+	$$(call partition_timed,$(1),floorplan,$$(call partition_run,$(1),floorplan.tcl,2_floorplan))
+
+# SCAN
+$$(PARTITION_$(1))/3_scan.hash: $$(PARTITION_$(1))/2_floorplan.odb $$(PARTITION_COMMON_$(1)) \
+    $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/scan.tcl partition-force
+	$$(partition_stamp)
+
+$$(PARTITION_$(1))/3_scan.odb: $$(PARTITION_$(1))/3_scan.hash
+	$$(call partition_timed,$(1),scan,$$(call partition_run,$(1),scan.tcl,3_scan))
+
+# POWER GRID
+$$(PARTITION_$(1))/4_pdn.hash: $$(PARTITION_$(1))/3_scan.odb $$(PARTITION_COMMON_$(1)) \
+    $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/pdn.tcl partition-force
+	$$(partition_stamp)
+
+$$(PARTITION_$(1))/4_pdn.odb: $$(PARTITION_$(1))/4_pdn.hash
+	$$(call partition_timed,$(1),power_grid,$$(call partition_run,$(1),pdn.tcl,4_pdn))
+
+# GLOBAL PLACEMENT
+$$(PARTITION_$(1))/5_1_global_place.hash: $$(PARTITION_$(1))/4_pdn.odb $$(PARTITION_COMMON_$(1)) \
+    $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/global_place.tcl partition-force
+	$$(partition_stamp)
+
+$$(PARTITION_$(1))/5_1_global_place.odb: $$(PARTITION_$(1))/5_1_global_place.hash
+	$$(call partition_timed,$(1),global_placement,$$(call partition_run,$(1),global_place.tcl,5_1_global_place))
+
+# DETAILED PLACEMENT
+$$(PARTITION_$(1))/5_2_place.hash: $$(PARTITION_$(1))/5_1_global_place.odb $$(PARTITION_COMMON_$(1)) \
+    $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/place.tcl partition-force
+	$$(partition_stamp)
+
+$$(PARTITION_$(1))/5_2_place.odb: $$(PARTITION_$(1))/5_2_place.hash
+	$$(call partition_timed,$(1),placement,$$(call partition_run,$(1),place.tcl,5_2_place))
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) clean-flow-$(1)
+synth-$(1): $$(PARTITION_$(1))/1_2_yosys.v
+floorplan-$(1): $$(PARTITION_$(1))/4_pdn.odb
+global-place-$(1): $$(PARTITION_$(1))/5_1_global_place.odb
+place-$(1): $$(PARTITION_$(1))/5_2_place.odb
+
+# Holds the most advanced placed database and the level's settings to the
+# floorplan and scan targets: $$(1) another configuration if given
+partition_check_$(1) = $$(call partition_orfs,$(1),$$(1)) run \
+  RUN_SCRIPT=$(PARTITION_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+  CHECK_DATABASE=$$(firstword $$(wildcard $$(addprefix $$(PARTITION_$(1))/,5_2_place.odb 5_1_global_place.odb)) none)
+
+check-floorplan-$(1):
+	$$(call partition_check_$(1))
+
+clean-flow-$(1):
+	rm -rf $$(PARTITION_$(1))
+endef
+
+$(foreach level,mtt_bank mtt_walker,$(eval $(call partition_level,$(level))))
+
+# Each bad case must fail the floorplan check of the bank.
+PARTITION_BAD_CASES = $(wildcard $(PARTITION_ROOT)/tests/cases/floorplan_bad_*.mk)
+
+check-floorplan-cases:
+	@test -n "$(PARTITION_BAD_CASES)" || { echo "no floorplan_bad_* cases"; exit 1; }
+	@for case in $(PARTITION_BAD_CASES); do \
+	  log=$(PARTITION_mtt_bank)/logs/$$(basename $$case .mk).log; \
+	  if $(call partition_check_mtt_bank,$$case) > $$log 2>&1 || ! grep MISS $$log; then \
+	    echo "$$(basename $$case): not rejected by a target, see $$log"; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): rejected"; \
+	done
+
+# Synthesis of the walker at several context counts, each in a folder of
+# its own, for sizing the design.
+WALK_CONTEXTS_SWEEP ?= 8 16 20
+
+walker-contexts-sweep:
+	@for contexts in $(WALK_CONTEXTS_SWEEP); do \
+	  folder=$(PARTITION_mtt_walker)/sweep/contexts_$$contexts; \
+	  places="RESULTS_DIR=$$folder LOG_DIR=$$folder/logs REPORTS_DIR=$$folder/reports OBJECTS_DIR=$$folder/objects"; \
+	  $(call partition_orfs,mtt_walker) WALK_CONTEXTS=$$contexts $$places do-yosys-canonicalize do-yosys && \
+	  $(call partition_run,mtt_walker,synth_report.tcl,1_3_synth_report) WALK_CONTEXTS=$$contexts $$places \
+	    > $$folder/logs/1_3_synth_report.out || exit 1; \
+	done
+	@for contexts in $(WALK_CONTEXTS_SWEEP); do \
+	  echo "WALK_CONTEXTS=$$contexts"; cat $(PARTITION_mtt_walker)/sweep/contexts_$$contexts/reports/synth_cells.txt; \
+	done
+
+.PHONY: place-partitions ci-flow check-floorplan-cases walker-contexts-sweep
+place-partitions: place-mtt_bank place-mtt_walker
+
+# CI: the bank from synthesis through global placement, then its floorplan
+# and scan targets. The stages stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply.
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(PARTITION_ROOT)/flow/partition.mk global-place-mtt_bank && \
+	$(MAKE) --no-print-directory -f $(PARTITION_ROOT)/flow/partition.mk check-floorplan-mtt_bank && \
+	$(MAKE) --no-print-directory -f $(PARTITION_ROOT)/flow/partition.mk check-floorplan-cases && \
+	echo "ci-flow: mtt_bank through global placement and checks in $$(( $$(date +%s) - start )) s"

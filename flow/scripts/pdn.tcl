@@ -1,0 +1,50 @@
+source [file dirname [info script]]/common.tcl
+
+read_physical_libraries
+load_stage 3_scan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 follow the rows. Straps on M5 and M6 at 5.4 um, and the
+# M6 straps are the partition's supply pins, which the top reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM GRID
+# The SRAM supply pins are M4 bars. Straps on M5 at half the core pitch
+# cross them, so that the narrow tag SRAMs get both nets too, and reach
+# the core grid's M6 straps.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [[$inst getMaster] getName]
+  }
+}
+set halo $::env(MACRO_HALO)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# CHECKS
+# Standard cells are not placed yet, so the grid is checked against the
+# macros and taps here, and against every cell after placement.
+check_supply_pins
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage 4_pdn
