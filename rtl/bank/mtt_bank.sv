@@ -150,6 +150,7 @@ module mtt_bank
   mtt_bank_cache u_cache (
     .clk           (gated_clk),
     .reset         (reset),
+    .lk_ready      (lk_ready),
     .lk_accept     (lk_accept),
     .lk_kind       (lk_kind),
     .lk_line       (lk_addr[46:2]),
@@ -251,19 +252,34 @@ module mtt_bank
   // in T and D leave one entry free. Stage D is counted as a push even when it will join
   // or allocate, which keeps the MSHR decision out of this path. The sustained rate with
   // rsp_ready always high is three lookups in four cycles.
-  logic [2:0] reserved;
+  logic [2:0] held;
+  logic       credit_accept_only;
+  logic       credit_balanced;
+  logic       credit_pop_only;
+  logic       credit;
 
-  assign reserved = 3'(fifo_count)
-                  + 3'(d_valid | answer_valid)
-                  + 3'(t_valid)
-                  + 3'(lk_accept)
-                  - 3'(fifo_pop);
+  assign held = 3'(fifo_count)
+              + 3'(d_valid | answer_valid)
+              + 3'(t_valid);
+  assign credit_accept_only = held <= 3'd1;
+  assign credit_balanced = held <= 3'd2;
+  assign credit_pop_only = held <= 3'd3;
+
+  // The count before this edge's handshakes is compared three ways, so lk_accept and
+  // fifo_pop, which carry the lk_valid and rsp_ready inputs, only select the result.
+  always_comb begin
+    case ({lk_accept, fifo_pop})
+      2'b10: credit = credit_accept_only;
+      2'b01: credit = credit_pop_only;
+      default: credit = credit_balanced;
+    endcase
+  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       lk_ready_q <= 1'b0;
     end else begin
-      lk_ready_q <= ~fill_hold & (reserved <= 3'd2);
+      lk_ready_q <= ~fill_hold & credit;
     end
   end
 

@@ -3,6 +3,7 @@ module mtt_bank_cache (
   input  logic         clk,
   input  logic         reset,
 
+  input  logic         lk_ready,
   input  logic         lk_accept,
   input  logic         lk_kind,
   input  logic [44:0]  lk_line,        // line address [46:2]
@@ -121,8 +122,10 @@ module mtt_bank_cache (
     end
   end
 
+  // The payload is taken whenever a lookup could be, which keeps lk_valid off these
+  // enables. Without a handshake t_valid stays low and the payload goes unused.
   always_ff @(posedge clk) begin
-    if (lk_accept) begin
+    if (lk_ready) begin
       t_kind <= lk_kind;
       t_set <= lk_line[4:0];
       t_line_tag <= lk_line[44:5];
