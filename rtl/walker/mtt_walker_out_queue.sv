@@ -1,0 +1,53 @@
+// Two-entry output queue whose head entry is the port register.
+module mtt_walker_out_queue #(
+  parameter int unsigned WIDTH = 54
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  output logic             can_push,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             busy
+);
+
+  logic             head_valid;
+  logic             next_valid;
+  logic [WIDTH-1:0] next_data;
+  logic             head_free;
+
+  // A push is only made while the second entry is empty, so the pusher never
+  // needs the consumer's ready in the same cycle.
+  assign can_push = ~next_valid;
+  assign out_valid = head_valid & ~reset;
+  assign head_free = ~head_valid | out_ready;
+  assign busy = head_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= next_valid | push;
+      next_valid <= 1'b0;
+    end else if (push) begin
+      next_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      if (next_valid) begin
+        out_data <= next_data;
+      end else if (push) begin
+        out_data <= push_data;
+      end
+    end
+    if (push && !head_free) begin
+      next_data <= push_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Response port pair of one kind (west and east) with registered ready.
+module mtt_walker_response_port (
+  input  logic             clk,
+  input  logic             reset,
+
+  input  logic             west_valid,
+  output logic             west_ready,
+  input  logic [6:0]       west_tag,
+  input  logic             west_retry,
+  input  logic             west_error,
+  input  logic [255:0]     west_data,
+
+  input  logic             east_valid,
+  output logic             east_ready,
+  input  logic [6:0]       east_tag,
+  input  logic             east_retry,
+  input  logic             east_error,
+  input  logic [255:0]     east_data,
+
+  // HELD RESPONSES
+  output logic [1:0]       held,           // 0 west, 1 east
+  output logic             east_first,     // east is the older when both are held
+  output logic [1:0][6:0]  held_tag,
+  output logic [1:0]       held_retry,
+  output logic [1:0]       held_error,
+  output logic [1:0][3:0]  held_entry_valid,
+  output logic [1:0][3:0][39:0] held_entry_page,
+  input  logic [1:0]       take
+);
+
+  // Per port one register of the fields the walker uses: tag, retry, error
+  // and the valid bit and page number of each of the four entries.
+  localparam int unsigned HOLD_W = 7 + 2 + 4 * 41;
+
+  logic [1:0]             ready_q;
+  logic [1:0]             capture;
+  logic [1:0]             held_next;
+  logic                   east_first_next;
+  logic [1:0][HOLD_W-1:0] hold;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [HOLD_W-1:0] pack(input logic [6:0] tag, input logic retry,
+                                             input logic error, input logic [255:0] data);
+    logic [HOLD_W-1:0] fields;
+    fields[HOLD_W-1 -: 9] = {tag, retry, error};
+    for (int unsigned e = 0; e < 4; e++) begin
+      fields[e * 41 +: 41] = {data[e * 64 + 12 +: 40], data[e * 64]};
+    end
+    return fields;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign west_ready = ready_q[0] & ~reset;
+  assign east_ready = ready_q[1] & ~reset;
+  assign capture = {east_valid & east_ready, west_valid & west_ready};
+  assign held_next = capture | (held & ~take);
+
+  always_comb begin
+    if (held[0] && !take[0]) begin
+      east_first_next = 1'b0;
+    end else if (held[1] && !take[1]) begin
+      east_first_next = 1'b1;
+    end else begin
+      east_first_next = ~east_first;
+    end
+  end
+
+  // The older of two held responses is always taken, the other one only when
+  // it touches other slot lanes. A port is ready in the next cycle only if
+  // whatever it holds then is certain to be taken.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= 2'b00;
+      east_first <= 1'b0;
+      ready_q <= 2'b00;
+    end else begin
+      held <= held_next;
+      east_first <= east_first_next;
+      ready_q[0] <= ~held_next[0] | ~held_next[1] | ~east_first_next;
+      ready_q[1] <= ~held_next[1] | ~held_next[0] | east_first_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture[0]) begin
+      hold[0] <= pack(west_tag, west_retry, west_error, west_data);
+    end
+    if (capture[1]) begin
+      hold[1] <= pack(east_tag, east_retry, east_error, east_data);
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    assign {held_tag[p], held_retry[p], held_error[p]} = hold[p][HOLD_W-1 -: 9];
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign held_entry_valid[p][e] = hold[p][e * 41];
+      assign held_entry_page[p][e] = hold[p][e * 41 + 1 +: 40];
+    end
+  end
+
+endmodule

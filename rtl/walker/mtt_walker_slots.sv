@@ -1,0 +1,261 @@
+// Slot ring: page slots allocated and retired in request order.
+module mtt_walker_slots
+  import mtt_pkg::*;
+#(
+  parameter  int unsigned WALK_CONTEXTS = 16,
+  localparam int unsigned SLOTS = 4 * WALK_CONTEXTS
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+
+  // ALLOCATION
+  input  logic                   alloc_valid,
+  input  logic [39:0]            alloc_page,
+  input  logic [8:0]             alloc_sub,
+  input  logic [4:0]             alloc_vf,
+  input  logic [2:0]             alloc_status,
+  input  logic [1:0]             alloc_lead,
+  input  logic                   alloc_first,
+  input  logic                   alloc_last,
+  input  logic                   alloc_done,
+  input  logic                   alloc_issued,    // leader taken by the guest pick at allocation
+  output logic [SLOTS-1:0]       alloc_select,
+  output logic                   slot_room,
+
+  // GUEST LANE EVENTS
+  input  logic [3:0]             guest_lane_valid,
+  input  logic [3:0][4:0]        guest_lane_context,
+  input  logic [3:0]             guest_lane_retry,
+  input  logic [3:0]             guest_lane_error,
+  input  logic [3:0]             guest_lane_ok,
+  input  logic [3:0][1:0]        guest_lane_lead,
+  input  logic [3:0][39:0]       guest_lane_page,
+
+  // HOST LANE EVENTS
+  input  logic [3:0]             host_lane_valid,
+  input  logic [3:0][4:0]        host_lane_context,
+  input  logic [3:0]             host_lane_retry,
+  input  logic [3:0]             host_lane_error,
+  input  logic [3:0]             host_lane_ok,
+  input  logic [3:0][39:0]       host_lane_page,
+
+  // ISSUE
+  input  logic [SLOTS-1:0]       guest_issued,
+  input  logic [SLOTS-1:0]       host_issued,
+  input  logic                   leaf_valid,
+  input  logic [6:0]             leaf_tag,
+  input  logic                   leaf_fault,
+  input  logic [2:0]             leaf_limit,
+
+  // RETIRE
+  input  logic                   retire,
+  output logic [6:0]             head,
+  output logic                   head_done,
+  output logic [39:0]            head_page,
+  output logic [2:0]             head_status,
+  output logic                   head_first,
+  output logic                   head_last,
+
+  // SLOT STATE
+  output logic [SLOTS-1:0]       slot_guest,
+  output logic [SLOTS-1:0]       slot_host,
+  output logic [SLOTS-1:0]       slot_pending,
+  output logic [SLOTS-1:0][1:0]  slot_lead,
+  output logic [SLOTS-1:0][39:0] slot_page,
+  output logic [SLOTS-1:0][8:0]  slot_sub,
+  output logic [SLOTS-1:0][4:0]  slot_vf,
+  output logic                   empty
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] GUEST = 2'd1;   // waiting for the guest entry
+  localparam logic [1:0] HOST = 2'd2;    // waiting for the host entry
+  localparam logic [1:0] DONE = 2'd3;
+  localparam logic [6:0] LAST_SLOT = 7'(SLOTS - 1);
+
+  logic [6:0]             tail;
+  logic [6:0]             count;
+  logic [SLOTS-1:0]       leaf_select;
+  logic [SLOTS-1:0]       guest_event;
+  logic [SLOTS-1:0][45:0] head_fields;
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_decode
+    assign leaf_select[j] = leaf_valid & (leaf_tag == 7'(j));
+  end
+
+  // SLOTS
+  // Per slot: the page field (guest array page, then guest page, then host
+  // page), the sub field (entry index in that page, later the leaf limit of a
+  // host leader), and the distance back to the slot that leads its lookup.
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    localparam int unsigned LANE = j % 4;
+    localparam logic [4:0]  CONTEXT = 5'(j / 4);
+    localparam int unsigned BACK1 = (j + SLOTS - 1) % SLOTS;
+    localparam int unsigned BACK2 = (j + SLOTS - 2) % SLOTS;
+    localparam int unsigned BACK3 = (j + SLOTS - 3) % SLOTS;
+
+    logic [1:0]  state;
+    logic        pending;
+    logic [1:0]  lead;
+    logic [2:0]  status;
+    logic        first;
+    logic        last;
+    logic [39:0] page;
+    logic [8:0]  sub;
+    logic [4:0]  vf;
+    logic        alloc_here;
+    logic        alloc_join;
+    logic [1:0]  alloc_lead_here;
+    logic        retire_here;
+    logic        guest_here;
+    logic        host_here;
+    logic        leaf_lead_hit;
+    logic        leaf_target;
+
+    assign alloc_here = alloc_valid & (tail == 7'(j));
+    assign alloc_select[j] = alloc_here;
+    assign retire_here = retire & (head == 7'(j));
+    assign guest_here = guest_lane_valid[LANE] & (guest_lane_context[LANE] == CONTEXT);
+    assign guest_event[j] = guest_here;
+    assign host_here = host_lane_valid[LANE] & (host_lane_context[LANE] == CONTEXT);
+
+    // When the splitter stalls inside a guest line, the leader's response may
+    // come back before a later page of the line is allocated. That page then
+    // leads a lookup of its own instead of waiting for a response that is gone.
+    always_comb begin
+      case (alloc_lead)
+        2'd1: alloc_join = slot_guest[BACK1] & ~guest_event[BACK1];
+        2'd2: alloc_join = slot_guest[BACK2] & ~guest_event[BACK2];
+        2'd3: alloc_join = slot_guest[BACK3] & ~guest_event[BACK3];
+        default: alloc_join = 1'b0;
+      endcase
+    end
+
+    assign alloc_lead_here = alloc_join ? alloc_lead : 2'd0;
+
+    // A failed leaf check at issue ends the leader and every slot waiting on it.
+    always_comb begin
+      case (lead)
+        2'd0: leaf_lead_hit = leaf_select[j];
+        2'd1: leaf_lead_hit = leaf_select[BACK1];
+        2'd2: leaf_lead_hit = leaf_select[BACK2];
+        default: leaf_lead_hit = leaf_select[BACK3];
+      endcase
+    end
+
+    assign leaf_target = leaf_lead_hit & leaf_fault & (state == HOST);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        state <= FREE;
+        pending <= 1'b0;
+      end else if (alloc_here) begin
+        state <= alloc_done ? DONE : GUEST;
+        pending <= ~alloc_done & ~alloc_join & ~alloc_issued;
+      end else if (guest_here) begin
+        if (guest_lane_retry[LANE]) begin
+          pending <= 1'b1;
+        end else if (guest_lane_error[LANE] || !guest_lane_ok[LANE]) begin
+          state <= DONE;
+        end else begin
+          state <= HOST;
+          pending <= guest_lane_lead[LANE] == 2'd0;
+        end
+      end else if (host_here) begin
+        if (host_lane_retry[LANE]) begin
+          pending <= 1'b1;
+        end else begin
+          state <= DONE;
+        end
+      end else if (leaf_target) begin
+        state <= DONE;
+      end else if (retire_here) begin
+        state <= FREE;
+      end else if (guest_issued[j] || host_issued[j]) begin
+        pending <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        page <= alloc_page;
+        sub <= alloc_sub;
+        vf <= alloc_vf;
+        status <= alloc_status;
+        lead <= alloc_lead_here;
+        first <= alloc_first;
+        last <= alloc_last;
+      end else if (guest_here && !guest_lane_retry[LANE]) begin
+        if (guest_lane_error[LANE]) begin
+          status <= STATUS_BUS;
+        end else if (!guest_lane_ok[LANE]) begin
+          status <= STATUS_PAGE;
+        end else begin
+          page <= guest_lane_page[LANE];
+          lead <= guest_lane_lead[LANE];
+        end
+      end else if (host_here && !host_lane_retry[LANE]) begin
+        if (host_lane_error[LANE]) begin
+          status <= STATUS_BUS;
+        end else if (!host_lane_ok[LANE]) begin
+          status <= STATUS_PAGE;
+        end else begin
+          page <= host_lane_page[LANE];
+        end
+      end else if (leaf_target) begin
+        status <= STATUS_PAGE;
+      end else if (leaf_select[j]) begin
+        sub[2:0] <= leaf_limit;
+      end
+    end
+
+    assign slot_guest[j] = state == GUEST;
+    assign slot_host[j] = state == HOST;
+    assign slot_pending[j] = pending;
+    assign slot_lead[j] = lead;
+    assign slot_page[j] = page;
+    assign slot_sub[j] = sub;
+    assign slot_vf[j] = vf;
+    assign head_fields[j] = {state == DONE, page, status, first, last};
+  end
+
+  // RING POINTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= 7'd0;
+      tail <= 7'd0;
+      count <= 7'd0;
+    end else begin
+      if (alloc_valid) begin
+        tail <= (tail == LAST_SLOT) ? 7'd0 : tail + 7'd1;
+      end
+      if (retire) begin
+        head <= (head == LAST_SLOT) ? 7'd0 : head + 7'd1;
+      end
+      count <= count + {6'd0, alloc_valid} - {6'd0, retire};
+    end
+  end
+
+  assign slot_room = count != 7'(SLOTS);
+  assign empty = count == 7'd0;
+
+  // HEAD READ
+  logic [SLOTS-1:0] head_select;
+  logic [45:0]      head_read;
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_head
+    assign head_select[j] = head == 7'(j);
+  end
+
+  mtt_walker_onehot_mux #(
+    .COUNT (SLOTS),
+    .WIDTH (46)
+  ) u_head_mux (
+    .select (head_select),
+    .data   (head_fields),
+    .out    (head_read)
+  );
+
+  assign {head_done, head_page, head_status, head_first, head_last} = head_read;
+
+endmodule
