@@ -14,6 +14,7 @@
     "rtl/walker/mtt_walker_regs.sv",
     "rtl/walker/mtt_walker_request_queue.sv",
     "rtl/walker/mtt_walker_response.sv",
+    "rtl/walker/mtt_walker_response_lanes.sv",
     "rtl/walker/mtt_walker_response_port.sv",
     "rtl/walker/mtt_walker_slots.sv",
     "rtl/walker/mtt_walker_split.sv"

@@ -38,34 +38,34 @@ module mtt_axi_port
 );
 
   localparam int unsigned SOURCES = 5;
-  localparam int unsigned IDS = 40;
+  localparam int unsigned SLOTS = 2 ** MSHR_SLOT_W;
+  localparam int unsigned IDS = SOURCES * SLOTS;
+
+  logic [SOURCES-1:0]                   pending_valid_q;
+  logic [SOURCES-1:0]                   pending_valid_next;
+  logic [SOURCES-1:0]                   ready_q;
+  logic [SOURCES-1:0]                   take;
+  logic [SOURCES-1:0][LINE_W-1:0]       pending_line_q;
+  logic [SOURCES-1:0][MSHR_SLOT_W-1:0]  pending_slot_q;
+  logic [AXI_ID_W-1:0]                  pending_id [SOURCES];
+  logic [SOURCES-1:0][SLOTS-1:0]        source_in_use;
+  logic [SOURCES-1:0]                   blocked_q;       // ID of the registered miss in use
 
   logic [2:0]                 last_source_q;
-  logic [AXI_ID_W-1:0]        request_id [SOURCES];
   logic [SOURCES-1:0]         eligible;
   logic [SOURCES-1:0]         upper;
   logic [SOURCES-1:0]         candidates;
   logic [SOURCES-1:0]         grant;
   logic [2:0]                 grant_source;
-  logic                       accept;
-  logic [LINE_W-1:0]          new_line;
-  logic [AXI_ID_W-1:0]        new_id;
-
-  logic [1:0]                 stage_valid_q;
-  logic [1:0][LINE_W-1:0]     stage_line_q;
-  logic [1:0][AXI_ID_W-1:0]   stage_id_q;
-  logic                       stage_write_q;     // entry the next pushed miss takes
-  logic                       stage_read_q;      // oldest entry
-  logic                       stage_empty;
-  logic                       stage_full;
-  logic                       bypass;
-  logic                       push;
-  logic                       pop;
+  logic                       granted;
+  logic                       ar_load;
+  logic                       issue;
+  logic [LINE_W-1:0]          issue_line;
+  logic [AXI_ID_W-1:0]        issue_id;
 
   logic                       ar_valid_q;
   logic [LINE_W-1:0]          ar_line_q;
   logic [AXI_ID_W-1:0]        ar_id_q;
-  logic                       ar_load;
 
   logic                       r_valid_q;
   logic [AXI_ID_W-1:0]        r_id_q;
@@ -79,22 +79,71 @@ module mtt_axi_port
 
   logic [IDS-1:0]             outstanding_q;
   logic [IDS-1:0]             orphan_q;
-  logic [IDS-1:0]             issue_id;
-  logic [IDS-1:0]             beat_id;
+  logic [IDS-1:0]             ar_decoded;
+  logic [IDS-1:0]             handshake_decoded;
+  logic [IDS-1:0]             in_use;
+  logic [IDS-1:0]             still_in_use;
+  logic [IDS-1:0]             beat_decoded;
   logic                       discard_beat;
 
+  // MISS REGISTERS
+  // miss_ready leaves straight from a flop, because the partitions need it early in the cycle,
+  // so a source gets one miss every two cycles. The ready flops take the core reset, which
+  // lowers them one edge late, in step with the partitions' own reset register. A miss taken
+  // at that edge, or still waiting here, is dropped because it was never issued.
+  assign take = grant & {SOURCES{ar_load}};
+  assign pending_valid_next = (pending_valid_q & ~take) | (miss_valid & miss_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst || core_reset) begin
+      pending_valid_q <= '0;
+      ready_q <= '0;
+    end else begin
+      pending_valid_q <= pending_valid_next;
+      ready_q <= ~pending_valid_next;
+    end
+  end
+
+  assign miss_ready = ready_q;
+
+  // The payload follows the port while the register is empty, which keeps miss_valid off its
+  // load enable.
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < SOURCES; source++) begin
+      if (!pending_valid_q[source]) begin
+        pending_line_q[source] <= miss_addr[source];
+        pending_slot_q[source] <= miss_slot[source];
+      end
+    end
+  end
+
   // MISS ARBITER
-  // A miss waits while its ID still has a read outstanding, from before a core reset too.
+  // A registered miss waits while its ID is in use, from before a core reset too. The lookup
+  // is made one cycle early on the slot the register will hold, so the arbiter starts from
+  // flops. A read issued at that edge cannot match, since it belongs to another source or
+  // empties this source's register. The late miss_slot only selects among bits that come
+  // from flops.
+  assign source_in_use = still_in_use;
+
   for (genvar source = 0; source < SOURCES; source++) begin : g_source
     localparam logic [2:0] SOURCE = source[2:0];
-    assign request_id[source] = {SOURCE, miss_slot[source]};
-    assign eligible[source] = miss_valid[source] && !outstanding_q[request_id[source]];
+    assign pending_id[source] = {SOURCE, pending_slot_q[source]};
+
+    always_ff @(posedge clk) begin
+      if (pending_valid_q[source]) begin
+        blocked_q[source] <= source_in_use[source][pending_slot_q[source]];
+      end else begin
+        blocked_q[source] <= source_in_use[source][miss_slot[source]];
+      end
+    end
+
+    assign eligible[source] = pending_valid_q[source] && !blocked_q[source];
   end
 
   assign upper = ~((5'd2 << last_source_q) - 5'd1);  // sources after the last grant
 
   always_comb begin
-    candidates = eligible & {SOURCES{!stage_full && !core_reset}};
+    candidates = eligible & {SOURCES{!core_reset}};
     if ((candidates & upper) != '0) begin
       candidates = candidates & upper;
     end
@@ -109,79 +158,42 @@ module mtt_axi_port
     end
   end
 
-  assign accept = |grant;
-  assign miss_ready = grant;
+  assign granted = |grant;
 
   always_comb begin
-    new_line = '0;
-    new_id = '0;
+    issue_line = '0;
+    issue_id = '0;
     for (int source = 0; source < SOURCES; source++) begin
       if (grant[source]) begin
-        new_line = miss_addr[source];
-        new_id = request_id[source];
+        issue_line = pending_line_q[source];
+        issue_id = pending_id[source];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_source_q <= '0;
-    end else if (accept) begin
-      last_source_q <= grant_source;
-    end
-  end
-
-  // READ ADDRESS STAGE
-  // Accepted misses queue in two entries ahead of the AR register. ARREADY only enables the
-  // AR register and moves the queue pointers, so it reaches no data select, and miss_ready
-  // is built from registered state only. An idle port loads a miss straight into AR, but a
-  // miss taken in the cycle of an AR handshake goes through the stage and waits one more cycle.
-  assign stage_empty = stage_valid_q == 2'b00;
-  assign stage_full = stage_valid_q == 2'b11;
-  assign ar_load = !ar_valid_q || m_axi_arready;
-  assign bypass = !ar_valid_q && stage_empty;
-  assign push = accept && !bypass;
-  assign pop = ar_load && !stage_empty;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid_q <= '0;
-      stage_write_q <= 1'b0;
-      stage_read_q <= 1'b0;
-    end else begin
-      if (push) begin
-        stage_valid_q[stage_write_q] <= 1'b1;
-        stage_write_q <= !stage_write_q;
-      end
-      if (pop) begin
-        stage_valid_q[stage_read_q] <= 1'b0;
-        stage_read_q <= !stage_read_q;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      stage_line_q[stage_write_q] <= new_line;
-      stage_id_q[stage_write_q] <= new_id;
     end
   end
 
   // AR REGISTER
+  // The grant and its payload come from flops, so the late ARREADY only enables registers.
   // ARVALID and its payload follow only m_axi_aresetn, so a core reset never drops a read
   // before ARREADY.
+  assign ar_load = !ar_valid_q || m_axi_arready;
+  assign issue = ar_load && granted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_valid_q <= 1'b0;
+      last_source_q <= '0;
     end else if (ar_load) begin
-      ar_valid_q <= !stage_empty || (bypass && accept);
+      ar_valid_q <= granted;
+      if (granted) begin
+        last_source_q <= grant_source;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_load) begin
-      ar_line_q <= stage_empty ? new_line : stage_line_q[stage_read_q];
-      ar_id_q <= stage_empty ? new_id : stage_id_q[stage_read_q];
+    if (issue) begin
+      ar_line_q <= issue_line;
+      ar_id_q <= issue_id;
     end
   end
 
@@ -212,25 +224,28 @@ module mtt_axi_port
   end
 
   // OUTSTANDING READS
-  // An ID is outstanding from the cycle its miss is accepted, not from the AR handshake. No
-  // beat can return before the handshake, so every read queued in the stage or in AR holds
-  // its bit, which keeps its ID from being accepted again and makes it an orphan when the
-  // core reset is seen. Orphan beats are taken and dropped.
+  // An ID is in use from the cycle its read enters the AR register until its beat. The AR
+  // register's ID covers the time to ARREADY and the outstanding bit the time after, which
+  // keeps ARREADY one gate away from the outstanding bits. A read in use when the core reset
+  // is seen becomes an orphan, even one still waiting for ARREADY, and its beat is dropped.
   for (genvar id = 0; id < IDS; id++) begin : g_id
     localparam logic [AXI_ID_W-1:0] ID = id[AXI_ID_W-1:0];
-    assign issue_id[id] = accept && (new_id == ID);
-    assign beat_id[id] = r_valid_q && (r_id_q == ID);
+    assign ar_decoded[id] = ar_valid_q && (ar_id_q == ID);
+    assign beat_decoded[id] = r_valid_q && (r_id_q == ID);
   end
 
-  assign discard_beat = core_reset || ((orphan_q & beat_id) != '0);
+  assign handshake_decoded = ar_decoded & {IDS{m_axi_arready}};
+  assign in_use = outstanding_q | ar_decoded;
+  assign still_in_use = (outstanding_q & ~beat_decoded) | ar_decoded;
+  assign discard_beat = core_reset || ((orphan_q & beat_decoded) != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding_q <= '0;
       orphan_q <= '0;
     end else begin
-      outstanding_q <= (outstanding_q & ~beat_id) | issue_id;
-      orphan_q <= (orphan_q | (outstanding_q & {IDS{core_reset}})) & ~beat_id;
+      outstanding_q <= (outstanding_q & ~beat_decoded) | handshake_decoded;
+      orphan_q <= (orphan_q | (in_use & {IDS{core_reset}})) & ~beat_decoded;
     end
   end
 
@@ -259,12 +274,15 @@ module mtt_axi_port
   assign fill_data = fill_data_q;
 
   // CLOCK ENABLE
-  // Every read in the stage, in AR or awaiting its beat holds an outstanding bit.
+  // The last term lets the ready flops follow the core reset on an idle port.
   assign clock_enable = rst
                      || r_valid_q
                      || fill_valid_q
+                     || ar_valid_q
                      || (outstanding_q != '0)
-                     || (miss_valid != '0);
+                     || (pending_valid_q != '0)
+                     || (miss_valid != '0)
+                     || (ready_q != {SOURCES{!core_reset}});
 
   // Single-beat reads: RLAST is always set, and RRESP[0] does not change the error class.
   /* verilator lint_off UNUSEDSIGNAL */
