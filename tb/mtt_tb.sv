@@ -519,12 +519,15 @@ module mtt_tb;
   } region_t;
 
   region_t   regions[$];
+  bit [51:0] table_base = TABLE_BASE;
+  bit        index_taken [bit [15:0]];
   bit [39:0] layout_leaf_base [32];
   bit [31:0] layout_leaf_size [32];
   bit        layout_enable [32];
   bit        layout_used [32];
   bit [39:0] next_host_page;
   longint    next_guest_line [32];
+  int        wide_regions[$];
 
   function automatic descriptor_t region_descriptor(region_t region, bit valid);
     descriptor_t descriptor;
@@ -557,12 +560,49 @@ module mtt_tb;
     region.npages = npages;
     region.array_base = ARRAY_AREA + 40'(regions.size()) * 40'd4;
     regions.push_back(region);
-    host::write_descriptor(TABLE_BASE, index, region_descriptor(region, 1));
+    index_taken[index] = 1;
+    host::write_descriptor(table_base, index, region_descriptor(region, 1));
     return regions.size() - 1;
   endfunction
 
   function automatic void write_region(int region, bit valid = 1);
-    host::write_descriptor(TABLE_BASE, regions[region].index, region_descriptor(regions[region], valid));
+    host::write_descriptor(table_base, regions[region].index, region_descriptor(regions[region], valid));
+  endfunction
+
+  function automatic bit [39:0] random_page();
+    return {8'($urandom), 32'($urandom)};
+  endfunction
+
+  // A region under a free table index below NENT, with its page array and
+  // virtual pages anywhere in their address spaces.
+  function automatic int add_wide_region(int vf, bit [19:0] npages, bit [39:0] array_base);
+    bit [15:0] index;
+    bit [35:0] first_vpage;
+    int region;
+    do begin
+      index = 16'($urandom_range(int'(nent) - 1));
+    end while (index_taken.exists(index));
+    region = add_region(index, vf, npages);
+    first_vpage = {4'($urandom), 32'($urandom)};
+    if (first_vpage > 36'hF_FFFF_FFFF - 36'(npages)) begin
+      first_vpage = first_vpage - 36'(npages);
+    end
+    regions[region].first_vpage = first_vpage;
+    regions[region].array_base = array_base;
+    write_region(region);
+    return region;
+  endfunction
+
+  // Mostly below the VF's leaf table size, sometimes at its edge or far beyond.
+  function automatic bit [39:0] wide_guest_page(int vf);
+    bit [31:0] size;
+    size = layout_leaf_size[vf];
+    case ($urandom_range(19))
+      0: return 40'(size) + 40'($urandom_range(3));
+      1: return {8'($urandom_range(255, 1)), 32'($urandom)};
+      2: return 40'(size) - 40'd1;
+      default: return 40'($urandom_range(size - 1));
+    endcase
   endfunction
 
   // A guest page whose leaf entry sits alone in its line, so every page needs its own host lookup.
@@ -597,7 +637,7 @@ module mtt_tb;
 
   function automatic bit [46:0] descriptor_line(int region);
     bit [51:0] address;
-    address = descriptor_address(TABLE_BASE, regions[region].index);
+    address = descriptor_address(table_base, regions[region].index);
     return address[51:5];
   endfunction
 
@@ -611,6 +651,54 @@ module mtt_tb;
     bit [51:0] address;
     address = leaf_entry_address(layout_leaf_base[vf], guest_page);
     return address[51:5];
+  endfunction
+
+  function automatic bit [1:0] error_response();
+    return $urandom_range(1) ? 2'b11 : 2'b10;
+  endfunction
+
+  // Maps pages [0, count) of a region over the VF's whole leaf table. Runs of
+  // consecutive guest pages share leaf lines, and a few entries are invalid
+  // or sit in lines that always return an AXI error.
+  function automatic void map_wide_pages(int region, int count);
+    int vf;
+    bit [39:0] guest_page;
+    bit [39:0] host_page;
+    vf = regions[region].vf;
+    guest_page = wide_guest_page(vf);
+    host_page = random_page();
+    for (int page = 0; page < count; page++) begin
+      if ($urandom_range(99) < 50) begin
+        guest_page = guest_page + 40'd1;
+      end else begin
+        guest_page = wide_guest_page(vf);
+      end
+      host_page = $urandom_range(99) < 60 ? host_page + 40'd1 : random_page();
+      map_page(region, page, guest_page, host_page, $urandom_range(99) >= 2, $urandom_range(99) >= 2);
+      if ($urandom_range(99) == 0) begin
+        error_lines[guest_line(region, page)] = error_response();
+      end
+      if ($urandom_range(99) == 0) begin
+        error_lines[leaf_line(vf, guest_page)] = error_response();
+      end
+    end
+  endfunction
+
+  // New leaf entries for the guest pages of a region, at the VF's current leaf base.
+  function automatic void remap_leaves(int region, int count);
+    int vf;
+    bit [39:0] guest_page;
+    bit [39:0] host_page;
+    vf = regions[region].vf;
+    host_page = random_page();
+    for (int page = 0; page < count; page++) begin
+      guest_page = guest_page_of(region, page);
+      host_page = $urandom_range(99) < 60 ? host_page + 40'd1 : random_page();
+      host::write_leaf_entry(layout_leaf_base[vf], guest_page, $urandom_range(99) >= 2, 1, host_page);
+      if ($urandom_range(99) == 0) begin
+        error_lines[leaf_line(vf, guest_page)] = error_response();
+      end
+    end
   endfunction
 
   // Maps pages [first, first + count) of a region, each guest page in its own leaf line.
@@ -804,16 +892,24 @@ module mtt_tb;
       end
     endtask
 
+    static task program_leaf_base(int vf);
+      register_write(REG_VF_BASE + 12'(4 * vf + 1), {layout_leaf_base[vf][19:0], 12'h000});
+      register_write(REG_VF_BASE + 12'(4 * vf + 2), {12'h000, layout_leaf_base[vf][39:20]});
+    endtask
+
+    static task program_vf(int vf);
+      program_leaf_base(vf);
+      register_write(REG_VF_BASE + 12'(4 * vf + 3), layout_leaf_size[vf]);
+      register_write(REG_VF_BASE + 12'(4 * vf + 0), {31'h0, layout_enable[vf]});
+    endtask
+
     static task program_registers(bit [16:0] entries = 17'd1024);
-      register_write(REG_RTB_LO, {TABLE_BASE[31:12], 12'h000});
-      register_write(REG_RTB_HI, {12'h000, TABLE_BASE[51:32]});
+      register_write(REG_RTB_LO, {table_base[31:12], 12'h000});
+      register_write(REG_RTB_HI, {12'h000, table_base[51:32]});
       register_write(REG_NENT, {15'h0000, entries});
       for (int vf = 0; vf < 32; vf++) begin
         if (layout_used[vf]) begin
-          register_write(REG_VF_BASE + 12'(4 * vf + 1), {layout_leaf_base[vf][19:0], 12'h000});
-          register_write(REG_VF_BASE + 12'(4 * vf + 2), {12'h000, layout_leaf_base[vf][39:20]});
-          register_write(REG_VF_BASE + 12'(4 * vf + 3), layout_leaf_size[vf]);
-          register_write(REG_VF_BASE + 12'(4 * vf + 0), {31'h0, layout_enable[vf]});
+          program_vf(vf);
         end
       end
     endtask
@@ -1017,47 +1113,159 @@ module mtt_tb;
                real'(completed_pages - pages_before) / real'(last_run_cycle - accept_cycle_of[int'(first_request.tag)]));
     endtask
 
-    static task test_misses();
+    static function void three_tags(output bit [39:0] tags [3]);
+      tags[0] = random_page();
+      tags[1] = ~tags[0];
+      do begin
+        tags[2] = random_page();
+      end while (tags[2] == tags[0] || tags[2] == tags[1]);
+    endfunction
+
+    // LRU ORDER
+    // Every set of both kinds in every bank goes through lines A, B and C in
+    // the order below, and a line must be read exactly when it is not among
+    // the set's two most recently used. A request's guest line and leaf line
+    // share bank and set, and the leaf order runs one step ahead, so that an
+    // install of one kind lands between accesses of the other. A and B have
+    // complementary tags (array bases, and leaf bases of VFs 29 to 31).
+    static task lru_checks();
+      int order [16];
+      bit [39:0] guest_tags [3];
+      bit [39:0] leaf_tags [3];
+      int region [3][3];                         // [guest letter][leaf letter]
+      int page [128];
+      bit [39:0] guest_page [128];
+      bit [46:0] lines [2][3][128];              // [kind][letter][bank + 4 * set]
+      int recent [2][2];                         // [kind][newest first]
+      int letter [2];
+      bit expected [2];
+      int unsigned reads_before [2][128];
+      int unsigned reads;
+      string kind_name;
+
+      order = '{0, 0, 1, 1, 0, 2, 0, 2, 1, 1, 0, 0, 1, 2, 0, 2};
+      three_tags(guest_tags);
+      three_tags(leaf_tags);
+      for (int k = 0; k < 3; k++) begin
+        use_vf(29 + k, 1, 32'd1024);
+        layout_leaf_base[29 + k] = leaf_tags[k];
+        program_vf(29 + k);
+      end
+      for (int guest = 0; guest < 3; guest++) begin
+        for (int leaf = 0; leaf < 3; leaf++) begin
+          region[guest][leaf] = add_wide_region(29 + leaf, 20'd512, guest_tags[guest]);
+        end
+      end
+      for (int index = 0; index < 128; index++) begin
+        page[index] = 4 * index + $urandom_range(3);
+        guest_page[index] = 40'(4 * index + $urandom_range(3));
+        for (int k = 0; k < 3; k++) begin
+          map_page(region[k][k], page[index], guest_page[index], random_page());
+          lines[0][k][index] = guest_line(region[k][k], page[index]);
+          lines[1][k][index] = leaf_line(29 + k, guest_page[index]);
+        end
+      end
+
+      invalidate(INVALIDATE_GUEST | INVALIDATE_LEAF);
+      recent = '{'{-1, -1}, '{-1, -1}};
+      for (int step = 0; step < 16; step++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          letter[kind] = order[(step + kind) % 16];
+          expected[kind] = recent[kind][0] != letter[kind] && recent[kind][1] != letter[kind];
+          if (recent[kind][0] != letter[kind]) begin
+            recent[kind][1] = recent[kind][0];
+            recent[kind][0] = letter[kind];
+          end
+        end
+        for (int index = 0; index < 128; index++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            reads_before[kind][index] = reads_of(lines[kind][letter[kind]][index]);
+          end
+          send(make_request(region[letter[0]][letter[1]], page[index], 1));
+        end
+        wait_idle();
+        for (int index = 0; index < 128; index++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            reads = reads_of(lines[kind][letter[kind]][index]) - reads_before[kind][index];
+            if (reads != int'(expected[kind])) begin
+              kind_name = "guest";
+              if (kind == 1) begin
+                kind_name = "host leaf";
+              end
+              fail($sformatf("LRU step %0d: %s line %c (%012h) of bank %0d set %0d read %0d times, expected %0d",
+                             step + 1, kind_name, 8'("A") + 8'(letter[kind]), lines[kind][letter[kind]][index],
+                             index % 4, index / 4, reads, expected[kind]));
+            end
+          end
+        end
+      end
+    endtask
+
+    static task misses_traffic(int pages_per_region);
       int region;
       int page;
       int pages;
-      int count;
-      bit [39:0] guest_page;
-      bit [39:0] host_page;
-      for (int vf = 0; vf < 6; vf++) begin
-        use_vf(vf);
-      end
-      // Guest pages run in short sequences so that some pages share a leaf line.
-      for (int r = 0; r < 24; r++) begin
-        void'(add_region(16'h0040 + 16'(r * 3), r % 6, 20'd160));
-        guest_page = 40'($urandom_range(60000));
-        host_page = next_host_page;
-        for (int index = 0; index < 160; index++) begin
-          guest_page = $urandom_range(99) < 60 ? guest_page + 40'd1 : 40'($urandom_range(60000));
-          host_page = host_page_after(host_page, 60);
-          map_page(r, index, guest_page, host_page, $urandom_range(99) >= 2, $urandom_range(99) >= 2);
-        end
-      end
-      program_registers();
       axi_latency_min = 20;
-      axi_latency_max = 300;
+      axi_latency_max = 250;
       axi_arready_stall_percent = 20;
       run_ready_percent = 75;
       wr_gap_percent = 20;
-      completion_bound = 20000;
-      count = 0;
-      for (int burst = 0; burst < 6; burst++) begin
+      for (int burst = 0; burst < 5; burst++) begin
         for (int index = 0; index < 50; index++) begin
-          region = $urandom_range(23);
+          region = wide_regions[$urandom_range(wide_regions.size() - 1)];
           pages = $urandom_range(12, 1);
-          page = $urandom_range(160 - pages);
+          page = $urandom_range(pages_per_region - pages);
           send(make_request(region, page, pages, 1'($urandom_range(1))));
-          count++;
         end
-        wait_cycles($urandom_range(1500, 200));
+        wait_cycles($urandom_range(1200, 200));
       end
       wait_idle(40000);
-      $display("misses: %0d requests, %0d AXI reads", count, axi_reads);
+      axi_latency_min = 10;
+      axi_latency_max = 40;
+      axi_arready_stall_percent = 0;
+      run_ready_percent = 100;
+      wr_gap_percent = 0;
+    endtask
+
+    static task test_misses();
+      int region;
+      int pages;
+
+      table_base = {8'($urandom_range(254)), 32'($urandom), 12'h000};
+      program_registers(17'h1_0000);
+      axi_latency_min = 10;
+      axi_latency_max = 40;
+      completion_bound = 20000;
+      lru_checks();
+      pages = 160;
+
+      // Every VF, with leaf tables and page arrays anywhere and guest pages
+      // over the whole leaf table.
+      for (int vf = 0; vf < 32; vf++) begin
+        use_vf(vf, 1, $urandom_range(32'hFFFF_FFFF, 32'h0001_0000));
+        layout_leaf_base[vf] = random_page();
+      end
+      for (int index = 0; index < 48; index++) begin
+        region = add_wide_region(index < 32 ? index : $urandom_range(31), 20'(pages), random_page());
+        map_wide_pages(region, pages);
+        wide_regions.push_back(region);
+      end
+      program_registers(17'h1_0000);
+      misses_traffic(pages);
+
+      // The same guest pages through leaf tables at the complemented bases,
+      // so every leaf base bit of every VF is used at both values.
+      for (int vf = 0; vf < 32; vf++) begin
+        layout_leaf_base[vf] = ~layout_leaf_base[vf];
+      end
+      foreach (wide_regions[index]) begin
+        remap_leaves(wide_regions[index], pages);
+      end
+      for (int vf = 0; vf < 32; vf++) begin
+        program_leaf_base(vf);
+      end
+      misses_traffic(pages);
+      $display("misses: %0d requests, %0d AXI reads", completed_requests, axi_reads);
     endtask
 
     static task send_and_wait(request_t request, int timeout = 3000);
@@ -1094,6 +1302,7 @@ module mtt_tb;
       int holes;
       int low;
       int high;
+      int broken;
       int error_region [6];
       region_t region;
       request_t request;
@@ -1115,7 +1324,7 @@ module mtt_tb;
       map_pages(foreign, 0, 8, 50);
       region = regions[foreign];
       region.key[23:8] = 16'h0122;
-      host::write_descriptor(TABLE_BASE, 16'h0022, region_descriptor(region, 1));
+      host::write_descriptor(table_base, 16'h0022, region_descriptor(region, 1));
       other_vf = add_region(16'h0024, 2, 20'd8);
       map_pages(other_vf, 0, 8, 50);
       disabled = add_region(16'h0025, 5, 20'd8);
@@ -1147,6 +1356,11 @@ module mtt_tb;
         error_region[index] = add_region(16'h0030 + 16'(4 * index), 0, 20'd16);
         map_pages(error_region[index], 0, 16, 50);
       end
+      broken = add_region(16'h0050, 0, 20'd16);
+      map_pages(broken, 0, 16, 50);
+      error_lines[guest_line(broken, 9)] = 2'b10;
+      error_lines[leaf_line(0, guest_page_of(broken, 3))] = 2'b11;
+      error_lines[leaf_line(0, guest_page_of(broken, 14))] = 2'b10;
       program_registers(17'h0200);
 
       // key faults
@@ -1226,13 +1440,14 @@ module mtt_tb;
       // faults in flight together
       completion_bound = 6000;
       run_ready_percent = 60;
-      for (int index = 0; index < 60; index++) begin
-        case ($urandom_range(5))
+      for (int index = 0; index < 240; index++) begin
+        case ($urandom_range(6))
           0: send(make_request(good, $urandom_range(60), $urandom_range(4, 1), 1'($urandom_range(1))));
           1: send(make_request(holes, $urandom_range(12), $urandom_range(4, 1)));
           2: send(make_request(read_only, $urandom_range(6), 2, 1'($urandom_range(1))));
           3: send(make_request(invalid, 0, 1));
           4: send(make_request(small_leaf, $urandom_range(5), 3));
+          5: send(make_request(broken, $urandom_range(15), 1));
           default: send(make_request(disabled, $urandom_range(6), 2));
         endcase
       end
@@ -1457,9 +1672,75 @@ module mtt_tb;
       end
     endtask
 
+    // Eight guest lines in each of the two banks of one side, in eight sets,
+    // with slow fills. Each line is missed by one request, except the line at
+    // position heavy, which gets five: its MSHR takes four waiters and the
+    // fifth lookup is retried. The leaf lines fall in eight sets of other
+    // banks, in a part of the leaf table of its own so that no cached line
+    // changes under it. Each line is read exactly once, and the ARID of the
+    // heavy line's read names the MSHR that held the four waiters.
+    static task waiter_burst(int burst, int side, int heavy, int leaf_shift, ref bit [7:0] heavy_mshrs [4]);
+      int region;
+      int page [2][8];
+      bit [46:0] lines [2][2][8];                // [bank of the side][kind][line]
+      int unsigned reads_before [2][2][8];
+      bit [39:0] guest_page;
+      int guest_bank;
+      int leaf_bank;
+      int guest_set;
+      int leaf_set;
+      string kind_name;
+
+      region = add_wide_region(0, 20'd512, random_page());
+      for (int pair = 0; pair < 2; pair++) begin
+        guest_bank = side + 2 * pair;
+        leaf_bank = (guest_bank + leaf_shift) % 4;
+        guest_set = $urandom_range(31);
+        leaf_set = $urandom_range(31);
+        for (int k = 0; k < 8; k++) begin
+          page[pair][k] = 4 * (4 * ((guest_set + k) % 32) + guest_bank) + $urandom_range(3);
+          guest_page = 40'(1024 + burst) * 40'd512
+                       + 40'(16 * ((leaf_set + k) % 32) + 4 * leaf_bank + $urandom_range(3));
+          map_page(region, page[pair][k], guest_page, random_page());
+          lines[pair][0][k] = guest_line(region, page[pair][k]);
+          lines[pair][1][k] = leaf_line(regions[region].vf, guest_page);
+          for (int kind = 0; kind < 2; kind++) begin
+            reads_before[pair][kind][k] = reads_of(lines[pair][kind][k]);
+          end
+        end
+      end
+
+      for (int k = 0; k < 8; k++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          repeat (k == heavy ? 5 : 1) begin
+            send(make_request(region, page[pair][k], 1, 1'($urandom_range(1))));
+          end
+        end
+      end
+      wait_idle(20000);
+
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          for (int k = 0; k < 8; k++) begin
+            if (reads_of(lines[pair][kind][k]) != reads_before[pair][kind][k] + 1) begin
+              kind_name = "guest";
+              if (kind == 1) begin
+                kind_name = "host leaf";
+              end
+              fail($sformatf("%s line %012h of bank %0d read %0d times by %0d requests, expected once", kind_name,
+                             lines[pair][kind][k], lines[pair][kind][k][1:0],
+                             reads_of(lines[pair][kind][k]) - reads_before[pair][kind][k], k == heavy ? 5 : 1));
+            end
+          end
+        end
+        heavy_mshrs[side + 2 * pair][line_read_id[lines[pair][0][heavy]][2:0]] = 1;
+      end
+    endtask
+
     static task test_retry_storm();
       int storm [64];
       int hazard [3];
+      bit [7:0] heavy_mshrs [4];
       for (int vf = 0; vf < 4; vf++) begin
         use_vf(vf);
       end
@@ -1512,12 +1793,57 @@ module mtt_tb;
       send(make_request(hazard[0], 0, 1));
       send(make_request(hazard[1], 0, 1));
       wait_idle();
+
+      // every waiter of every MSHR in every bank
+      axi_latency_min = 200;
+      axi_latency_max = 300;
+      heavy_mshrs = '{default: '0};
+      for (int round = 0; round < 3; round++) begin
+        for (int heavy = 0; heavy < 8; heavy++) begin
+          for (int side = 0; side < 2; side++) begin
+            waiter_burst(16 * round + 2 * heavy + side, side, heavy, 1 + (heavy + round) % 3, heavy_mshrs);
+          end
+        end
+      end
+      foreach (heavy_mshrs[bank]) begin
+        if (heavy_mshrs[bank] != 8'hFF) begin
+          fail($sformatf("only MSHRs %08b of bank %0d held four waiters", heavy_mshrs[bank], bank));
+        end
+      end
+    endtask
+
+    static function int bank_ids_busy();
+      int count;
+      count = 0;
+      for (int id = 0; id < 32; id++) begin
+        count += int'(id_busy[id]);
+      end
+      return count;
+    endfunction
+
+    // Guest lines [first, first + 32) of a region, eight in each bank, from 24
+    // requests: the first 16 lines in pairs that cross a line boundary, the
+    // rest one page each. This fits the smallest walker (32 slots, 24 requests).
+    static task crowd_requests(int region, int first, output request_t last);
+      for (int pair = 0; pair < 8; pair++) begin
+        last = make_request(region, 4 * (first + 2 * pair) + 3, 2);
+        send(last);
+      end
+      for (int line = first + 16; line < first + 32; line++) begin
+        last = make_request(region, 4 * line + $urandom_range(3), 1);
+        send(last);
+      end
     endtask
 
     static task test_core_reset();
       int cold;
+      int crowd;
       int id;
       int waited;
+      int unsigned reads_before [32];
+      bit [7:0] mshrs_used;
+      bit [46:0] line;
+      request_t request;
       reply_t reply;
       bit [1:0] status;
       bit [31:0] read_data;
@@ -1612,6 +1938,60 @@ module mtt_tb;
       end
       send(make_request(cold, 1, 2));
       wait_idle(8000);
+
+      // Every MSHR of every bank holds a read at a second core reset, and after
+      // it every MSHR takes another line before the old beats return. Those
+      // beats carry the old lines and must be dropped.
+      crowd = add_wide_region(0, 20'd256, random_page());
+      map_pages(crowd, 0, 256, 50);
+      axi_latency_min = 10;
+      axi_latency_max = 40;
+      send_and_wait(raw_request(0, regions[crowd].key, page_va(crowd, 0), 32'd0));
+      axi_latency_min = 6000;
+      axi_latency_max = 7000;
+      crowd_requests(crowd, 0, request);
+      waited = 0;
+      while (bank_ids_busy() != 32) begin
+        if (waited >= 2000) begin
+          fail($sformatf("%0d of the 32 bank read IDs outstanding before the core reset", bank_ids_busy()));
+        end
+        @(posedge clk);
+        waited++;
+      end
+      core_reset_assert();
+      send_queue.delete();
+      axi_latency_min = 10;
+      axi_latency_max = 40;
+      core_reset_release();
+      wait_core_running();
+      wait_ring_cycles(RING_CORE_RESET_CYCLES + 1);
+      program_registers();
+      for (int id = 0; id < 32; id++) begin
+        reads_before[id] = id_reads[id];
+      end
+      crowd_requests(crowd, 32, request);
+      wait_accepted(request, 1000);
+      wait_cycles(100);
+      for (int id = 0; id < 32; id++) begin
+        if (!id_busy[id] || id_reads[id] != reads_before[id]) begin
+          fail($sformatf("the read with ARID %02h from before the core reset returned before the new lookups", id));
+        end
+      end
+      wait_idle(20000);
+      for (int bank = 0; bank < 4; bank++) begin
+        mshrs_used = '0;
+        for (int index = 32 + bank; index < 64; index += 4) begin
+          line = guest_line(crowd, 4 * index);
+          if (reads_of(line) != 1 || line_read_id[line][5:3] != 3'(bank)) begin
+            fail($sformatf("guest line %012h read %0d times after the core reset", line, reads_of(line)));
+          end
+          mshrs_used[line_read_id[line][2:0]] = 1;
+        end
+        if (mshrs_used != 8'hFF) begin
+          fail($sformatf("bank %0d read its eight new guest lines with ARID slots %08b, not all eight MSHRs",
+                         bank, mshrs_used));
+        end
+      end
     endtask
 
     static task test_ring_reset();

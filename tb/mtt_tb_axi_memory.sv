@@ -34,7 +34,6 @@ module mtt_tb_axi_memory (
   read_t       reads[$];
   read_t       beat;
   bit          beat_valid = 0;
-  bit          busy_id [64];
   int unsigned busy_epoch [64];
   longint      cycle = 0;
   int unsigned resets_seen = 0;
@@ -54,7 +53,8 @@ module mtt_tb_axi_memory (
     rresp = '0;
     rlast = 0;
     for (int id = 0; id < 64; id++) begin
-      busy_id[id] = 0;
+      id_busy[id] = 0;
+      id_reads[id] = 0;
       busy_epoch[id] = 0;
     end
   end
@@ -86,7 +86,7 @@ module mtt_tb_axi_memory (
     if (arid[5:3] < 3'd4 && line[1:0] != arid[4:3]) begin
       fail($sformatf("bank %0d reads line %012h of bank %0d", arid[5:3], line, line[1:0]));
     end
-    if (busy_id[arid]) begin
+    if (id_busy[arid]) begin
       fail($sformatf("ARID %02h reused while a read with that ID is outstanding%s", arid,
                      busy_epoch[arid] != core_reset_count ? " (issued before a core reset)" : ""));
     end
@@ -116,12 +116,14 @@ module mtt_tb_axi_memory (
     read.invalidations = invalidations_sent;
     read.during_invalidation = invalidation_open;
     reads.push_back(read);
-    busy_id[arid] = 1;
+    id_busy[arid] = 1;
+    id_reads[arid]++;
     busy_epoch[arid] = core_reset_count;
     axi_reads++;
     axi_outstanding++;
     line_reads[line] = reads_of(line) + 1;
     line_outstanding[line] = outstanding_of(line) + 1;
+    line_read_id[line] = arid;
   endfunction
 
   always @(posedge clk) begin
@@ -169,7 +171,7 @@ module mtt_tb_axi_memory (
 
     // R CHANNEL
     if (beat_valid && rready) begin
-      busy_id[beat.id] = 0;
+      id_busy[beat.id] = 0;
       axi_outstanding--;
       line_outstanding[beat.line] = outstanding_of(beat.line) - 1;
       if (beat.epoch != core_reset_count) begin

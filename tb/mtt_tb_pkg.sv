@@ -391,6 +391,9 @@ package mtt_tb_pkg;
   bit          invalidation_open = 0;       // one of them has no reply yet
   int unsigned line_reads [bit [46:0]];
   int unsigned line_outstanding [bit [46:0]];
+  bit [5:0]    line_read_id [bit [46:0]];   // ARID of the latest read of the line
+  bit          id_busy [64];                // ARID has a read outstanding
+  int unsigned id_reads [64];               // reads issued with each ARID
 
   function automatic int unsigned reads_of(bit [46:0] line);
     return line_reads.exists(line) ? line_reads[line] : 0;
