@@ -1,6 +1,6 @@
 // Walker partition: request checks, page walk through the banks and run merging.
 module mtt_walker #(
-  parameter int unsigned WALK_CONTEXTS = 16   // groups of four page slots, 8 to 20
+  parameter int unsigned WALK_CONTEXTS = 8    // groups of four page slots, 8 to 20
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -257,14 +257,14 @@ module mtt_walker #(
 
   // SLOT RING
   logic [3:0]             guest_lane_valid;
-  logic [3:0][4:0]        guest_lane_context;
+  logic [3:0][WALK_CONTEXTS-1:0] guest_lane_context;
   logic [3:0]             guest_lane_retry;
   logic [3:0]             guest_lane_error;
   logic [3:0]             guest_lane_ok;
   logic [3:0][1:0]        guest_lane_lead;
   logic [3:0][39:0]       guest_lane_page;
   logic [3:0]             host_lane_valid;
-  logic [3:0][4:0]        host_lane_context;
+  logic [3:0][WALK_CONTEXTS-1:0] host_lane_context;
   logic [3:0]             host_lane_retry;
   logic [3:0]             host_lane_error;
   logic [3:0]             host_lane_ok;

@@ -107,9 +107,7 @@ module mtt_walker_front
   logic         head_write;
   logic [7:0]   head_tag;
   logic [31:0]  head_offset_sum;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [48:0]  head_last_addr;     // only the page number is kept
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [48:0]  head_end_addr;      // first byte after the request
 
   assign head = in_entry[in_read_ptr];
   assign head_len = head[31:0];
@@ -120,9 +118,9 @@ module mtt_walker_front
   assign head_tag = head[117:110];
 
   // Page count and end offset come from the in-page offset alone, in parallel
-  // with the full end address used by the bounds check. A count that wraps
-  // here belongs to a request that fails the bounds check.
-  assign head_last_addr = {1'b0, head_va} + {17'd0, head_len} - 49'd1;
+  // with the end address used by the bounds check. A count that wraps here
+  // belongs to a request that fails the bounds check.
+  assign head_end_addr = {1'b0, head_va} + {17'd0, head_len};
   assign head_offset_sum = {20'd0, head_va[11:0]} + head_len - 32'd1;
 
   // DESCRIPTOR STAGE
@@ -134,7 +132,7 @@ module mtt_walker_front
   logic         stage_write;
   logic [7:0]   stage_tag;
   logic         stage_len_zero;
-  logic [36:0]  stage_last_page;
+  logic [48:0]  stage_end_addr;
   logic [11:0]  stage_end_offset;
   logic [19:0]  stage_page_count;
   logic         stage_over_nent;
@@ -237,7 +235,7 @@ module mtt_walker_front
       stage_write <= head_write;
       stage_tag <= head_tag;
       stage_len_zero <= head_len == 32'd0;
-      stage_last_page <= head_last_addr[48:12];
+      stage_end_addr <= head_end_addr;
       stage_end_offset <= head_offset_sum[11:0];
       stage_page_count <= head_offset_sum[31:12];
       stage_over_nent <= {1'b0, head_key[23:8]} >= nent;
@@ -306,13 +304,13 @@ module mtt_walker_front
   logic [19:0]  desc_pages;
   logic [39:0]  desc_array_base;
   logic         lower_bad;
-  logic [38:0]  upper_a;
-  logic [38:0]  upper_b;
-  logic [38:0]  upper_c;
-  logic [38:0]  upper_sum;
-  logic [38:0]  upper_carry;
+  logic [50:0]  upper_a;
+  logic [50:0]  upper_b;
+  logic [50:0]  upper_c;
+  logic [50:0]  upper_sum;
+  logic [50:0]  upper_carry;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [38:0]  upper_diff;   // only the sign is used
+  logic [50:0]  upper_diff;   // only the sign is used
   /* verilator lint_on UNUSEDSIGNAL */
   logic         key_bad;
   logic         bounds_bad;
@@ -330,16 +328,17 @@ module mtt_walker_front
   // key[23:8] matches on every hit by construction of the fill
   assign key_bad = stage_over_nent | ~desc_enable | (desc_variant != stage_key[7:0]) | (desc_vf != stage_vf);
 
-  // The upper bound is the sign of last_page - first_page - pages, summed
-  // carry-save to keep one adder after the SRAM read.
+  // The upper bound holds when (first_page + pages) * 4096 - end is not
+  // negative. The three terms are summed carry-save to keep one adder after
+  // the SRAM read.
   assign lower_bad = stage_va[47:12] < desc_first_page;
-  assign upper_a = {2'b00, stage_last_page};
-  assign upper_b = ~{3'b000, desc_first_page};
-  assign upper_c = ~{19'd0, desc_pages};
+  assign upper_a = {3'd0, desc_first_page, 12'd0};
+  assign upper_b = {19'd0, desc_pages, 12'd0};
+  assign upper_c = ~{2'd0, stage_end_addr};
   assign upper_sum = upper_a ^ upper_b ^ upper_c;
-  assign upper_carry = {(upper_a[37:0] & upper_b[37:0]) | (upper_a[37:0] & upper_c[37:0]) | (upper_b[37:0] & upper_c[37:0]), 1'b0};
-  assign upper_diff = upper_sum + upper_carry + 39'd2;
-  assign bounds_bad = stage_len_zero | lower_bad | ~upper_diff[38];
+  assign upper_carry = {(upper_a[49:0] & upper_b[49:0]) | (upper_a[49:0] & upper_c[49:0]) | (upper_b[49:0] & upper_c[49:0]), 1'b0};
+  assign upper_diff = upper_sum + upper_carry + 51'd1;
+  assign bounds_bad = stage_len_zero | lower_bad | upper_diff[50];
   assign access_bad = stage_write ? ~desc_write : ~desc_read;
 
   always_comb begin

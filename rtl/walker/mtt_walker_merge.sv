@@ -76,7 +76,10 @@ module mtt_walker_merge
   logic [7:0]  read_tag;
   logic [11:0] read_start_offset;
   logic [11:0] read_end_offset;
-  logic [12:0] read_end;
+  logic [12:0] length_first;
+  logic [12:0] length_single;
+  logic [12:0] length_last;
+  logic [12:0] read_length;
   logic [35:0] record_next_vpage;
   logic [35:0] current_next_vpage;
   logic [47:0] read_fault_addr;
@@ -85,7 +88,21 @@ module mtt_walker_merge
   assign read_tag = head_first ? record_tag : current_tag;
   assign read_start_offset = head_first ? record_va[11:0] : 12'd0;
   assign read_end_offset = head_first ? record_end : current_end;
-  assign read_end = head_last ? {1'b0, read_end_offset} + 13'd1 : 13'h1000;
+
+  // Page lengths of a first, single, last and middle page are formed from the
+  // request fields in parallel with the slot read, which then only selects.
+  assign length_first = 13'h1000 - {1'b0, record_va[11:0]};
+  assign length_single = {1'b0, record_end} + 13'd1 - {1'b0, record_va[11:0]};
+  assign length_last = {1'b0, current_end} + 13'd1;
+
+  always_comb begin
+    case ({head_first, head_last})
+      2'b10: read_length = length_first;
+      2'b11: read_length = length_single;
+      2'b01: read_length = length_last;
+      default: read_length = 13'h1000;
+    endcase
+  end
   assign record_next_vpage = record_va[47:12] + 36'd1;
   assign current_next_vpage = current_vpage + 36'd1;
   assign read_fault_addr = head_first ? record_va : {current_vpage, 12'd0};
@@ -108,7 +125,7 @@ module mtt_walker_merge
     if (retire) begin
       page_start <= {head_page, read_start_offset};
       page_end <= read_last_byte + 52'd1;
-      page_length <= read_end - {1'b0, read_start_offset};
+      page_length <= read_length;
       page_fault_addr <= read_fault_addr;
       page_tag <= read_tag;
       page_status <= head_status;

@@ -122,7 +122,6 @@ module mtt_walker_regs
   logic          reg_ack_q;
   logic [1:0]    reg_status_q;
   logic [31:0]   reg_rdata_q;
-  logic          idle_q;
   logic          invalidating;
 
   // VF TABLE AND CONFIGURATION
@@ -136,7 +135,7 @@ module mtt_walker_regs
   assign start = (state == IDLE) & access_valid;
   assign leaf_read = start & known & ~access_write & is_vf & (access_field != 2'd0);
   assign do_write = start & known & access_write;
-  assign drained = idle_q & ~inv_busy_q;
+  assign drained = idle & ~inv_busy_q;
 
   always_comb begin
     ack = 1'b0;
@@ -176,7 +175,7 @@ module mtt_walker_regs
         end else if (is_nent) begin
           ack_data = {15'd0, nent_q};
         end else if (is_status) begin
-          ack_data = {30'd0, invalidating, idle_q};
+          ack_data = {30'd0, invalidating, idle};
         end else if (is_vf) begin
           ack_data = {31'd0, enable_table[access_vf]};
         end else begin
@@ -222,7 +221,7 @@ module mtt_walker_regs
 
   assign invalidating = (state == INV_SETTLE_WAIT) | (state == INV_DRAIN);
 
-  // Requests stop at the decode of the write, one cycle before wr_ready falls.
+  // The input buffer stops taking requests from the edge after the write is decoded.
   assign wr_block = invalidating | inv_pulse;
 
   always_ff @(posedge clk) begin
@@ -230,12 +229,10 @@ module mtt_walker_regs
       reg_ack_q <= 1'b0;
       inv_valid <= 1'b0;
       desc_invalidate <= 1'b0;
-      idle_q <= 1'b1;
     end else begin
       reg_ack_q <= ack;
       inv_valid <= inv_pulse & (inv_pulse_kind != 2'd0);
       desc_invalidate <= desc_pulse;
-      idle_q <= idle;
     end
   end
 

@@ -41,7 +41,7 @@ module mtt_walker_response #(
 
   // GUEST LANE EVENTS
   output logic [3:0]             guest_lane_valid,
-  output logic [3:0][4:0]        guest_lane_context,
+  output logic [3:0][WALK_CONTEXTS-1:0] guest_lane_context,
   output logic [3:0]             guest_lane_retry,
   output logic [3:0]             guest_lane_error,
   output logic [3:0]             guest_lane_ok,
@@ -50,7 +50,7 @@ module mtt_walker_response #(
 
   // HOST LANE EVENTS
   output logic [3:0]             host_lane_valid,
-  output logic [3:0][4:0]        host_lane_context,
+  output logic [3:0][WALK_CONTEXTS-1:0] host_lane_context,
   output logic [3:0]             host_lane_retry,
   output logic [3:0]             host_lane_error,
   output logic [3:0]             host_lane_ok,
@@ -63,13 +63,17 @@ module mtt_walker_response #(
   logic [1:0]      east_first;
   logic [1:0][1:0] take;
 
-  logic [1:0][1:0][6:0]       held_tag;
+  logic [1:0][1:0][1:0]       held_lane;
+  logic [1:0][1:0][3:0][1:0]  held_distance;
+  logic [1:0][1:0][3:0][WALK_CONTEXTS-1:0] held_context;
   logic [1:0][1:0]            held_retry;
   logic [1:0][1:0]            held_error;
   logic [1:0][1:0][3:0]       held_entry_valid;
   logic [1:0][1:0][3:0][39:0] held_entry_page;
 
-  mtt_walker_response_port u_guest_port (
+  mtt_walker_response_port #(
+    .WALK_CONTEXTS (WALK_CONTEXTS)
+  ) u_guest_port (
     .clk              (clk_free),
     .reset            (reset),
     .west_valid       (grsp_w_valid),
@@ -86,7 +90,9 @@ module mtt_walker_response #(
     .east_data        (grsp_e_data),
     .held             (held[0]),
     .east_first       (east_first[0]),
-    .held_tag         (held_tag[0]),
+    .held_lane        (held_lane[0]),
+    .held_distance    (held_distance[0]),
+    .held_context     (held_context[0]),
     .held_retry       (held_retry[0]),
     .held_error       (held_error[0]),
     .held_entry_valid (held_entry_valid[0]),
@@ -94,7 +100,9 @@ module mtt_walker_response #(
     .take             (take[0])
   );
 
-  mtt_walker_response_port u_host_port (
+  mtt_walker_response_port #(
+    .WALK_CONTEXTS (WALK_CONTEXTS)
+  ) u_host_port (
     .clk              (clk_free),
     .reset            (reset),
     .west_valid       (hrsp_w_valid),
@@ -111,7 +119,9 @@ module mtt_walker_response #(
     .east_data        (hrsp_e_data),
     .held             (held[1]),
     .east_first       (east_first[1]),
-    .held_tag         (held_tag[1]),
+    .held_lane        (held_lane[1]),
+    .held_distance    (held_distance[1]),
+    .held_context     (held_context[1]),
     .held_retry       (held_retry[1]),
     .held_error       (held_error[1]),
     .held_entry_valid (held_entry_valid[1]),
@@ -123,7 +133,6 @@ module mtt_walker_response #(
 
   // LANES OF EACH HELD RESPONSE
   logic [1:0][1:0][3:0]       target;
-  logic [1:0][1:0][3:0][4:0]  context_of;
   logic [1:0][1:0][3:0]       ok_of;
   logic [1:0][3:0][1:0]       guest_lead_of;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -146,7 +155,9 @@ module mtt_walker_response #(
         .HOST          (kind == 1)
       ) u_lanes (
         .valid        (held[kind][port]),
-        .tag          (held_tag[kind][port]),
+        .leader_lane    (held_lane[kind][port]),
+        .lane_distance  (held_distance[kind][port]),
+        .lane_context   (held_context[kind][port]),
         .retry        (held_retry[kind][port]),
         .entry_valid  (held_entry_valid[kind][port]),
         .entry_page   (held_entry_page[kind][port]),
@@ -155,7 +166,6 @@ module mtt_walker_response #(
         .slot_sub     (slot_sub),
         .slot_page    (slot_page),
         .lane_target  (target[kind][port]),
-        .lane_context (context_of[kind][port]),
         .lane_ok      (ok_of[kind][port]),
         .lane_lead    (lead_of_port),
         .lane_page    (page_of[kind][port])
@@ -163,14 +173,12 @@ module mtt_walker_response #(
     end
 
     // TAKE
-    // Both held responses of a kind are taken in one cycle when their slot
-    // lanes differ, otherwise only the older one.
-    logic       conflict;
+    // One response of each kind is taken per cycle, the older one first. The
+    // choice depends on registers only, so it stays off the slot update path.
     logic [3:0] from_east;
 
-    assign conflict = |(target[kind][0] & target[kind][1]);
-    assign take[kind][0] = held[kind][0] & (~east_first[kind] | ~(held[kind][1] & conflict));
-    assign take[kind][1] = held[kind][1] & (east_first[kind] | ~(held[kind][0] & conflict));
+    assign take[kind][0] = held[kind][0] & (~east_first[kind] | ~held[kind][1]);
+    assign take[kind][1] = held[kind][1] & ~take[kind][0];
     assign from_east = target[kind][1] & {4{take[kind][1]}};
 
     if (kind == 0) begin : g_guest_out
@@ -178,7 +186,7 @@ module mtt_walker_response #(
         logic side;
         assign side = from_east[lane];
         assign guest_lane_valid[lane] = (target[0][0][lane] & take[0][0]) | from_east[lane];
-        assign guest_lane_context[lane] = context_of[0][side][lane];
+        assign guest_lane_context[lane] = held_context[0][side][lane];
         assign guest_lane_retry[lane] = held_retry[0][side];
         assign guest_lane_error[lane] = held_error[0][side];
         assign guest_lane_ok[lane] = ok_of[0][side][lane];
@@ -190,7 +198,7 @@ module mtt_walker_response #(
         logic side;
         assign side = from_east[lane];
         assign host_lane_valid[lane] = (target[1][0][lane] & take[1][0]) | from_east[lane];
-        assign host_lane_context[lane] = context_of[1][side][lane];
+        assign host_lane_context[lane] = held_context[1][side][lane];
         assign host_lane_retry[lane] = held_retry[1][side];
         assign host_lane_error[lane] = held_error[1][side];
         assign host_lane_ok[lane] = ok_of[1][side][lane];

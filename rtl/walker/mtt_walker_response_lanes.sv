@@ -5,7 +5,9 @@ module mtt_walker_response_lanes #(
   localparam int unsigned SLOTS = 4 * WALK_CONTEXTS
 ) (
   input  logic                   valid,
-  input  logic [6:0]             tag,
+  input  logic [1:0]             leader_lane,    // tag[1:0]
+  input  logic [3:0][1:0]        lane_distance,  // slots after the leader
+  input  logic [3:0][WALK_CONTEXTS-1:0] lane_context,   // candidate slot's context, one-hot
   input  logic                   retry,
   input  logic [3:0]             entry_valid,
   input  logic [3:0][39:0]       entry_page,
@@ -18,21 +20,13 @@ module mtt_walker_response_lanes #(
 
   // LANE EVENTS
   output logic [3:0]             lane_target,
-  output logic [3:0][4:0]        lane_context,
   output logic [3:0]             lane_ok,        // entry valid and inside the leaf table
   output logic [3:0][1:0]        lane_lead,      // host lookup leader, guest responses only
   output logic [3:0][39:0]       lane_page
 );
 
-  localparam logic [4:0] LAST_CONTEXT = 5'(WALK_CONTEXTS - 1);
-
   // CANDIDATE SLOTS
-  // The slots of one lookup sit within four slots of the leader, one per lane,
-  // so each lane reads the one slot that can be a target.
-  logic [4:0]      context_first;
-  logic [4:0]      context_next;
-  logic [3:0][1:0] distance;
-  logic [3:0]      wrapped;        // lane lies in the next context
+  // Each lane reads the one slot that can be a target.
   logic [3:0]      cand_waiting;
   logic [3:0][1:0] cand_lead;
   logic [3:0][2:0] cand_sub;
@@ -40,19 +34,11 @@ module mtt_walker_response_lanes #(
   logic [3:0][1:0] cand_page;      // host entry index, host variant only
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign context_first = tag[6:2];
-  assign context_next = (context_first == LAST_CONTEXT) ? 5'd0 : context_first + 5'd1;
-
   for (genvar lane = 0; lane < 4; lane++) begin : g_read
-    logic [WALK_CONTEXTS-1:0]      select;
     logic [WALK_CONTEXTS-1:0][7:0] fields;
     logic [7:0]                    read;
 
-    assign {wrapped[lane], distance[lane]} = {1'b0, 2'(lane)} - {1'b0, tag[1:0]};
-    assign lane_context[lane] = wrapped[lane] ? context_next : context_first;
-
     for (genvar c = 0; c < WALK_CONTEXTS; c++) begin : g_context
-      assign select[c] = lane_context[lane] == 5'(c);
       assign fields[c] = {slot_waiting[c * 4 + lane], slot_lead[c * 4 + lane],
                           slot_sub[c * 4 + lane][2:0], slot_page[c * 4 + lane][1:0]};
     end
@@ -61,7 +47,7 @@ module mtt_walker_response_lanes #(
       .COUNT (WALK_CONTEXTS),
       .WIDTH (8)
     ) u_read (
-      .select (select),
+      .select (lane_context[lane]),
       .data   (fields),
       .out    (read)
     );
@@ -69,15 +55,15 @@ module mtt_walker_response_lanes #(
     assign {cand_waiting[lane], cand_lead[lane], cand_sub[lane], cand_page[lane]} = read;
 
     // A retry only re-queues the leader.
-    assign lane_target[lane] = valid & (retry ? (distance[lane] == 2'd0)
-                                              : (cand_waiting[lane] & (cand_lead[lane] == distance[lane])));
+    assign lane_target[lane] = valid & (retry ? (lane_distance[lane] == 2'd0)
+                                              : (cand_waiting[lane] & (cand_lead[lane] == lane_distance[lane])));
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] leader_sub;          // the limit bit is used by the host variant only
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign leader_sub = cand_sub[tag[1:0]];
+  assign leader_sub = cand_sub[leader_lane];
 
   if (!HOST) begin : g_guest
     // Pages of one guest lookup hold consecutive entries of the line starting
@@ -105,7 +91,7 @@ module mtt_walker_response_lanes #(
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       logic [1:0] entry;
-      assign entry = leader_sub[1:0] + distance[lane];
+      assign entry = leader_sub[1:0] + lane_distance[lane];
       assign lane_page[lane] = entry_page[entry];
       assign lane_ok[lane] = entry_valid[entry];
       assign lane_lead[lane] = entry_lead[entry];
@@ -119,7 +105,7 @@ module mtt_walker_response_lanes #(
       assign entry = cand_page[lane];
       assign lane_page[lane] = entry_page[entry];
       assign lane_ok[lane] = entry_valid[entry]
-                             & ~((distance[lane] != 2'd0) & leader_sub[2] & (entry >= leader_sub[1:0]));
+                             & ~((lane_distance[lane] != 2'd0) & leader_sub[2] & (entry >= leader_sub[1:0]));
       assign lane_lead[lane] = 2'd0;
     end
   end

@@ -1,5 +1,7 @@
 // Response port pair of one kind (west and east) with registered ready.
-module mtt_walker_response_port (
+module mtt_walker_response_port #(
+  parameter int unsigned WALK_CONTEXTS = 16
+) (
   input  logic             clk,
   input  logic             reset,
 
@@ -20,7 +22,9 @@ module mtt_walker_response_port (
   // HELD RESPONSES
   output logic [1:0]       held,           // 0 west, 1 east
   output logic             east_first,     // east is the older when both are held
-  output logic [1:0][6:0]  held_tag,
+  output logic [1:0][1:0]  held_lane,      // leader's lane, tag[1:0]
+  output logic [1:0][3:0][1:0] held_distance,            // per lane, slots after the leader
+  output logic [1:0][3:0][WALK_CONTEXTS-1:0] held_context, // per lane, candidate slot's context, one-hot
   output logic [1:0]       held_retry,
   output logic [1:0]       held_error,
   output logic [1:0][3:0]  held_entry_valid,
@@ -28,9 +32,9 @@ module mtt_walker_response_port (
   input  logic [1:0]       take
 );
 
-  // Per port one register of the fields the walker uses: tag, retry, error
-  // and the valid bit and page number of each of the four entries.
-  localparam int unsigned HOLD_W = 7 + 2 + 4 * 41;
+  // Per port one register of the fields the walker uses: the leader's lane,
+  // retry, error and the valid bit and page number of each of the four entries.
+  localparam int unsigned HOLD_W = 2 + 2 + 4 * 41;
 
   logic [1:0]             ready_q;
   logic [1:0]             capture;
@@ -39,10 +43,10 @@ module mtt_walker_response_port (
   logic [1:0][HOLD_W-1:0] hold;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [HOLD_W-1:0] pack(input logic [6:0] tag, input logic retry,
+  function automatic logic [HOLD_W-1:0] pack(input logic [1:0] lane, input logic retry,
                                              input logic error, input logic [255:0] data);
     logic [HOLD_W-1:0] fields;
-    fields[HOLD_W-1 -: 9] = {tag, retry, error};
+    fields[HOLD_W-1 -: 4] = {lane, retry, error};
     for (int unsigned e = 0; e < 4; e++) begin
       fields[e * 41 +: 41] = {data[e * 64 + 12 +: 40], data[e * 64]};
     end
@@ -65,9 +69,8 @@ module mtt_walker_response_port (
     end
   end
 
-  // The older of two held responses is always taken, the other one only when
-  // it touches other slot lanes. A port is ready in the next cycle only if
-  // whatever it holds then is certain to be taken.
+  // One response per cycle is taken, the older one first. A port is ready in
+  // the next cycle only if whatever it holds then is certain to be taken.
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= 2'b00;
@@ -81,17 +84,45 @@ module mtt_walker_response_port (
     end
   end
 
+  // The slots of one lookup lie within four slots of the leader, one per
+  // lane. Each lane's candidate slot (its context, one-hot, and its distance
+  // from the leader) is decoded on capture, which keeps the decode off the
+  // slot update path.
+  function automatic logic [3:0][WALK_CONTEXTS-1:0] decode(input logic [6:0] tag);
+    logic [WALK_CONTEXTS-1:0]      first;
+    logic [3:0][WALK_CONTEXTS-1:0] lanes;
+    for (int unsigned c = 0; c < WALK_CONTEXTS; c++) begin
+      first[c] = tag[6:2] == 5'(c);
+    end
+    for (int unsigned lane = 0; lane < 4; lane++) begin
+      lanes[lane] = (2'(lane) < tag[1:0]) ? {first[WALK_CONTEXTS-2:0], first[WALK_CONTEXTS-1]} : first;
+    end
+    return lanes;
+  endfunction
+
+  function automatic logic [3:0][1:0] distance(input logic [1:0] lane_first);
+    logic [3:0][1:0] lanes;
+    for (int unsigned lane = 0; lane < 4; lane++) begin
+      lanes[lane] = 2'(lane) - lane_first;
+    end
+    return lanes;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (capture[0]) begin
-      hold[0] <= pack(west_tag, west_retry, west_error, west_data);
+      hold[0] <= pack(west_tag[1:0], west_retry, west_error, west_data);
+      held_context[0] <= decode(west_tag);
+      held_distance[0] <= distance(west_tag[1:0]);
     end
     if (capture[1]) begin
-      hold[1] <= pack(east_tag, east_retry, east_error, east_data);
+      hold[1] <= pack(east_tag[1:0], east_retry, east_error, east_data);
+      held_context[1] <= decode(east_tag);
+      held_distance[1] <= distance(east_tag[1:0]);
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    assign {held_tag[p], held_retry[p], held_error[p]} = hold[p][HOLD_W-1 -: 9];
+    assign {held_lane[p], held_retry[p], held_error[p]} = hold[p][HOLD_W-1 -: 4];
     for (genvar e = 0; e < 4; e++) begin : g_entry
       assign held_entry_valid[p][e] = hold[p][e * 41];
       assign held_entry_page[p][e] = hold[p][e * 41 + 1 +: 40];

@@ -24,7 +24,7 @@ module mtt_walker_slots
 
   // GUEST LANE EVENTS
   input  logic [3:0]             guest_lane_valid,
-  input  logic [3:0][4:0]        guest_lane_context,
+  input  logic [3:0][WALK_CONTEXTS-1:0] guest_lane_context,   // one-hot
   input  logic [3:0]             guest_lane_retry,
   input  logic [3:0]             guest_lane_error,
   input  logic [3:0]             guest_lane_ok,
@@ -33,7 +33,7 @@ module mtt_walker_slots
 
   // HOST LANE EVENTS
   input  logic [3:0]             host_lane_valid,
-  input  logic [3:0][4:0]        host_lane_context,
+  input  logic [3:0][WALK_CONTEXTS-1:0] host_lane_context,
   input  logic [3:0]             host_lane_retry,
   input  logic [3:0]             host_lane_error,
   input  logic [3:0]             host_lane_ok,
@@ -75,6 +75,7 @@ module mtt_walker_slots
 
   logic [6:0]             tail;
   logic [6:0]             count;
+  logic [SLOTS-1:0]       head_select;   // one-hot copy of head, keeps the decode off the merge path
   logic [SLOTS-1:0]       leaf_select;
   logic [SLOTS-1:0]       guest_event;
   logic [SLOTS-1:0][45:0] head_fields;
@@ -89,7 +90,7 @@ module mtt_walker_slots
   // host leader), and the distance back to the slot that leads its lookup.
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
     localparam int unsigned LANE = j % 4;
-    localparam logic [4:0]  CONTEXT = 5'(j / 4);
+    localparam int unsigned CONTEXT = j / 4;
     localparam int unsigned BACK1 = (j + SLOTS - 1) % SLOTS;
     localparam int unsigned BACK2 = (j + SLOTS - 2) % SLOTS;
     localparam int unsigned BACK3 = (j + SLOTS - 3) % SLOTS;
@@ -114,10 +115,10 @@ module mtt_walker_slots
 
     assign alloc_here = alloc_valid & (tail == 7'(j));
     assign alloc_select[j] = alloc_here;
-    assign retire_here = retire & (head == 7'(j));
-    assign guest_here = guest_lane_valid[LANE] & (guest_lane_context[LANE] == CONTEXT);
+    assign retire_here = retire & head_select[j];
+    assign guest_here = guest_lane_valid[LANE] & guest_lane_context[LANE][CONTEXT];
     assign guest_event[j] = guest_here;
-    assign host_here = host_lane_valid[LANE] & (host_lane_context[LANE] == CONTEXT);
+    assign host_here = host_lane_valid[LANE] & host_lane_context[LANE][CONTEXT];
 
     // When the splitter stalls inside a guest line, the leader's response may
     // come back before a later page of the line is allocated. That page then
@@ -223,9 +224,13 @@ module mtt_walker_slots
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= 7'd0;
+      head_select <= {{(SLOTS - 1){1'b0}}, 1'b1};
       tail <= 7'd0;
       count <= 7'd0;
     end else begin
+      if (retire) begin
+        head_select <= {head_select[SLOTS-2:0], head_select[SLOTS-1]};
+      end
       if (alloc_valid) begin
         tail <= (tail == LAST_SLOT) ? 7'd0 : tail + 7'd1;
       end
@@ -240,12 +245,7 @@ module mtt_walker_slots
   assign empty = count == 7'd0;
 
   // HEAD READ
-  logic [SLOTS-1:0] head_select;
-  logic [45:0]      head_read;
-
-  for (genvar j = 0; j < SLOTS; j++) begin : g_head
-    assign head_select[j] = head == 7'(j);
-  end
+  logic [45:0] head_read;
 
   mtt_walker_onehot_mux #(
     .COUNT (SLOTS),
