@@ -9,7 +9,7 @@ help:
 	@echo "make ci          what CI runs: lock, design, bench and mutants, model tests, the bank flow through global placement, early checks"
 	@echo "make lint        Verilator lint of the whole design"
 	@echo "make bench       every bench run under Verilator"
-	@echo "make bench-wc8   the workload with WALK_CONTEXTS at 8"
+	@echo "make bench-contexts  the workload with WALK_CONTEXTS at 16 (BENCH_CONTEXTS=N for another)"
 	@echo "make model       Murphi models of the bank protocol and pipeline (outside CI)"
 	@echo "make place-partitions place-mtt   the flow through placement at every level"
 	@echo "make early       signoff --early at every level"
@@ -41,3 +41,15 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan-cases
 	$(MAKE) --no-print-directory early
+
+# LAYOUT PICTURES
+# The committed pictures in doc/images are made from the placed databases' PNGs by this rule.
+PICTURE_LEVELS = mtt mtt_walker mtt_bank
+
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	for level in $(PICTURE_LEVELS); do \
+	  test -f build/flow/$$level/5_2_place.png || { echo "pictures: no placed picture of $$level"; exit 1; }; \
+	  convert build/flow/$$level/5_2_place.png -resize 640x640 -strip doc/images/$${level}_placed.png || exit 1; \
+	done

@@ -11,7 +11,7 @@ target. A minor one takes away margin that another budget needs.
 
 Each finding names the model, bench (``+test=NAME``) or flow run that covers
 it. The Murphi model runs are entered below, from the Bank protocol and pipeline
-models, section Results. No bench or flow result is recorded here yet.
+models, section Results. Bench results are from ``make bench`` and the placement figures from the runs records at the revision that the README names.
 
 Findings on the plan
 ====================
@@ -36,7 +36,7 @@ Findings on the plan
        looks ahead to pair lookups for two different banks.
      - ``+test=workload`` (at least 0.95 pages per cycle),
        ``+test=random_hits`` (prints its rate)
-     - not recorded
+     - workload 0.992 pages per cycle, random_hits 0.689 (bench); flat timing not run
    * - O2
      - Banks 0 and 2 both hold responses and the west arbiter grants bank 0.
        Bank 2 must refuse the lookup reaching its tag SRAM in the same cycle,
@@ -48,7 +48,7 @@ Findings on the plan
      - ``+test=random_hits``, ``+test=misses`` (no lost or repeated
        response), flat timing script (no path from a response grant to a
        tag SRAM address)
-     - not recorded
+     - random_hits and misses pass (bench); flat timing script not run
    * - O3
      - A lookup of line A reads the tags of set 5 and hits way 0. In the next
        cycle a fill of line B takes way 0, and in D the lookup reads B's data,
@@ -61,7 +61,7 @@ Findings on the plan
      - ``make model`` (bank_pipeline: fills against lookups in T and D, joins
        at the fill's edge, FIFO writes and credit, invalidation at the write),
        ``+test=retry_storm``, ``+test=misses``
-     - bank_pipeline passes (1,311,025 states, 54 s), bench not recorded
+     - bank_pipeline passes (1,311,025 states, 54 s); retry_storm and misses pass (bench)
    * - O4
      - A deregistered region whose table entry is invalid or carries another
        key. The fill writes it, the replay misses again and reads again
@@ -72,7 +72,7 @@ Findings on the plan
        the fetched descriptor does not match, so the replay hits and ends in
        a key fault.
      - ``+test=faults`` (invalid and foreign descriptors end in status 1)
-     - not recorded
+     - faults passes (bench)
    * - O5
      - A single-page hit held a context for about 13 cycles, so 8 contexts
        gave 0.62 pages per cycle, while four MSHRs per bank capped misses at
@@ -84,7 +84,7 @@ Findings on the plan
        retry.
      - ``+test=workload`` at ``WALK_CONTEXTS`` 8 and at the chosen value,
        ``+test=misses`` (pages in flight grow with ``WALK_CONTEXTS``)
-     - not recorded
+     - workload gives 0.992, 0.992 and 0.993 pages per cycle at 8, 16 and 20 contexts; misses passes
    * - L1
      - A host leaf line is being read when the hypervisor changes the entry
        and invalidates. The old fill then installs the old entry, and a lookup
@@ -97,7 +97,7 @@ Findings on the plan
        any time, ID reuse, one MSHR per line, with two ways and with one),
        ``+test=invalidate``
      - bank_protocol passes (4,307,482 states, 69 s, and 2,667,291 states,
-       41 s with one way), bench not recorded
+       41 s with one way), invalidate passes (bench)
    * - L2
      - A read is outstanding when ``rst_n`` pulses. After the reset its ARID
        is reused, the old beat arrives first and is installed as the new
@@ -108,7 +108,7 @@ Findings on the plan
        reuses no ARID that still has an old read outstanding.
      - ``+test=core_reset`` (slow fabric, a request needing a fill in the
        first cycle after reset)
-     - not recorded
+     - core_reset passes (bench)
    * - L3
      - A port gated by an asynchronously asserted copy of reset changes
        ``wr_ready`` and ``run_valid`` between clock edges. On release it opens
@@ -120,7 +120,7 @@ Findings on the plan
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=idle_reset``
        (an access in the first cycle after each reset, no handshake while in
        reset)
-     - not recorded
+     - core_reset, ring_reset and idle_reset pass with their port assertions (bench)
    * - L4
      - A core reset while a bank is idle gives its gated flops no clock edge.
        Valid bits and MSHRs keep their old state, and the first lookup after
@@ -130,7 +130,7 @@ Findings on the plan
        checked for it.
      - ``+test=idle_reset`` on the RTL and on the netlist of the first
        synthesis
-     - not recorded
+     - idle_reset passes on the RTL (bench); netlist run not done
    * - L5
      - A host leaf fill returns SLVERR and is installed with invalid entries,
        so later requests through the line fault until an invalidation. A
@@ -141,7 +141,7 @@ Findings on the plan
        A descriptor read error ends its request with status 5 and no replay.
      - ``+test=faults`` (SLVERR and DECERR on each fill kind, then a good
        access to the same line)
-     - not recorded
+     - faults passes (bench)
    * - B1
      - At 46% the first walker outline held 2,592 um2 of cells, less than the
        scan flops of 16 contexts of four 85-bit slots and the VF table alone
@@ -154,7 +154,7 @@ Findings on the plan
        first synthesis.
      - first synthesis (area per partition), placement of each level
        (utilization)
-     - not recorded
+     - first synthesis and placement: bank 39.6%, walker 42.0% placed utilization (runs: First synthesis and the walk context count); final database not reached
    * - B2
      - Partitions at 230 and 290 ps of internal insertion both passed a 300
        ps cap, giving 130 ps of flat skew. The top's fill register, fed from
@@ -165,7 +165,7 @@ Findings on the plan
        arrival is the target less its internal mean, and the top's register
        groups are delayed to the target.
      - flat timing script (skew, insertion, hold at FF across the hierarchy)
-     - not recorded
+     - not run (no clock tree yet)
    * - B3
      - Shares of 35%, 30% and 35% filled the period and left nothing for OCV
        on the top's clock branches and the spread of pin arrivals, so the top
@@ -173,7 +173,7 @@ Findings on the plan
      - minor
      - The top keeps 27% (245 ps) and 3% is reserved.
      - flat timing script
-     - not recorded
+     - not run (flat timing script not written yet)
    * - B4
      - At 1.0 to 1.2 W/mm2 with bumps on a 50 um grid the top grid drops 1.7
        to 2.0% against a 2.0% share, while a partition drops about 0.2%
@@ -182,14 +182,14 @@ Findings on the plan
      - 2.5% for the top's grid and 0.5% inside a partition, with the bumps
        fed along the straps under each pad.
      - signoff ir at each level
-     - not recorded
+     - not run (no routed database yet)
    * - B5
      - The 12 um west mouth holds 218 pins on M4 and M6 at two-track spacing,
        ten fewer than the 228 work request and run descriptor pins.
      - minor
      - One-track spacing for these pins.
      - placement of each level (pin check), global route of the top
-     - not recorded
+     - not run (the top is placed, not routed)
 
 
 Findings on the revised plan
@@ -220,7 +220,7 @@ write-protection ECO and the ring station through their own cases.
        counting edges at which the FIFO is full and ``rsp_ready`` is low. At
        full size the same steps give about 50 cycles (estimate).
      - ``make model`` (bank_pipeline, fill bound), ``+test=retry_storm``
-     - bank_pipeline passes, bench not recorded
+     - bank_pipeline passes, retry_storm passes (bench)
    * - R2
      - An invalidation acknowledged as soon as the caches were cleared, while
        page slots or an open run still held translations from before it.
@@ -229,7 +229,7 @@ write-protection ECO and the ring station through their own cases.
        only when every accepted request has had its last descriptor taken and
        no stale fill or descriptor read is outstanding.
      - ``+test=inval_drain``
-     - not recorded
+     - inval_drain passes (bench)
    * - R3
      - A descriptor read in flight across an invalidation returns after it
        and reinstalls a region that software has just revoked.
@@ -238,7 +238,7 @@ write-protection ECO and the ring station through their own cases.
        request reads the descriptor again, and the acknowledgement waits for
        the stale read.
      - ``+test=inval_drain``
-     - not recorded
+     - inval_drain passes (bench)
    * - R4
      - The write-protection ECO could need more than 300 instances: a write
        flop per slot (64), their checks and a 64-to-1 select of the VF
@@ -249,7 +249,7 @@ write-protection ECO and the ring station through their own cases.
        in the Tongariro-MTT specification, section ECO readiness, and the
        route to fit the limit is to be settled before netlist freeze.
      - write-protection ECO on the frozen database (instance count)
-     - not recorded
+     - still open
    * - R5
      - A second ring access arriving while one is pending, or a reply meeting
        a flit that must be forwarded, had nowhere to go.
@@ -259,4 +259,4 @@ write-protection ECO and the ring station through their own cases.
        arrived in, and the station's reply waits in a one-entry buffer behind
        forwarded flits.
      - ``+test=ring_pipelined``
-     - not recorded
+     - ring_pipelined passes (bench)

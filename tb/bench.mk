@@ -36,7 +36,7 @@ define bench_run
 	[ $$verdict = pass ]
 endef
 
-.PHONY: bench bench-wc8
+.PHONY: bench bench-contexts
 
 $(BENCH_DIR)/obj/bench: $(BENCH_FILES) $(BENCH_RTL)
 	$(call bench_build,$(BENCH_DIR),$(BENCH_RTL))
@@ -51,19 +51,21 @@ bench: $(BENCH_DIR)/obj/bench
 	  $$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	[ $$failed -eq 0 ]
 
-# The workload again with the walker's default WALK_CONTEXTS set to 8.
-BENCH_WC8_DIR := $(BENCH_DIR)/wc8
-BENCH_WC8_RTL = $(patsubst rtl/%,$(BENCH_WC8_DIR)/rtl/%,$(filter rtl/%,$(BENCH_RTL))) $(filter-out rtl/%,$(BENCH_RTL))
+# The workload again with the walker's default WALK_CONTEXTS changed, since a bench run
+# can't override parameters. Hit throughput must not depend on it.
+BENCH_CONTEXTS ?= 16
+BENCH_ALT_DIR := $(BENCH_DIR)/contexts$(BENCH_CONTEXTS)
+BENCH_ALT_RTL = $(patsubst rtl/%,$(BENCH_ALT_DIR)/rtl/%,$(filter rtl/%,$(BENCH_RTL))) $(filter-out rtl/%,$(BENCH_RTL))
 
-bench-wc8:
-	rm -rf $(BENCH_WC8_DIR)/rtl
-	mkdir -p $(BENCH_WC8_DIR)
-	cp -r rtl $(BENCH_WC8_DIR)/rtl
-	sed -i -E '/parameter/s/(WALK_CONTEXTS[[:space:]]*=[[:space:]]*)[0-9]+/\18/' $(BENCH_WC8_DIR)/rtl/walker/mtt_walker.sv
-	grep -q -E 'parameter.*WALK_CONTEXTS[[:space:]]*=[[:space:]]*8\b' $(BENCH_WC8_DIR)/rtl/walker/mtt_walker.sv \
-	  || (echo "bench-wc8: no WALK_CONTEXTS default in rtl/walker/mtt_walker.sv"; exit 1)
-	! grep -q -E '\.WALK_CONTEXTS[[:space:]]*\(' $(BENCH_WC8_DIR)/rtl/top/*.sv \
-	  || (echo "bench-wc8: WALK_CONTEXTS is set where the walker is instantiated"; exit 1)
-	$(call bench_build,$(BENCH_WC8_DIR),$(BENCH_WC8_RTL))
-	@$(call bench_run,$(BENCH_WC8_DIR),workload)
-	@grep '^FIGURE pages_per_cycle' $(BENCH_WC8_DIR)/run.workload.log
+bench-contexts:
+	rm -rf $(BENCH_ALT_DIR)/rtl
+	mkdir -p $(BENCH_ALT_DIR)
+	cp -r rtl $(BENCH_ALT_DIR)/rtl
+	sed -i -E '/parameter/s/(WALK_CONTEXTS[[:space:]]*=[[:space:]]*)[0-9]+/\1$(BENCH_CONTEXTS)/' $(BENCH_ALT_DIR)/rtl/walker/mtt_walker.sv
+	grep -q -E 'parameter.*WALK_CONTEXTS[[:space:]]*=[[:space:]]*$(BENCH_CONTEXTS)\b' $(BENCH_ALT_DIR)/rtl/walker/mtt_walker.sv \
+	  || (echo "bench-contexts: no WALK_CONTEXTS default in rtl/walker/mtt_walker.sv"; exit 1)
+	! grep -q -E '\.WALK_CONTEXTS[[:space:]]*\(' $(BENCH_ALT_DIR)/rtl/top/*.sv \
+	  || (echo "bench-contexts: WALK_CONTEXTS is set where the walker is instantiated"; exit 1)
+	$(call bench_build,$(BENCH_ALT_DIR),$(BENCH_ALT_RTL))
+	@$(call bench_run,$(BENCH_ALT_DIR),workload)
+	@grep '^FIGURE pages_per_cycle' $(BENCH_ALT_DIR)/run.workload.log

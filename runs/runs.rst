@@ -1,0 +1,100 @@
+Runs
+====
+
+Placed figures are at the SS corner (0.63 V, 100 C) with ideal clocks, 5% OCV, the SRAMs'
+10% derate and 30 ps setup uncertainty. No run has reached the clock tree yet, so hold,
+global-route overflow and DRC are not measured (shown as a dash).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2, cells / core)
+     - record
+   * - 1
+     - ``mtt_bank``
+     - placement, 91.044 x 109.62
+     - -42.5
+     - -7,446.6
+     - \-
+     - \-
+     - \-
+     - 2,634 / 9,931
+     - Bank response FIFO off the rsp_ready path
+   * - 2
+     - ``mtt_bank``
+     - placement, 91.044 x 109.62
+     - +0.1
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - 2,590 / 9,931
+     - Bank response FIFO off the rsp_ready path
+   * - 3
+     - ``mtt_walker``
+     - placement, trial 140.0 x 142.0
+     - -24.7
+     - -4,440
+     - \-
+     - \-
+     - \-
+     - about 7,130 / 19,880
+     - Walker placement at eight walk contexts
+   * - 4
+     - ``mtt_walker``
+     - placement, 113.4 x 175.23
+     - -0.5
+     - -1.4
+     - \-
+     - \-
+     - \-
+     - 7,730 / 19,810
+     - Walker placement at eight walk contexts
+   * - 5
+     - ``mtt``
+     - placement, stub partitions
+     - -173.1
+     - -7,645
+     - +10.5
+     - \-
+     - \-
+     - 753 top cells
+     - Top AXI port inputs registered
+   * - 6
+     - ``mtt``
+     - placement, stub partitions
+     - +78.6
+     - 0
+     - +9.7
+     - \-
+     - \-
+     - 868 top cells
+     - Top AXI port inputs registered
+   * - 7
+     - ``mtt``
+     - placement, bank slow views, walker stub
+     - -121.8
+     - -276.3
+     - +8.0
+     - \-
+     - \-
+     - 960 top cells
+     - Miss requests registered in the top
+   * - 8
+     - ``mtt``
+     - placement, bank slow views, walker stub
+     - +134.5
+     - 0
+     - +6.1
+     - \-
+     - \-
+     - 995 top cells
+     - Miss requests registered in the top
