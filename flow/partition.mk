@@ -4,12 +4,19 @@ PARTITION_BUILD ?= $(PARTITION_ROOT)/build/flow
 PARTITION_SCRIPTS = $(PARTITION_ROOT)/flow/scripts
 
 # SETTINGS
+# The walker is hardened at its RTL default, which the top instantiates without an
+# override, so the context count is read from the parameter line. A sweep overrides it.
 PARTITION_CORES ?= 4
-WALK_CONTEXTS ?= 16
+WALKER_TOP_RTL = $(PARTITION_ROOT)/rtl/walker/mtt_walker.sv
+WALKER_RTL_CONTEXTS := $(shell sed -nE \
+  's/^\s*parameter\s+(int\s+unsigned\s+)?WALK_CONTEXTS\s*=\s*([0-9]+).*/\2/p' $(WALKER_TOP_RTL) 2>/dev/null | head -1)
+WALK_CONTEXTS ?= $(WALKER_RTL_CONTEXTS)
 BANK_WIDTH ?= 91.044
-BANK_HEIGHT ?= 99.09
-WALKER_WIDTH ?= 91.044
-WALKER_HEIGHT ?= 126.09
+BANK_HEIGHT ?= 109.62
+WALKER_WIDTH ?= 113.4
+WALKER_HEIGHT ?= 175.23
+# The views follow the placed database until the levels are routed.
+VIEW_SOURCE ?= 5_2_place
 BANK_RTL ?= $(wildcard $(PARTITION_ROOT)/rtl/bank/*.sv)
 WALKER_RTL ?= $(wildcard $(PARTITION_ROOT)/rtl/walker/*.sv)
 
@@ -25,6 +32,9 @@ mtt_walker_RTL = $(WALKER_RTL)
 mtt_bank_SYNTHESIS = BANK_RTL='$(BANK_RTL)'
 mtt_walker_SYNTHESIS = WALKER_RTL='$(WALKER_RTL)' WALK_CONTEXTS=$(WALK_CONTEXTS)
 mtt_bank_OUTLINE = PARTITION_WIDTH=$(BANK_WIDTH) PARTITION_HEIGHT=$(BANK_HEIGHT)
+mtt_bank_SETTINGS_CHECK = true
+mtt_walker_SETTINGS_CHECK = test -n "$(WALK_CONTEXTS)" || \
+  { echo "mtt_walker: no WALK_CONTEXTS default found in $(WALKER_TOP_RTL)"; exit 1; }
 mtt_walker_OUTLINE = PARTITION_WIDTH=$(WALKER_WIDTH) PARTITION_HEIGHT=$(WALKER_HEIGHT)
 
 # ORFS make for one level: $(1) level, $(2) another configuration if given
@@ -43,6 +53,10 @@ partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # one OpenROAD script of a level: $(1) level, $(2) script, $(3) log name
 partition_run = $(call partition_orfs,$(1)) run \
   RUN_SCRIPT=$(PARTITION_SCRIPTS)/$(2) RUN_LOG_NAME_STEM=$(3) QT_QPA_PLATFORM=offscreen
+
+# One view of a level: $(1) level, $(2) lef, slow, typ or fast, $(3) the platform's corner
+partition_views = $(call partition_run,$(1),views.tcl,views_$(2)) \
+  VIEW=$(2) VIEW_SOURCE=$(VIEW_SOURCE) CORNER=$(3)
 
 # Runs a stage's commands and adds its wall time to the level's record.
 # $(1) level, $(2) stage, $(3) commands
@@ -77,6 +91,7 @@ $$(PARTITION_$(1))/1_synth.hash: $$($(1)_RTL) $$(PARTITION_COMMON_$(1)) $$(PARTI
 
 $$(PARTITION_$(1))/1_2_yosys.v: $$(PARTITION_$(1))/1_synth.hash
 	@test -n "$$(strip $$($(1)_RTL))" || { echo "$(1): no RTL found"; exit 1; }
+	@$$($(1)_SETTINGS_CHECK)
 	$$(call partition_timed,$(1),synthesis,$$(call partition_orfs,$(1)) do-yosys-canonicalize do-yosys)
 	$$(call partition_run,$(1),synth_report.tcl,1_3_synth_report)
 
@@ -122,11 +137,33 @@ $$(PARTITION_$(1))/5_2_place.hash: $$(PARTITION_$(1))/5_1_global_place.odb $$(PA
 $$(PARTITION_$(1))/5_2_place.odb: $$(PARTITION_$(1))/5_2_place.hash
 	$$(call partition_timed,$(1),placement,$$(call partition_run,$(1),place.tcl,5_2_place))
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) check-floorplan-$(1) clean-flow-$(1)
+# VIEWS
+# The top's abstract and timing views of the level, from VIEW_SOURCE. Each is written in an
+# OpenROAD session of its own, the timing views one corner at a time.
+$$(PARTITION_$(1))/$(1).lef: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $(PARTITION_SCRIPTS)/views.tcl
+	$$(call partition_timed,$(1),views_lef,$$(call partition_views,$(1),lef,WC))
+
+$$(PARTITION_$(1))/$(1)_slow.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
+    $(PARTITION_SCRIPTS)/views.tcl
+	$$(call partition_timed,$(1),views_slow,$$(call partition_views,$(1),slow,WC))
+
+$$(PARTITION_$(1))/$(1)_typ.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
+    $(PARTITION_SCRIPTS)/views.tcl
+	$$(call partition_timed,$(1),views_typ,$$(call partition_views,$(1),typ,TC))
+
+$$(PARTITION_$(1))/$(1)_fast.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
+    $(PARTITION_SCRIPTS)/views.tcl
+	$$(call partition_timed,$(1),views_fast,$$(call partition_views,$(1),fast,BC))
+
+PARTITION_VIEWS_$(1) = $$(addprefix $$(PARTITION_$(1))/$(1),.lef _slow.lib _typ.lib _fast.lib)
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) views-$(1) check-floorplan-$(1) clean-flow-$(1)
 synth-$(1): $$(PARTITION_$(1))/1_2_yosys.v
 floorplan-$(1): $$(PARTITION_$(1))/4_pdn.odb
 global-place-$(1): $$(PARTITION_$(1))/5_1_global_place.odb
 place-$(1): $$(PARTITION_$(1))/5_2_place.odb
+views-$(1): $$(PARTITION_VIEWS_$(1))
+	python3 $(PARTITION_SCRIPTS)/check_views.py $$(PARTITION_VIEWS_$(1))
 
 # Holds the most advanced placed database and the level's settings to the
 # floorplan and scan targets: $$(1) another configuration if given

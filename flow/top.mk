@@ -1,4 +1,9 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# The partition flow's outline settings size the top's floorplan and the stubs.
+ifndef PARTITION_ROOT
+include $(TOP_ROOT)/flow/partition.mk
+endif
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= $(TOP_ROOT)/build/flow/mtt
 TOP_CORES ?= 4
@@ -24,17 +29,22 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ADDER_MAP_FILE=
 
 # one OpenROAD stage of the top: $(1) script, $(2) log name
-top_stage = $(top_orfs) run RUN_SCRIPT=$(TOP_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
+top_stage = $(top_orfs) run RUN_SCRIPT=$(TOP_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2) \
+  QT_QPA_PLATFORM=offscreen
 
 # PARTITION VIEWS
-# A partition's abstract from its own flow wins; until it exists a stub of the planned
-# outline stands in. Sizes follow the partition flow's settings.
+# A partition's abstract and slow-corner timing view from its own flow win; until the
+# abstract exists a stub of the planned outline stands in, and that partition's boundary
+# is not timed.
 TOP_STUBS = $(TOP_BUILD)/stubs
 TOP_PARTITION_BUILD = $(TOP_ROOT)/build/flow
-mtt_bank_STUB_SIZE = STUB_WIDTH=$(or $(BANK_WIDTH),91.044) STUB_HEIGHT=$(or $(BANK_HEIGHT),99.09)
-mtt_walker_STUB_SIZE = STUB_WIDTH=$(or $(WALKER_WIDTH),91.044) STUB_HEIGHT=$(or $(WALKER_HEIGHT),126.09)
+mtt_bank_STUB_SIZE = STUB_WIDTH=$(BANK_WIDTH) STUB_HEIGHT=$(BANK_HEIGHT)
+mtt_walker_STUB_SIZE = STUB_WIDTH=$(WALKER_WIDTH) STUB_HEIGHT=$(WALKER_HEIGHT)
 TOP_BANK_LEF = $(firstword $(wildcard $(TOP_PARTITION_BUILD)/mtt_bank/mtt_bank.lef) $(TOP_STUBS)/mtt_bank.lef)
 TOP_WALKER_LEF = $(firstword $(wildcard $(TOP_PARTITION_BUILD)/mtt_walker/mtt_walker.lef) $(TOP_STUBS)/mtt_walker.lef)
+TOP_LIBS = $(wildcard $(TOP_PARTITION_BUILD)/mtt_bank/mtt_bank_slow.lib $(TOP_PARTITION_BUILD)/mtt_walker/mtt_walker_slow.lib)
+TOP_OUTLINE = BANK_WIDTH=$(BANK_WIDTH) BANK_HEIGHT=$(BANK_HEIGHT) \
+  WALKER_WIDTH=$(WALKER_WIDTH) WALKER_HEIGHT=$(WALKER_HEIGHT)
 
 $(TOP_STUBS)/%_ports.v: $(TOP_ROOT)/designs/%.json
 	@mkdir -p $(@D)
@@ -44,29 +54,38 @@ $(TOP_STUBS)/%_ports.v: $(TOP_ROOT)/designs/%.json
 	  hierarchy -top $*; blackbox $*; select -module $*; \
 	  write_verilog -noattr -blackboxes $@"
 
-.PRECIOUS: $(TOP_STUBS)/%_ports.v
+.PRECIOUS: $(TOP_STUBS)/%_ports.v $(TOP_STUBS)/%.size
 
-$(TOP_STUBS)/%.lef: $(TOP_STUBS)/%_ports.v $(TOP_SCRIPTS)/top_stubs.tcl
+# A stub is drawn again when its outline setting changes.
+$(TOP_STUBS)/%.size: top-force
+	@mkdir -p $(@D)
+	@echo '$($*_STUB_SIZE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: top-force
+top-force:
+
+$(TOP_STUBS)/%.lef: $(TOP_STUBS)/%_ports.v $(TOP_STUBS)/%.size $(TOP_SCRIPTS)/top_stubs.tcl
 	$(call top_stage,top_stubs.tcl,stub_$*) STUB_NAME=$* STUB_DIR=$(TOP_STUBS) $($*_STUB_SIZE)
 
 # SYNTHESIS
 # The cell report reads the partitions' abstracts, so they come first.
 $(TOP_BUILD)/1_2_yosys.v: $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_synth.tcl \
     | $(TOP_BANK_LEF) $(TOP_WALKER_LEF)
-	$(top_orfs) do-yosys-canonicalize do-yosys
+	$(top_orfs) TOP_SYNTHESIS=1 do-yosys-canonicalize do-yosys
 	$(call top_stage,synth_report.tcl,1_3_synth_report)
 
 # FLOORPLAN
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_2_yosys.v $(TOP_BANK_LEF) $(TOP_WALKER_LEF) \
     $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_floorplan.tcl
-	$(call top_stage,top_floorplan.tcl,2_floorplan)
+	$(call top_stage,top_floorplan.tcl,2_floorplan) $(TOP_OUTLINE)
 
 # POWER GRID
 $(TOP_BUILD)/4_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS)/top_pdn.tcl
 	$(call top_stage,top_pdn.tcl,4_pdn)
 
 # PLACEMENT
-$(TOP_BUILD)/5_2_place.odb: $(TOP_BUILD)/4_pdn.odb $(TOP_SDC) $(TOP_SCRIPTS)/top_place.tcl
+$(TOP_BUILD)/5_2_place.odb: $(TOP_BUILD)/4_pdn.odb $(TOP_SDC) $(TOP_LIBS) $(TOP_SCRIPTS)/top_place.tcl
 	$(call top_stage,top_place.tcl,5_place)
 
 # DESIGN DESCRIPTIONS

@@ -5,96 +5,177 @@ read_verilog $results/1_2_yosys.v
 link_design $design
 read_constraints
 
-# GRID
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
 
-proc snap {value step} {
-  expr {floor($value / $step + 1e-6) * $step}
-}
-
-proc master_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    utl::error FLW 201 "no abstract for $name"
+# OUTLINES
+# The partition flow's outline settings size the die. An abstract of another size is stale.
+set bank_width $::env(BANK_WIDTH)
+set bank_height $::env(BANK_HEIGHT)
+set walker_width $::env(WALKER_WIDTH)
+set walker_height $::env(WALKER_HEIGHT)
+foreach {master width height} [list mtt_bank $bank_width $bank_height mtt_walker $walker_width $walker_height] {
+  set found [[ord::get_db] findMaster $master]
+  if {$found eq "NULL"} {
+    utl::error FLW 201 "no abstract for $master"
   }
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+  set size [list [expr {double([$found getWidth]) / $dbu}] [expr {double([$found getHeight]) / $dbu}]]
+  if {abs([lindex $size 0] - $width) > 0.001 || abs([lindex $size 1] - $height) > 0.001} {
+    utl::error FLW 206 "$master abstract is [join $size { x }] um, the partition outline is $width x $height um"
+  }
 }
 
-# OUTLINE
-# Two bank columns with the walker's spine between them, and one horizontal channel
-# between the bank rows. Channels and margins are snapped down to the site and row grid.
-lassign [master_size mtt_bank] bank_width bank_height
-lassign [master_size mtt_walker] walker_width walker_height
-set channel_x [snap $::env(CHANNEL_WIDTH) $site_width]
-set channel_y [snap $::env(CHANNEL_WIDTH) $row_height]
-set margin_x [snap $::env(CORE_MARGIN) $site_width]
-set margin_y [snap $::env(CORE_MARGIN) $row_height]
-
-set core_width [expr {2 * $bank_width + 2 * $channel_x + $walker_width}]
-set core_height [expr {2 * $bank_height + $channel_y}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $margin_x}]
-set die_height [expr {$core_y1 + $margin_y}]
-
+# DIE
+# Two bank columns with the walker's spine between them, and one horizontal channel between
+# the bank rows. The core stops half a row short of the north and south edges so that the
+# outer rails keep their vias.
+set channel $::env(CHANNEL_WIDTH)
+set die_width [expr {2 * $bank_width + 2 * $channel + $walker_width}]
+set die_height [expr {2 * $bank_height + $channel}]
+set margin 0.135
 initialize_floorplan \
   -die_area [format "0 0 %.3f %.3f" $die_width $die_height] \
-  -core_area [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1] \
+  -core_area [format "0 %.3f %.3f %.3f" $margin $die_width [expr {$die_height - $margin}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-puts [format "die %.3f x %.3f um, channels %.3f and %.3f um" $die_width $die_height $channel_x $channel_y]
+
+proc box_of {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}
+}
+
+# The partitions touch the die's edges, outside the core rows, which place_macro refuses.
+# They are placed exactly where the outline puts them. Their pins are not snapped to the
+# top's tracks, because a mirrored bank cannot have both its M4 and its M6 pins on them.
+proc place_partition {inst x y orient} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 
 # BANKS
-# Bank b caches lines whose address bits [1:0] are b, so bit 0 picks the side it serves
-# (west for 0 and 2) and bit 1 the row. Every bank faces the spine with its pin edge,
-# and its fill end faces the AXI or ring region: R0, MY, MX and R180 for banks 0 to 3.
-set spine_x0 [expr {$core_x0 + $bank_width + $channel_x}]
-set spine_x1 [expr {$spine_x0 + $walker_width}]
+# Bank b caches lines whose address bits [1:0] are b, so bit 0 picks the side it serves (west
+# for 0 and 2) and bit 1 the row. Every bank faces the spine with its pin edge, and its fill
+# end faces the AXI or ring region.
 set orientations {0 R0 1 MY 2 MX 3 R180}
-set banks 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "mtt_bank"} continue
+set banks [instances_of mtt_bank]
+if {[llength $banks] != 4} {
+  utl::error FLW 203 "found [llength $banks] banks, the floorplan has four"
+}
+foreach inst $banks {
   if {![regexp {u_bank(\d)$} [$inst getName] -> number]} {
     utl::error FLW 202 "bank instance [$inst getName] has no bank number"
   }
-  set x [expr {$number % 2 == 0 ? $core_x0 : $core_x1 - $bank_width}]
-  set y [expr {$number / 2 == 0 ? $core_y1 - $bank_height : $core_y0}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] \
-    -orientation [dict get $orientations $number] -exact
-  $inst setPlacementStatus FIRM
-  incr banks
-}
-if {$banks != 4} {
-  utl::error FLW 203 "found $banks banks, the floorplan has four"
+  set x [expr {$number % 2 == 0 ? 0 : $die_width - $bank_width}]
+  set y [expr {$number / 2 == 0 ? $die_height - $bank_height : 0}]
+  place_partition $inst $x $y [dict get $orientations $number]
 }
 
 # WALKER
-# The walker is centred in the spine, leaving the AXI region above and the ring region below.
-set walker_y [expr {$core_y0 + [snap [expr {($core_height - $walker_height) / 2}] $row_height]}]
-set walkers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "mtt_walker"} continue
-  place_macro -macro_name [$inst getName] -location [list $spine_x0 $walker_y] -orientation R0 -exact
-  $inst setPlacementStatus FIRM
-  incr walkers
+# Centred in the spine, with the AXI region above it and the ring region below it.
+set walkers [instances_of mtt_walker]
+if {[llength $walkers] != 1} {
+  utl::error FLW 204 "found [llength $walkers] walkers, the floorplan has one"
 }
-if {$walkers != 1} {
-  utl::error FLW 204 "found $walkers walkers, the floorplan has one"
+set walker [lindex $walkers 0]
+set spine_x0 [expr {$bank_width + $channel}]
+set spine_x1 [expr {$spine_x0 + $walker_width}]
+place_partition $walker $spine_x0 [expr {($die_height - $walker_height) / 2}] R0
+
+set die [$block getDieArea]
+foreach inst [concat $banks $walkers] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    utl::error FLW 207 "[$inst getName] lies outside the die"
+  }
 }
 
-# PINS
-# Work requests and runs enter the west channel's mouth, the AXI port sits on the north edge
-# over the spine, and the ring, clocks, resets and scan on the south edge under it.
+set report [open $reports/2_floorplan_outline.txt w]
+puts $report [format "die %.3f x %.3f um" $die_width $die_height]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [concat $banks $walkers]] {
+  puts $report [format "%-8s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] {*}[box_of $inst]]
+}
+foreach {name first second axis} {west u_bank0 u_walker x east u_walker u_bank1 x middle u_bank2 u_bank0 y} {
+  set a [box_of [$block findInst $first]]
+  set b [box_of [$block findInst $second]]
+  set gap [expr {$axis eq "x" ? [lindex $b 0] - [lindex $a 2] : [lindex $b 1] - [lindex $a 3]}]
+  puts $report [format "channel %-6s %.3f um" $name $gap]
+}
+set walker_box [box_of $walker]
+puts $report [format "AXI region %.3f um tall, ring region %.3f um tall" \
+  [expr {$die_height - [lindex $walker_box 3]}] [lindex $walker_box 1]]
+close $report
+
+# WORK REQUEST AND RUN PINS
+# They enter the west channel's mouth, between bank 2's top and bank 0's bottom less the
+# keep-outs, alternating between M4 and M6 on adjacent tracks. They follow the order of the
+# walker's own pins, so that no two cross in the channel.
+set bank0 [box_of [$block findInst u_bank0]]
+set bank2 [box_of [$block findInst u_bank2]]
+set mouth_y0 [expr {[lindex $bank2 3] + $::env(MACRO_HALO)}]
+set mouth_y1 [expr {[lindex $bank0 1] - $::env(MACRO_HALO)}]
+
+set ordered {}
+foreach port [get_ports {wr_* run_*}] {
+  set name [get_full_name $port]
+  set iterm [$walker findITerm $name]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 208 "the walker has no pin $name"
+  }
+  lappend ordered [list $name [[$iterm getBBox] yMin]]
+}
+set ordered [lsort -integer -index 1 $ordered]
+
+set layers {M4 M6}
+set per_layer [expr {([llength $ordered] + 1) / 2}]
+foreach layer_name $layers {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set tracks [$grid getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set span [expr {($per_layer - 1) * $pitch}]
+  set centre [expr {round(($mouth_y0 + $mouth_y1) / 2 * $dbu)}]
+  set first [expr {[lindex $tracks 0] + int(ceil(double($centre - $span / 2 - [lindex $tracks 0]) / $pitch)) * $pitch}]
+  if {$first < $mouth_y0 * $dbu || $first + $span > $mouth_y1 * $dbu} {
+    utl::error FLW 209 "$per_layer pins do not fit on $layer_name in the west channel's mouth"
+  }
+  dict set track_start $layer_name $first
+  dict set track_pitch $layer_name $pitch
+}
+set index 0
+foreach entry $ordered {
+  set layer_name [lindex $layers [expr {$index % 2}]]
+  set layer [$tech findLayer $layer_name]
+  set y [expr {double([dict get $track_start $layer_name] + ($index / 2) * [dict get $track_pitch $layer_name]) / $dbu}]
+  set width [expr {double([$layer getWidth]) / $dbu}]
+  place_pin -pin_name [lindex $entry 0] -layer $layer_name -location [list 0 $y] \
+    -pin_size [list 0.2 $width] -force_to_die_boundary
+  incr index
+}
+set pins [open $reports/2_floorplan_pins.txt w]
+puts $pins [format "west %d pins on M4 and M6, y %.3f to %.3f um" [llength $ordered] \
+  [expr {min([dict get $track_start M4], [dict get $track_start M6]) / double($dbu)}] \
+  [expr {max([dict get $track_start M4] + ($per_layer - 1) * [dict get $track_pitch M4],
+             [dict get $track_start M6] + ($per_layer - 1) * [dict get $track_pitch M6]) / double($dbu)}]]
+
+# OTHER PINS
+# The AXI port sits on the north edge over the spine, and the ring, resets and scan on the
+# south edge under it. The clock enters at the spine's centre, where its tree starts north.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -108,23 +189,57 @@ proc port_names {patterns} {
   return $names
 }
 
-set mouth_y0 [expr {$core_y0 + $bank_height}]
-set mouth_y1 [expr {$mouth_y0 + $channel_y}]
-set_io_pin_constraint -region [format "left:%.3f-%.3f" $mouth_y0 $mouth_y1] \
-  -pin_names [port_names {wr_* run_*}]
+set clock_layer [$tech findLayer M5]
+set clock_tracks [[$block findTrackGrid $clock_layer] getGridX]
+set clock_pitch [expr {[lindex $clock_tracks 1] - [lindex $clock_tracks 0]}]
+set centre [expr {round(($spine_x0 + $spine_x1) / 2 * $dbu)}]
+set clock_x [expr {double([lindex $clock_tracks 0] + (($centre - [lindex $clock_tracks 0]) / $clock_pitch) * $clock_pitch) / $dbu}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] \
+  -pin_size [list [expr {double([$clock_layer getWidth]) / $dbu}] 0.2] -force_to_die_boundary
+
 set_io_pin_constraint -region [format "top:%.3f-%.3f" $spine_x0 $spine_x1] \
   -pin_names [port_names {m_axi_*}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $spine_x0 $spine_x1] \
   -pin_names [port_names {ring_* rst_n scan_*}]
-
-# The clock enters at the spine's centre, where its tree starts north.
-set clock_x [expr {[snap [expr {($spine_x0 + $spine_x1) / 2}] 0.048] + 0.012}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.192} \
-  -force_to_die_boundary
-
 place_pins -hor_layers $::env(PIN_LAYERS_VERTICAL_EDGE) \
   -ver_layers $::env(PIN_LAYERS_HORIZONTAL_EDGE) \
   -min_distance 1 -min_distance_in_tracks -corner_avoidance 1
+
+# Every pin keeps to its edge and span.
+set faults 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {VDD VSS}} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[string match m_axi_* $name]} {
+    set inside [expr {$y >= $die_height - 0.2 && $x >= $spine_x0 && $x <= $spine_x1}]
+  } elseif {[regexp {^(wr|run)_} $name]} {
+    set inside [expr {$x <= 0.2 && $y >= $mouth_y0 && $y <= $mouth_y1}]
+  } else {
+    set inside [expr {$y <= 0.2 && $x >= $spine_x0 && $x <= $spine_x1}]
+  }
+  if {!$inside} {
+    puts "pin $name at [format {%.3f %.3f} $x $y] is off its edge segment"
+    incr faults
+  }
+}
+if {$faults} {
+  utl::error FLW 210 "$faults pins off their edge segments"
+}
+foreach {edge patterns} {north m_axi_* south {ring_* rst_n scan_* clk}} {
+  set xs {}
+  foreach name [port_names $patterns] {
+    set box [[$block findBTerm $name] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  puts $pins [format "%s %d pins, x %.3f to %.3f um" $edge [llength $xs] \
+    [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+puts $pins [format "clk at x %.3f um on the south edge" $clock_x]
+close $pins
+puts [exec cat $reports/2_floorplan_outline.txt $reports/2_floorplan_pins.txt]
 
 # TAPS
 # Rows are cut around each partition by its keep-out. Channel rows are short, so each is
@@ -135,6 +250,18 @@ tapcell -distance 25 \
   -halo_width_x $::env(MACRO_HALO) \
   -halo_width_y $::env(MACRO_HALO) \
   -row_min_width $::env(MIN_ROW_WIDTH)
+
+# KEEP-OUTS
+# A hard placement blockage over each partition and its keep-out holds cells off it in
+# global placement too, which does not follow the cut rows.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set core [$block getCoreArea]
+foreach inst [concat $banks $walkers] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+}
 
 # TIE CELLS
 set tielo [lindex $::env(TIELO_CELL_AND_PORT) 0]

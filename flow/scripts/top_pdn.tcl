@@ -38,4 +38,12 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 check_supply_pins
 
+# CHECKS
+# The platform gives M8 and M9 no resistance, which stops the grid checks (PSM-0021). They
+# take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
 save_stage 4_pdn

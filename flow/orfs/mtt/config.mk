@@ -8,15 +8,20 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
 
 # PARTITIONS
 # Each partition is a black box here. Its abstract and slow-corner timing view come from
-# the partition flow; until the abstract exists, a stub of the same outline and pins
-# stands in, and the boundary is not timed.
+# the partition flow; until the abstract exists, a stub of the same outline stands in, and
+# its boundary is not timed.
 export PARTITION_BUILD ?= $(PROJECT_ROOT)/build/flow
 export STUB_DIR ?= $(PARTITION_BUILD)/mtt/stubs
 BANK_LEF = $(firstword $(wildcard $(PARTITION_BUILD)/mtt_bank/mtt_bank.lef) $(STUB_DIR)/mtt_bank.lef)
 WALKER_LEF = $(firstword $(wildcard $(PARTITION_BUILD)/mtt_walker/mtt_walker.lef) $(STUB_DIR)/mtt_walker.lef)
 PARTITION_LIBS = $(wildcard $(PARTITION_BUILD)/mtt_bank/mtt_bank_slow.lib $(PARTITION_BUILD)/mtt_walker/mtt_walker_slow.lib)
 export ADDITIONAL_LEFS = $(BANK_LEF) $(WALKER_LEF)
+
+# Synthesis takes the partitions' ports from their RTL. A timing view there turns into a
+# second definition of the module, without the walker's parameters, and stops it.
+ifneq ($(TOP_SYNTHESIS),1)
 export ADDITIONAL_LIBS = $(PARTITION_LIBS)
+endif
 
 # The partitions' RTL names the SRAMs, so their kit views are read as black boxes too.
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
@@ -39,10 +44,8 @@ export SYNTH_ICG_CELL = ICGx1_ASAP7_75t_R
 export SYNTH_ICG_MIN_FLOPS ?= 4
 
 # FLOORPLAN
-# The outline follows from the partitions' outlines, 12 um channels and a 2 um margin,
-# each snapped down to the site and row grid.
+# The die is the partitions' outlines and 12 um channels, with no margin.
 export CHANNEL_WIDTH = 12
-export CORE_MARGIN = 2
 export MACRO_HALO = 1.08
 export MIN_ROW_WIDTH = 4
 export PIN_LAYERS_VERTICAL_EDGE = M4 M6

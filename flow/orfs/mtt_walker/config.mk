@@ -23,7 +23,10 @@ export ABC_AREA ?= 0
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export SYNTH_ICG_CELL = ICGx1_ASAP7_75t_R
 export SYNTH_ICG_MIN_FLOPS ?= 4
-export WALK_CONTEXTS ?= 16
+# The context count defaults to the RTL's, so that the netlist and the RTL agree.
+export WALK_CONTEXTS ?= $(shell sed -nE \
+  's/^\s*parameter\s+(int\s+unsigned\s+)?WALK_CONTEXTS\s*=\s*([0-9]+).*/\2/p' \
+  $(PROJECT_ROOT)/rtl/walker/mtt_walker.sv | head -1)
 export VERILOG_TOP_PARAMS = WALK_CONTEXTS $(WALK_CONTEXTS)
 
 # FLOORPLAN
