@@ -33,14 +33,23 @@ signoff-sources:
 	signoff run signoff/mtt.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mtt.sources
 
 # CI
-.PHONY: ci
-ci:
-	$(MAKE) --no-print-directory check-design-files
-	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory signoff-sources
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory check-floorplan-cases
+# Every step runs even when an earlier one fails; the closing line counts them.
+CI_STEPS = check-design-files model-test signoff-sources ci-flow check-floorplan-cases early-levels
+
+.PHONY: ci early-levels
+early-levels:
+	$(MAKE) --no-print-directory synth-mtt_walker synth-mtt
 	$(MAKE) --no-print-directory early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # LAYOUT PICTURES
 # The committed pictures in doc/images are made from the placed databases' PNGs by this rule.

@@ -111,8 +111,13 @@ Units and pipeline
      - 22,000 each
      - 2 x 64x256, 4 x 32x46 each
 
-The total of the plan is 118,000 cells. The cell counts of the first synthesis
-will be entered in this table next to the plan.
+The total of the plan is 118,000 cells. The first synthesis (runs record First
+synthesis and the walk context count) counted 14,253 cells in a bank, 48,205 in
+the walker at 8 walk contexts and 66,672 at 16, and 5,923 in the top's own
+logic. After placement a bank holds 15,499 cells, the walker at 8 contexts
+55,156 and the top 11,466, about 128,600 in all. The walker is nearly three
+times its estimate, because every slot selects its entry from four 256-bit
+response lanes and the issue and merge selects span every slot.
 
 Walker
 ------
@@ -301,9 +306,11 @@ therefore holds its slot for about 13 + 2(L + 9) = 31 + 2L cycles, and a stream
 of such pages runs at about 4 x ``WALK_CONTEXTS`` / (31 + 2L) pages per cycle. The banks bound it again at 32 lines outstanding (four banks of
 eight MSHRs).
 
-The ``WALK_CONTEXTS`` value chosen from the first synthesis will be recorded
-here. It is the value in 8 to 20 that brings the total nearest 118,000 placed
-cells.
+``WALK_CONTEXTS`` is 8, the value in 8 to 20 that brings the total nearest
+118,000 placed cells (about 128,600 at 8 and 146,000 at 16, from the first
+synthesis). The workload gives the same throughput at 8, 16 and 20 contexts
+(0.992, 0.992 and 0.993 pages per cycle, ``make bench-contexts``), and the miss
+tolerance is half the plan's.
 
 
 Memories
@@ -580,8 +587,12 @@ The bank keeps one line per MSHR (section Bank). That is 2,048 flops (about
 of 22,000, and it puts the bank at about 59% in its present outline. The bank
 outline is set again from the first synthesis count.
 
-The outlines set again from the first synthesis will be entered here, with the
-placed utilization of each partition.
+The outlines were set again from the first synthesis for about 40% at
+placement, which leaves room for the clock tree and hold repair. The bank is
+91.044 x 109.62 um and placed at 39.6%; the walker at 8 contexts is
+113.4 x 175.23 um and placed at 42.0%. The die follows at 319.488 x 231.24 um
+(1.38:1), with 12 um channels and the AXI and ring regions 28 um tall. These
+figures are from placed databases; the final utilization is not measured yet.
 
 Flop estimates
 --------------
@@ -650,8 +661,8 @@ Flop estimates
      - 20
 
 This gives about 10,300 flops in the walker, 4,150 in each bank and 1,060 in the
-top, about 28,000 in all. The first synthesis count will be entered beside
-each group.
+top, about 28,000 in all. The first synthesis counted 4,141 flops in a bank,
+8,383 in the walker at 8 contexts and 1,034 in the top, about 26,000 in all.
 
 
 Timing budgets
@@ -869,9 +880,9 @@ and never cross a clock domain.
      - [25]
      - about 180
 
-We aim for no chain longer than about 1,200 flops. At 16 contexts the walker's
-chains come out a little over that, and the first synthesis count and the
-``WALK_CONTEXTS`` setting settle it. Reset synchronizer flops stay out of the
+We aim for no chain longer than about 1,200 flops. At 8 contexts the walker's
+8,383 flops give chains of about 1,050, and a bank's 4,195 scan flops give four
+chains of about 1,050. Reset synchronizer flops stay out of the
 chains.
 
 

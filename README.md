@@ -15,9 +15,48 @@ The design is described in `doc/spec.rst` (the specification, with floorplan and
 
 ## Status
 
-FIGURES_COMMIT
+The figures below come from commit c03ce14 (the RTL has not changed since a8f5cc6), from
+`make bench`, the flow's placed databases and the runs records in `runs/`. The design is
+**not signed off**: it has been placed at every level, and no level has a clock tree,
+routing, GDS or a whole `signoff run` yet. What `signoff` has judged is lock, design, bench,
+mutants and coverage at the top (all pass), and `--early` at every level (PARTIAL, with its
+constraint checks passing). Placed timing is at the SS corner (0.63 V, 100 C) with ideal
+clocks, 5% OCV, the SRAMs' 10% derate and 30 ps setup uncertainty; SRAM timing rests on
+typical-only views, so every slack here is an estimate.
 
-STATUS_TABLE
+| target | goal | measured | run |
+|---|---|---|---|
+| sustained hit throughput | at least 0.95 pages per cycle | 0.992 (0.992 at 16 contexts, 0.993 at 20) | `+test=workload`, `make bench-contexts` |
+| single-page hit latency | at most 21 cycles | 19 | `+test=latency` |
+| single-page random hits | printed | 0.689 pages per cycle with run and ARREADY back-pressure | `+test=random_hits` |
+| bench | 12 runs pass | 12 of 12, 2.1 s | `make bench`, `signoff --only bench` |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | `signoff --only mutants` |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `signoff --only coverage` |
+| core clock | 0.909 ns at SS, WNS within 45 ps at placement | bank +0.1 ps, walker -0.5 ps, top +16.8 ps | placed databases |
+| placed cells | about 118,000 | about 128,600 (4 x 15,499 + 55,156 + 11,466) | runs: First synthesis and the walk context count |
+| `WALK_CONTEXTS` | 8 to 20, nearest 118,000 cells | 8 | runs: First synthesis and the walk context count |
+| partition utilization | 46% at the final database | 39.6% bank, 42.0% walker at placement | runs: Walker placement at eight walk contexts |
+| channels | at most 12 um | 12.000 um | top floorplan |
+| outline | about 1.4:1, wider than tall | 319.5 x 231.2 um (1.38:1) | top floorplan |
+| SLVT share | at most 32% of cells | 11.7% bank, 13.2% walker at placement | placed databases |
+| skew, insertion delay | 100 ps, 590 ps | not measured (no clock tree) | |
+| idle power | at most 15% of full load | not measured | |
+| IR drop | 2.5% top, 0.5% partition | not measured | |
+| hold, routing, DRC, LVS | clean | not run | |
+
+Closed: the specification, interface and review documents; the reference model and the
+Murphi models (`make model`, both pass); the RTL of every unit at full size; the bench with
+both figures met; mutants in CI; every level placed on its floorplan within 45 ps of the
+period.
+
+Open: the clock trees, routing, GDS and whole sign-off runs at every level (listed in
+`signoff/pending`); the flat timing script, whose placed estimate has 1,260 boundary
+endpoints over their share of the period although none is negative; the `scan_en` input of
+each partition, which is unbuffered because it is held constant in the functional mode;
+partition pins off the top's routing tracks; scan at the top's own flops (the partitions' chains are stitched by location after global placement, four in a bank and eight in the walker) and the scan shift simulation; the
+write-protection ECO's instance estimate (review case R4). The walker is about three times
+its planned size, which is why the total exceeds 118,000 cells at the smallest
+`WALK_CONTEXTS`.
 
 ## Use
 
@@ -28,7 +67,7 @@ The test command, which CI runs (`.ci/run`), is
 It checks the design files' lists, runs the reference model's tests, runs `signoff` on the
 sources (lock, design, the twelve bench runs and mutants), takes the bank from synthesis through
 global placement with its floorplan and scan checks, and runs `signoff run --early` at every
-level. It takes about 25 minutes.
+level. It takes about 15 minutes on this machine.
 
 Other entry points:
 
