@@ -13,7 +13,11 @@ MURPHI_FAULTS := $(sort $(basename $(notdir $(wildcard $(MURPHI_DIR)/faults/*.pa
 MODEL_VERIFIERS := $(MURPHI_RUNS:%=$(MODEL_BUILD)/%)
 FAULT_VERIFIERS := $(MURPHI_FAULTS:%=$(MODEL_BUILD)/faults/%)
 
-.PHONY: model model-test model-faults
+.PHONY: model model-test model-faults rumur-install
+
+# Debian's rumur package gives the Murphi compiler.
+rumur-install:
+	command -v $(RUMUR) >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 
 # PYTHON REFERENCE MODEL
 model-test:
@@ -36,7 +40,7 @@ $(FAULT_VERIFIERS:%=%.m): $(MODEL_BUILD)/faults/%.m: $(MURPHI_DIR)/faults/%.patc
 	mv $@.tmp $@
 
 # VERIFIERS
-$(MODEL_VERIFIERS:%=%.c) $(FAULT_VERIFIERS:%=%.c): %.c: %.m
+$(MODEL_VERIFIERS:%=%.c) $(FAULT_VERIFIERS:%=%.c): %.c: %.m | rumur-install
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_VERIFIERS) $(FAULT_VERIFIERS): %: %.c
