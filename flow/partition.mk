@@ -137,6 +137,14 @@ $$(PARTITION_$(1))/5_2_place.hash: $$(PARTITION_$(1))/5_1_global_place.odb $$(PA
 $$(PARTITION_$(1))/5_2_place.odb: $$(PARTITION_$(1))/5_2_place.hash
 	$$(call partition_timed,$(1),placement,$$(call partition_run,$(1),place.tcl,5_2_place))
 
+# CLOCK TREE
+$$(PARTITION_$(1))/6_cts.hash: $$(PARTITION_$(1))/5_2_place.odb $$(PARTITION_COMMON_$(1)) \
+    $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/cts.tcl partition-force
+	$$(partition_stamp)
+
+$$(PARTITION_$(1))/6_cts.odb: $$(PARTITION_$(1))/6_cts.hash
+	$$(call partition_timed,$(1),clock_tree,$$(call partition_run,$(1),cts.tcl,6_cts))
+
 # VIEWS
 # The top's abstract and timing views of the level, from VIEW_SOURCE. Each is written in an
 # OpenROAD session of its own, the timing views one corner at a time.
@@ -162,6 +170,9 @@ synth-$(1): $$(PARTITION_$(1))/1_2_yosys.v
 floorplan-$(1): $$(PARTITION_$(1))/4_pdn.odb
 global-place-$(1): $$(PARTITION_$(1))/5_1_global_place.odb
 place-$(1): $$(PARTITION_$(1))/5_2_place.odb
+
+.PHONY: cts-$(1)
+cts-$(1): $$(PARTITION_$(1))/6_cts.odb
 views-$(1): $$(PARTITION_VIEWS_$(1))
 	python3 $(PARTITION_SCRIPTS)/check_views.py $$(PARTITION_VIEWS_$(1))
 

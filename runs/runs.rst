@@ -2,8 +2,8 @@ Runs
 ====
 
 Placed figures are at the SS corner (0.63 V, 100 C) with ideal clocks, 5% OCV, the SRAMs'
-10% derate and 30 ps setup uncertainty. No run has reached the clock tree yet, so hold,
-global-route overflow and DRC are not measured (shown as a dash).
+10% derate and 30 ps setup uncertainty. Only the bank has a trial clock tree so far; global-route
+overflow and DRC are not measured yet (shown as a dash).
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +98,13 @@ global-route overflow and DRC are not measured (shown as a dash).
      - \-
      - 995 top cells
      - Miss requests registered in the top
+   * - 9
+     - ``mtt_bank``
+     - clock tree (trial), slow corner only
+     - -268.9
+     - -7,598.2
+     - +7.6
+     - \-
+     - \-
+     - 2,992 / 9,931
+     - First clock tree of the bank

@@ -17,8 +17,8 @@ The design is described in `doc/spec.rst` (the specification, with floorplan and
 
 The figures below come from commit c03ce14 (the RTL has not changed since a8f5cc6), from
 `make bench`, the flow's placed databases and the runs records in `runs/`. The design is
-**not signed off**: it has been placed at every level, and no level has a clock tree,
-routing, GDS or a whole `signoff run` yet. What `signoff` has judged is lock, design, bench,
+**not signed off**: it has been placed at every level, and only the bank has a trial clock tree (far off its
+skew target), and no level has routing, GDS or a whole `signoff run` yet. What `signoff` has judged is lock, design, bench,
 mutants and coverage at the top (all pass), and `--early` at every level (PARTIAL, with its
 constraint checks passing). Placed timing is at the SS corner (0.63 V, 100 C) with ideal
 clocks, 5% OCV, the SRAMs' 10% derate and 30 ps setup uncertainty; SRAM timing rests on
@@ -39,7 +39,7 @@ typical-only views, so every slack here is an estimate.
 | channels | at most 12 um | 12.000 um | top floorplan |
 | outline | about 1.4:1, wider than tall | 319.5 x 231.2 um (1.38:1) | top floorplan |
 | SLVT share | at most 32% of cells | 11.7% bank, 13.2% walker at placement | placed databases |
-| skew, insertion delay | 100 ps, 590 ps | not measured (no clock tree) | |
+| skew, insertion delay | 100 ps, 590 ps flat (40 ps inside a partition) | bank trial tree: 262.6 ps skew, 470.5 ps maximum insertion, setup -268.9 ps; other levels not built | runs: First clock tree of the bank |
 | idle power | at most 15% of full load | not measured | |
 | IR drop | 2.5% top, 0.5% partition | not measured | |
 | hold, routing, DRC, LVS | clean | not run | |
