@@ -15,7 +15,8 @@ The design is described in `doc/spec.rst` (the specification, with floorplan and
 
 ## Status
 
-The figures below come from commit c03ce14 (the RTL has not changed since a8f5cc6), from
+The figures below come from commit c03ce14 (the RTL has not changed since a8f5cc6), except
+the bank's trial clock tree, from 0bc7c39. They come from
 `make bench`, the flow's placed databases and the runs records in `runs/`. The design is
 **not signed off**: it has been placed at every level, and only the bank has a trial clock tree (far off its
 skew target), and no level has routing, GDS or a whole `signoff run` yet. What `signoff` has judged is lock, design, bench,
