@@ -4,7 +4,12 @@ import re
 import sys
 from pathlib import Path
 
-PARTITION_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+# The partition routes M1 to M6. M1 to M4 are obstructed over the whole outline; on M5 and M6
+# the abstract gives the partition's own shapes, grown by one spacing, so the top can cross
+# on the tracks left free (flow/scripts/views.tcl).
+FULL_LAYERS = ["M1", "M2", "M3", "M4"]
+SHAPE_LAYERS = ["M5", "M6"]
+PARTITION_LAYERS = FULL_LAYERS + SHAPE_LAYERS
 CORNERS = {"slow": 0.63, "typ": 0.70, "fast": 0.77}
 
 # The fast view's clock-to-output must be at least this much below the slow view's. A session
@@ -23,6 +28,7 @@ def check_abstract(path, faults):
 
     obstruction = re.search(r"^  OBS\n(.*?)^  END", text, re.S | re.M)
     covered = set()
+    shaped = set()
     if obstruction:
         layer = None
         for line in obstruction.group(1).splitlines():
@@ -33,11 +39,15 @@ def check_abstract(path, faults):
             rect = re.match(r"\s*RECT\s+([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", line)
             if rect and layer:
                 x0, y0, x1, y1 = map(float, rect.groups())
+                shaped.add(layer)
                 if x0 <= 0 and y0 <= 0 and abs(x1 - width) < 1e-3 and abs(y1 - height) < 1e-3:
                     covered.add(layer)
-    for layer in PARTITION_LAYERS:
+    for layer in FULL_LAYERS:
         if layer not in covered:
             faults.append(f"{path.name}: {layer} is not obstructed over the whole outline")
+    for layer in SHAPE_LAYERS:
+        if layer not in shaped:
+            faults.append(f"{path.name}: no obstruction on {layer}, where the partition has wires")
 
     pins = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.S | re.M)
     empty = [pin for pin, body in pins if "RECT" not in body]
@@ -48,7 +58,8 @@ def check_abstract(path, faults):
         if f"USE {use}" not in body or "LAYER M6" not in body:
             faults.append(f"{path.name}: no {supply} pin on M6")
     print(f"{path.name}: {width} x {height} um, {len(pins) - 2} signal pins, "
-          f"obstructed on {', '.join(sorted(covered & set(PARTITION_LAYERS))) or 'no partition layer'}")
+          f"obstructed on {', '.join(sorted(covered & set(PARTITION_LAYERS))) or 'no partition layer'}, "
+          f"own shapes on {', '.join(sorted(shaped & set(SHAPE_LAYERS))) or 'no layer'}")
     return {pin for pin, _ in pins}
 
 

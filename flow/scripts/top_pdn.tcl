@@ -35,7 +35,25 @@ define_pdn_grid -name partitions -macro -cells {mtt_bank mtt_walker} \
   -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# The partitions' abstracts obstruct M1 to M4 over their outlines but give only their own
+# shapes on M5 and M6, so that the top's signals can use the free tracks over them. The top's
+# own M5 and M6 straps must still stop at the partitions: while pdngen runs, the outlines are
+# obstructed on those layers too, and the obstructions are removed afterwards.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend held [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
 check_supply_pins
 
 # CHECKS

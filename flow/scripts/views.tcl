@@ -6,17 +6,22 @@ read_db $results/$source.odb
 set block [ord::get_db_block]
 
 # ABSTRACT
-# The partition owns M1 to M6 over its whole outline. The bloated abstract covers only the
-# extent of the placed shapes, which stops a row short of the north and south edges, so the
-# outline is obstructed here first. The database is not written back.
+# The partition routes M1 to M6. M1 to M4 carry its cells' pins and most of its wiring, and
+# are obstructed over the whole outline. On M5 and M6 the abstract gives the partition's own
+# shapes, each grown by one minimum spacing of its layer (write_abstract_lef -bloat_factor
+# 1), so that the top can cross a partition on the tracks that it leaves free: in the routed
+# bank about a quarter of either layer is covered that way. With the whole outline
+# obstructed on M5 and M6 as well, the top had only its 12 um channels for every signal
+# between the partitions, and M7 over them, and its global route overflowed by 142,142
+# track-gcells (runs: Top level from placement to GDS). The database is not written back.
 if {$view eq "lef"} {
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach layer {M1 M2 M3 M4} {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+  write_abstract_lef -bloat_factor 1 $results/$design.lef
   puts "views: $results/$design.lef from $source"
   exit
 }
