@@ -155,6 +155,18 @@ foreach inst [$block getInsts] {
   set groups [split_by_location $sinks $leaf_limit]
   if {[llength $groups] < 2} continue
   incr split_gates
+  # The gate itself keeps the first group and moves to its centre too. Left where
+  # synthesis' placement had put it, it drove its group from up to 35 um away, and the
+  # routed bank's 34 clock pins over the slew limit were all behind such gates.
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [lindex $groups 0] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength [lindex $groups 0]]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   foreach group [lrange $groups 1 end] {
     incr clones
     set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$clones"]

@@ -22,9 +22,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM GRID
-# The SRAM supply pins are M4 bars. Straps on M5 at half the core pitch
-# cross them, so that the narrow tag SRAMs get both nets too, and reach
-# the core grid's M6 straps.
+# The SRAM supply pins are M4 bars. Straps on M5 at a quarter of the core pitch
+# cross them, so that the narrow tag SRAMs get both nets too, and reach the core
+# grid's M6 straps. Each SRAM draws about 2.9 mW, seven tenths of the bank's
+# power, and a tag SRAM takes it through a 6 x 11 um outline: at half the core
+# pitch, two straps of each net crossed it, and the routed bank's worst static
+# drop, 0.745% against 0.5%, stood at a tag SRAM (runs: Partition routing). A
+# quarter doubles the M5-M6 and M4-M5 vias over each SRAM.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -34,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set halo $::env(MACRO_HALO)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
   -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
