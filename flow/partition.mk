@@ -43,6 +43,13 @@ mtt_walker_OUTLINE = PARTITION_WIDTH=$(WALKER_WIDTH) PARTITION_HEIGHT=$(WALKER_H
 mtt_bank_GLOBAL_ROUTE_REPAIR = 1
 mtt_walker_GLOBAL_ROUTE_REPAIR = 0
 
+# Hold margin of the clock tree stage's repair, in ps. The walker does not repair at global
+# route, and its routed hold at the fast corner came out 25.6 ps below the tree stage's
+# placement estimate (+4.4 to -21.2 ps, the descriptor SRAM's write data), so its margin
+# covers that gap. The bank repairs again at global route.
+mtt_bank_CTS_HOLD_MARGIN = 5
+mtt_walker_CTS_HOLD_MARGIN = 25
+
 # ORFS make for one level: $(1) level, $(2) another configuration if given
 partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(or $(2),$(PARTITION_ROOT)/flow/orfs/$(1)/config.mk) \
@@ -59,7 +66,7 @@ partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # one OpenROAD script of a level: $(1) level, $(2) script, $(3) log name
 partition_run = $(call partition_orfs,$(1)) run \
   RUN_SCRIPT=$(PARTITION_SCRIPTS)/$(2) RUN_LOG_NAME_STEM=$(3) QT_QPA_PLATFORM=offscreen \
-  GLOBAL_ROUTE_REPAIR=$($(1)_GLOBAL_ROUTE_REPAIR)
+  GLOBAL_ROUTE_REPAIR=$($(1)_GLOBAL_ROUTE_REPAIR) CTS_HOLD_MARGIN=$($(1)_CTS_HOLD_MARGIN)
 
 # One view of a level: $(1) level, $(2) lef, slow, typ or fast, $(3) the platform's corner
 partition_views = $(call partition_run,$(1),views.tcl,views_$(2)) \
@@ -145,7 +152,8 @@ $$(PARTITION_$(1))/5_2_place.odb: $$(PARTITION_$(1))/5_2_place.hash
 	$$(call partition_timed,$(1),placement,$$(call partition_run,$(1),place.tcl,5_2_place))
 
 # CLOCK TREE
-$$(PARTITION_$(1))/6_cts.hash: private STAMP_SETTINGS = CTS_LEAF_GATE_SINKS=$(CTS_LEAF_GATE_SINKS)
+$$(PARTITION_$(1))/6_cts.hash: private STAMP_SETTINGS = CTS_LEAF_GATE_SINKS=$(CTS_LEAF_GATE_SINKS) \
+  CTS_HOLD_MARGIN=$$($(1)_CTS_HOLD_MARGIN)
 $$(PARTITION_$(1))/6_cts.hash: $$(PARTITION_$(1))/5_2_place.odb $$(PARTITION_COMMON_$(1)) \
     $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/corners.tcl $(PARTITION_SCRIPTS)/cts.tcl partition-force
 	$$(partition_stamp)

@@ -441,7 +441,7 @@ save_stage 6_cts_tree
 
 # REPAIR
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 60
 global_connect
 
 # LEGALIZATION

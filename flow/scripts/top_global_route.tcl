@@ -10,16 +10,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # LAYERS
-# Signals route on M2 to M7 and clocks from M3 up; M8 and M9 carry power only. M2 carries
-# the pin access of every cell, so it keeps more of its tracks free.
+# Signals route on M2 to M7 and clocks from M3 up; M8 and M9 carry power only. M2 and M3
+# carry the pin access of every cell, so they keep more of their tracks free, as in the
+# partitions. M4 to M7 have no cell pins, and over the partitions M5 to M7 are the top's
+# only layers: the response and fill buses (four 256-bit response buses, the fill bus to
+# every bank) need about 900 vertical tracks at mid-height on each side against about 625
+# in a 12 um channel, so the rest must cross over the partitions.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M3-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 
 # ROUTE
 pin_access
-global_route -congestion_iterations 20 \
+global_route -congestion_iterations 20 -verbose \
   -congestion_report_file $reports/7_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
