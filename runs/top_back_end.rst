@@ -280,10 +280,43 @@ The picture ``build/flow/mtt/7_1_congestion_trial.png`` shows the heat map of th
 Not run: detailed route, fill, ``6_final`` and its SPEF, the GDS merge, and every
 sign-off check on the top.
 
-A likely cause of the overflow over the partitions, not yet tested: the partitions' abstracts
-(``flow/scripts/views.tcl``) obstruct M1 to M6 over the whole outline, and their signal pins
-sit at the outline's edge on M4, M5 and M6, inside that obstruction. The router then sees
-every pin of a partition in a cell with no capacity on its layer. The abstract writer's own bloat
-(``write_abstract_lef -bloat_occupied_layers``) gives the same full-outline obstruction on M4
-to M6 without the script's, as a trial on the routed bank showed, so the next run should cut
-the obstruction back around the pins rather than drop the script's.
+The cause of the overflow over the partitions, found in the next pass: the partitions'
+abstracts (``flow/scripts/views.tcl``) obstructed M1 to M6 over the whole outline, which
+the abstract writer's bloat (``write_abstract_lef -bloat_occupied_layers``) gives by
+itself too. The global router then gave those gcells no capacity on any layer but M7
+(its resources were 296,535 on M6 and 302,468 on M7 over the whole die), so every signal
+between the partitions had to go through the 12 um channels. Those need far more: on each
+side, the response buses of two banks to the walker's guest and host ports cross the
+channel's mid-height (bank 0's responses leave at y 134 to 172 um for the host port at 44
+to 99 um, bank 2's at 59 to 97 um for the guest port at 145 to 197 um), and the fill bus
+runs the full height to the south banks, about 900 signals against about 625 vertical tracks
+in a 12 um channel.
+
+The bank routes only a tenth of its M6 tracks (16,037 um of wire in the routed bank) and
+a sixth of its M5. The abstracts now obstruct M1 to M4 over the outline and give the
+partition's own M5 and M6 shapes, each grown by one minimum spacing
+(``write_abstract_lef -bloat_factor 1``): 26% of the bank's M5 and 23% of its M6 are then
+covered. The top's own M5 and M6 straps still stop at the partitions (``pdngen`` runs with
+the outlines held on those layers). A 5-iteration trial of the top's global route with the
+same adjustments (0.30 on M2, 0.10 above) then had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - M6 resources
+     - M7 resources
+     - overflow after 5 iterations
+   * - M1 to M6 over the outline
+     - 302,468
+     - 296,535
+     - 104,316
+   * - M1 to M4 over the outline, own M5 and M6 shapes
+     - 931,361
+     - 993,198
+     - 27,826
+
+Of the remaining markers, nine in ten are again over the partitions, now on vertical gcells
+under the top's M7 supply straps (0.544 um wide on 0.57 um gcells), where the partition's
+own M5 shapes leave no vertical track either; the nets are the response buses (``rsp_data``),
+their buffers and the fill bus.

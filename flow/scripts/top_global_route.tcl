@@ -23,9 +23,33 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 
 # ROUTE
+# The global router merges a block's obstructions on each layer into their bounding box,
+# so a partition's M5 and M6, where its abstract gives only its own shapes, counted as
+# wholly blocked: with the partitions' free M5 and M6 tracks so hidden, the top's global
+# route overflowed by 89,341 after 20 iterations (runs: Top level from placement to GDS).
+# The router takes another class's obstructions shape by shape. For the route itself the
+# partitions' masters are therefore given the class CORE, after pin access has been
+# computed for them as blocks, and BLOCK again before anything else runs. The detailed
+# router reads the same shapes in either class.
 pin_access
+set partition_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    dict set partition_masters [$master getName] $master
+  }
+}
+dict for {name master} $partition_masters {
+  $master setType CORE
+}
 global_route -congestion_iterations 20 -verbose \
   -congestion_report_file $reports/7_1_congestion.rpt
+dict for {name master} $partition_masters {
+  $master setType BLOCK
+  if {![$master isBlock]} {
+    utl::error FLW 710 "partition master $name is not a block again after global route"
+  }
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
