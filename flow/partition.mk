@@ -45,10 +45,13 @@ mtt_walker_GLOBAL_ROUTE_REPAIR = 0
 
 # Hold margin of the clock tree stage's repair, in ps. The walker does not repair at global
 # route, and its routed hold at the fast corner came out 25.6 ps below the tree stage's
-# placement estimate (+4.4 to -21.2 ps, the descriptor SRAM's write data), so its margin
-# covers that gap. The bank repairs again at global route.
+# placement estimate (+4.4 to -21.2 ps, the descriptor SRAM's write data). A margin of 25 ps
+# there found 9,957 endpoints, mostly scan paths, took 16,743 hold buffers (5,451 at 5 ps),
+# raised the walker's utilization to 55.3% and its setup miss to -78.8 ps, and still left
+# some endpoints short of the margin; so both levels keep 5 ps, and the walker's routed hold
+# misses stay open.
 mtt_bank_CTS_HOLD_MARGIN = 5
-mtt_walker_CTS_HOLD_MARGIN = 25
+mtt_walker_CTS_HOLD_MARGIN = 5
 
 # ORFS make for one level: $(1) level, $(2) another configuration if given
 partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

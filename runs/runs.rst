@@ -149,3 +149,24 @@ did not measure.
      - 0
      - 9,352 / 19,810
      - Partition routing and the first whole sign-off run of the bank
+   * - 14
+     - ``mtt_bank``
+     - routed and extracted, SRAM straps at 1.35 um, leaf gates at their groups' centres
+     - -5.2
+     - -15.8
+     - +7.3
+     - 0
+     - 0
+     - 3,348 / 9,931
+     - Partition routing and the first whole sign-off run of the bank (third route)
+   * - 15
+     - ``mtt``
+     - global route and repair, partitions taken shape by shape (partitions' views from the
+       second bank and first walker routes)
+     - +1.9
+     - 0.0
+     - +9.6
+     - 0
+     - \-
+     - \-
+     - Top level from placement to GDS

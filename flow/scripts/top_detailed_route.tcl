@@ -10,9 +10,6 @@ read_guides $results/7_1_global_route.guide
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M3-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -via_in_pin_bottom_layer M1 \
   -or_seed 42 \
   -output_drc $reports/7_2_route_drc.rpt \
   -output_maze $results/7_2_maze.log \
