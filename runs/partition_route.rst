@@ -83,3 +83,38 @@ violations after its first optimization pass to 26 by the sixteenth and 0 at the
 extracted walker has setup -66.2 ps (TNS -9,872 ps) at SS and hold -21.2 ps (TNS -867 ps) at
 FF, 64,833 cells, 50.8% utilization and 14.3% SLVT. Its whole sign-off run was started as the
 pass ended and did not finish.
+
+Third route of the bank
+-----------------------
+
+Two changes, each from the second route's sign-off report:
+
+- ``clocks`` had 34 register clock pins over 60 ps of slew at TT. All of them were behind
+  leaf clock gates that kept the first group of their registers when the clock tree stage
+  cloned them, but stayed where placement had put them, up to 35 um from that group (12 to
+  13 fF of wire on an ICGx4). The gate now moves to its first group's centre, as its clones
+  do.
+- ``ir`` found 0.745% at the host tag SRAM, which draws about 2.9 mW (each of the six SRAMs
+  takes about 2.9 mW of the bank's 23.9 mW at the workload) through a 6 x 11 um outline. The
+  SRAM grid's M5 straps went from 2.7 um to 1.35 um.
+
+The bank was rebuilt from its power grid stage (``make gds-mtt_bank views-mtt_bank`` at four
+threads): clock tree 2.5 minutes (mean register insertion 287.7 ps at SS, 261 before; the
+SRAMs at 207.7 to 253.8 ps), global route with repair and no overflow, detailed route with 0
+violations and 0 antenna violations. The extracted bank has setup -5.2 ps (TNS -15.8 ps, 4
+endpoints) at SS and hold +7.3 ps at FF, 20,195 cells, 51.1% utilization and 12.7% SLVT.
+
+Its whole run (``signoff run signoff/mtt_bank.toml --record``): ``clocks`` passes, so its
+pending row went; ``slack`` is open on setup only (-5.2 ps, ``u_mshr.fill_index_q[0]`` to the
+host tag SRAM's write data); ``ir`` is open at 0.574% on VDD and 0.705% on VSS. The tag SRAM
+now drops 0.51%, and the worst point is a row end beside it (``clkbuf_leaf_134_gated_clk`` at
+51.0, 19.2 um), whose current reaches the core grid's M5 straps (5.4 um apart) only through the
+0.018 um M1 and M2 rails, about 56 ohm for 2 um of both. The next step is a core M5 pitch of
+2.7 um; the grid script is shared with the walker, whose rebuild was already under way, so it
+was not changed in this pass.
+
+A hold margin of 25 ps at the walker's clock tree stage (its routed hold came out 25.6 ps
+below that stage's estimate) was tried in the same pass: 9,957 endpoints, mostly scan paths,
+took 16,743 hold buffers (5,451 at 5 ps), utilization rose to 55.3% and setup to -78.8 ps, and
+some endpoints still fell short of the margin. The walker was rebuilt from its clock tree
+stage with 5 ps again.
