@@ -53,6 +53,12 @@ mtt_walker_GLOBAL_ROUTE_REPAIR = 0
 mtt_bank_CTS_HOLD_MARGIN = 5
 mtt_walker_CTS_HOLD_MARGIN = 5
 
+# Power grid: the M5 strap pitch of the core grid and of the SRAM grid, in um
+# (flow/scripts/pdn.tcl). The bank's static drop was over its limit with 5.4 and 1.35; the
+# walker keeps the grid it was routed with.
+mtt_bank_PDN = PDN_CORE_M5_PITCH=2.7 PDN_SRAM_M5_PITCH=0.9
+mtt_walker_PDN = PDN_CORE_M5_PITCH=5.4 PDN_SRAM_M5_PITCH=1.35
+
 # ORFS make for one level: $(1) level, $(2) another configuration if given
 partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(or $(2),$(PARTITION_ROOT)/flow/orfs/$(1)/config.mk) \
@@ -69,7 +75,8 @@ partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # one OpenROAD script of a level: $(1) level, $(2) script, $(3) log name
 partition_run = $(call partition_orfs,$(1)) run \
   RUN_SCRIPT=$(PARTITION_SCRIPTS)/$(2) RUN_LOG_NAME_STEM=$(3) QT_QPA_PLATFORM=offscreen \
-  GLOBAL_ROUTE_REPAIR=$($(1)_GLOBAL_ROUTE_REPAIR) CTS_HOLD_MARGIN=$($(1)_CTS_HOLD_MARGIN)
+  GLOBAL_ROUTE_REPAIR=$($(1)_GLOBAL_ROUTE_REPAIR) CTS_HOLD_MARGIN=$($(1)_CTS_HOLD_MARGIN) \
+  $($(1)_PDN)
 
 # One view of a level: $(1) level, $(2) lef, slow, typ or fast, $(3) the platform's corner
 partition_views = $(call partition_run,$(1),views.tcl,views_$(2)) \
@@ -131,6 +138,7 @@ $$(PARTITION_$(1))/3_scan.odb: $$(PARTITION_$(1))/3_scan.hash
 	$$(call partition_timed,$(1),scan,$$(call partition_run,$(1),scan.tcl,3_scan))
 
 # POWER GRID
+$$(PARTITION_$(1))/4_pdn.hash: private STAMP_SETTINGS = $$($(1)_PDN)
 $$(PARTITION_$(1))/4_pdn.hash: $$(PARTITION_$(1))/3_scan.odb $$(PARTITION_COMMON_$(1)) \
     $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/pdn.tcl partition-force
 	$$(partition_stamp)
