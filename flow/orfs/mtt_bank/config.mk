@@ -31,7 +31,10 @@ export SYNTH_ICG_MIN_FLOPS ?= 4
 export MACRO_HALO = 2.16
 export MACRO_ORIENTATION = fakeram7_64x256 MY fakeram_32x46 R0
 export MIN_ROW_WIDTH = 14
-export PIN_LAYERS_VERTICAL_EDGE = M4 M6
+# The top places two banks mirrored in y (MX and R180). Their M4 and M6 pins cannot both
+# land on the top's tracks (the M6 pins stood 0.008 um off), and the top's detailed route
+# of such banks left most of its violations at those pins, so the bank's pins are on M4.
+export PIN_LAYERS_VERTICAL_EDGE = M4
 export PIN_LAYERS_HORIZONTAL_EDGE = M5
 
 # SCAN
