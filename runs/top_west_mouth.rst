@@ -39,3 +39,13 @@ whose routing overflowed elsewhere (142,142 track-gcells, see the top's back-end
 so it shows the demand across the mouth, not a routed result. The stage's own report,
 ``build/flow/mtt/reports/7_1_west_mouth.txt``, gives the same count once global routing
 converges. Detailed routing of the mouth has not been run.
+
+Detailed route of the mouth
+---------------------------
+
+The first detailed route of the top (on the partitions' earlier views) still had 124
+violations at these pins after ten passes (shorts and end-of-line spacing on M2 to M4 within
+1 um of the die's edge). The top's grid has its first M5 straps at x 0.3 and 0.49 um, and
+their via stacks down to the M2 rails take M4 tracks at every rail, while the pins stood on
+adjacent M4 tracks within the keep-outs (7.56 um). The pins now use the whole mouth (11.88
+um): the M6 pins on adjacent tracks, the M4 pins on every second track.

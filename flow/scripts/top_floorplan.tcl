@@ -216,13 +216,17 @@ dict for {name axes} $::pins_off {
 close $report
 
 # WORK REQUEST AND RUN PINS
-# They enter the west channel's mouth, between bank 2's top and bank 0's bottom less the
-# keep-outs, alternating between M4 and M6 on adjacent tracks. They follow the order of the
-# walker's own pins, so that no two cross in the channel.
+# They enter the west channel's mouth, between bank 2's top and bank 0's bottom,
+# alternating between M4 and M6. They follow the order of the walker's own pins, so that no
+# two cross in the channel. The M6 pins take adjacent tracks and the M4 pins every second
+# one, over the whole mouth: on adjacent M4 tracks within the keep-outs (7.56 um), the
+# top's detailed route still had 124 violations at these pins after ten passes, where the
+# grid's M2 to M5 via stacks at x 0.3 and 0.49 um take M4 tracks at every rail.
 set bank0 [box_of [$block findInst u_bank0]]
 set bank2 [box_of [$block findInst u_bank2]]
-set mouth_y0 [expr {[lindex $bank2 3] + $::env(MACRO_HALO)}]
-set mouth_y1 [expr {[lindex $bank0 1] - $::env(MACRO_HALO)}]
+set mouth_y0 [lindex $bank2 3]
+set mouth_y1 [lindex $bank0 1]
+set track_step [dict create M4 2 M6 1]
 
 set ordered {}
 foreach port [get_ports {wr_* run_*}] {
@@ -241,7 +245,7 @@ foreach layer_name $layers {
   set layer [$tech findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   set tracks [$grid getGridY]
-  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set pitch [expr {([lindex $tracks 1] - [lindex $tracks 0]) * [dict get $track_step $layer_name]}]
   set span [expr {($per_layer - 1) * $pitch}]
   set centre [expr {round(($mouth_y0 + $mouth_y1) / 2 * $dbu)}]
   set first [expr {[lindex $tracks 0] + int(ceil(double($centre - $span / 2 - [lindex $tracks 0]) / $pitch)) * $pitch}]
