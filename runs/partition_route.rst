@@ -118,3 +118,33 @@ below that stage's estimate) was tried in the same pass: 9,957 endpoints, mostly
 took 16,743 hold buffers (5,451 at 5 ps), utilization rose to 55.3% and setup to -78.8 ps, and
 some endpoints still fell short of the margin. The walker was rebuilt from its clock tree
 stage with 5 ps again.
+
+Second route of the walker
+--------------------------
+
+The walker was rebuilt from its power grid stage with the scripts of the bank's third route
+(leaf gates at their groups' centres, the same grid as before), at six threads, after the 25
+ps hold margin trial above was stopped and the margin set back to 5 ps. Clock tree: mean
+register insertion 360.9 ps at SS, skew 59.8 ps. Global route without repair kept an overflow
+of 15 at the west pins; detailed route ended with 0 violations and 0 antenna violations. The
+extracted walker has setup -63.2 ps (TNS -12,119 ps) at SS, hold -20.9 ps (TNS -1,389 ps) at FF
+and -17.8 ps at SS, 62,923 cells, 50.0% utilization and 14.5% SLVT.
+
+Fourth route of the bank
+------------------------
+
+Two more changes from the third route's reports, and the bank rebuilt from synthesis (its
+configuration changed):
+
+- ``ir``: the core grid's M5 straps at 2.7 um (5.4 before) and the SRAM grid's at 0.9 um
+  (1.35), set per level in ``flow/partition.mk``; the walker keeps 5.4 and 1.35 um.
+- Pins on M4 only. In the top's first detailed route (a trial on the earlier views, stopped
+  after ten passes at 295 violations), 421 of the 762 violations after five passes lay at
+  the edges of banks 2 (MX) and 3 (R180), whose M6 pins stand 0.008 um off the top's M6
+  tracks; with M4 alone every mirrored copy sits on track.
+
+Detailed route went from 8,534 violations after its first pass to 0. The extracted bank has
+setup -33.5 ps (TNS -41.8 ps) at SS, worst on ``fill_data`` inputs into ``fill_q_data``, whose
+paths carry three hold buffers each (170 ps at SS) under the input budget of 65% of the
+period; hold +7.0 ps at FF; 20,172 cells, 51.1% utilization and 12.5% SLVT. Setup at global
+route was -2.5 ps.

@@ -170,3 +170,23 @@ did not measure.
      - \-
      - \-
      - Top level from placement to GDS
+   * - 16
+     - ``mtt_walker``
+     - routed and extracted, leaf gates at their groups' centres, no repair at global route
+     - -63.2
+     - -12,119.1
+     - -20.9
+     - 15
+     - 0
+     - 9,196 / 19,810
+     - Partition routing and the first whole sign-off run of the bank (second route of the walker)
+   * - 17
+     - ``mtt_bank``
+     - routed and extracted, core M5 straps at 2.7 um, SRAM straps at 0.9 um, pins on M4
+     - -33.5
+     - -41.8
+     - +7.0
+     - 0
+     - 0
+     - 3,345 / 9,931
+     - Partition routing and the first whole sign-off run of the bank (fourth route of the bank)
