@@ -26,3 +26,22 @@ mtt_bank,setup_slack_ns,-0.005233
 mtt_bank,synth_cells,13636
 mtt_bank,timed_endpoints,20478
 mtt_bank,wire_length_um,185933
+mtt_walker,bench_busy_end_ns,4980.89
+mtt_walker,bench_busy_start_ns,2220.86
+mtt_walker,bench_hit_latency_cycles,21
+mtt_walker,bench_idle_end_ns,5573.3
+mtt_walker,bench_idle_start_ns,5027.3
+mtt_walker,bench_pages_per_cycle,0.9911
+mtt_walker,bench_random_hit_pages_per_cycle,0.6881
+mtt_walker,cell_area_um2,9196.25
+mtt_walker,core_area_um2,19809.8
+mtt_walker,die_area_um2,19871.1
+mtt_walker,excepted_endpoints,0
+mtt_walker,exceptions,2
+mtt_walker,hold_slack_ns,-0.020922
+mtt_walker,period_ns,0.909
+mtt_walker,power_mw,35.1
+mtt_walker,setup_slack_ns,-0.063206
+mtt_walker,synth_cells,54341
+mtt_walker,timed_endpoints,41298
+mtt_walker,wire_length_um,477062
