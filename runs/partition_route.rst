@@ -148,3 +148,13 @@ setup -33.5 ps (TNS -41.8 ps) at SS, worst on ``fill_data`` inputs into ``fill_q
 paths carry three hold buffers each (170 ps at SS) under the input budget of 65% of the
 period; hold +7.0 ps at FF; 20,172 cells, 51.1% utilization and 12.5% SLVT. Setup at global
 route was -2.5 ps.
+
+Its whole run (``signoff run signoff/mtt_bank.toml --record``) passes 24 checks. Open:
+``ir`` at 0.637% on VDD and 0.554% on VSS, worst again at the row end beside the host tag
+SRAM's keep-out (``clkbuf_leaf_135_gated_clk`` at 51.0, 18.9 um), which the denser straps did
+not improve (the likely cause, not tested, is that the core grid's straps stop at the SRAM
+grid's halo there); ``slack`` (setup -30.2 ps on two ``fill_data`` inputs, output setup -5.8
+ps); and ``electrical``, new in this route: 90 pins over the 0.32 ns slew limit at SS, all on
+one select net in the MSHR (124 AO21 inputs, 83 fF on a BUFx10), which the repair at global
+route left under the limit on estimated wires. The third route was better on timing and
+slew; the fourth was kept because the top needs the bank's pins on M4.

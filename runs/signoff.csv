@@ -14,18 +14,18 @@ mtt_bank,bench_idle_end_ns,5573.3
 mtt_bank,bench_idle_start_ns,5027.3
 mtt_bank,bench_pages_per_cycle,0.9911
 mtt_bank,bench_random_hit_pages_per_cycle,0.6881
-mtt_bank,cell_area_um2,3347.57
+mtt_bank,cell_area_um2,3345.07
 mtt_bank,core_area_um2,9931.08
 mtt_bank,die_area_um2,9980.24
 mtt_bank,excepted_endpoints,0
 mtt_bank,exceptions,2
-mtt_bank,hold_slack_ns,0.007597
+mtt_bank,hold_slack_ns,0.00703
 mtt_bank,period_ns,0.909
-mtt_bank,power_mw,24.2427
-mtt_bank,setup_slack_ns,-0.005233
+mtt_bank,power_mw,24.2955
+mtt_bank,setup_slack_ns,-0.030161
 mtt_bank,synth_cells,13636
-mtt_bank,timed_endpoints,20478
-mtt_bank,wire_length_um,185933
+mtt_bank,timed_endpoints,20486
+mtt_bank,wire_length_um,189180
 mtt_walker,bench_busy_end_ns,4980.89
 mtt_walker,bench_busy_start_ns,2220.86
 mtt_walker,bench_hit_latency_cycles,21
