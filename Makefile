@@ -68,6 +68,8 @@ pictures:
 	  stage=$$(basename $$picture .png | sed 's/^6_final$$/routed/; s/^5_2_place$$/placed/'); \
 	  convert $$picture -resize 640x640 -strip doc/images/$${level}_$$stage.png || exit 1; \
 	done
+	test ! -f build/flow/mtt/6_final_west_mouth.png || \
+	  convert build/flow/mtt/6_final_west_mouth.png -resize 800x800 -strip doc/images/mtt_west_mouth_routed.png
 
 # FULL SIGN-OFF
 # Every level from its sources to GDS, the command on each level in both modes, and the

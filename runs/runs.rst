@@ -190,3 +190,13 @@ did not measure.
      - 0
      - 3,345 / 9,931
      - Partition routing and the first whole sign-off run of the bank (fourth route of the bank)
+   * - 18
+     - ``mtt``
+     - routed and extracted, GDS merged (partitions' views from runs 16 and 17)
+     - -14.8
+     - -15.0
+     - -3.7
+     - 0
+     - 0
+     - 1,484 / 13,968
+     - Top level from placement to GDS (route of the top)

@@ -320,3 +320,41 @@ Of the remaining markers, nine in ten are again over the partitions, now on vert
 under the top's M7 supply straps (0.544 um wide on 0.57 um gcells), where the partition's
 own M5 shapes leave no vertical track either; the nets are the response buses (``rsp_data``),
 their buffers and the fill bus.
+Route of the top
+----------------
+
+With the partitions taken shape by shape for the global route itself (the masters get the
+class CORE after pin access and BLOCK again before repair; ``flow/scripts/top_global_route.tcl``),
+a 5-iteration trial went from 27,826 to 14 overflow in 31 s, and the stage's own route
+converged with no overflow. The top was then rebuilt from its floorplan on the partitions'
+final views (bank fourth route, walker second route) at eight threads (``make TOP_CORES=8
+gds-mtt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - registers 513.1 ps mean at SS, skew 28.9 ps; partition pins set from the partitions'
+       means (bank 291.5 ps, walker 360.9 ps); setup +2.1 ps, hold +9.8 ps (fast)
+   * - global route and repair
+     - no overflow, 440,957 um; setup +0.4 ps at SS, hold +9.5 ps at FF
+   * - detailed route
+     - 6,507 violations after the first pass, 0 at the end, 26.7 minutes; 0 antenna
+       violations; 44,807 fillers
+   * - final (OpenRCX)
+     - setup -14.8 ps (TNS -15.0 ps) at SS, hold -3.7 ps at FF; 11,729 cells, 10.6% of the
+       top's free core, 6.8% SLVT
+   * - clock at the top's registers
+     - 499.2 / 538.9 / 572.7 ps at SS (skew 73.5 ps), 285.8 / 328.4 / 349.2 ps at FF
+   * - GDS
+     - the partitions' GDS merged, SRAM cells empty (``GDS_ALLOW_EMPTY``)
+
+The routed top uses M5 to M7 over the partitions' edges next to the channels, as the
+picture (``doc/images/mtt_routed.png``) shows. The west mouth's stage report counts the
+nets across its cut (M2 52, M4 131 of 248 tracks, M6 45); its line "overflow markers in the
+mouth: 7" comes from congestion reports of earlier trials left in the reports folder, which
+the stage reads by pattern: this route had none. The detailed route of the top before the
+pin and abstract changes was a trial on the earlier views, stopped at 295 violations after
+ten passes.

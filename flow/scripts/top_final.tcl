@@ -14,7 +14,15 @@ save_stage 6_final
 # HAND-OFF FILES
 # The DEF is what the GDS is streamed from, so routing obstructions stay out of it.
 write_def $results/6_final.def
-write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $results/6_final.v -remove_cells $physical_only
 write_sdc $results/6_final.sdc
 
 # EXTRACTION
