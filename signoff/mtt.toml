@@ -47,6 +47,18 @@ model = ["sim/models/fakeram_32x46.v"]
 name = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+  "m_axi_araddr[4]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is one beat of a line-aligned 32-byte line: ARLEN 0, ARSIZE 5, ARBURST INCR and address bits 4:0 at 0 (interface specification, AXI read port)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "m_axi_rresp[0]"]
+reason = "every read is one beat, so RLAST carries nothing, and only RRESP bit 1 marks an error (interface specification, AXI read port)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -79,6 +91,13 @@ reason = "access fields held by the ring side while its request is high, capture
 scheme = "qualified"
 from = ["*u_ring_station*core_status_q", "*u_ring_station*core_rdata_q"]
 reason = "reply fields held by the core while its acknowledge is high, captured by the ring side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_walker.glk_w_tag[5]", "u_walker.glk_w_tag[6]", "u_walker.glk_e_tag[5]",
+  "u_walker.glk_e_tag[6]", "u_walker.hlk_w_tag[5]", "u_walker.hlk_w_tag[6]",
+  "u_walker.hlk_e_tag[5]", "u_walker.hlk_e_tag[6]"]
+reason = "tied to 0 inside the walker: a lookup tag is a slot index below 4 x WALK_CONTEXTS = 32 (interface specification, lookup ports), so these pins have no clock arc in the walker's timing view; the walker lists them as constant outputs"
 
 # POWER
 [power]

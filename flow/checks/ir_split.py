@@ -21,6 +21,12 @@ def figure(report, name):
         reasons = "; ".join(item.get("text", "") for item in check.get("items", [])
                             if item.get("status") not in ("pass", None))
         raise ValueError(f"no {name} in the ir check ({check.get('status')}{': ' + reasons if reasons else ''})")
+    # signoff 1.6 gives each figure as {"value": ..., "recorded": ...}; earlier reports and the
+    # bad cases in tests/cases give the number alone.
+    if isinstance(value, dict):
+        if "value" not in value:
+            raise ValueError(f"{name} in the ir check has no value: {value}")
+        value = value["value"]
     return float(value), check.get("status", "?")
 
 
