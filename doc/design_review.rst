@@ -156,9 +156,9 @@ Findings on the plan
        first synthesis.
      - first synthesis (area per partition), placement of each level
        (utilization)
-     - bank routed at 50.6% (46.9% on its first route), walker routed at 50.8%, against
-       the 46% target; the clock gate clones, balance buffers and hold
-       buffers added 8 to 11 points after placement (runs: Partition clock trees,
+     - bank routed at 51.1% (fourth route; 46.9% on its first), walker routed at 50.0%
+       (second route), against the 46% target; the clock gate clones, balance buffers and
+       hold buffers add 8 to 11 points after placement (runs: Partition clock trees,
        Partition routing)
    * - B2
      - Partitions at 230 and 290 ps of internal insertion both passed a 300
@@ -170,12 +170,14 @@ Findings on the plan
        arrival is the target less its internal mean, and the top's register
        groups are delayed to the target.
      - flat timing script (skew, insertion, hold at FF across the hierarchy)
-     - partly run: the top's tree sets the bank pins at 227 to 240 ps (target 239.2 ps
-       from the bank's 260.8 ps mean) and the walker pin at 122.4 ps (target 116.4 ps
-       from 383.6 ps), and its own registers at 440 to 516 ps, at SS. The flat means
-       this implies (488 to 506 ps) are not measured, because the top is not routed
-       and the flat timing script needs its netlist and SPEF (runs: Top level from
-       placement to GDS)
+     - run on the routed levels (``make check-flat_timing``, every netlist and SPEF):
+       fails. At SS the 27,517 registers arrive at 436.6 to 572.7 ps (mean 499.3 ps,
+       insertion within 590 ps), but the skew is 136.2 ps against 100: the walker's
+       registers arrive at 480.8 ps on average (its routed internal mean is 318.8 ps
+       where the top's tree took 360.9 ps from the walker's clock tree stage), and the
+       top's own at 538.9 ps (513.1 ps after the top's tree). Hold at FF fails by 20.4
+       ps (189 endpoints), worst from the walker's descriptor miss address into the AXI
+       port's pending line (doc/flat_timing.rst; runs: Top level from placement to GDS)
    * - B3
      - Shares of 35%, 30% and 35% filled the period and left nothing for OCV
        on the top's clock branches and the spread of pin arrivals, so the top
@@ -183,8 +185,12 @@ Findings on the plan
      - minor
      - The top keeps 27% (245 ps) and 3% is reserved.
      - flat timing script
-     - script written (doc/flat_timing.rst) and seen to fail on its bad case; not run
-       on the levels, since the top is not routed
+     - run on the routed levels: setup fails by 86.7 ps at SS (634 endpoints, 248 of
+       them across a boundary). The worst is the fill bus from the AXI port at the north
+       edge to bank 2 in the south-west corner, whose top share is 598 ps against 245;
+       partition to partition, bank 1's response into the walker's guest port misses by
+       78.9 ps with a top share of 419 ps. 2,398 endpoints exceed the top's share at SS
+       (doc/flat_timing.rst)
    * - B4
      - At 1.0 to 1.2 W/mm2 with bumps on a 50 um grid the top grid drops 1.7
        to 2.0% against a 2.0% share, while a partition drops about 0.2%
@@ -193,18 +199,21 @@ Findings on the plan
      - 2.5% for the top's grid and 0.5% inside a partition, with the bumps
        fed along the straps under each pad.
      - signoff ir at each level
-     - bank 0.745% on VDD and 0.745% on VSS against 0.5% (open); the top's 520 bump
-       feed points are given to signoff, but the top is not routed, so its drop is not
-       measured
+     - top 1.090% at its 520 bump feed points (pass); bank 0.637% on VDD and 0.554% on
+       VSS against 0.5% (open: 0.745% before its SRAM and core straps were made denser);
+       walker 0.425% and 0.471% (pass); the sum through a bank is 1.728% against 3.0%
+       (``make check-ir_split``)
    * - B5
      - The 12 um west mouth holds 218 pins on M4 and M6 at two-track spacing,
        ten fewer than the 228 work request and run descriptor pins.
      - minor
      - One-track spacing for these pins.
      - placement of each level (pin check), global route of the top
-     - trial global routes of the top: the 228 ``wr_`` and ``run_`` nets cross the mouth on 27
-       to 41% of the M2, M4 and M6 tracks, with no overflow west of x = 87 um; the top's
-       route overflows elsewhere (runs: West mouth in global route of the top)
+     - the top routes with 0 DRC violations. The pins now take the whole mouth (11.88
+       um), M6 pins on adjacent tracks and M4 pins on every second track: on adjacent M4
+       tracks within the keep-outs a first detailed route left 124 violations at them. In
+       the routed top's global route the 228 nets cross the mouth on 17% of M2, 53% of M4
+       and 24% of M6 tracks (runs: West mouth in global route of the top)
 
 
 Findings on the revised plan

@@ -7,9 +7,9 @@ merges contiguous host pages into runs and returns run descriptors in request or
 32 virtual functions at 1.1 GHz in ASAP7, as one top level (`mtt`) with one walker partition
 (`mtt_walker`) and four identical bank partitions (`mtt_bank`), 25 SRAM macros in all.
 
-![routed walker](doc/images/mtt_walker_routed.png)
+![routed top](doc/images/mtt_routed.png)
 
-![routed bank](doc/images/mtt_bank_routed.png)
+![routed walker](doc/images/mtt_walker_routed.png) ![routed bank](doc/images/mtt_bank_routed.png)
 
 The design is described in `doc/spec.rst` (the specification, with floorplan and clocking),
 `doc/interface.rst` (ports, registers, and the outcome wherever requests meet),
@@ -25,65 +25,78 @@ showed `lk_valid` reaching the root clock gate and `lk_addr` the early-clocked t
 start found a read handshaken in reset). A later RTL change needs a reason from a report, a
 review or a failing test.
 
-| level | outline | placed on the die |
+| level | outline | placed on the die (lower left, after the floorplan moves each partition onto the top's tracks) |
 |---|---|---|
 | `mtt` | 319.488 x 231.24 um (1.38:1) | |
-| `mtt_bank` | 91.044 x 109.62 um | R0 (0, 121.62), MY (228.444, 121.62), MX (0, 0), R180 (228.444, 0) |
-| `mtt_walker` | 113.4 x 175.23 um | (103.044, 28.005) |
+| `mtt_bank` | 91.044 x 109.62 um | R0 (0, 121.584), MY (228.408, 121.584), MX (0, 0.036), R180 (228.408, 0.036) |
+| `mtt_walker` | 113.4 x 175.23 um | (103.008, 27.84) |
 
 ## Status
 
-The design is **not signed off**. The figures below come from the flow and RTL at commit 4bf9864 (the bank routed with the same commands before they were committed) and the runs
-records named in the last column; the whole `signoff run` reports are in `build/signoff/NAME`
-when rebuilt, and their main figures are in `runs/signoff.csv`. Timing is at SS (0.63 V,
-100 C) for setup and FF for hold, with 5% OCV, the SRAMs' 10% derate (their views are typical
-only, so every slack that touches them is an estimate) and 30 ps setup uncertainty.
+The design is **not signed off**. Every level is routed with no DRC violation from the
+router, streamed to GDS, and has had a whole `signoff run --record` in both modes; what
+failed stands in `signoff/pending` with its figure. The figures below come from the flow,
+RTL and configurations at commit 7b6e157 (bank fourth route, walker second route, top first
+route; runs 16 to 18 in `runs/runs.rst`), their whole runs, and the project's own checks run
+on the same databases. The reports are in `build/signoff/NAME` when rebuilt, and each run's
+main figures in `runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) for setup and FF for
+hold, with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that
+touches them is an estimate) and 30 ps setup uncertainty.
 
-| level | stage reached | whole `signoff run` (both modes) | open checks |
+| level | stage reached | whole `signoff run` (both modes) | open checks (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed, GDS, views | FAIL only on pending rows (`--record`) | `ir` 0.745% against 0.5%; `slack` setup -29.6 ps, hold -2.7 ps; `clocks` 34 pins up to 66 ps of slew at TT against 60 |
-| `mtt_walker` | routed (0 DRC violations), GDS | started at the end of this pass; 18 of its checks finished | `structure` (8 constant outputs, 378 unread inputs not yet listed with reasons), `slack` setup -66.2 ps, hold -21.2 ps; the unfinished checks are listed |
-| `mtt` | clock tree; global route overflows | run, every layout check open for want of a routed database (`--record`) | all layout, timing and netlist checks; `levels` |
+| `mtt_bank` | routed (0 DRC), GDS, views | 24 checks pass | `ir` 0.637% VDD / 0.554% VSS against 0.5%; `slack` setup -30.2 ps (2 endpoints), output -5.8 ps; `electrical` 90 pins up to 0.406 ns of slew on one select net |
+| `mtt_walker` | routed (0 DRC), GDS, views | every check passes but two | `slack` setup -63.2 ps (620 endpoints), hold -20.9 ps at FF; `electrical` 10 pins up to 0.3266 ns of slew |
+| `mtt` | routed (0 DRC), GDS merged with the partitions' | every check passes but three, and `levels` (`structure` and `crossings` pass in a run of their own after their `[[allow]]` and `[[crossing]]` entries were added) | `drc` 2 V5 spacing markers at the walker's north edge; `slack` setup -14.8 ps, hold -3.7 ps; `electrical` 85 pins up to 0.412 ns on `scan_en` at the top's cloned clock gates; `levels` (the partitions' runs are open) |
+
+The first whole run of each level in this pass ended FAIL only because pending rows
+written before those checks could run now had nothing under them; those rows are removed.
+The walker's and the bank's runs were started again with the cleaned rows as this pass
+ended, and are not part of these figures.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | sustained hit throughput | at least 0.95 pages per cycle | 0.991 | `+test=workload` |
-| single-page hit latency | at most 21 cycles | 21 (was 19 before the bank's lookup register) | `+test=latency` |
-| bench | 12 runs pass | 12 of 12 on RTL; on the synthesized netlists from three random starts and all ones | `make bench`, `signoff` bench and gatesim |
-| mutants | 85% of 30 and 70% of 20 | top 27 of 30 and 19 of 20, bank 26 of 30 and 18 of 20 | `signoff` mutants |
+| single-page hit latency | at most 21 cycles | 21 | `+test=latency` |
+| bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on the final netlists pass at every level (`gatesim`) | `make bench`, `signoff` bench and gatesim |
+| mutants | 85% of 30 and 70% of 20 | pass at every level | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank setup -29.6 ps after routing; walker setup -66.2 ps and hold -21.2 ps after routing | runs: Partition routing |
-| cells | about 118,000 | about 128,600 at placement (the walker is about three times its estimate) | runs: First synthesis |
-| partition utilization | 46% | bank 50.6%, walker 50.8%, routed | design review B1 |
-| skew, insertion | 100 ps and 590 ps flat | partitions' internal means 261 ps (bank) and 384 ps (walker); not measured flat | runs: Partition clock trees |
-| SLVT share | at most 32% | bank 13.6%, walker 14.3%, routed | `make check-slvt_share` |
-| IR drop | 2.5% top, 0.5% partition | bank 0.745%; top not measured | `signoff` ir |
+| core clock at 0.909 ns | met at sign-off | not met: bank -30.2 ps, walker -63.2 ps (hold -20.9 ps), top -14.8 ps (hold -3.7 ps); flat -86.7 ps | whole runs, `make check-flat_timing` |
+| cells | about 118,000 | 155,365 leaf cells flat (top 11,729, walker 62,923, banks 20,172 each) | runs: First synthesis, Partition routing |
+| partition utilization | 46% | bank 51.1%, walker 50.0%, routed | design review B1 |
+| skew, insertion | 100 ps and 590 ps flat | skew 136.2 ps (fails), insertion 436.6 to 572.7 ps at SS | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 12.5%, walker 14.5%, top 6.8% | `make check-slvt_share` |
+| IR drop | 2.5% top, 0.5% partition | top 1.090%, walker 0.471%, bank 0.637% (open) | `signoff` ir, `make check-ir_split` |
+| idle power | at most 15% of busy | 8.3% over the die (an estimate: 1.4 to 11.3% of pins annotated) | `make check-idle_power` |
 
-Closed in this pass: the partitions' clock trees (coarse gate at the pin, leaf gates cloned and
-balanced), global and detailed routing, extraction and GDS of both partitions, the bank's
-per-corner views and its whole sign-off run; scan chains at every level, including the top's own two; the bank's
-registered lookup port and the AXI port's reset and gate-enable fixes; the bench's reset
-windows for gate-level runs; the project's own checks (flat timing, scan shift, four-state,
-SLVT share, floorplan targets, IR split, idle power), each seen to fail on its bad case;
-coverage in CI; `make signoff`.
+Closed in this pass: global and detailed route of the top, its final database, extraction
+and merged GDS, and its whole sign-off run; the cause of the top's global route overflow (the
+partitions' abstracts obstructed M5 and M6 over their whole outlines, and the global router
+merges a block's obstructions into their bounding box); bank pins on M4 so that mirrored
+banks sit on the top's tracks; the bank's clock slew (leaf gates at their groups' centres);
+the walker's whole run (structure, ir, drc, lvs, gatesim, mutants and the rest pass); the
+project's own checks on the routed levels (scan shift, SLVT share, floorplan targets, IR
+split and idle power pass); CI in a clean clone of commit 7f89897 with an empty `HOME`: 6
+passed, 0 failed.
 
 Open, in order (each in `signoff/pending` with its figure):
 
-- The top's global route overflows by 142,142 track-gcells, about nine in ten over the
-  partitions. The likely cause, not yet tested, is the abstracts' full-outline obstruction on
-  the pin layers, which covers the partitions' edge pins. Until the top routes, it has no
-  final database, GDS, flat timing, IR drop or idle power.
-- The repair stage on the routed database (`flow/scripts/eco.tcl`) fails in the resizer
-  (RSZ-0074, or a crash in the global router's callback), so the last setup and hold misses
-  of each partition stay open.
-- The bank's static drop (0.745% against 0.5%) needs a denser grid over its SRAM column, set
-  at the floorplan.
-- The walker's global route keeps an overflow of 8 at its west pins, and repairs at that stage
-  reroute through it too slowly to finish, so the walker keeps its clock tree stage's timing
-  (routed: setup -66.2 ps, TNS -9.9 ns, hold -21.2 ps). Its whole sign-off run and its views
-  from the routed database were not finished in this pass.
-- Banks 2 and 3 cannot be placed fully on the top's M6 tracks when mirrored (M6 pins
-  0.008 um off).
+- Flat timing fails: skew 136.2 ps against 100 (the top's tree took the walker's internal
+  mean from its clock tree stage, 360.9 ps, where the routed walker measures 318.8 ps flat),
+  setup -86.7 ps (the fill bus from the AXI port at the north edge to bank 2 in the
+  south-west corner: 598 ps of top share against 245), hold -23.1 ps.
+- The four-state simulation of the routed top's netlist finds `m_axi_arvalid` unknown from
+  cycle 427 after reset (the RTL passes); the cause is not found yet.
+- Timing and slew misses at every level; the repair stage on routed databases
+  (`flow/scripts/eco.tcl`) fails in the resizer (RSZ-0074, or a crash in the global router's
+  callback), so none of them was repaired after routing. The top's clock tree stage does not
+  buffer `scan_en` again after cloning its clock gates.
+- The bank's static drop (0.637%) stays at a row end beside a tag SRAM's keep-out, which
+  denser straps did not improve; its cause is not understood yet.
+- The walker's global route keeps an overflow of 15 at its west pins, so the walker does not
+  repair at global route.
+- Two V5 spacing markers at the top's edge with the walker: the abstracts give the
+  partitions' M5 and M6 shapes but not their vias.
 - Mutant survivors without a port-visible rule: the arbiters' round-robin state after reset
   (top #25, #103), the walker's pick order (#2), dead descriptor key bits (#27), the clock gate
   test enable and response FIFO bits that the interface marks as ignored (bank #1, #12, #23,
@@ -99,8 +112,8 @@ The test command, which CI runs (`.ci/run`), is
 It checks the design files' lists, runs the reference model's tests, runs `signoff` on the
 sources (lock, design, the twelve bench runs, mutants and coverage), takes the bank from
 synthesis through global placement with its floorplan and scan checks, and runs
-`signoff run --early` at every level. In a clean clone of commit 064db72 with an empty `HOME`
-it passed all six steps in about 15 minutes.
+`signoff run --early` at every level. In a clean clone of commit 7f89897 with an empty `HOME`
+it passed all six steps.
 
 Other entry points:
 
