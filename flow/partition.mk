@@ -6,7 +6,11 @@ PARTITION_SCRIPTS = $(PARTITION_ROOT)/flow/scripts
 # SETTINGS
 # The walker is hardened at its RTL default, which the top instantiates without an
 # override, so the context count is read from the parameter line. A sweep overrides it.
-PARTITION_CORES ?= 4
+# Thread count of each level's OpenROAD runs. The detailed router's result depends on it, so
+# each level keeps the count its recorded route was made with (runs: Partition routing);
+# PARTITION_CORES=N on the command line overrides both.
+mtt_bank_CORES = 4
+mtt_walker_CORES = 6
 WALKER_TOP_RTL = $(PARTITION_ROOT)/rtl/walker/mtt_walker.sv
 WALKER_RTL_CONTEXTS := $(shell sed -nE \
   's/^\s*parameter\s+(int\s+unsigned\s+)?WALK_CONTEXTS\s*=\s*([0-9]+).*/\2/p' $(WALKER_TOP_RTL) 2>/dev/null | head -1)
@@ -67,7 +71,7 @@ partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(PARTITION_BUILD)/$(1)/logs \
   REPORTS_DIR=$(PARTITION_BUILD)/$(1)/reports \
   OBJECTS_DIR=$(PARTITION_BUILD)/$(1)/objects \
-  NUM_CORES=$(PARTITION_CORES) \
+  NUM_CORES=$(or $(PARTITION_CORES),$($(1)_CORES)) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
   ADDER_MAP_FILE= \
   $($(1)_SYNTHESIS) $($(1)_OUTLINE)

@@ -6,7 +6,9 @@ include $(TOP_ROOT)/flow/partition.mk
 endif
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD ?= $(TOP_ROOT)/build/flow/mtt
-TOP_CORES ?= 4
+# The top's recorded route was made at eight threads, and the detailed router's result depends
+# on the count (runs: Top level from placement to GDS).
+TOP_CORES ?= 8
 TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
 TOP_CONFIG = $(TOP_ROOT)/flow/orfs/mtt/config.mk
 TOP_SDC = $(TOP_ROOT)/flow/sdc/mtt.sdc
