@@ -71,6 +71,13 @@ pictures:
 	test ! -f build/flow/mtt/6_final_west_mouth.png || \
 	  convert build/flow/mtt/6_final_west_mouth.png -resize 800x800 -strip doc/images/mtt_west_mouth_routed.png
 
+# REPORT EXCERPTS
+# runs/excerpts holds short excerpts of the latest whole runs, final summaries and flat timing,
+# written by flow/scripts/excerpts.py from build/.
+.PHONY: excerpts
+excerpts:
+	python3 flow/scripts/excerpts.py
+
 # FULL SIGN-OFF
 # Every level from its sources to GDS, the command on each level in both modes, and the
 # project's own checks. Each step runs even when an earlier one fails.

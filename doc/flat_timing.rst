@@ -152,3 +152,18 @@ development inputs before. The case succeeds only when the check fails on skew
 and ``u_bank2``'s clock arrives at least 300 ps after every other bank's. On the
 development inputs, the edit moved ``u_bank2``'s first clock cells from about
 490 ps to 1,624 ps, while those of the other banks stayed between 435 and 678 ps.
+
+First run on the routed levels
+------------------------------
+
+Run once on the bank's fourth route, the walker's second and the top's first (``make
+check-flat_timing``, four sessions of about two minutes each, 155,365 leaf cells): it fails.
+Setup is -86.7 ps at SS in func mode (634 endpoints, 248 across a boundary; the worst is the
+fill bus from the AXI port to bank 2, whose top share is 598 ps against the 245 ps budget),
+hold -23.1 ps at SS and -20.4 ps at FF (the walker's descriptor miss address into the AXI
+port's pending line), and the skew 136.2 ps against 100: the walker's registers arrive at
+480.8 ps on average and the top's own at 538.9 ps, since the top's tree set the walker's pin
+from the walker's internal mean at its clock tree stage (360.9 ps) where the routed walker
+measures 318.8 ps. Insertion is 436.6 to 572.7 ps at SS, within 590 ps. In shift mode the
+check times ``scan_en`` free (see Constraints), and its setup figure (-4,094.7 ps at SS, 160
+endpoints) is reported, not yet read through. An excerpt is in ``runs/excerpts/flat_timing.txt``.

@@ -158,3 +158,13 @@ ps); and ``electrical``, new in this route: 90 pins over the 0.32 ns slew limit 
 one select net in the MSHR (124 AO21 inputs, 83 fF on a BUFx10), which the repair at global
 route left under the limit on estimated wires. The third route was better on timing and
 slew; the fourth was kept because the top needs the bank's pins on M4.
+
+Thread counts and stamps
+------------------------
+
+The detailed router's result depends on its thread count, so each level keeps the count its
+recorded route was made with (``flow/partition.mk``, ``flow/top.mk``): the bank four, the
+walker six, the top eight. After the walker's second route, the grid script's strap pitches
+became per-level settings with the walker's values unchanged (5.4 and 1.35 um), so its power
+grid stamp no longer matches and ``make`` rebuilds the walker from that stage with the same
+settings; that rebuild was not run in this pass.
