@@ -14,7 +14,7 @@ mtt,exceptions,8
 mtt,hold_slack_ns,-0.003726
 mtt,max_delays_ns,0.909
 mtt,period_ns,0.909
-mtt,power_mw,136.75
+mtt,power_mw,4.46763
 mtt,setup_slack_ns,-0.014786
 mtt,synth_cells,6159
 mtt,timed_endpoints,10254
