@@ -45,9 +45,9 @@ touches them is an estimate) and 30 ps setup uncertainty.
 
 | level | stage reached | whole `signoff run` (both modes) | open checks (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 DRC), GDS, views | 24 checks pass | `ir` 0.637% VDD / 0.554% VSS against 0.5%; `slack` setup -30.2 ps (2 endpoints), output -5.8 ps; `electrical` 90 pins up to 0.406 ns of slew on one select net |
-| `mtt_walker` | routed (0 DRC), GDS, views | every check passes but two | `slack` setup -63.2 ps (620 endpoints), hold -20.9 ps at FF; `electrical` 10 pins up to 0.3266 ns of slew |
-| `mtt` | routed (0 DRC), GDS merged with the partitions' | every check passes but three, and `levels` | `drc` 2 V5 spacing markers at the walker's north edge; `slack` setup -14.8 ps, hold -3.7 ps; `electrical` 85 pins up to 0.412 ns on `scan_en` at the top's cloned clock gates; `levels` (the partitions' runs are open) |
+| `mtt_bank` | routed (0 router violations), GDS, views | 24 checks pass | `ir` 0.637% VDD / 0.554% VSS against 0.5%; `slack` setup -30.2 ps (2 endpoints), output -5.8 ps; `electrical` 90 pins up to 0.406 ns of slew on one select net |
+| `mtt_walker` | routed (0 router violations), GDS, views | every check passes but two | `slack` setup -63.2 ps (620 endpoints), hold -20.9 ps at FF; `electrical` 10 pins up to 0.3266 ns of slew |
+| `mtt` | routed (0 router violations), GDS merged with the partitions' | every check passes but three, and `levels` | `drc` 2 V5 spacing markers at the walker's north edge; `slack` setup -14.8 ps, hold -3.7 ps; `electrical` 85 pins up to 0.412 ns on `scan_en` at the top's cloned clock gates; `levels` (the partitions' runs are open) |
 
 The first whole run of each level in this pass ended FAIL only because pending rows
 written before those checks could run had nothing under them. With those rows removed and
