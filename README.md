@@ -77,7 +77,7 @@ merges a block's obstructions into their bounding box); bank pins on M4 so that 
 banks sit on the top's tracks; the bank's clock slew (leaf gates at their groups' centres);
 the walker's whole run (structure, ir, drc, lvs, gatesim, mutants and the rest pass); the
 project's own checks on the routed levels (scan shift, SLVT share, floorplan targets, IR
-split and idle power pass); CI in a clean clone of commit 7f89897 with an empty `HOME`: 6
+split and idle power pass); CI in a clean clone of commit 346db92 with an empty `HOME`: 6
 passed, 0 failed.
 
 Open, in order (each in `signoff/pending` with its figure):
@@ -113,7 +113,7 @@ The test command, which CI runs (`.ci/run`), is
 It checks the design files' lists, runs the reference model's tests, runs `signoff` on the
 sources (lock, design, the twelve bench runs, mutants and coverage), takes the bank from
 synthesis through global placement with its floorplan and scan checks, and runs
-`signoff run --early` at every level. In a clean clone of commit 7f89897 with an empty `HOME`
+`signoff run --early` at every level. In a clean clone of commit 346db92 with an empty `HOME`
 it passed all six steps.
 
 Other entry points:
