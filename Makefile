@@ -19,6 +19,7 @@ include $(ROOT)/model/model.mk
 include $(ROOT)/flow/partition.mk
 include $(ROOT)/flow/top.mk
 include $(wildcard $(ROOT)/flow/checks/*.mk)
+include $(ROOT)/eco/eco.mk
 
 # LINT
 LINT_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \

@@ -726,6 +726,14 @@ Concurrent cases
      - With ``rst_n`` alone they are taken and discarded, and their IDs are
        not reused until they arrive. A bank or walker read that needs such an
        ID waits. With ``m_axi_aresetn`` none are expected.
+   * - A guest-line and a host-leaf lookup for one bank in one cycle
+     - The bank's arbiter in the top grants the kind that did not make the
+       bank's previous transfer. Cycles without a transfer leave this choice
+       as it is. After a core reset the host-leaf lookup goes first.
+   * - Responses of one kind from both banks of a side in one cycle
+     - The walker port's arbiter in the top grants the bank that did not make
+       the port's previous transfer, in the same way. After a core reset bank
+       2 or 3 goes first.
    * - A second ring access while one is pending
      - Answered with status 2 in the slot it arrived in, not performed. The
        pending access is unaffected.
@@ -748,7 +756,7 @@ included. Ready inputs may be used in the cycle they arrive.
 mtt_walker
 ----------
 
-Parameter ``WALK_CONTEXTS`` (8 to 20, default 16) sets the number of page slots
+Parameter ``WALK_CONTEXTS`` (8 to 20, default 8) sets the number of page slots
 to 4 x ``WALK_CONTEXTS``.
 
 .. list-table::
@@ -835,11 +843,18 @@ to 4 x ``WALK_CONTEXTS``.
 
 A lookup's tag is the index of its leading slot (0 to 4 x ``WALK_CONTEXTS`` -
 1), and the response to it carries the same tag. The walker drives each lookup
-valid from a register and holds valid and payload until ready. The lookup ready
-is combinational in the top (the bank's ``lk_ready`` and its arbiter's grant).
-``dmiss_ready`` is also combinational in the top, from ``dmiss_valid`` and the
-AXI port's flops, and stays low while the walker's ID has a read outstanding.
+valid from a register and holds valid and payload until ready. Each lookup
+ready comes from a one-entry hold register in the top and is high while that
+register is empty and the core is out of reset. ``dmiss_ready`` comes from a
+flop of the AXI port in the same way as a bank's ``miss_ready``.
 The four response readies come from registers.
+
+The walker sends the lookups of each kind oldest first. Of the lookups of one
+kind that are ready in a cycle, it sends the one for the earliest page, in the
+order of the work requests and within a request in page order. A lookup is
+passed over only while the queue of its side is full, or, for a guest-line
+lookup, while the host-leaf lookup picked just before it goes to the same bank,
+so that the two do not reach the bank together.
 
 The station issues one register access at a time and the next only after
 ``reg_ack``. ``reg_ack`` for INVALIDATE comes after the drain. While the walker
@@ -917,7 +932,9 @@ register with a skid register behind it, both on the free ``clk``. ``lk_ready``
 is high while the skid register is empty, so the port takes a lookup at every
 edge while the pipeline keeps taking the head. The pipeline takes the head at
 an edge at which its own ready register is high. That register is low while a
-fill is held and while the response FIFO has no room for another lookup.
+fill is held and while the response FIFO has no room for another lookup. While
+every lookup hits and ``rsp_ready`` stays high, the bank therefore takes three
+lookups in every four cycles.
 
 The tag SRAMs are read at the edge that takes the head (stage T), the data SRAM
 at the next edge (stage D), and the response register is loaded at the edge
@@ -928,13 +945,17 @@ different order from the lookups.
 
 A bank answers a lookup in one of these ways.
 
-- A hit is answered with the line, retry 0 and error 0.
+- A hit is answered with the line, retry 0 and error 0, whatever the MSHRs
+  hold, so a hit never waits for an MSHR.
 - A miss that finds a busy, non-stale MSHR of the same kind and line with a
   free waiter entry waits for that fill.
 - A miss that finds no MSHR for the line takes a free MSHR, sends a miss
   request and waits for the fill.
 - Any other miss is answered with retry 1 (data don't care), and the walker
   issues the lookup again.
+
+A miss that allocates takes the free MSHR with the lowest number, which is the
+``miss_slot`` of its miss request and the slot of its read's ARID.
 
 A fill answers its waiters one per cycle. A good fill answers with the line and
 installs it (an invalid way first, otherwise the way not most recently used).
@@ -954,9 +975,9 @@ can rise at that edge when no other fill is held. The pipeline then takes the
 head at the next edge, and ``lk_ready`` rises at that edge if the skid register
 was full.
 
-``miss_ready`` is combinational in the top, from the bank's ``miss_valid`` and
-``miss_slot`` and the AXI port's flops. It stays low while the slot's ID has a
-read outstanding.
+``miss_ready`` comes from a flop of the AXI port and is high while the port's
+pending line for this bank is empty. A miss whose ID has a read outstanding
+waits in that line.
 
 When an invalidation makes an MSHR stale, the bank raises ``stale_busy`` no
 later than the second ``clk`` edge after its input register takes ``inv_valid``

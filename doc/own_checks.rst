@@ -144,7 +144,7 @@ bank's pins.
 IR drop through the hierarchy
 =============================
 
-The split of the 3% static limit per rail (2.5% on the top's grid, 0.5% inside a
+The split of the 3% static limit per rail (2.0% on the top's grid, 1.0% inside a
 partition) stands in the locked limits of each level. The sign-off command's ir
 check judges each level against its own share, so the script does not repeat
 it. It reads ``ir_drop_pct`` of the ir check from each level's

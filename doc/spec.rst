@@ -12,7 +12,7 @@ guest-physical page for each virtual page, and the VF's flat host leaf table
 gives the host page for each guest-physical page. Pages whose host ranges follow
 one another are merged into one run, and runs leave in request order.
 
-The block is built in ASAP7 for 1.1 GHz. It holds about 118,000 placed cells and
+The block is built in ASAP7 for 1.1 GHz. It holds about 155,000 placed cells and
 25 SRAM macros in one top level (``mtt``) and two kinds of hardened partition,
 one walker (``mtt_walker``) and four identical banks (``mtt_bank``). Everything
 seen at the ports and registers is specified in the Tongariro-MTT interface,
@@ -102,7 +102,7 @@ Units and pipeline
      - ``u_walker``
      - front end, descriptor cache, page splitter, page slots, lookup issue,
        response handling, merge and run output, VF table and registers
-     - 18,000
+     - 55,000
      - 1 x 256x128
    * - ``mtt_bank``
      - ``u_bank0`` to ``u_bank3``
@@ -111,13 +111,51 @@ Units and pipeline
      - 22,000 each
      - 2 x 64x256, 4 x 32x46 each
 
-The total of the plan is 118,000 cells. The first synthesis (runs record First
-synthesis and the walk context count) counted 14,253 cells in a bank, 48,205 in
-the walker at 8 walk contexts and 66,672 at 16, and 5,923 in the top's own
-logic. After placement a bank holds 15,499 cells, the walker at 8 contexts
-55,156 and the top 11,466, about 128,600 in all. The walker is nearly three
-times its estimate, because every slot selects its entry from four 256-bit
-response lanes and the issue and merge selects span every slot.
+The first plan held 118,000 cells, with 18,000 in the walker. The first synthesis
+(runs record First synthesis and the walk context count) counted 14,253 cells in a
+bank, 48,205 in the walker at 8 walk contexts and 66,672 at 16, and 5,923 in the
+top's own logic, so the walker is planned at 55,000 cells at 8 walk contexts and the
+plan's flat total is about 155,000 leaf cells. The routed levels hold 155,365 (runs:
+Partition routing). Each level's size limit in sign-off is twice its planned size.
+
+The walker exceeds its first estimate in the VF table and registers and in the page
+slots, because every slot selects its entry from four 256-bit response lanes, and
+the issue and merge selects span every slot. A synthesis with the hierarchy kept
+(``make units-mtt_walker``, on the RTL of the closure pass) counts its units as
+follows. The flat synthesis that the flow uses gives about 52,000 cells, since
+logic is shared across unit boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Share
+   * - VF table and registers (``u_regs``)
+     - 15,479
+     - 27.8%
+   * - page slots (``u_slots``)
+     - 13,975
+     - 25.1%
+   * - response handling (``u_response``)
+     - 9,407
+     - 16.9%
+   * - merge and run output (``u_merge``)
+     - 7,038
+     - 12.6%
+   * - lookup issue (``u_issue``)
+     - 4,945
+     - 8.9%
+   * - front end (``u_front``)
+     - 4,204
+     - 7.6%
+   * - page splitter (``u_split``)
+     - 597
+     - 1.1%
+   * - total
+     - 55,661
+     -
 
 Walker
 ------
@@ -205,8 +243,17 @@ Top
 The request crossbar has one 2:1 round-robin arbiter per bank, between the
 walker's guest-line and host-leaf lookups on that bank's side. The response
 crossbar has one 2:1 round-robin arbiter and 256-bit mux per walker response
-port, between the two banks of its side. The crossbars have no register stage.
-Every partition port is registered on the partition side.
+port, between the two banks of its side. Every partition port is registered on
+the partition side.
+
+Each of the walker's four lookup ports has a one-entry hold register in the top.
+The walker's lookup ready is the register's empty bit, so it does not depend on
+the same cycle's valids and arbitration. A lookup that its bank takes at once
+passes the register by, so the hit path gains no edge. One that its bank does
+not take waits in the register and is offered again from it, and the walker
+waits while the register is full. The routed top missed setup by 14.8 ps on the
+former path from a walker lookup valid through the arbiter to the walker's
+ready (runs: Top level from placement to GDS).
 
 The AXI port arbitrates the four banks' miss requests and the walker's
 descriptor reads and issues single-beat reads. Accepted misses queue in two
@@ -216,12 +263,16 @@ valid and slot and from the port's own flops, and a miss is refused while its
 ARID has a read outstanding. Each R beat goes straight into a register, the
 orphan and outstanding-read logic works from that register, and a second
 register drives the fill bus to all five requesters, which always accept it.
-The fill bus therefore leaves the top one cycle after the beat is captured.
+The fill bus therefore leaves the top one cycle after the beat is captured. The
+south banks (2 and 3) take it from one more register, because the bus from the
+AXI port in the north to bank 2 needed 598 ps of the top's 245 ps share in the
+flat timing of the first routed top. Banks cache disjoint lines and each frees
+its MSHR only after its own fill, so the banks' fills need not stay in step.
 
 Counted from the edge at which the port takes a bank's miss request to the edge
 at which the bank's input register captures the fill, the read latency seen by
-a bank is the fabric's latency (AR handshake to R handshake) plus 3 cycles, with
-``m_axi_arready`` high.
+a bank is the fabric's latency (AR handshake to R handshake) plus 3 cycles for
+banks 0 and 1 and plus 4 cycles for banks 2 and 3, with ``m_axi_arready`` high.
 
 The ring station forwards ring flits, takes the accesses addressed to this
 block (``STATION_ID``, a parameter of ``mtt``, default 8'h2A) and passes them to
@@ -704,9 +755,10 @@ period is shared as follows.
 
 Two partition sides, the top and the reserve add up to the whole period. The
 flat timing script checks each path's sum across the hierarchy. Paths through
-the top to a walker ready input (``lk_ready`` and the bank arbiter's grant) and
-to a bank ready input (the response arbiter's grant) pass two partitions and
-the top once, like any other boundary path.
+the top to a bank ready input (the response arbiter's grant) pass two partitions and
+the top once, like any other boundary path. The walker's lookup readies come
+from the top's hold registers, and ``miss_ready`` and ``dmiss_ready`` from the
+AXI port's flops.
 
 The bank's tag SRAMs and coarse clock gate are clocked at the early end of the
 window, so no input port may reach them directly. The lookup input is
@@ -835,7 +887,10 @@ adds M7 straps over the partitions to reach those pins, and M8 and M9 carry
 power across the die. The top is fed at bump positions on a 50 um grid per rail
 over M9, at points along the straps under each bump's pad.
 
-The drops of the two levels add, so the 3% static limit per rail is shared.
+The drops of the two levels add, so the 3% static limit per rail is shared. The
+routed levels measured the top at 1.090% and 1.728% through a bank (runs: Top
+level from placement to GDS), so the top's share is 2.0% and a partition's 1.0%
+(2.5% and 0.5% before those runs).
 
 .. list-table::
    :header-rows: 1
@@ -845,10 +900,10 @@ The drops of the two levels add, so the 3% static limit per rail is shared.
      - Share
      - Expected drop
    * - top (M7 to M9, bumps)
-     - 2.5%
+     - 2.0%
      - 1.7 to 2.0% at 1.0 to 1.2 W/mm2 (estimate)
    * - partition (M1 to M6)
-     - 0.5%
+     - 1.0%
      - about 0.2% (estimate)
 
 At 1.0 to 1.2 W/mm2 the die draws 64 to 77 mW. The SRAMs are taken at 2.0 mW per
@@ -983,41 +1038,64 @@ Crossbar arbitration
 
 At each bank a host-leaf lookup wins over a guest-line lookup, and a guest-line
 lookup waits at most four cycles. Each bank's arbiter is its own module
-(``mtt_req_arbiter``) in the base, so the ECO replaces four small arbiters. We
-expect about 15 instances per bank (a 3-bit wait count and the priority
-select), about 60 in all, well within the limit (estimate).
+(``mtt_req_arbiter``) in the base, so the ECO replaces four small arbiters: a
+wait count and the priority select in each (3 flops and 15 cells), and the
+grant and ready terms on each side.
 
 Write protection
 ----------------
 
 An RDMA write whose host leaf entry has W clear ends with status 6 on its fault
-descriptor and sets a sticky fault bit with the VF number, readable on the ring.
-In the base each slot keeps a 3-bit status written by every fault source and
-carried to the run descriptor, and the register decode has room for the FAULT
-register.
+descriptor and sets a sticky fault bit with the VF number, readable on the ring
+(FAULT, bit 0 the fault and bits 12:8 the VF, written with 1 to clear, the first
+fault kept until it is cleared, cleared by a core reset). The ECO lives in the
+walker, and the top does not change.
+
+To keep the ECO small the base is arranged around the point where the host
+leaf's W bit arrives. Each host response lane forms the slot's 3-bit status code
+itself (0, 4 for a page fault, and 7 for a bus error, which the merge stage's
+page register turns into 5), and the slot takes status and page whole from the
+lane. The lanes select their entry with a one-hot select over valid and page
+bits, which the W bit can share. The ECO's taps (the lanes' select, fault and
+status, the merge's page take, and the register decode's fault and read data)
+are kept as named nets. The base change adds no flops, and its cell count is
+within the noise of resynthesis (flow synthesis 52,109 before, 52,410 after).
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
-   * - Change
-     - Instances (estimate)
-   * - W capture per slot at the host response: one more bit on the 4-to-1
-       entry select of each slot
-     - about 128
-   * - status bit 1 path per slot
-     - about 64
-   * - compare with the request's write flag in the merge stage
-     - about 10
-   * - FAULT register (sticky bit, VF number) and its ring read path
-     - about 30
+   * - Part of the ECO
+     - Cells
+     - Flops
+   * - W hold per entry in the host port, W select and lane status code 6
+     - 40
+     - 8
+   * - write flag beside each request record and its read
+     - 16
+     - 24
+   * - merge stage: status 6 kept for writes only, fault pulse
+     - 11
+     - 2
+   * - VF select at the head slot
+     - 95
+     - 5
+   * - FAULT register and its read
+     - 24
+     - 6
    * - total
-     - about 230 to 300
+     - 186
+     - 45
 
-The count fits the limit only if the W bit shares the entry select that already
-steers the host page into each slot. A select of its own per slot would break
-it. This estimate is open, and the route to fit the limit must be settled
-before netlist freeze.
+The 231 instances are counted by synthesizing the ECO's logic on its own, wired
+to the base nets it taps, with the flow's ASAP7 script (``make eco-count``
+builds the patched copy, runs: Closure pass). A synthesis of the whole patched
+walker recomputes logic behind the taps and counts far more (a local cone of
+1,221 cells), so it gives no usable count. ECO 1 adds 12 flops, a clock gate and
+about 75 cells. Both stay under 300, ECO 2 with about 70 instances of room for
+its buffers, which is close. The VF select (95) is the largest part, and no base
+function can carry the VF to the merge stage: the request records would need
+120 more flops for it.
 
 
 Verification
@@ -1028,10 +1106,10 @@ bank's miss, fill, retry and invalidation protocol and the bank pipeline are
 model-checked with Murphi (``make model``, outside CI). Both models pass at a
 reduced size, and the rules they needed are among the design rules above (Bank
 protocol and pipeline models, sections Results and Decisions for the
-specification). The self-checking top-level testbench
-is written from the Tongariro-MTT interface by someone other than the RTL's
-author. It has an AXI memory model with random latency and a ring master, and it
-checks every descriptor against the reference model.
+specification). The self-checking top-level testbench was written from the
+Tongariro-MTT interface, apart from the RTL. It has an AXI memory model with
+random latency and a ring master, and it checks every descriptor against the
+reference model.
 
 .. list-table::
    :header-rows: 1
@@ -1045,7 +1123,9 @@ checks every descriptor against the reference model.
    * - ``+test=latency``
      - single-page hit, prints ``FIGURE hit_latency_cycles`` (at most 21)
    * - ``+test=random_hits``
-     - single-page hits at random addresses, prints its rate
+     - single-page hits at random addresses, prints its rate, then one-page
+       hits whose guest lines all lie in bank 0, which must run at 0.55 pages
+       per cycle or more (``FIGURE single_bank_pages_per_cycle``)
    * - ``+test=misses``
      - misses, ordering and random ``run_ready`` back-pressure
    * - ``+test=faults``
@@ -1056,7 +1136,11 @@ checks every descriptor against the reference model.
    * - ``+test=inval_drain``
      - invalidation with requests in flight and a descriptor read outstanding
    * - ``+test=retry_storm``
-     - 64 one-page requests whose guest lines share bank 0 set 0
+     - 64 one-page requests whose guest lines share bank 0 set 0, then the
+       walker's pick order and the MSHR numbering (the ARID slot of each
+       leaf line of a four-page request), the order of bank 1's request
+       arbiter after a transfer of each kind and idle cycles, and a hit while
+       every MSHR of its bank is busy
    * - ``+test=core_reset``
      - core reset in mid-traffic with reads outstanding, access in the first
        cycle after it

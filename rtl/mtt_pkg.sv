@@ -40,6 +40,7 @@ package mtt_pkg;
   localparam logic [2:0] STATUS_ACCESS = 3'd3;
   localparam logic [2:0] STATUS_PAGE = 3'd4;
   localparam logic [2:0] STATUS_BUS = 3'd5;
+  localparam logic [2:0] STATUS_HOST_BUS = 3'd7;   // slot code of a host-leaf bus error, sent as 5
 
   // RING REPLY STATUS
   localparam logic [1:0] RING_OK = 2'd0;

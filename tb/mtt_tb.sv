@@ -1143,6 +1143,55 @@ module mtt_tb;
       wait_idle();
       $display("FIGURE random_hit_pages_per_cycle %0.4f",
                real'(completed_pages - pages_before) / real'(last_run_cycle - accept_cycle_of[int'(first_request.tag)]));
+      single_bank_hits();
+    endtask
+
+    // One-page hits whose guest lines all lie in bank 0, in sets that the working
+    // set leaves one way free, and whose leaf lines lie in banks 1 to 3. Every page
+    // passes bank 0 once, so the rate cannot exceed bank 0's, three lookups in four
+    // cycles. A bank that took only every other lookup would hold it at 0.5.
+    static task single_bank_hits();
+      int region;
+      int page;
+      int pages [$];
+      longint pages_before;
+      request_t request;
+      request_t first_request;
+      real rate;
+
+      axi_arready_stall_percent = 0;
+      run_ready_percent = 100;
+      use_vf(5);
+      program_vf(5);
+      region = add_wide_region(5, 20'd1024, random_page());
+      for (int k = 8; k < 64; k++) begin
+        if (k % 32 >= 8) begin
+          page = 16 * k;
+          map_page(region, page, 40'(16 * k + 4 * (1 + k % 3)), random_page());
+          pages.push_back(page);
+        end
+      end
+      foreach (pages[index]) begin
+        send(make_request(region, pages[index], 1));
+      end
+      wait_idle();
+
+      pages_before = completed_pages;
+      for (int pass = 0; pass < 4; pass++) begin
+        foreach (pages[index]) begin
+          request = make_request(region, pages[index], 1);
+          if (pass == 0 && index == 0) begin
+            first_request = request;
+          end
+          send(request);
+        end
+      end
+      wait_idle();
+      rate = real'(completed_pages - pages_before) / real'(last_run_cycle - accept_cycle_of[int'(first_request.tag)]);
+      $display("FIGURE single_bank_pages_per_cycle %0.4f", rate);
+      if (rate < 0.55) begin
+        fail($sformatf("one-page hits through bank 0 ran at %0.4f pages per cycle, expected at least 0.55", rate));
+      end
     endtask
 
     static function void three_tags(output bit [39:0] tags [3]);
@@ -1837,6 +1886,167 @@ module mtt_tb;
       end
     endtask
 
+    // PICK ORDER
+    // In each trial the four pages of a request share one guest line and have four
+    // new leaf lines in bank 1, so their host lookups are ready together. The walker
+    // issues them oldest first, and with every MSHR of bank 1 free the leaf line of
+    // page k takes MSHR k. A one-page request before each trial moves the trial five
+    // slots along the walker's ring, so at the default of 32 slots one of the 32
+    // trials crosses the ring's end.
+    static task pick_order_checks(int vf);
+      int region;
+      bit [39:0] guest_page [4];
+      bit [46:0] line;
+
+      region = add_wide_region(vf, 20'd1024, random_page());
+      map_page(region, 0, 40'd8, random_page());
+      for (int trial = 0; trial < 32; trial++) begin
+        send_and_wait(make_request(region, 0, 1));
+        for (int k = 0; k < 4; k++) begin
+          guest_page[k] = 40'(16 * (1024 + 4 * trial + k) + 4 + $urandom_range(3));
+          map_page(region, 16 * (trial + 1) + k, guest_page[k], random_page());
+        end
+        send_and_wait(make_request(region, 16 * (trial + 1), 4));
+        for (int k = 0; k < 4; k++) begin
+          line = leaf_line(vf, guest_page[k]);
+          if (reads_of(line) != 1 || line_read_id[line] != {3'd1, 3'(k)}) begin
+            fail($sformatf("pick order trial %0d: leaf line of page %0d read %0d times, last with ARID %02h, expected once with %02h",
+                           trial, k, reads_of(line), line_read_id[line], {3'd1, 3'(k)}));
+          end
+        end
+      end
+    endtask
+
+    // ARBITER ORDER
+    // A host-leaf lookup H and a guest-line lookup G of bank 1 are misses on new
+    // lines, so with every MSHR of the bank free the one granted first takes MSHR 0.
+    // H is the last page of a request whose six other pages look up leaf lines in
+    // bank 3, so it waits behind them on the east side until bank 3 has taken them.
+    // G comes from a one-page request sent a number of cycles after that
+    // request, swept from 0 to 31. Before that a one-page request leaves a
+    // host-leaf or a guest-line lookup as bank 1's last transfer, followed by idle
+    // cycles. Where the two trials of one delay disagree, G and H met at the
+    // arbiter, and the kind that made the last transfer must lose. At least one
+    // meeting must be seen.
+    static task arbiter_trial(int region, int vf, int trial, bit host_last, int delay, output bit guest_first);
+      int base;
+      int guest_request_page;
+      int set;
+      bit [39:0] host_lookup_page;
+      bit [46:0] host_lookup_line;
+      bit [46:0] guest_lookup_line;
+      bit [2:0] host_slot;
+      bit [2:0] guest_slot;
+
+      // pages base to base + 5 look up leaf lines in bank 3 and base + 6 is H
+      base = 16 * (40 + trial) + 8;
+      set = 1 + trial % 16;
+      for (int k = 0; k < 6; k++) begin
+        map_page(region, base + k, 40'(16 * (1024 + 8 * trial + k) + 12 + $urandom_range(3)), random_page());
+      end
+      host_lookup_page = 40'(16 * (2048 + 32 * (trial / 16) + set) + 4 + $urandom_range(3));
+      map_page(region, base + 6, host_lookup_page, random_page());
+      guest_request_page = 16 * (1024 + 32 * (trial / 16) + set) + 4;
+      map_page(region, guest_request_page, 40'(16 * (4096 + trial) + $urandom_range(3)), random_page());
+      host_lookup_line = leaf_line(vf, host_lookup_page);
+      guest_lookup_line = guest_line(region, guest_request_page);
+
+      send_and_wait(make_request(region, base, 6));
+      send_and_wait(make_request(region, host_last ? 0 : 4, 1));
+      wait_cycles(30);
+
+      send(make_request(region, base, 7));
+      wait_cycles(delay);
+      send(make_request(region, guest_request_page, 1));
+      wait_idle();
+      host_slot = line_read_id[host_lookup_line][2:0];
+      guest_slot = line_read_id[guest_lookup_line][2:0];
+      if (reads_of(host_lookup_line) != 1 || reads_of(guest_lookup_line) != 1 || host_slot + guest_slot != 3'd1) begin
+        fail($sformatf("arbiter trial %0d: bank 1 read the two new lines %0d and %0d times, with MSHRs %0d and %0d",
+                       trial, reads_of(host_lookup_line), reads_of(guest_lookup_line), host_slot, guest_slot));
+      end
+      guest_first = guest_slot == 3'd0;
+    endtask
+
+    static task arbiter_order_checks(int vf);
+      int region;
+      int meetings;
+      bit guest_first [2];
+
+      region = add_wide_region(vf, 20'd32768, random_page());
+      map_page(region, 0, 40'd4, random_page());
+      map_page(region, 4, 40'd8, random_page());
+      send_and_wait(make_request(region, 0, 1));
+      send_and_wait(make_request(region, 4, 1));
+      meetings = 0;
+      for (int delay = 0; delay < 32; delay++) begin
+        for (int host_last = 0; host_last < 2; host_last++) begin
+          arbiter_trial(region, vf, 2 * delay + host_last, 1'(host_last), delay, guest_first[host_last]);
+        end
+        if (guest_first[0] != guest_first[1]) begin
+          meetings++;
+          if (guest_first[0] || !guest_first[1]) begin
+            fail($sformatf("bank 1's arbiter granted the kind of its last transfer first (delay %0d)", delay));
+          end
+        end
+      end
+      if (meetings == 0) begin
+        fail("bank 1's arbiter gave the same order after a host-leaf and after a guest-line transfer at every delay");
+      end
+      $display("arbiter order: the lookups met at %0d of 32 delays", meetings);
+    endtask
+
+    // A HIT BESIDE BUSY MSHRS
+    // The first request's leaf line is cached in bank 1 and its guest line is read
+    // again with a short latency. Eight requests behind it miss on new guest lines
+    // of bank 1 with a long latency and take every MSHR of the bank. The first
+    // request's host lookup then hits and is answered at once, so the request
+    // completes long before any of the eight reads returns.
+    static task hit_beside_busy_mshrs(int vf);
+      int region;
+      int waited;
+      request_t first;
+      bit [7:0] busy;
+
+      region = add_wide_region(vf, 20'd512, random_page());
+      map_page(region, 0, 40'd4, random_page());
+      for (int k = 0; k < 8; k++) begin
+        map_page(region, 4 * (4 * k + 1), 40'(16 * k + 8), random_page());
+      end
+      send_and_wait(make_request(region, 0, 1));
+      invalidate(INVALIDATE_GUEST);
+
+      axi_latency_min = 200;
+      axi_latency_max = 200;
+      first = make_request(region, 0, 1);
+      send(first);
+      wait_line_outstanding(guest_line(region, 0), 500, "guest");
+      axi_latency_min = 3000;
+      axi_latency_max = 3200;
+      for (int k = 0; k < 8; k++) begin
+        send(make_request(region, 4 * (4 * k + 1), 1));
+      end
+      waited = 0;
+      busy = '0;
+      while (!completion_cycle.exists(int'(first.tag))) begin
+        if (waited >= 1000) begin
+          fail($sformatf("a request whose host lookup hits in bank 1 waited %0d cycles while the bank's MSHRs were busy",
+                         waited));
+        end
+        for (int slot = 0; slot < 8; slot++) begin
+          busy[slot] = busy[slot] | id_busy[8 + slot];
+        end
+        @(posedge clk);
+        waited++;
+      end
+      if (busy != 8'hFF) begin
+        fail($sformatf("only MSHRs %08b of bank 1 were busy beside the hit", busy));
+      end
+      wait_idle(8000);
+      axi_latency_min = 10;
+      axi_latency_max = 40;
+    endtask
+
     static task test_retry_storm();
       int storm [64];
       int hazard [3];
@@ -1844,6 +2054,9 @@ module mtt_tb;
       for (int vf = 0; vf < 4; vf++) begin
         use_vf(vf);
       end
+      use_vf(5);
+      use_vf(6);
+      use_vf(7);
       for (int index = 0; index < 64; index++) begin
         storm[index] = add_region(16'h0100 + 16'(index), index % 4, 20'd4);
         map_pages(storm[index], 0, 4, 50);
@@ -1910,6 +2123,13 @@ module mtt_tb;
           fail($sformatf("only MSHRs %08b of bank %0d held four waiters", heavy_mshrs[bank], bank));
         end
       end
+
+      axi_latency_min = 10;
+      axi_latency_max = 40;
+      axi_arready_stall_percent = 0;
+      pick_order_checks(5);
+      arbiter_order_checks(7);
+      hit_beside_busy_mshrs(6);
     endtask
 
     static function int bank_ids_busy();

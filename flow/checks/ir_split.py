@@ -81,7 +81,7 @@ def main():
         if level not in drops and not any(failure.startswith(f"{level}:") for failure in failures):
             failures.append(f"{level}: no report given")
 
-    lines.append("the split itself (2.5% top, 0.5% partition) is judged by signoff's ir check against the locked limits")
+    lines.append("the split itself (each level's ir_drop_pct above) is judged by signoff's ir check")
     lines.append(f"ir_split: FAIL {'; '.join(failures)}" if failures else "ir_split: PASS")
     (out / "report.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

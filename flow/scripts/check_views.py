@@ -6,9 +6,10 @@ from pathlib import Path
 
 # The partition routes M1 to M6. M1 to M4 are obstructed over the whole outline; on M5 and M6
 # the abstract gives the partition's own shapes, grown by one spacing, so the top can cross
-# on the tracks left free (flow/scripts/views.tcl).
+# on the tracks left free, and its V5 cuts, which the top's router would not see otherwise
+# (flow/scripts/views.tcl).
 FULL_LAYERS = ["M1", "M2", "M3", "M4"]
-SHAPE_LAYERS = ["M5", "M6"]
+SHAPE_LAYERS = ["M5", "M6", "V5"]
 PARTITION_LAYERS = FULL_LAYERS + SHAPE_LAYERS
 CORNERS = {"slow": 0.63, "typ": 0.70, "fast": 0.77}
 
@@ -48,6 +49,8 @@ def check_abstract(path, faults):
     for layer in SHAPE_LAYERS:
         if layer not in shaped:
             faults.append(f"{path.name}: no obstruction on {layer}, where the partition has wires")
+    if obstruction and not re.search(r"\A(\s*(LAYER \S+ ;|RECT( +-?[\d.]+){4} ;)\n)*\Z", obstruction.group(1)):
+        faults.append(f"{path.name}: a line of the obstructions is neither a LAYER nor a RECT")
 
     pins = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.S | re.M)
     empty = [pin for pin, body in pins if "RECT" not in body]
@@ -80,6 +83,44 @@ def read_view(path):
             float(voltage.group(1)) if voltage else None, pins, delays)
 
 
+def tree_path(text):
+    """The slow view's max_clock_tree_path on clk, as written."""
+    start = text.find('pin("clk")')
+    found = re.search(r'timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"',
+                      text[start:]) if start >= 0 else None
+    return found.group(1) if found else None
+
+
+def check_insertion(slow, faults):
+    """The register insertion written beside the slow view must come from the same run."""
+    path = slow.with_name(slow.name.replace("_slow.lib", "_insertion.txt"))
+    if not path.exists():
+        faults.append(f"{path.name}: missing")
+        return
+    figures = {}
+    for line in path.read_text().splitlines():
+        key, _, value = line.partition(" ")
+        figures[key] = value.strip()
+    keys = ["view_source", "slow_clock_tree_path_ps", "slow_register_clock_pins",
+            "slow_register_insertion_min_ps", "slow_register_insertion_mean_ps",
+            "slow_register_insertion_max_ps"]
+    missing = [key for key in keys if key not in figures]
+    if missing:
+        faults.append(f"{path.name}: no {', '.join(missing)}")
+        return
+    view_path = tree_path(slow.read_text())
+    if figures["slow_clock_tree_path_ps"] != view_path:
+        faults.append(f"{path.name}: clock tree path {figures['slow_clock_tree_path_ps']}, "
+                      f"the slow view has {view_path}, so the two come from different runs")
+    low, mean, high = (float(figures[f"slow_register_insertion_{key}_ps"]) for key in ("min", "mean", "max"))
+    if not low <= mean <= high:
+        faults.append(f"{path.name}: mean {mean} ps is outside {low} to {high} ps")
+    if view_path is not None and float(view_path) > 0 and mean <= 0:
+        faults.append(f"{path.name}: the view has a clock tree but the registers' mean insertion is {mean} ps")
+    print(f"{path.name}: registers at {mean:.1f} ps mean ({low:.1f} to {high:.1f}) at the slow corner, "
+          f"from {figures['view_source']}")
+
+
 def main():
     paths = [Path(argument) for argument in sys.argv[1:]]
     abstracts = [path for path in paths if path.suffix == ".lef"]
@@ -103,6 +144,8 @@ def main():
             faults.append(f"{path.name}: nominal voltage {voltage}, the {corner} corner has {CORNERS[corner]}")
         if pins != lef_pins:
             faults.append(f"{path.name}: {len(pins ^ lef_pins)} pins differ from the abstract")
+        if corner == "slow":
+            check_insertion(path, faults)
         if not delays:
             faults.append(f"{path.name}: no clock-to-output arc")
             continue

@@ -18,6 +18,15 @@ proc read_physical_libraries {} {
   }
 }
 
+# SETTINGS
+# The M6 straps of a partition's grid, which run out to its edges as its supply
+# pins. Signal pins on M6 keep clear of them (floorplan.tcl).
+set ::grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Fanout limit of the flow's design repair only. A select net of 124 loads on
+# one buffer in the bank's MSHR came out of routing at 0.406 ns of slew.
+set ::flow_max_fanout 32
+
 # Reads the level's SDC and stops on any warning, so that a constraint
 # naming an object that does not exist fails the stage.
 proc read_constraints {} {
@@ -28,6 +37,7 @@ proc read_constraints {} {
     utl::error FLW 101 "SDC [file tail $::env(SDC_FILE)]: $line"
   }
   source $::env(SET_RC_TCL)
+  set_max_fanout $::flow_max_fanout [current_design]
 }
 
 # Fails on any finding of check_setup: an unconstrained endpoint, an

@@ -83,10 +83,33 @@ proc edge_blockages {edge} {
   return $found
 }
 
+# Spans of the edge, along it, that the partition grid's M6 straps cross on
+# their way to the edge, widened by a margin. Pins packed beside the straps
+# overflowed the global router's edge cells there (the walker's second route).
+proc strap_keepouts {edge} {
+  if {$edge ni {left right}} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set margin 0.4
+  set width [expr {2 * [dict get $::grid_m6 width] + [dict get $::grid_m6 spacing]}]
+  set pitch [dict get $::grid_m6 pitch]
+  set found {}
+  for {set y [expr {double([$core yMin]) / $dbu + [dict get $::grid_m6 offset]}]} \
+      {$y < double([$core yMax]) / $dbu} {set y [expr {$y + $pitch}]} {
+    lappend found [list M6 [expr {round(($y - $margin) * $dbu)}] \
+      [expr {round(($y + $width + $margin) * $dbu)}]]
+  }
+  return $found
+}
+
 # Places the ports matching the patterns in one row along an edge, between
 # two fractions of its length (from its lower or left end). Buses keep
-# their bit order, and pins alternate between the edge's layers on free
-# tracks, leaving out a layer where a macro at the edge blocks it.
+# their bit order. The free tracks of the edge's layers in the row, less
+# those that a macro at the edge blocks or that lie beside a supply strap,
+# are taken at an even step, so that the pins spread over the whole row.
 proc place_pin_row {edge from to patterns} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -111,51 +134,49 @@ proc place_pin_row {edge from to patterns} {
   }
 
   upvar #0 pin_tracks used
-  set blockages [edge_blockages $edge]
-  set count [llength $names]
-  set step [expr {double($end - $start) / $count}]
-  for {set i 0} {$i < $count} {incr i} {
-    set target [expr {round($start + ($i + 0.5) * $step)}]
-    set choices [concat [lrange $layers [expr {$i % [llength $layers]}] end] \
-      [lrange $layers 0 [expr {$i % [llength $layers] - 1}]]]
-    set placed 0
-    foreach layer_name $choices {
-      set blocked 0
-      foreach blockage $blockages {
-        lassign $blockage name low high
-        if {$name eq $layer_name && $target >= $low && $target <= $high} {
-          set blocked 1
+  set keepouts [concat [edge_blockages $edge] [strap_keepouts $edge]]
+  set slots {}
+  foreach layer_name $layers {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$vertical ? [$grid getGridY] : [$grid getGridX]}]
+    foreach track $tracks {
+      if {$track < $start || $track >= $end || [info exists used($layer_name,$track)]} continue
+      set free 1
+      foreach keepout $keepouts {
+        lassign $keepout name low high
+        if {$name eq $layer_name && $track >= $low && $track <= $high} {
+          set free 0
+          break
         }
       }
-      if {$blocked} continue
-      set layer [$tech findLayer $layer_name]
-      set grid [$block findTrackGrid $layer]
-      set tracks [expr {$vertical ? [$grid getGridY] : [$grid getGridX]}]
-      set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-      set track [expr {[lindex $tracks 0] + int(ceil(double($target - [lindex $tracks 0]) / $pitch - 0.5)) * $pitch}]
-      while {[info exists used($layer_name,$track)]} {
-        incr track $pitch
+      if {$free} {
+        lappend slots [list $track $layer_name]
       }
-      if {$track >= $end} continue
-      set used($layer_name,$track) 1
-      set width [expr {double([$layer getWidth]) / $dbu}]
-      set along [expr {double($track) / $dbu}]
-      switch $edge {
-        left { set location [list 0 $along]; set size [list 0.2 $width] }
-        right { set location [list [expr {double([$die xMax]) / $dbu}] $along]; set size [list 0.2 $width] }
-        bottom { set location [list $along 0]; set size [list $width 0.2] }
-        top { set location [list $along [expr {double([$die yMax]) / $dbu}]]; set size [list $width 0.2] }
-      }
-      place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location \
-        -pin_size $size -force_to_die_boundary -placed_status
-      set placed 1
-      break
-    }
-    if {!$placed} {
-      utl::error FLW 105 "no free track for [lindex $names $i] on the $edge edge"
     }
   }
-  puts "pins: $count on the $edge edge from [format %.2f [expr {double($start) / $dbu}]] to [format %.2f [expr {double($end) / $dbu}]] um"
+  set slots [lsort -integer -index 0 $slots]
+
+  set count [llength $names]
+  if {$count > [llength $slots]} {
+    utl::error FLW 105 "$count pins but [llength $slots] free tracks on the $edge edge"
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $slots [expr {int(($i + 0.5) * [llength $slots] / $count)}]] track layer_name
+    set used($layer_name,$track) 1
+    set layer [$tech findLayer $layer_name]
+    set width [expr {double([$layer getWidth]) / $dbu}]
+    set along [expr {double($track) / $dbu}]
+    switch $edge {
+      left { set location [list 0 $along]; set size [list 0.2 $width] }
+      right { set location [list [expr {double([$die xMax]) / $dbu}] $along]; set size [list 0.2 $width] }
+      bottom { set location [list $along 0]; set size [list $width 0.2] }
+      top { set location [list $along [expr {double([$die yMax]) / $dbu}]]; set size [list $width 0.2] }
+    }
+    place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location \
+      -pin_size $size -force_to_die_boundary -placed_status
+  }
+  puts "pins: $count on the $edge edge from [format %.2f [expr {double($start) / $dbu}]] to [format %.2f [expr {double($end) / $dbu}]] um, [llength $slots] free tracks"
 }
 
 # MACROS AND PINS

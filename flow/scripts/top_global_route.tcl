@@ -42,8 +42,16 @@ foreach inst [$block getInsts] {
 dict for {name master} $partition_masters {
   $master setType CORE
 }
+
+# The router writes a congestion report only where it leaves overflow, so the reports of
+# an earlier run are removed first. The west mouth's count below read seven markers from
+# such files after a route that had none.
+set congestion_reports [lmap name {7_1_congestion 7_1_congestion_repair 7_1_congestion_timing} {
+  file join $reports $name.rpt
+}]
+file delete {*}[glob -nocomplain $reports/7_1_congestion*.rpt]
 global_route -congestion_iterations 20 -verbose \
-  -congestion_report_file $reports/7_1_congestion.rpt
+  -congestion_report_file [lindex $congestion_reports 0]
 dict for {name master} $partition_masters {
   $master setType BLOCK
   if {![$master isBlock]} {
@@ -58,13 +66,13 @@ report_worst_slack -min
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file [lindex $congestion_reports 2]
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
@@ -111,7 +119,8 @@ foreach layer_name {M2 M3 M4 M5 M6 M7} {
   puts $mouth [format "%-6s %6d %6d %5.0f%%" $layer_name $nets $tracks [expr {100.0 * $nets / max($tracks, 1)}]]
 }
 set markers 0
-foreach file [glob -nocomplain $reports/7_1_congestion*.rpt] {
+foreach file $congestion_reports {
+  if {![file exists $file]} continue
   set text [read [set report [open $file]]]
   close $report
   foreach {all x0 y0 x1 y1} [regexp -all -inline {\(\s*([0-9.]+),\s*([0-9.]+)\s*\)\s*-\s*\(\s*([0-9.]+),\s*([0-9.]+)\s*\)} $text] {

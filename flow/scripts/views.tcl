@@ -22,6 +22,97 @@ if {$view eq "lef"} {
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_factor 1 $results/$design.lef
+
+  # V5 CUTS
+  # The abstract writer gives no cut shapes, and the kit's V5 spacing table has no entry
+  # between its cut classes, so the top's router neither sees nor spaces itself from the
+  # partition's V5. At the walker's north pins it put its own V5 64 nm from the walker's,
+  # centre to centre, where the deck wants 33 nm between the cuts (V5.S.1-2-3). Every V5
+  # cut of the partition, on signal and supply nets, is therefore added to the abstract's
+  # obstructions, grown by the table's default spacing, so that a V5 of the top that keeps
+  # off them is far enough. The writer drops obstructions on cut layers, so they are added
+  # to its file.
+  set cut_layer [$tech findLayer V5]
+  set bloat 0
+  foreach rule [$cut_layer getTechLayerCutSpacingTableDefRules] {
+    set bloat [expr {max($bloat, [$rule getDefault])}]
+  }
+  if {$bloat <= 0} {
+    utl::error FLW 404 "no default V5 spacing in the technology"
+  }
+  proc cut_boxes {via layer x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne $layer} continue
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+  }
+  set cuts {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWirePathItr]
+      $shapes begin $wire
+      while {[$shapes getNextPath $path]} {
+        while {[$shapes getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {![$shape isVia]} continue
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          lappend cuts {*}[cut_boxes $via $cut_layer [$point getX] [$point getY]]
+        }
+      }
+    }
+    # A supply via array is taken as the box around its cuts.
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set boxes [cut_boxes $via $cut_layer {*}[$box getViaXY]]
+        if {![llength $boxes]} continue
+        lappend cuts [list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] \
+          [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
+          [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] \
+          [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
+      }
+    }
+  }
+  set cuts [lsort -unique $cuts]
+  if {![llength $cuts]} {
+    utl::error FLW 405 "no V5 cut found in $source"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set lines [list "    LAYER V5 ;"]
+  foreach cut $cuts {
+    lassign $cut x0 y0 x1 y1
+    lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+      [expr {max($x0 - $bloat, [$die xMin]) / double($dbu)}] \
+      [expr {max($y0 - $bloat, [$die yMin]) / double($dbu)}] \
+      [expr {min($x1 + $bloat, [$die xMax]) / double($dbu)}] \
+      [expr {min($y1 + $bloat, [$die yMax]) / double($dbu)}]]
+  }
+  set file [open $results/$design.lef]
+  set text [read $file]
+  close $file
+  set ending "\n  END\nEND $design\n"
+  set at [string last $ending $text]
+  if {$at < 0} {
+    utl::error FLW 406 "no end of the obstructions in $design.lef"
+  }
+  set file [open $results/$design.lef w]
+  puts -nonewline $file "[string range $text 0 $at][join $lines \n][string range $text $at end]"
+  close $file
+  puts "views: [llength $cuts] V5 cuts obstructed, grown by [expr {double($bloat) / $dbu}] um"
   puts "views: $results/$design.lef from $source"
   exit
 }
@@ -111,3 +202,44 @@ if {!$tree} {
 }
 puts [format "views: %s_%s.lib from %s, clock tree %s, worst setup slack %.1f ps" \
   $design $view $source [expr {$tree ? "built" : "ideal"}] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# CLOCK INSERTION
+# The top sets each partition's clock pin from the mean insertion of the partition's own
+# registers at the slow corner. It is measured here, on the database and parasitics that the
+# views come from, and written beside the view with the view's clock tree path, by which the
+# top tells a figure of another run.
+if {$view eq "slow"} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  if {$start < 0 || ![regexp -start $start \
+      {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} $text -> tree_path]} {
+    utl::error FLW 407 "[file tail $lib] has no clock tree path on clk"
+  }
+  lassign [::clock_arrival::measure clk] name pins
+  set times {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      lappend times [sta::time_sta_ui $time]
+    }
+  }
+  if {$tree && ![llength $times]} {
+    utl::error FLW 408 "no register clock arrival on clk in $source"
+  }
+  if {![llength $times]} {
+    set times 0.0
+    set registers [llength [sta::all_registers -clock_pins]]
+  } else {
+    set registers [llength $times]
+  }
+  set file [open $results/${design}_insertion.txt w]
+  puts $file "view_source $source"
+  puts $file "slow_clock_tree_path_ps $tree_path"
+  puts $file "slow_register_clock_pins $registers"
+  puts $file [format "slow_register_insertion_min_ps %.1f" [tcl::mathfunc::min {*}$times]]
+  puts $file [format "slow_register_insertion_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  puts $file [format "slow_register_insertion_max_ps %.1f" [tcl::mathfunc::max {*}$times]]
+  close $file
+  puts [exec cat $results/${design}_insertion.txt]
+}

@@ -80,6 +80,22 @@ module mtt
   logic [1:0]                        host_rsp_error;
   logic [1:0][LINE_DATA_W-1:0]       host_rsp_data;
 
+  // Lookups held in the top, by side
+  logic [1:0]                        guest_held_q;
+  logic [1:0][LINE_W-1:0]            guest_held_addr_q;
+  logic [1:0][LK_TAG_W-1:0]          guest_held_tag_q;
+  logic [1:0]                        guest_source_valid;
+  logic [1:0][LINE_W-1:0]            guest_source_addr;
+  logic [1:0][LK_TAG_W-1:0]          guest_source_tag;
+  logic [1:0]                        guest_accepted;
+  logic [1:0]                        host_held_q;
+  logic [1:0][LINE_W-1:0]            host_held_addr_q;
+  logic [1:0][LK_TAG_W-1:0]          host_held_tag_q;
+  logic [1:0]                        host_source_valid;
+  logic [1:0][LINE_W-1:0]            host_source_addr;
+  logic [1:0][LK_TAG_W-1:0]          host_source_tag;
+  logic [1:0]                        host_accepted;
+
   // Bank ports, by bank
   logic [3:0]                        guest_request;
   logic [3:0]                        guest_grant;
@@ -110,6 +126,10 @@ module mtt
   logic [AXI_ID_W-1:0]               fill_id;
   logic                              fill_error;
   logic [LINE_DATA_W-1:0]            fill_data;
+  logic                              south_fill_valid_q;  // fill bus to banks 2 and 3
+  logic [AXI_ID_W-1:0]               south_fill_id_q;
+  logic                              south_fill_error_q;
+  logic [LINE_DATA_W-1:0]            south_fill_data_q;
 
   // Register bus and invalidation
   logic                              reg_valid;
@@ -159,6 +179,8 @@ module mtt
     assign side_enable[side] = core_reset_q
                             || guest_valid[side]
                             || host_valid[side]
+                            || guest_held_q[side]
+                            || host_held_q[side]
                             || rsp_valid[side]
                             || rsp_valid[side + 2];
   end
@@ -184,32 +206,70 @@ module mtt
     .gated_clk   (axi_clk)
   );
 
+  // LOOKUP HOLD REGISTERS
+  // The walker's lookup readies come from these registers rather than from the same cycle's
+  // arbitration, which put a path from walker pin to walker pin through the top. A lookup
+  // that its bank does not take at once waits here, and the walker waits while the register
+  // is full. A lookup taken at once passes straight through, so the hit latency is unchanged.
+  for (genvar side = 0; side < 2; side++) begin : g_lookup_hold
+    assign guest_ready[side] = !guest_held_q[side] && !core_reset_q;
+    assign host_ready[side] = !host_held_q[side] && !core_reset_q;
+
+    assign guest_source_valid[side] = guest_held_q[side] || (guest_valid[side] && guest_ready[side]);
+    assign guest_source_addr[side] = guest_held_q[side] ? guest_held_addr_q[side] : guest_addr[side];
+    assign guest_source_tag[side] = guest_held_q[side] ? guest_held_tag_q[side] : guest_tag[side];
+    assign host_source_valid[side] = host_held_q[side] || (host_valid[side] && host_ready[side]);
+    assign host_source_addr[side] = host_held_q[side] ? host_held_addr_q[side] : host_addr[side];
+    assign host_source_tag[side] = host_held_q[side] ? host_held_tag_q[side] : host_tag[side];
+
+    assign guest_accepted[side] = (guest_grant[side] && lk_ready[side])
+                               || (guest_grant[side + 2] && lk_ready[side + 2]);
+    assign host_accepted[side] = (host_grant[side] && lk_ready[side])
+                              || (host_grant[side + 2] && lk_ready[side + 2]);
+
+    always_ff @(posedge side_clk[side]) begin
+      if (core_reset_q) begin
+        guest_held_q[side] <= 1'b0;
+        host_held_q[side] <= 1'b0;
+      end else begin
+        guest_held_q[side] <= guest_source_valid[side] && !guest_accepted[side];
+        host_held_q[side] <= host_source_valid[side] && !host_accepted[side];
+      end
+    end
+
+    // The payload follows the walker while the register is empty, which keeps the late
+    // accept off its load enable.
+    always_ff @(posedge side_clk[side]) begin
+      if (!guest_held_q[side]) begin
+        guest_held_addr_q[side] <= guest_addr[side];
+        guest_held_tag_q[side] <= guest_tag[side];
+      end
+      if (!host_held_q[side]) begin
+        host_held_addr_q[side] <= host_addr[side];
+        host_held_tag_q[side] <= host_tag[side];
+      end
+    end
+  end
+
   // REQUEST CROSSBAR
   // Bank b sits on side b[0] and takes the lookups of that side whose line address bit 1 is b[1].
   for (genvar bank = 0; bank < 4; bank++) begin : g_request
     localparam int unsigned SIDE = bank % 2;
     localparam logic UPPER = bank / 2 == 1;
-    assign guest_request[bank] = guest_valid[SIDE] && (guest_addr[SIDE][1] == UPPER);
-    assign host_request[bank] = host_valid[SIDE] && (host_addr[SIDE][1] == UPPER);
-  end
-
-  for (genvar side = 0; side < 2; side++) begin : g_lookup_ready
-    assign guest_ready[side] = (guest_grant[side] && lk_ready[side])
-                            || (guest_grant[side + 2] && lk_ready[side + 2]);
-    assign host_ready[side] = (host_grant[side] && lk_ready[side])
-                           || (host_grant[side + 2] && lk_ready[side + 2]);
+    assign guest_request[bank] = guest_source_valid[SIDE] && (guest_source_addr[SIDE][1] == UPPER);
+    assign host_request[bank] = host_source_valid[SIDE] && (host_source_addr[SIDE][1] == UPPER);
   end
 
   mtt_req_arbiter u_req_arbiter0 (
     .clk         (side_clk[0]),
     .rst         (core_reset_q),
     .guest_valid (guest_request[0]),
-    .guest_addr  (guest_addr[0]),
-    .guest_tag   (guest_tag[0]),
+    .guest_addr  (guest_source_addr[0]),
+    .guest_tag   (guest_source_tag[0]),
     .guest_grant (guest_grant[0]),
     .host_valid  (host_request[0]),
-    .host_addr   (host_addr[0]),
-    .host_tag    (host_tag[0]),
+    .host_addr   (host_source_addr[0]),
+    .host_tag    (host_source_tag[0]),
     .host_grant  (host_grant[0]),
     .lk_valid    (lk_valid[0]),
     .lk_ready    (lk_ready[0]),
@@ -222,12 +282,12 @@ module mtt
     .clk         (side_clk[1]),
     .rst         (core_reset_q),
     .guest_valid (guest_request[1]),
-    .guest_addr  (guest_addr[1]),
-    .guest_tag   (guest_tag[1]),
+    .guest_addr  (guest_source_addr[1]),
+    .guest_tag   (guest_source_tag[1]),
     .guest_grant (guest_grant[1]),
     .host_valid  (host_request[1]),
-    .host_addr   (host_addr[1]),
-    .host_tag    (host_tag[1]),
+    .host_addr   (host_source_addr[1]),
+    .host_tag    (host_source_tag[1]),
     .host_grant  (host_grant[1]),
     .lk_valid    (lk_valid[1]),
     .lk_ready    (lk_ready[1]),
@@ -240,12 +300,12 @@ module mtt
     .clk         (side_clk[0]),
     .rst         (core_reset_q),
     .guest_valid (guest_request[2]),
-    .guest_addr  (guest_addr[0]),
-    .guest_tag   (guest_tag[0]),
+    .guest_addr  (guest_source_addr[0]),
+    .guest_tag   (guest_source_tag[0]),
     .guest_grant (guest_grant[2]),
     .host_valid  (host_request[2]),
-    .host_addr   (host_addr[0]),
-    .host_tag    (host_tag[0]),
+    .host_addr   (host_source_addr[0]),
+    .host_tag    (host_source_tag[0]),
     .host_grant  (host_grant[2]),
     .lk_valid    (lk_valid[2]),
     .lk_ready    (lk_ready[2]),
@@ -258,12 +318,12 @@ module mtt
     .clk         (side_clk[1]),
     .rst         (core_reset_q),
     .guest_valid (guest_request[3]),
-    .guest_addr  (guest_addr[1]),
-    .guest_tag   (guest_tag[1]),
+    .guest_addr  (guest_source_addr[1]),
+    .guest_tag   (guest_source_tag[1]),
     .guest_grant (guest_grant[3]),
     .host_valid  (host_request[3]),
-    .host_addr   (host_addr[1]),
-    .host_tag    (host_tag[1]),
+    .host_addr   (host_source_addr[1]),
+    .host_tag    (host_source_tag[1]),
     .host_grant  (host_grant[3]),
     .lk_valid    (lk_valid[3]),
     .lk_ready    (lk_ready[3]),
@@ -375,6 +435,26 @@ module mtt
     .fill_error    (fill_error),
     .fill_data     (fill_data)
   );
+
+  // SOUTH FILL REGISTER
+  // Banks 2 and 3 take the fill bus one cycle later, from a register between them, because
+  // the bus cannot reach their pins from the AXI region in one cycle. Fills of different
+  // banks are independent, so only these banks' misses take one cycle more.
+  always_ff @(posedge clk) begin
+    if (axi_reset_q) begin
+      south_fill_valid_q <= 1'b0;
+    end else begin
+      south_fill_valid_q <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      south_fill_id_q <= fill_id;
+      south_fill_error_q <= fill_error;
+      south_fill_data_q <= fill_data;
+    end
+  end
 
   // RING STATION
   mtt_ring_station #(
@@ -556,10 +636,10 @@ module mtt
     .miss_ready (miss_ready[2]),
     .miss_addr  (miss_addr[2]),
     .miss_slot  (miss_slot[2]),
-    .fill_valid (fill_valid),
-    .fill_id    (fill_id),
-    .fill_error (fill_error),
-    .fill_data  (fill_data),
+    .fill_valid (south_fill_valid_q),
+    .fill_id    (south_fill_id_q),
+    .fill_error (south_fill_error_q),
+    .fill_data  (south_fill_data_q),
     .bank_id    (2'd2),
     .inv_valid  (inv_valid),
     .inv_kind   (inv_kind),
@@ -588,10 +668,10 @@ module mtt
     .miss_ready (miss_ready[3]),
     .miss_addr  (miss_addr[3]),
     .miss_slot  (miss_slot[3]),
-    .fill_valid (fill_valid),
-    .fill_id    (fill_id),
-    .fill_error (fill_error),
-    .fill_data  (fill_data),
+    .fill_valid (south_fill_valid_q),
+    .fill_id    (south_fill_id_q),
+    .fill_error (south_fill_error_q),
+    .fill_data  (south_fill_data_q),
     .bank_id    (2'd3),
     .inv_valid  (inv_valid),
     .inv_kind   (inv_kind),

@@ -127,17 +127,20 @@ module mtt_axi_port
   // flops. A read issued at that edge cannot match, since it belongs to another source or
   // empties this source's register. The late miss_slot only selects among bits that come
   // from flops.
+  // blocked_q runs on the free clock because it follows miss_slot, and the gated clock
+  // misses the edge at which a miss reaches an idle port. A bank's slot is unknown until its
+  // first miss, so it is read only with miss_valid.
   assign source_in_use = still_in_use;
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_source
     localparam logic [2:0] SOURCE = source[2:0];
     assign pending_id[source] = {SOURCE, pending_slot_q[source]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
       if (pending_valid_q[source]) begin
         blocked_q[source] <= source_in_use[source][pending_slot_q[source]];
       end else begin
-        blocked_q[source] <= source_in_use[source][miss_slot[source]];
+        blocked_q[source] <= miss_valid[source] && source_in_use[source][miss_slot[source]];
       end
     end
 

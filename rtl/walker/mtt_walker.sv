@@ -96,6 +96,7 @@ module mtt_walker #(
   // that synchronous reset reaches every gated register.
   logic rst_n_q;
   logic reset;
+  logic reset_next;
   logic gated_clk;
   logic core_enable;
 
@@ -104,6 +105,7 @@ module mtt_walker #(
   end
 
   assign reset = ~rst_n_q;
+  assign reset_next = ~rst_n;
 
   logic front_pending;
   logic response_pending;
@@ -142,6 +144,7 @@ module mtt_walker #(
     .clk             (gated_clk),
     .clk_free        (clk),
     .reset           (reset),
+    .reset_next      (reset_next),
     .reg_valid       (reg_valid),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -182,6 +185,7 @@ module mtt_walker #(
     .clk             (gated_clk),
     .clk_free        (clk),
     .reset           (reset),
+    .reset_next      (reset_next),
     .wr_valid        (wr_valid),
     .wr_ready        (wr_ready),
     .wr_data         (wr_data),
@@ -266,8 +270,7 @@ module mtt_walker #(
   logic [3:0]             host_lane_valid;
   logic [3:0][WALK_CONTEXTS-1:0] host_lane_context;
   logic [3:0]             host_lane_retry;
-  logic [3:0]             host_lane_error;
-  logic [3:0]             host_lane_ok;
+  logic [3:0][2:0]        host_lane_status;
   logic [3:0][39:0]       host_lane_page;
   logic                   alloc_leader;
   logic                   alloc_issued;
@@ -320,8 +323,7 @@ module mtt_walker #(
     .host_lane_valid    (host_lane_valid),
     .host_lane_context  (host_lane_context),
     .host_lane_retry    (host_lane_retry),
-    .host_lane_error    (host_lane_error),
-    .host_lane_ok       (host_lane_ok),
+    .host_lane_status   (host_lane_status),
     .host_lane_page     (host_lane_page),
     .guest_issued    (guest_issued),
     .host_issued     (host_issued),
@@ -354,6 +356,7 @@ module mtt_walker #(
   ) u_issue (
     .clk            (gated_clk),
     .reset          (reset),
+    .reset_next     (reset_next),
     .head           (head),
     .slot_guest     (slot_guest),
     .slot_host      (slot_host),
@@ -439,8 +442,7 @@ module mtt_walker #(
     .host_lane_valid    (host_lane_valid),
     .host_lane_context  (host_lane_context),
     .host_lane_retry    (host_lane_retry),
-    .host_lane_error    (host_lane_error),
-    .host_lane_ok       (host_lane_ok),
+    .host_lane_status   (host_lane_status),
     .host_lane_page     (host_lane_page),
     .pending         (response_pending)
   );
@@ -451,6 +453,7 @@ module mtt_walker #(
   ) u_merge (
     .clk         (gated_clk),
     .reset       (reset),
+    .reset_next  (reset_next),
     .record_push (record_push),
     .record_data (record_data),
     .record_room (record_room),

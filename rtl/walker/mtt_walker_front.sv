@@ -5,6 +5,7 @@ module mtt_walker_front
   input  logic         clk,
   input  logic         clk_free,
   input  logic         reset,
+  input  logic         reset_next,
 
   // WORK REQUESTS
   input  logic         wr_valid,
@@ -249,7 +250,22 @@ module mtt_walker_front
     end
   end
 
-  assign dmiss_valid = stage_valid & (state == FETCH_REQUEST) & ~reset;
+  // The miss request valid is a register of its own, loaded with the next
+  // value of stage_valid in FETCH_REQUEST and cleared ahead of reset, so the
+  // port carries no reset logic.
+  always_ff @(posedge clk) begin
+    if (reset || reset_next || stage_load || stage_advance) begin
+      dmiss_valid <= 1'b0;
+    end else begin
+      unique case (state)
+        LOOK: dmiss_valid <= stage_valid & miss;
+        FETCH_REQUEST: dmiss_valid <= stage_valid & ~dmiss_ready;
+        FETCH_WAIT: dmiss_valid <= stage_valid & fill_here & fill_stale;
+        default: dmiss_valid <= 1'b0;
+      endcase
+    end
+  end
+
   assign dmiss_addr = miss_line;
 
   // DESCRIPTOR CACHE

@@ -5,6 +5,7 @@ module mtt_walker_issue #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_next,
 
   // SLOT STATE
   input  logic [6:0]             head,
@@ -170,6 +171,7 @@ module mtt_walker_issue #(
   ) u_glk_w (
     .clk       (clk),
     .reset     (reset),
+    .reset_next (reset_next),
     .push      (guest_advance & ~guest_side),
     .push_data ({guest_line, guest_tag}),
     .can_push  (guest_w_room),
@@ -184,6 +186,7 @@ module mtt_walker_issue #(
   ) u_glk_e (
     .clk       (clk),
     .reset     (reset),
+    .reset_next (reset_next),
     .push      (guest_advance & guest_side),
     .push_data ({guest_line, guest_tag}),
     .can_push  (guest_e_room),
@@ -303,6 +306,7 @@ module mtt_walker_issue #(
   ) u_hlk_w (
     .clk       (clk),
     .reset     (reset),
+    .reset_next (reset_next),
     .push      (read_advance & ~beyond & ~host_side),
     .push_data ({host_line, read_tag}),
     .can_push  (host_w_room),
@@ -317,6 +321,7 @@ module mtt_walker_issue #(
   ) u_hlk_e (
     .clk       (clk),
     .reset     (reset),
+    .reset_next (reset_next),
     .push      (read_advance & ~beyond & host_side),
     .push_data ({host_line, read_tag}),
     .can_push  (host_e_room),

@@ -6,6 +6,7 @@ module mtt_walker_merge
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_next,
 
   // REQUEST RECORDS
   input  logic        record_push,
@@ -67,11 +68,11 @@ module mtt_walker_merge
   logic [7:0]  page_tag;
   logic [2:0]  page_status;
   logic        page_last;
-  logic        page_take;
+  (* keep *) logic page_take;   // ECO tap
 
   logic [7:0]  current_tag;
   logic [11:0] current_end;
-  logic [35:0] current_vpage;      // VA page of the next page of the request
+  logic [35:0] current_vpage;      // VA page of the request's latest page
 
   logic [7:0]  read_tag;
   logic [11:0] read_start_offset;
@@ -80,7 +81,6 @@ module mtt_walker_merge
   logic [12:0] length_single;
   logic [12:0] length_last;
   logic [12:0] read_length;
-  logic [35:0] record_next_vpage;
   logic [35:0] current_next_vpage;
   logic [47:0] read_fault_addr;
   logic [51:0] read_last_byte;
@@ -103,9 +103,11 @@ module mtt_walker_merge
       default: read_length = 13'h1000;
     endcase
   end
-  assign record_next_vpage = record_va[47:12] + 36'd1;
+
+  // The page count runs from the register alone. The record's page is loaded
+  // without an increment, so the record read meets only the first-page select.
   assign current_next_vpage = current_vpage + 36'd1;
-  assign read_fault_addr = head_first ? record_va : {current_vpage, 12'd0};
+  assign read_fault_addr = head_first ? record_va : {current_next_vpage, 12'd0};
 
   // The page's end address is formed here so that the run-extend loop only
   // compares and selects registered values.
@@ -128,11 +130,11 @@ module mtt_walker_merge
       page_length <= read_length;
       page_fault_addr <= read_fault_addr;
       page_tag <= read_tag;
-      page_status <= head_status;
+      page_status <= (head_status == STATUS_HOST_BUS) ? STATUS_BUS : head_status;
       page_last <= head_last;
       current_tag <= read_tag;
       current_end <= read_end_offset;
-      current_vpage <= head_first ? record_next_vpage : current_next_vpage;
+      current_vpage <= head_first ? record_va[47:12] : current_next_vpage;
     end
   end
 
@@ -268,6 +270,7 @@ module mtt_walker_merge
   ) u_run_out (
     .clk       (clk),
     .reset     (reset),
+    .reset_next (reset_next),
     .push      (emit),
     .push_data (emit_data),
     .can_push  (out_room),

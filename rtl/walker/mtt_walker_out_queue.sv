@@ -4,6 +4,7 @@ module mtt_walker_out_queue #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_next,   // reset after the coming edge
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             can_push,
@@ -14,6 +15,7 @@ module mtt_walker_out_queue #(
 );
 
   logic             head_valid;
+  logic             port_valid;
   logic             next_valid;
   logic [WIDTH-1:0] next_data;
   logic             head_free;
@@ -21,7 +23,7 @@ module mtt_walker_out_queue #(
   // A push is only made while the second entry is empty, so the pusher never
   // needs the consumer's ready in the same cycle.
   assign can_push = ~next_valid;
-  assign out_valid = head_valid & ~reset;
+  assign out_valid = port_valid;
   assign head_free = ~head_valid | out_ready;
   assign busy = head_valid;
 
@@ -34,6 +36,17 @@ module mtt_walker_out_queue #(
       next_valid <= 1'b0;
     end else if (push) begin
       next_valid <= 1'b1;
+    end
+  end
+
+  // The port valid is its own register, cleared in the same cycle as the
+  // reset register so that it drops in the first reset cycle. Taking the
+  // partition reset into the port instead put its buffer tree on the output.
+  always_ff @(posedge clk) begin
+    if (reset || reset_next) begin
+      port_valid <= 1'b0;
+    end else if (head_free) begin
+      port_valid <= next_valid | push;
     end
   end
 

@@ -5,6 +5,7 @@ module mtt_walker_regs
   input  logic        clk,
   input  logic        clk_free,
   input  logic        reset,
+  input  logic        reset_next,
 
   // REGISTER BUS
   input  logic        reg_valid,
@@ -88,7 +89,7 @@ module mtt_walker_regs
   logic       is_nent;
   logic       is_invalidate;
   logic       is_status;
-  logic       is_fault;
+  (* keep *) logic is_fault;   // ECO tap
   logic       is_vf;
   logic       known;
   logic [4:0] access_vf;
@@ -114,7 +115,7 @@ module mtt_walker_regs
   logic          do_write;
   logic          ack;
   logic [1:0]    ack_status;
-  logic [31:0]   ack_data;
+  (* keep *) logic [31:0] ack_data;   // ECO tap
   logic          inv_pulse;
   logic [1:0]    inv_pulse_kind;
   logic          desc_pulse;
@@ -226,13 +227,21 @@ module mtt_walker_regs
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reg_ack_q <= 1'b0;
       inv_valid <= 1'b0;
       desc_invalidate <= 1'b0;
     end else begin
-      reg_ack_q <= ack;
       inv_valid <= inv_pulse & (inv_pulse_kind != 2'd0);
       desc_invalidate <= desc_pulse;
+    end
+  end
+
+  // The acknowledge register is also cleared ahead of reset, so that the
+  // port is a register output and still drops in the first reset cycle.
+  always_ff @(posedge clk) begin
+    if (reset || reset_next) begin
+      reg_ack_q <= 1'b0;
+    end else begin
+      reg_ack_q <= ack;
     end
   end
 
@@ -246,7 +255,7 @@ module mtt_walker_regs
     end
   end
 
-  assign reg_ack = reg_ack_q & ~reset;
+  assign reg_ack = reg_ack_q;
   assign reg_status = reg_status_q;
   assign reg_rdata = reg_rdata_q;
 

@@ -52,8 +52,7 @@ module mtt_walker_response #(
   output logic [3:0]             host_lane_valid,
   output logic [3:0][WALK_CONTEXTS-1:0] host_lane_context,
   output logic [3:0]             host_lane_retry,
-  output logic [3:0]             host_lane_error,
-  output logic [3:0]             host_lane_ok,
+  output logic [3:0][2:0]        host_lane_status,
   output logic [3:0][39:0]       host_lane_page,
 
   output logic                   pending
@@ -133,21 +132,30 @@ module mtt_walker_response #(
 
   // LANES OF EACH HELD RESPONSE
   logic [1:0][1:0][3:0]       target;
-  logic [1:0][1:0][3:0]       ok_of;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][1:0][3:0]       ok_of;          // host lanes send a status code instead
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][3:0][1:0]       guest_lead_of;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][3:0][1:0]       host_lead_of;   // host responses lead no further lookup
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][1:0][3:0][39:0] page_of;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][3:0][2:0]       guest_status_of;   // guest responses use ok and error
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][3:0][2:0]       host_status_of;
 
   for (genvar kind = 0; kind < 2; kind++) begin : g_kind
     for (genvar port = 0; port < 2; port++) begin : g_port
       logic [3:0][1:0] lead_of_port;
+      logic [3:0][2:0] status_of_port;
 
       if (kind == 0) begin : g_guest_lead
         assign guest_lead_of[port] = lead_of_port;
+        assign guest_status_of[port] = status_of_port;
       end else begin : g_host_lead
         assign host_lead_of[port] = lead_of_port;
+        assign host_status_of[port] = status_of_port;
       end
 
       mtt_walker_response_lanes #(
@@ -159,6 +167,7 @@ module mtt_walker_response #(
         .lane_distance  (held_distance[kind][port]),
         .lane_context   (held_context[kind][port]),
         .retry        (held_retry[kind][port]),
+        .error        (held_error[kind][port]),
         .entry_valid  (held_entry_valid[kind][port]),
         .entry_page   (held_entry_page[kind][port]),
         .slot_waiting ((kind == 1) ? slot_host : slot_guest),
@@ -168,7 +177,8 @@ module mtt_walker_response #(
         .lane_target  (target[kind][port]),
         .lane_ok      (ok_of[kind][port]),
         .lane_lead    (lead_of_port),
-        .lane_page    (page_of[kind][port])
+        .lane_page    (page_of[kind][port]),
+        .lane_status  (status_of_port)
       );
     end
 
@@ -200,8 +210,7 @@ module mtt_walker_response #(
         assign host_lane_valid[lane] = (target[1][0][lane] & take[1][0]) | from_east[lane];
         assign host_lane_context[lane] = held_context[1][side][lane];
         assign host_lane_retry[lane] = held_retry[1][side];
-        assign host_lane_error[lane] = held_error[1][side];
-        assign host_lane_ok[lane] = ok_of[1][side][lane];
+        assign host_lane_status[lane] = host_status_of[side][lane];
         assign host_lane_page[lane] = page_of[1][side][lane];
       end
     end

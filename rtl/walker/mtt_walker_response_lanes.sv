@@ -9,6 +9,9 @@ module mtt_walker_response_lanes #(
   input  logic [3:0][1:0]        lane_distance,  // slots after the leader
   input  logic [3:0][WALK_CONTEXTS-1:0] lane_context,   // candidate slot's context, one-hot
   input  logic                   retry,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   error,          // read by the host variant only
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]             entry_valid,
   input  logic [3:0][39:0]       entry_page,
 
@@ -22,7 +25,8 @@ module mtt_walker_response_lanes #(
   output logic [3:0]             lane_target,
   output logic [3:0]             lane_ok,        // entry valid and inside the leaf table
   output logic [3:0][1:0]        lane_lead,      // host lookup leader, guest responses only
-  output logic [3:0][39:0]       lane_page
+  output logic [3:0][39:0]       lane_page,
+  output logic [3:0][2:0]        lane_status     // slot status code, host responses only
 );
 
   // CANDIDATE SLOTS
@@ -95,18 +99,48 @@ module mtt_walker_response_lanes #(
       assign lane_page[lane] = entry_page[entry];
       assign lane_ok[lane] = entry_valid[entry];
       assign lane_lead[lane] = entry_lead[entry];
+      assign lane_status[lane] = 3'd0;
     end
   end else begin : g_host
+    logic [3:0][40:0] entry_fields;
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign entry_fields[e] = {entry_valid[e], entry_page[e]};
+    end
+
     // The leader was checked against the leaf table size at issue. A follower
     // whose leader sits in the table's last line is checked here with the
-    // limit the leader keeps in its sub field.
+    // limit the leader keeps in its sub field. The status code is written
+    // whole into the slot: 7 for a bus error (sent as 5 by the merge stage),
+    // 4 for a page fault and 0 otherwise. The entry's one-hot select, fault
+    // and status are kept through synthesis as ECO taps.
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      logic [1:0] entry;
+      logic [1:0]            entry;
+      (* keep *) logic [3:0] entry_select;   // one-hot
+      logic [40:0]           entry_read;
+      logic                  ok;
+      (* keep *) logic       fault;          // bus error or page fault
+      (* keep *) logic [2:0] status;
+
       assign entry = cand_page[lane];
-      assign lane_page[lane] = entry_page[entry];
-      assign lane_ok[lane] = entry_valid[entry]
-                             & ~((lane_distance[lane] != 2'd0) & leader_sub[2] & (entry >= leader_sub[1:0]));
+      assign entry_select = 4'b0001 << entry;
+
+      mtt_walker_onehot_mux #(
+        .COUNT (4),
+        .WIDTH (41)
+      ) u_entry_mux (
+        .select (entry_select),
+        .data   (entry_fields),
+        .out    (entry_read)
+      );
+
+      assign ok = entry_read[40] & ~((lane_distance[lane] != 2'd0) & leader_sub[2] & (entry >= leader_sub[1:0]));
+      assign fault = error | ~ok;
+      assign status = {fault, error, error};
+      assign lane_page[lane] = entry_read[39:0];
+      assign lane_ok[lane] = ok;
       assign lane_lead[lane] = 2'd0;
+      assign lane_status[lane] = status;
     end
   end
 

@@ -35,8 +35,7 @@ module mtt_walker_slots
   input  logic [3:0]             host_lane_valid,
   input  logic [3:0][WALK_CONTEXTS-1:0] host_lane_context,
   input  logic [3:0]             host_lane_retry,
-  input  logic [3:0]             host_lane_error,
-  input  logic [3:0]             host_lane_ok,
+  input  logic [3:0][2:0]        host_lane_status,
   input  logic [3:0][39:0]       host_lane_page,
 
   // ISSUE
@@ -196,13 +195,8 @@ module mtt_walker_slots
           lead <= guest_lane_lead[LANE];
         end
       end else if (host_here && !host_lane_retry[LANE]) begin
-        if (host_lane_error[LANE]) begin
-          status <= STATUS_BUS;
-        end else if (!host_lane_ok[LANE]) begin
-          status <= STATUS_PAGE;
-        end else begin
-          page <= host_lane_page[LANE];
-        end
+        status <= host_lane_status[LANE];
+        page <= host_lane_page[LANE];
       end else if (leaf_target) begin
         status <= STATUS_PAGE;
       end else if (leaf_select[j]) begin
