@@ -76,10 +76,9 @@ TOP_CORNER_LIBS = $(foreach level,mtt_bank mtt_walker,$(foreach view,slow fast,\
 TOP_OUTLINE = BANK_WIDTH=$(BANK_WIDTH) BANK_HEIGHT=$(BANK_HEIGHT) \
   WALKER_WIDTH=$(WALKER_WIDTH) WALKER_HEIGHT=$(WALKER_HEIGHT)
 
-# Each partition's own register insertion, which sets its clock pin's arrival. The final
-# summary is read when it carries the figure, else the clock tree summary.
-TOP_INSERTION_REPORTS = $(wildcard $(foreach level,mtt_bank mtt_walker,\
-  $(TOP_PARTITION_BUILD)/$(level)/reports/6_final_summary.txt $(TOP_PARTITION_BUILD)/$(level)/reports/6_cts_summary.txt))
+# Each partition's register insertion from its pin, measured where its views are written,
+# which sets its clock pin's arrival.
+TOP_INSERTION = $(foreach level,mtt_bank mtt_walker,$(TOP_PARTITION_BUILD)/$(level)/$(level)_insertion.txt)
 TOP_PARTITION_GDS = $(TOP_PARTITION_BUILD)/mtt_bank/6_final.gds $(TOP_PARTITION_BUILD)/mtt_walker/6_final.gds
 
 $(TOP_STUBS)/%_ports.v: $(TOP_ROOT)/designs/%.json
@@ -158,7 +157,7 @@ $(TOP_BUILD)/5_2_place.odb: $(TOP_BUILD)/5_2_place.hash
 	$(call top_timed,placement,$(call top_stage,top_place.tcl,5_2_place))
 
 # CLOCK TREE
-$(TOP_BUILD)/6_cts.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS) $(TOP_INSERTION_REPORTS)
+$(TOP_BUILD)/6_cts.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS) $(TOP_INSERTION)
 $(TOP_BUILD)/6_cts.hash: private STAMP_SETTINGS = CLOCK_TARGET=$(TOP_CLOCK_TARGET)
 $(TOP_BUILD)/6_cts.hash: $(TOP_BUILD)/5_2_place.odb $(TOP_SDC) $(TOP_SCRIPTS)/top_corners.tcl \
     $(TOP_SCRIPTS)/top_cts.tcl top-force
@@ -166,7 +165,7 @@ $(TOP_BUILD)/6_cts.hash: $(TOP_BUILD)/5_2_place.odb $(TOP_SDC) $(TOP_SCRIPTS)/to
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.hash
 	$(call top_timed,clock_tree,$(call top_stage,top_cts.tcl,6_cts) \
-	  INSERTION_REPORTS='$(TOP_INSERTION_REPORTS)')
+	  PARTITION_INSERTION='$(TOP_INSERTION)')
 
 # GLOBAL ROUTE
 $(TOP_BUILD)/7_1_global_route.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS)

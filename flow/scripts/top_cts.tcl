@@ -7,17 +7,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set target $::env(CLOCK_TARGET)
 
-# The platform's clock wire estimate is far above M5, where the trunks run.
+# The top's clock nets are routed mostly on M3 and M4 and around the partitions, not on M5.
+# In a trial route of the top, the M5 estimate left the top's registers 31 ps early against
+# the routed figure, and the error varied by 12 ps (standard deviation) between registers.
+# These values, set against that routed database, put the error under 1 ps in the mean and
+# at 5 ps in deviation.
 proc set_clock_wire_rc {} {
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -resistance 0.040 -capacitance 0.165
 }
 set_clock_wire_rc
 estimate_parasitics -placement
 
 # PARTITION PIN TARGETS
-# Each partition's clock pin arrives at the target less the partition's own mean register
-# insertion, as its flow measured it. A view written before the partition's tree has its
-# registers at the pin, so that partition's pin takes the whole target.
+# Each partition's clock pin arrives at the target less the mean insertion of the partition's
+# own registers from its pin. The figure is measured where the views are written, on the same
+# database and parasitics (LEVEL_insertion.txt beside the views), and carries the slow view's
+# clock tree path, so that a figure of another run is refused. The walker's clock tree stage,
+# read before, gave 27 ps more than its routed database (360.9 against 334.2 ps). A view
+# written before the partition's tree has its registers at the pin, and its figure is zero.
 proc level_of {inst} {
   return [[$inst getMaster] getName]
 }
@@ -58,24 +65,20 @@ foreach inst [$block getInsts] {
 set pin_targets {}
 set internal {}
 foreach level [lsort -unique [lmap inst $partitions {level_of $inst}]] {
-  set mean ""
-  set source ""
-  foreach file $::env(INSERTION_REPORTS) {
-    if {[file tail [file dirname [file dirname $file]]] ne $level} continue
-    set mean [report_value $file slow_register_insertion_mean_ps]
-    if {$mean ne ""} {
-      set source $file
-      break
-    }
+  set file [lsearch -inline -glob $::env(PARTITION_INSERTION) */${level}_insertion.txt]
+  if {$file eq "" || ![file exists $file]} {
+    utl::error FLW 603 "$level: no ${level}_insertion.txt beside its views"
   }
+  set mean [report_value $file slow_register_insertion_mean_ps]
   set tree [view_tree_path $level]
-  if {$tree == 0} {
-    dict set internal $level [list 0.0 "view written before the tree, registers at the pin (summary: [expr {$mean eq {} ? {none} : $mean}])"]
-  } elseif {$mean eq ""} {
-    utl::error FLW 603 "$level: the view has a clock tree but no report gives slow_register_insertion_mean_ps"
-  } else {
-    dict set internal $level [list $mean "from [file tail $source], view tree path $tree"]
+  if {$mean eq "" || [report_value $file slow_clock_tree_path_ps] ne $tree} {
+    utl::error FLW 607 "$level: $file is not from the run of the slow view (clock tree path $tree)"
   }
+  set source [report_value $file view_source]
+  if {$source ne "6_final"} {
+    utl::warn FLW 610 "$level: the views come from $source, not from the routed database"
+  }
+  dict set internal $level [list $mean "from the views of $source, view tree path $tree"]
 }
 foreach inst $partitions {
   dict set pin_targets [$inst getName] [expr {$target - [lindex [dict get $internal [level_of $inst]] 0]}]
@@ -160,6 +163,17 @@ foreach inst $gates {
   }
 }
 puts "clock gates: $clones clones"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# SCAN ENABLE
+# Each copy's test enable joins the scan_en net of the gate it was cloned from, which
+# placement had already buffered. One placement buffer came to drive 60 enables across the
+# AXI region, 0.416 ns of slew after routing. The design rules are therefore repaired again
+# with the copies in place, as in the partitions' clock tree stage. The flow's SDC leaves
+# scan_en free of case analysis, so the repair sees its nets.
+repair_design
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -412,6 +426,45 @@ proc add_delay {iterm cell} {
   return [$buffer findITerm A]
 }
 
+# Gives each inserted buffer the cell that brings its measure closest to its goal. A whole
+# stage is about 20 ps, and the cell at the end of a chain sets the remainder: the single
+# BUFx4 ahead of u_bank0's pin put it 11 ps over its goal in the trial. Every buffer tries
+# one cell at a time, all together, since a swap needs new parasitics. Each entry is
+# {instance goal measure cells}.
+set fit_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+proc fit_cells {entries} {
+  upvar #0 fit_cells all_cells
+  set errors {}
+  foreach cell $all_cells {
+    foreach entry $entries {
+      lassign $entry inst goal measure cells
+      if {$cell in $cells} {
+        replace_cell [get_cells [$inst getName]] $cell
+      }
+    }
+    refresh
+    foreach entry $entries {
+      lassign $entry inst goal measure cells
+      if {[[$inst getMaster] getName] eq $cell} {
+        dict set errors [$inst getName] $cell [expr {abs([{*}$measure] - $goal)}]
+      }
+    }
+  }
+  foreach entry $entries {
+    lassign $entry inst
+    set best ""
+    dict for {cell error} [dict get $errors [$inst getName]] {
+      if {$best eq "" || $error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [$inst getName]] $best
+  }
+  refresh
+}
+
 # Grows a chain of buffers ahead of a pin until the measure reaches the goal within half a
 # stage. The stage delay is measured as the chain grows. Returns the buffers added.
 set stage 20.0
@@ -474,25 +527,42 @@ if {$target > 560} {
   utl::error FLW 609 "the clock target would be $target ps, too close to the 590 ps insertion limit"
 }
 
+set pin_fits {}
+set pin_before {}
+set pin_added {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions] {
   set name [$inst getName]
   set pin [$inst findITerm clk]
   set goal [dict get $pin_targets $name]
   set before [arrival $pin]
+  dict set pin_before $name $before
   set added 0
   if {$goal - $before > $stage / 2} {
     set first [add_delay $pin BUFx4_ASAP7_75t_L]
     refresh
     set added [expr {1 + [delay_until $first $goal [list arrival $pin] $name]}]
+    lappend pin_fits [list [$first getInst] $goal [list arrival $pin] $fit_cells]
   }
+  dict set pin_added $name $added
+}
+if {[llength $pin_fits]} {
+  fit_cells $pin_fits
+}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions] {
+  set name [$inst getName]
   lappend tap_report [format "%-10s goal %6.1f ps, before %6.1f, after %6.1f, %3d buffers" \
-    $name $goal $before [arrival $pin] $added]
+    $name [dict get $pin_targets $name] [dict get $pin_before $name] [arrival [$inst findITerm clk]] \
+    [dict get $pin_added $name]]
 }
 dict for {gate group} $coarse_gates {
   set name [$gate getName]
   set before [latest_leaf $group $name]
   if {$before eq ""} continue
   set added [delay_until [$gate findITerm CLK] $target [list latest_leaf $group $name] $name]
+  if {$added} {
+    set last [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    fit_cells [list [list $last $target [list latest_leaf $group $name] $fit_cells]]
+  }
   lappend tap_report [format "%-10s goal %6.1f ps, before %6.1f, after %6.1f, %3d buffers (%s)" \
     $group $target $before [latest_leaf $group $name] $added $name]
 }
@@ -500,15 +570,19 @@ lappend tap_report [format "%-10s latest leaf %6.1f ps, left to the leaf delays"
 
 # LEAF DELAYS
 # Inside a group, leaves behind a leaf gate arrive later than those beside it. The registers
-# of a leaf more than 15 ps ahead of the target get a buffer of their own, and a chain ahead
+# of a leaf more than 8 ps ahead of the target get a buffer of their own, and a chain ahead
 # of it. The leaf's other loads, such as a partition's branch, stay where they are. All
 # leaves are done in one pass from the measured stage delay, and those still short get
-# another pass.
-set leaf_tolerance 15.0
+# another pass. Each pass is legalized before it is measured, because a chain's buffers are
+# inserted on one spot. In the trial, measured before legalization, leaves moved by up to
+# 18 ps between this pass and the end of the stage. The buffer at the registers then takes
+# the cell that brings their mean closest.
+set leaf_tolerance 8.0
 proc leaf_mean {iterms} {
   mean [lmap iterm $iterms {arrival $iterm}]
 }
 set leaf_inputs {}
+set leaf_drivers {}
 set leaf_before {}
 set leaf_added {}
 dict for {net_name iterms} [register_leaves] {
@@ -517,10 +591,12 @@ dict for {net_name iterms} [register_leaves] {
   set cell [expr {[llength $iterms] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
   set input [[buffer_on $net_name $cell [centroid $iterms] clock_delay -load_pins [sta_pins $iterms]] findITerm A]
   dict set leaf_inputs $net_name [list $input $iterms]
+  dict set leaf_drivers $net_name [$input getInst]
   dict set leaf_before $net_name $now
   dict set leaf_added $net_name 1
 }
 for {set pass 0} {$pass < 4} {incr pass} {
+  detailed_placement
   refresh
   set short 0
   dict for {net_name entry} $leaf_inputs {
@@ -536,6 +612,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
     dict incr leaf_added $net_name $count
   }
   if {!$short} break
+}
+detailed_placement
+refresh
+set leaf_fits {}
+dict for {net_name inst} $leaf_drivers {
+  set iterms [lindex [dict get $leaf_inputs $net_name] 1]
+  if {abs([leaf_mean $iterms] - $target) <= 3.0} continue
+  set cells [expr {[llength $iterms] > 12 ? [lrange $fit_cells 2 end] : $fit_cells}]
+  lappend leaf_fits [list $inst $target [list leaf_mean $iterms] $cells]
+}
+if {[llength $leaf_fits]} {
+  fit_cells $leaf_fits
 }
 set leaf_report {}
 dict for {net_name entry} $leaf_inputs {
