@@ -296,13 +296,15 @@ Mutant survivors
 ================
 
 The mutant check of the sign-off command on the sources (``signoff run
-signoff/LEVEL.toml --only lock,design,bench,mutants``) left nine mutants that no
-bench run caught, M1 to M9 below. Where the interface could state the rule that
-a mutant breaks, the rule was added to the Tongariro-MTT interface and a bench
-check tests it. The other four change nothing at the ports of ``mtt``, for the
-reasons below. M10 survived the walker's own draw and changes nothing either. A
-mutant is named by its level and its number in that run. Numbers can move when
-the RTL changes (the second arbiter mutant was number 103 in an earlier run).
+signoff/LEVEL.toml --only lock,design,bench,mutants``) left the mutants below,
+M1 to M15, that no bench run caught. Where the interface could state the rule
+that a mutant breaks, the rule was added to the Tongariro-MTT interface and a
+bench check tests it. The others change nothing at the ports of ``mtt``, for the
+reasons given. A mutant is named by its level and its number in that run.
+Numbers can move when the RTL changes (the second arbiter mutant was number 103
+in an earlier run). M16 was not drawn. We applied it by hand after the AXI
+port's ``blocked_q`` moved to the free clock, and list it because it survives
+and is equivalent too.
 
 .. list-table::
    :header-rows: 1
@@ -401,5 +403,91 @@ the RTL changes (the second arbiter mutant was number 103 in an earlier run).
      - Equivalent. A head value and the same value with bit 0 inverted lie on
        the same side of the threshold between 13 and 14, so the compare gives
        the same result for every head value.
+     - none needed
+     - equivalent
+   * - M11
+     - ``mtt_walker`` 30 of the draw before the host lanes' status codes
+       (not drawn since): bit 1 of the front end's state inverted in the
+       compare with FETCH_REQUEST that marks a descriptor read stale, so an
+       invalidation in the cycle in which the read is requested leaves it
+       fresh
+     - A descriptor invalidation finds a read outstanding from the edge at
+       which the walker requests it, before the read reaches the AXI port
+       (interface, Caching and invalidation). The check steers a one-page
+       request's handshake across that edge. With the mutant, a request taken
+       three cycles before ``wr_ready`` is seen low reads its descriptor once
+       rather than twice.
+     - ``+test=inval_drain`` (descriptor window)
+     - caught
+   * - M12
+     - ``mtt_walker`` 108 (109 before the host lanes' status codes): bit 2
+       of the settle counter's decrement stuck at 0, so the walker judges the
+       drain at the fourth edge after the write lowers ``wr_ready`` rather
+       than the eighth
+     - ``wr_ready`` stays low for at least the nine cycles after the write
+       lowers it, even on an idle block (interface, Caching and
+       invalidation). On an idle block it is low for 9 cycles on the RTL and
+       for 5 with the mutant.
+     - ``+test=inval_drain`` (descriptor window)
+     - caught
+   * - M13
+     - ``mtt_walker`` 25 (24 before the host lanes' status codes):
+       ``state == READ_LEAF`` inverted in the logic of ``access_done`` alone,
+       so the register block's access flag clears in every state but
+       READ_LEAF
+     - Equivalent. The access flag is read only by the start term, in IDLE,
+       and by the walker's clock gate enable. On a VF table read the mutant
+       clears it at the edge that enters READ_LEAF rather than the edge
+       after, when start no longer reads it and the state's own busy term
+       holds the gate open. Otherwise it differs only when ``reg_valid``
+       arrives during INV_SETTLE_WAIT or INV_DRAIN, where it would drop the
+       access. The station never does that, because it waits for the previous
+       access's ``reg_ack`` (interface, mtt_walker), and the walker sends the
+       ``reg_ack`` of INVALIDATE at the edge at which it returns to IDLE. ABC's
+       ``pdr`` proves the two register blocks equal at every output (the
+       access flag and the busy term taken together), from a start of zeros
+       on one clock, with ``reg_valid`` allowed only while no access is open.
+       Without that condition it finds a difference in four cycles. The
+       twelve bench runs pass with the mutant applied by hand.
+     - none needed
+     - equivalent
+   * - M14
+     - ``mtt_bank`` 105: ``arrived_q`` stuck at 0 in the fill-take term, so a
+       fill for an MSHR that already holds its data would be taken again
+     - Equivalent. Every read is one beat, the AXI port reuses an ID only
+       after its beat has arrived and drops the beats of reads issued before
+       a core reset, and an MSHR sends one miss request for each allocation
+       and stays busy until it has answered its waiters. A bank therefore
+       never sees a second fill for an MSHR between its fill and its release,
+       and the term that the mutant removes never decides. Only a fabric that
+       broke the AXI rule of one beat per read could show the difference. The
+       twelve bench runs pass with the mutant applied by hand.
+     - none needed
+     - equivalent
+   * - M15
+     - ``mtt_walker`` 24: bit 1 of slot 22's ``sub`` field stuck at 0 at the
+       edge at which the slot takes a host-leaf response that is not a retry
+     - Equivalent. Bits 1 and 0 of ``sub`` are read only as the entry index
+       of the leader of a response, of either kind, and the guest issue reads
+       bits 8 to 2. A host-leaf response that is not a retry ends the slot,
+       which leads no lookup again until its next allocation loads the field
+       afresh. Nor can the slot take a guest response in the same cycle, which
+       could keep it alive, since a guest response (a retry too) targets only
+       slots that wait for a guest line. The twelve bench runs pass with the
+       mutant applied by hand to slot 22.
+     - none needed
+     - equivalent
+   * - M16
+     - ``mtt``, not drawn: ``miss_valid &&`` dropped from the load of the AXI
+       port's ``blocked_q`` while the source's pending register is empty
+     - Equivalent. ``blocked_q`` is read only through ``eligible``, together
+       with ``pending_valid_q``. At an edge at which the pending register is
+       empty, the register loads ``miss_valid && miss_ready``, so in the next
+       cycle ``blocked_q`` is read only if ``miss_valid`` was high, and then
+       both versions load the same bit. The term keeps ``blocked_q`` known in
+       a four-state simulation before a bank's first miss. ABC's ``pdr``
+       proves the two AXI ports equal at every output, from a start of zeros
+       on one clock with all inputs free. The twelve bench runs pass with the
+       mutant applied by hand.
      - none needed
      - equivalent

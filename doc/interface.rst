@@ -404,6 +404,11 @@ sent. Requests accepted after the reply see memory as it was when the write
 took effect, or later. The drain waits on ``run_ready``, so the reply can take
 as long as the run port is held off.
 
+Let E be the ``clk`` edge at which the write lowers ``wr_ready``. The walker
+judges the drain only after the banks have had time to report their stale
+reads, so ``wr_ready`` stays low for at least the nine cycles after E, even
+when the block is idle.
+
 Reads at the AXI port follow these rules.
 
 - A request makes at most one descriptor read, plus one more for each
@@ -412,6 +417,14 @@ Reads at the AXI port follow these rules.
   from reads made stale by an invalidation. Guest lines and host leaf lines at
   the same address are cached apart, so misses of both kinds read it twice.
 - The walker has at most one descriptor read outstanding.
+
+A descriptor invalidation finds a descriptor read outstanding when the walker
+requested the read at E or earlier and its beat had not reached the walker
+before E. The read may still be waiting for the AXI port at E. When the
+descriptor misses, a request taken at edge W by an idle walker has its
+descriptor read requested at W + 2. Such a request therefore reads its
+descriptor twice when W + 2 is not later than E and its first beat arrives
+after E, and once when W + 2 is later than E.
 
 
 AXI read port

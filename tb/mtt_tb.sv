@@ -160,6 +160,11 @@ module mtt_tb;
   bit          run_was_waiting = 0;
   bit [95:0]   run_waiting_data;
 
+  // wr_ready edges, as the cycles in which the new level is first seen
+  bit          wr_ready_seen = 0;
+  longint      wr_ready_fall_cycle = 0;
+  longint      wr_ready_rise_cycle = 0;
+
   function automatic bit core_held();
     return core_history[CORE_RESET_EDGES - 1] == 0;
   endfunction
@@ -288,6 +293,14 @@ module mtt_tb;
       fail($sformatf("new AXI read of %013h issued while the core is in reset", m_axi_araddr));
     end
     ar_was_waiting = m_axi_arvalid && !m_axi_arready;
+
+    if (wr_ready && !wr_ready_seen) begin
+      wr_ready_rise_cycle = cycle;
+    end
+    if (!wr_ready && wr_ready_seen) begin
+      wr_ready_fall_cycle = cycle;
+    end
+    wr_ready_seen = wr_ready;
 
     // run port
     if (core_running()) begin
@@ -1819,6 +1832,91 @@ module mtt_tb;
         fail($sformatf("a request behind a stale descriptor read made %0d reads of its line, expected 2",
                        reads_of(line) - reads_before));
       end
+
+      descriptor_window_checks();
+    endtask
+
+    // DESCRIPTOR READS AT THE INVALIDATION EDGE
+    // Each trial writes INVALIDATE (descriptors) and presents a one-page request
+    // of a region whose descriptor was never read, some cycles after the flit.
+    // The request's descriptor read is stale, and made twice, exactly when the
+    // request was taken three or more cycles before wr_ready is seen low. The
+    // delay of each trial is steered from the last one towards that boundary,
+    // and both sides of it must be seen twice. The first trial finds the block
+    // idle. Every write keeps wr_ready low for at least nine cycles.
+    static task descriptor_window_checks();
+      int region;
+      int id;
+      int delay;
+      int trial;
+      reply_t reply;
+      request_t request;
+      bit [46:0] line;
+      int unsigned reads_before;
+      int unsigned reads;
+      int unsigned expected;
+      longint lead;
+      longint low_cycles;
+      int boundary [2];
+      int idle_trials;
+
+      axi_latency_min = 60;
+      axi_latency_max = 80;
+      boundary = '{0, 0};
+      idle_trials = 0;
+      delay = 60;
+      trial = 0;
+      while (boundary[0] < 2 || boundary[1] < 2) begin
+        if (trial == 40) begin
+          fail($sformatf("in 40 trials %0d requests were taken 2 cycles and %0d requests 3 cycles before wr_ready fell, expected two of each",
+                         boundary[0], boundary[1]));
+        end
+        region = add_region(16'h00C0 + 16'(2 * trial), 0, 20'd4);
+        map_pages(region, 0, 4, 50);
+        request = make_request(region, 1, 1);
+        line = descriptor_line(region);
+        reads_before = reads_of(line);
+        @(posedge ring_clk);
+        #1.0;
+        id = ring_request(1, REG_INVALIDATE, {29'h0, INVALIDATE_DESCRIPTORS});
+        wait_cycles(delay);
+        send(request);
+        ring_wait(id, reply, 2000);
+        if (reply.flit.status != RING_OK) begin
+          fail($sformatf("invalidation answered with status %0d", reply.flit.status));
+        end
+        wait_idle();
+
+        lead = wr_ready_fall_cycle - accept_cycle_of[int'(request.tag)];
+        low_cycles = wr_ready_rise_cycle - wr_ready_fall_cycle;
+        reads = reads_of(line) - reads_before;
+        expected = lead >= 3 ? 2 : 1;
+        if (reads != expected) begin
+          fail($sformatf("request taken %0d cycles before the invalidation lowered wr_ready read its descriptor %0d times, expected %0d",
+                         lead, reads, expected));
+        end
+        if (low_cycles < 9) begin
+          fail($sformatf("a descriptor invalidation held wr_ready low for %0d cycles, expected at least 9", low_cycles));
+        end
+        if (lead == 2 || lead == 3) begin
+          boundary[lead - 2]++;
+        end
+        if (lead < 0) begin
+          idle_trials++;
+          delay -= 4;
+        end else if (lead > 3) begin
+          delay += int'(lead) - 3;
+        end else begin
+          delay += lead == 3 ? 1 : -1;
+        end
+        trial++;
+      end
+      if (idle_trials == 0) begin
+        fail("no descriptor invalidation found the block idle");
+      end
+      $display("descriptor window: %0d trials, %0d with the block idle", trial, idle_trials);
+      axi_latency_min = 10;
+      axi_latency_max = 40;
     endtask
 
     // Eight guest lines in each of the two banks of one side, in eight sets,
