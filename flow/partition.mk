@@ -33,8 +33,12 @@ export PARTITION_CORES CTS_LEAF_GATE_SINKS WALK_CONTEXTS BANK_WIDTH BANK_HEIGHT 
 # this list itself, so it is given on make's command line.
 PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-mtt_bank_RTL = $(BANK_RTL)
-mtt_walker_RTL = $(WALKER_RTL)
+# The stamps also cover the shared RTL that each configuration reads (package, clock gate
+# and SRAM wrappers).
+SHARED_RTL = $(PARTITION_ROOT)/rtl/mtt_pkg.sv $(PARTITION_ROOT)/rtl/mtt_clock_gate.sv
+mtt_bank_RTL = $(BANK_RTL) $(SHARED_RTL) $(PARTITION_ROOT)/rtl/mtt_sram_64x256.sv \
+  $(PARTITION_ROOT)/rtl/mtt_sram_32x46.sv
+mtt_walker_RTL = $(WALKER_RTL) $(SHARED_RTL) $(PARTITION_ROOT)/rtl/mtt_sram_256x128.sv
 mtt_bank_SYNTHESIS = BANK_RTL='$(BANK_RTL)'
 mtt_walker_SYNTHESIS = WALKER_RTL='$(WALKER_RTL)' WALK_CONTEXTS=$(WALK_CONTEXTS)
 mtt_bank_OUTLINE = PARTITION_WIDTH=$(BANK_WIDTH) PARTITION_HEIGHT=$(BANK_HEIGHT)
@@ -43,7 +47,10 @@ mtt_walker_SETTINGS_CHECK = test -n "$(WALK_CONTEXTS)" || \
   { echo "mtt_walker: no WALK_CONTEXTS default found in $(WALKER_TOP_RTL)"; exit 1; }
 mtt_walker_OUTLINE = PARTITION_WIDTH=$(WALKER_WIDTH) PARTITION_HEIGHT=$(WALKER_HEIGHT)
 
-# Timing repair at global route: see flow/scripts/global_route.tcl.
+# Timing repair at global route: see flow/scripts/global_route.tcl. The walker's global route
+# has no overflow since its pins keep clear of the M6 straps, but its setup repair there still
+# ran 25 minutes on 2,538 endpoints without finishing its first pass, so the walker is
+# repaired after routing only (flow/scripts/repair.tcl).
 mtt_bank_GLOBAL_ROUTE_REPAIR = 1
 mtt_walker_GLOBAL_ROUTE_REPAIR = 0
 
@@ -196,22 +203,20 @@ $$(PARTITION_$(1))/7_2_detailed_route.hash: $$(PARTITION_$(1))/7_1_global_route.
 $$(PARTITION_$(1))/7_2_detailed_route.odb: $$(PARTITION_$(1))/7_2_detailed_route.hash
 	$$(call partition_timed,$(1),detailed_route,$$(call partition_run,$(1),detailed_route.tcl,7_2_detailed_route))
 
-# ECO
-# The last setup and hold misses are to be repaired on the routed database with extracted
-# parasitics, routing again only the nets on new or changed cells. The resizer stops on this
-# database (RSZ-0074 on nets the global router did not route, or a crash in the router's
-# callback without one), so the stage stands outside the chain to the final database.
-$$(PARTITION_$(1))/7_3_eco.hash: $$(PARTITION_$(1))/7_2_detailed_route.odb \
+# REPAIR
+# Setup, hold and slew are repaired on the routed database with extracted parasitics, and
+# only the nets on new, moved or changed cells are routed again (flow/scripts/repair.tcl).
+$$(PARTITION_$(1))/7_3_repair.hash: $$(PARTITION_$(1))/7_2_detailed_route.odb \
     $$(PARTITION_COMMON_$(1)) $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/corners.tcl \
-    $(PARTITION_SCRIPTS)/eco.tcl partition-force
+    $(PARTITION_SCRIPTS)/repair.tcl partition-force
 	$$(partition_stamp)
 
-$$(PARTITION_$(1))/7_3_eco.odb: $$(PARTITION_$(1))/7_3_eco.hash
-	$$(call partition_timed,$(1),eco,$$(call partition_run,$(1),eco.tcl,7_3_eco))
+$$(PARTITION_$(1))/7_3_repair.odb: $$(PARTITION_$(1))/7_3_repair.hash
+	$$(call partition_timed,$(1),repair,$$(call partition_run,$(1),repair.tcl,7_3_repair))
 
 # FINAL
 # The hand-off files keep the flow's usual names: 6_final.odb, .def, .v, .spef and .gds.
-$$(PARTITION_$(1))/6_final.hash: $$(PARTITION_$(1))/7_2_detailed_route.odb \
+$$(PARTITION_$(1))/6_final.hash: $$(PARTITION_$(1))/7_3_repair.odb \
     $$(PARTITION_COMMON_$(1)) $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/corners.tcl \
     $(PARTITION_SCRIPTS)/final.tcl partition-force
 	$$(partition_stamp)
@@ -222,9 +227,9 @@ $$(PARTITION_$(1))/6_final.odb: $$(PARTITION_$(1))/6_final.hash
 $$(PARTITION_$(1))/6_final.gds: $$(PARTITION_$(1))/6_final.odb
 	$$(call partition_timed,$(1),gds,$$(call partition_orfs,$(1)) do-gds)
 
-.PHONY: route-$(1) eco-$(1) final-$(1) gds-$(1)
+.PHONY: route-$(1) repair-$(1) final-$(1) gds-$(1)
 route-$(1): $$(PARTITION_$(1))/7_2_detailed_route.odb
-eco-$(1): $$(PARTITION_$(1))/7_3_eco.odb
+repair-$(1): $$(PARTITION_$(1))/7_3_repair.odb
 final-$(1): $$(PARTITION_$(1))/6_final.odb
 gds-$(1): $$(PARTITION_$(1))/6_final.gds
 
@@ -316,3 +321,13 @@ ci-flow:
 	$(MAKE) --no-print-directory -f $(PARTITION_ROOT)/flow/partition.mk check-floorplan-mtt_bank && \
 	$(MAKE) --no-print-directory -f $(PARTITION_ROOT)/flow/partition.mk check-floorplan-cases && \
 	echo "ci-flow: mtt_bank through global placement and checks in $$(( $$(date +%s) - start )) s"
+
+# CELL COUNT BY UNIT
+# A synthesis of a partition with its hierarchy kept, for the cell count of each unit
+# (flow/scripts/synth_units.tcl); flow/scripts/synth_units.py writes the table. Outside the chain.
+.PHONY: units-mtt_bank units-mtt_walker
+units-mtt_bank units-mtt_walker: units-%:
+	$(call partition_orfs,$*) RESULTS_DIR=$(PARTITION_BUILD)/units/$* LOG_DIR=$(PARTITION_BUILD)/units/$*/logs \
+	  REPORTS_DIR=$(PARTITION_BUILD)/units/$* OBJECTS_DIR=$(PARTITION_BUILD)/units/$*/objects \
+	  SYNTH_SCRIPT=$(PARTITION_SCRIPTS)/synth_units.tcl do-yosys-canonicalize do-yosys
+	python3 $(PARTITION_SCRIPTS)/synth_units.py $* $(PARTITION_BUILD)/units/$*/synth_units.txt

@@ -185,10 +185,21 @@ $(TOP_BUILD)/7_2_detailed_route.hash: $(TOP_BUILD)/7_1_global_route.odb $(TOP_SD
 $(TOP_BUILD)/7_2_detailed_route.odb: $(TOP_BUILD)/7_2_detailed_route.hash
 	$(call top_timed,detailed_route,$(call top_stage,top_detailed_route.tcl,7_2_detailed_route))
 
+# REPAIR
+# Setup, hold and slew are repaired on the routed database with extracted parasitics, and
+# only the nets on new, moved or changed cells are routed again (flow/scripts/repair.tcl).
+$(TOP_BUILD)/7_3_repair.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS)
+$(TOP_BUILD)/7_3_repair.hash: $(TOP_BUILD)/7_2_detailed_route.odb $(TOP_SDC) \
+    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/repair.tcl top-force
+	$(top_stamp)
+
+$(TOP_BUILD)/7_3_repair.odb: $(TOP_BUILD)/7_3_repair.hash
+	$(call top_timed,repair,$(call top_stage,repair.tcl,7_3_repair))
+
 # FINAL
 # The hand-off files keep the flow's usual names: 6_final.odb, .def, .v, .spef, .sdc and .gds.
 $(TOP_BUILD)/6_final.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS)
-$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/7_2_detailed_route.odb $(TOP_SDC) \
+$(TOP_BUILD)/6_final.hash: $(TOP_BUILD)/7_3_repair.odb $(TOP_SDC) \
     $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_final.tcl top-force
 	$(top_stamp)
 
@@ -226,7 +237,7 @@ check-design-files:
 	python3 $(TOP_SCRIPTS)/design_files.py --check
 
 .PHONY: synth-mtt floorplan-mtt scan-mtt global-place-mtt place-mtt cts-mtt global-route-mtt \
-  route-mtt final-mtt gds-mtt stubs-mtt clean-flow-mtt early
+  route-mtt repair-mtt final-mtt gds-mtt stubs-mtt clean-flow-mtt early
 synth-mtt: $(TOP_BUILD)/1_2_yosys.v
 stubs-mtt: $(TOP_STUBS)/mtt_bank.lef $(TOP_STUBS)/mtt_walker.lef
 floorplan-mtt: $(TOP_BUILD)/4_pdn.odb
@@ -236,6 +247,7 @@ place-mtt: $(TOP_BUILD)/5_2_place.odb
 cts-mtt: $(TOP_BUILD)/6_cts.odb
 global-route-mtt: $(TOP_BUILD)/7_1_global_route.odb
 route-mtt: $(TOP_BUILD)/7_2_detailed_route.odb
+repair-mtt: $(TOP_BUILD)/7_3_repair.odb
 final-mtt: $(TOP_BUILD)/6_final.odb
 	$(top_check_sources)
 gds-mtt: $(TOP_BUILD)/6_final.gds

@@ -2,7 +2,7 @@ source [file dirname [info script]]/top_corners.tcl
 
 read_physical_libraries
 set ::clock_tree_built 1
-load_stage 7_2_detailed_route
+load_stage 7_3_repair
 set_propagated_clock [all_clocks]
 global_connect
 check_supply_pins

@@ -1,0 +1,364 @@
+# The top times its partitions through their views, which only its corner script reads.
+if {[info exists ::env(PARTITION_SLOW_LIBS)]} {
+  source [file dirname [info script]]/top_corners.tcl
+} else {
+  source [file dirname [info script]]/corners.tcl
+}
+set start [clock seconds]
+
+# EXTRACTION
+# Extraction rewrites each net's wire in an order that the detailed router then reads as
+# broken (checkConnectivity errors on nets that were not touched), so a database is
+# extracted in an OpenROAD session of its own, and this session reads only the parasitics.
+proc read_extracted {database} {
+  global results
+  set script $::env(OBJECTS_DIR)/7_3_repair_extract.tcl
+  set handle [open $script w]
+  puts $handle [list read_db $database]
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $handle [list write_spef $results/7_3_repair.spef]
+  close $handle
+  exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+  read_spef -corner slow $results/7_3_repair.spef
+  read_spef -corner fast $results/7_3_repair.spef
+}
+
+proc timing_figures {} {
+  list [corner_slack slow max] [corner_slack fast max] [corner_slack slow min] \
+    [corner_slack fast min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    dict set masters [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $masters
+}
+
+# Logic cells and those of them in SLVT, as the final stage counts them.
+proc vt_counts {} {
+  set logic 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr logic
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  list $logic $slvt
+}
+
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+read_physical_libraries
+set ::clock_tree_built 1
+load_stage 7_2_detailed_route
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+read_extracted $results/7_2_detailed_route.odb
+set before [timing_figures]
+set original [cell_masters]
+puts "repair: before [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, cap %d} {*}$before]"
+
+# SETTINGS
+# Repairs aim past zero, since the wires of the changed nets are estimated from their
+# placement until they are routed. Each round routes its changes and reads their extracted
+# parasitics. A round is kept only when its routing is clean and it makes no miss worse,
+# and the stage ends with the last round kept, or the routed database if none was.
+set setup_margin 15
+set hold_margin 5
+set slvt_share_limit 0.30
+set rounds 3
+
+# The design repair here fixes slew and capacitance, which sign-off holds. The flow's fanout
+# limit is met by the stages before routing. On the routed walker it had the repair buffer
+# 275 nets, at a cost of about 330 ps of estimated setup slack, so it is lifted here.
+set_max_fanout 100000 [current_design]
+set swapped 0
+set rerouted 0
+set rounds_run 0
+set kept [dict create round 0 figures $before added 0 resized 0 removed 0 swapped 0 rerouted 0]
+set routing_layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M3-$::env(MAX_ROUTING_LAYER)]
+set_routing_layers {*}$routing_layers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# The global router merges a block's obstructions into their bounding box, so the top's
+# partitions take the class CORE while it builds its grid (flow/scripts/top_global_route.tcl).
+set partition_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    dict set partition_masters [$master getName] $master
+  }
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [dict get $kept figures] slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
+  if {min($slow_setup, $fast_setup) >= 0 && min($slow_hold, $fast_hold) >= 0 &&
+      $slew_pins == 0 && $cap_pins == 0} break
+  remove_fillers
+
+  # THRESHOLD VOLTAGE
+  # A cell of the SLVT family has the same outline and pins as its LVT and RVT twins, so
+  # the swap keeps every wire, and it is made before the global router watches the netlist.
+  # Clock cells and registers keep their masters. A swap that takes the cell's hold slack
+  # below the margin is undone. The path ends go stale with the first swap, so the cells
+  # are listed before any is swapped.
+  lassign [vt_counts] logic_cells slvt_cells
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
+      set master_name [[$inst getMaster] getName]
+      set clocked [lmap iterm [$inst getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getSigType]}
+      }]
+      set eligible [expr {[regexp {_ASAP7_75t_(R|L)$} $master_name] && "CLOCK" ni $clocked &&
+                          ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master_name]}]
+      dict set candidates [$inst getName] [list $eligible $inst [get_full_name $pin]]
+    }
+  }
+  set round_swaps 0
+  set undone 0
+  dict for {name candidate} $candidates {
+    lassign $candidate eligible inst output
+    if {!$eligible} continue
+    if {$slvt_cells + 1 > $slvt_share_limit * $logic_cells} break
+    set master [$inst getMaster]
+    regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    if {[get_property [sta::find_pin $output] slack_min] < $hold_margin} {
+      $inst swapMaster $master
+      incr undone
+    } else {
+      incr round_swaps
+      incr slvt_cells
+    }
+  }
+  incr swapped $round_swaps
+  puts "repair: round $round, $round_swaps cells to SLVT ($undone undone for hold),\
+    SLVT share [format %.1f [expr {100.0 * $slvt_cells / $logic_cells}]]%"
+  set routed [cell_masters]
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [net_terms $net]
+    }
+  }
+
+  # REPAIR
+  # The repairs see the extracted parasitics of every net they leave alone. The nets they
+  # change are estimated from their placement, because the resizer's estimate from global
+  # routes stops on this database (RSZ-0074). The global router only records the changed
+  # nets here, and routes them once the cells are legal. Buffers are not removed, since
+  # the router stops on the merged net's routes (GRT-0703), and threshold voltages are left
+  # to the swaps above, which keep their wires.
+  dict for {name master} $partition_masters {
+    $master setType CORE
+  }
+  global_route -start_incremental -allow_congestion
+  dict for {name master} $partition_masters {
+    $master setType BLOCK
+  }
+  est::set_parasitics_src placement
+  repair_design -slew_margin 15 -cap_margin 10
+  # From the second round on, the nets that the first round routed carry global routes, and
+  # rebuffering them stopped the walker's second round (RSZ-0074, a route found to one pin of
+  # two), so later rounds only size and swap.
+  set later [expr {$round > 1 ? "-skip_buffering -skip_gate_cloning" : ""}]
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+    -skip_vt_swap -skip_crit_vt_swap {*}$later
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_buffer_percent 10
+
+  # Hold repair can stop with endpoints still short (RSZ-0064). Each gets delay cells in
+  # front of its pin while its setup slack allows.
+  set delay_cells 0
+  set endpoints [lmap path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.1}]] {get_full_name [$path_end pin]}]
+  foreach endpoint $endpoints {
+    set pin [sta::find_pin $endpoint]
+    for {set count 0} {$count < 3} {incr count} {
+      if {[get_property $pin slack_min] >= $hold_margin} break
+      if {[get_property $pin slack_max] < 20} break
+      insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R \
+        -buffer_name hold_delay -net_name hold_delay
+      incr delay_cells
+    }
+  }
+  puts "repair: round $round, $delay_cells delay cells at hold endpoints"
+
+  # LEGALIZATION
+  # Cells that kept their master and place are locked, so only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # WIRES
+  # A net loses its wires when its pins changed, or one of its cells moved or changed master.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq
+        [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_terms $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr rerouted [dict size $touched]
+  puts "repair: round $round, [dict size $touched] nets to route again"
+  global_route -end_incremental -allow_congestion
+  global_connect
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 &&
+        [llength [$net getGuides]] == 0} {
+      puts "repair: net [$net getName] has neither wires nor guides"
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 120 "$unguided nets have neither wires nor guides"
+  }
+
+  # ROUTE
+  # The detailed router can stop on a pin without an access point on a net that kept its
+  # wires (DRT-1231). That net loses them too, and the router runs again.
+  set attempts 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -or_seed 42 -output_drc $reports/7_3_route_drc.rpt \
+                         -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    incr attempts
+    if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set net [[$block findITerm $pin_name] getNet]
+    puts "repair: no access point at $pin_name, net [$net getName] routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+  set rounds_run $round
+  set violations 0
+  if {[file exists $reports/7_3_route_drc.rpt]} {
+    set handle [open $reports/7_3_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  save_stage 7_3_repair_round
+  read_extracted $results/7_3_repair_round.odb
+  set figures [timing_figures]
+  puts "repair: round $round, [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, cap %d} {*}$figures],\
+    $violations router violations"
+
+  # KEEP
+  lassign $figures slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
+  lassign [dict get $kept figures] kept_slow_setup kept_fast_setup kept_slow_hold kept_fast_hold \
+    kept_slew_pins kept_cap_pins
+  set setup_miss [expr {min($slow_setup, $fast_setup, 0)}]
+  set hold_miss [expr {min($slow_hold, $fast_hold, 0)}]
+  set kept_setup_miss [expr {min($kept_slow_setup, $kept_fast_setup, 0)}]
+  set kept_hold_miss [expr {min($kept_slow_hold, $kept_fast_hold, 0)}]
+  if {$violations > 0 || $setup_miss < $kept_setup_miss - 1 || $hold_miss < $kept_hold_miss - 1 ||
+      $slew_pins > $kept_slew_pins || $cap_pins > $kept_cap_pins} {
+    puts "repair: round $round is not kept"
+    break
+  }
+  file copy -force $results/7_3_repair_round.odb $results/7_3_repair.odb
+  set added 0
+  set resized 0
+  set now [cell_masters]
+  dict for {name cell} $now {
+    if {![dict exists $original $name]} {
+      incr added
+    } elseif {[lindex [dict get $original $name] 0] ne [lindex $cell 0]} {
+      incr resized
+    }
+  }
+  lassign [vt_counts] logic_cells slvt_cells
+  set kept [dict create round $round figures $figures added $added resized $resized \
+    removed [expr {[dict size $original] + $added - [dict size $now]}] swapped $swapped \
+    rerouted $rerouted slvt [expr {100.0 * $slvt_cells / $logic_cells}]]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/7_3_repair_setup_paths.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/7_3_repair_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -violators > $reports/7_3_repair_electrical.txt
+}
+file delete $results/7_3_repair_round.odb
+if {[dict get $kept round] == 0} {
+  file copy -force $results/7_2_detailed_route.odb $results/7_3_repair.odb
+  lassign [vt_counts] logic_cells slvt_cells
+  dict set kept slvt [expr {100.0 * $slvt_cells / $logic_cells}]
+}
+
+# SUMMARY
+set summary [open $reports/7_3_repair_summary.txt w]
+foreach {label index} {slow_setup_wns_ps 0 fast_setup_wns_ps 1 slow_hold_wns_ps 2 fast_hold_wns_ps 3} {
+  puts $summary [format "%s %.1f (before %.1f)" $label [lindex [dict get $kept figures] $index] \
+    [lindex $before $index]]
+}
+puts $summary "slew_violations [lindex [dict get $kept figures] 4] (before [lindex $before 4])"
+puts $summary "cap_violations [lindex [dict get $kept figures] 5] (before [lindex $before 5])"
+puts $summary "rounds_run $rounds_run"
+puts $summary "round_kept [dict get $kept round]"
+foreach key {swapped added resized removed rerouted} label {slvt_swaps cells_added cells_resized
+                                                            cells_removed rerouted_nets} {
+  puts $summary "$label [dict get $kept $key]"
+}
+puts $summary [format "slvt_pct %.1f" [dict get $kept slvt]]
+puts $summary "runtime_s [expr {[clock seconds] - $start}]"
+close $summary
+puts [exec cat $reports/7_3_repair_summary.txt]
