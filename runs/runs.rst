@@ -200,3 +200,33 @@ did not measure.
      - 0
      - 1,484 / 13,968
      - Top level from placement to GDS (route of the top)
+   * - 19
+     - ``mtt_bank``
+     - routed, repaired after routing (two rounds), views; fanout limit 32
+     - -0.7
+     - -2.1
+     - +8.3
+     - 0
+     - 0
+     - 3,278 / 9,931
+     - Closure pass
+   * - 20
+     - ``mtt_walker``
+     - routed, one repair round, views; one-hot record pointer, R4 base, pins clear of the straps
+     - -44.7
+     - -903.1
+     - +0.6
+     - 0
+     - 0
+     - 8,851 / 19,810
+     - Closure pass
+   * - 21
+     - ``mtt``
+     - detailed route stopped at 3 violations (partitions from runs 19 and 20); global route figures
+     - -134.1
+     - -10,353.9
+     - +9.7
+     - 0
+     - 3
+     - \-
+     - Closure pass

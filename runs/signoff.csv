@@ -19,41 +19,43 @@ mtt,setup_slack_ns,-0.014786
 mtt,synth_cells,6159
 mtt,timed_endpoints,10254
 mtt,wire_length_um,414917
-mtt_bank,bench_busy_end_ns,4980.89
-mtt_bank,bench_busy_start_ns,2220.86
+mtt_bank,bench_busy_end_ns,5003.64
+mtt_bank,bench_busy_start_ns,2244.51
 mtt_bank,bench_hit_latency_cycles,21
-mtt_bank,bench_idle_end_ns,5573.3
-mtt_bank,bench_idle_start_ns,5027.3
-mtt_bank,bench_pages_per_cycle,0.9911
+mtt_bank,bench_idle_end_ns,5596.05
+mtt_bank,bench_idle_start_ns,5050.05
+mtt_bank,bench_pages_per_cycle,0.9918
 mtt_bank,bench_random_hit_pages_per_cycle,0.6881
-mtt_bank,cell_area_um2,3345.07
+mtt_bank,bench_single_bank_pages_per_cycle,0.6957
+mtt_bank,cell_area_um2,3278.14
 mtt_bank,core_area_um2,9931.08
 mtt_bank,die_area_um2,9980.24
 mtt_bank,excepted_endpoints,0
 mtt_bank,exceptions,2
-mtt_bank,hold_slack_ns,0.00703
+mtt_bank,hold_slack_ns,0.008321
 mtt_bank,period_ns,0.909
-mtt_bank,power_mw,24.2955
-mtt_bank,setup_slack_ns,-0.030161
+mtt_bank,power_mw,23.8009
+mtt_bank,setup_slack_ns,-0.000686
 mtt_bank,synth_cells,13636
-mtt_bank,timed_endpoints,20486
-mtt_bank,wire_length_um,189180
-mtt_walker,bench_busy_end_ns,4980.89
-mtt_walker,bench_busy_start_ns,2220.86
+mtt_bank,timed_endpoints,20360
+mtt_bank,wire_length_um,185678
+mtt_walker,bench_busy_end_ns,5003.64
+mtt_walker,bench_busy_start_ns,2244.51
 mtt_walker,bench_hit_latency_cycles,21
-mtt_walker,bench_idle_end_ns,5573.3
-mtt_walker,bench_idle_start_ns,5027.3
-mtt_walker,bench_pages_per_cycle,0.9911
+mtt_walker,bench_idle_end_ns,5596.05
+mtt_walker,bench_idle_start_ns,5050.05
+mtt_walker,bench_pages_per_cycle,0.9918
 mtt_walker,bench_random_hit_pages_per_cycle,0.6881
-mtt_walker,cell_area_um2,9196.25
+mtt_walker,bench_single_bank_pages_per_cycle,0.6957
+mtt_walker,cell_area_um2,8850.92
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,-0.020922
+mtt_walker,hold_slack_ns,0.000276
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,35.1
-mtt_walker,setup_slack_ns,-0.063206
-mtt_walker,synth_cells,54341
-mtt_walker,timed_endpoints,41298
-mtt_walker,wire_length_um,477062
+mtt_walker,power_mw,32.2218
+mtt_walker,setup_slack_ns,-0.044725
+mtt_walker,synth_cells,52409
+mtt_walker,timed_endpoints,41070
+mtt_walker,wire_length_um,477550

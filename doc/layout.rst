@@ -1,0 +1,18 @@
+Layout pictures
+===============
+
+The pictures are written by ``make pictures`` from each level's routed database. The top's
+picture opens the README.
+
+Walker partition (``mtt_walker``), 113.4 x 175.23 um, with the descriptor SRAM against its
+west edge:
+
+.. image:: images/mtt_walker_routed.png
+
+Bank partition (``mtt_bank``), 91.044 x 109.62 um:
+
+.. image:: images/mtt_bank_routed.png
+
+The top's west mouth, where the work request and run descriptor pins enter the walker:
+
+.. image:: images/mtt_west_mouth_routed.png

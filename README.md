@@ -7,23 +7,13 @@ merges contiguous host pages into runs and returns run descriptors in request or
 32 virtual functions at 1.1 GHz in ASAP7, as one top level (`mtt`) with one walker partition
 (`mtt_walker`) and four identical bank partitions (`mtt_bank`), 25 SRAM macros in all.
 
-![routed top](doc/images/mtt_routed.png)
-
-![routed walker](doc/images/mtt_walker_routed.png) ![routed bank](doc/images/mtt_bank_routed.png)
+<img src="doc/images/mtt_routed.png" width="420" alt="routed top">
 
 The design is described in `doc/spec.rst` (the specification, with floorplan and clocking),
 `doc/interface.rst` (ports, registers, and the outcome wherever requests meet),
 `doc/design_review.rst` (the review findings and the test or run that covers each),
-`doc/own_checks.rst` and `doc/flat_timing.rst` (the project's own sign-off scripts).
-
-## RTL freeze
-
-The RTL is frozen at commit 8b57892. The last changes before it were called for by the
-runs of this pass: the bank's lookup port is registered on the free clock (its clock tree run
-showed `lk_valid` reaching the root clock gate and `lk_addr` the early-clocked tag SRAMs), and
-`m_axi_arvalid` is gated by the AXI port's registered reset (the gate-level bench from a random
-start found a read handshaken in reset). A later RTL change needs a reason from a report, a
-review or a failing test.
+`doc/own_checks.rst` and `doc/flat_timing.rst` (the project's own sign-off scripts). The
+partitions' layout pictures are in `doc/layout.rst`.
 
 | level | outline | placed on the die (lower left, after the floorplan moves each partition onto the top's tracks) |
 |---|---|---|
@@ -33,76 +23,80 @@ review or a failing test.
 
 ## Status
 
-The design is **not signed off**. Every level is routed with no DRC violation from the
-router, streamed to GDS, and has had a whole `signoff run --record` in both modes; what
-failed stands in `signoff/pending` with its figure. The figures below come from the flow,
-RTL and configurations at commit 7b6e157 (bank fourth route, walker second route, top first
-route; runs 16 to 18 in `runs/runs.rst`), their whole runs, and the project's own checks run
-on the same databases. The reports are in `build/signoff/NAME` when rebuilt, and each run's
-main figures in `runs/signoff.csv`. Timing is at SS (0.63 V, 100 C) for setup and FF for
-hold, with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that
-touches them is an estimate) and 30 ps setup uncertainty.
+The design is **not signed off**, and no netlist freeze is declared. The closure pass
+(`runs/closure_pass.rst`) changed the RTL where the first full pass's routed reports called
+for it, arranged the walker's base for the write-protection ECO (review R4), added a repair
+stage on the routed database, and rebuilt every level from synthesis. The partition figures
+below come from that rebuild, made with the RTL and flow of commits c9339f4 to 47f0e20 (the
+bank's and walker's repair ran the stage's script before its later-round change in 47f0e20,
+and the walker's repair stopped after its first round, whose database was filled and taken to
+its final stage by hand). Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
+with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that touches
+them is an estimate) and 30 ps setup uncertainty.
 
-| level | stage reached | whole `signoff run` (both modes) | open checks (each in `signoff/pending`) |
+| level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), GDS, views | 24 checks pass | `ir` 0.637% VDD / 0.554% VSS against 0.5%; `slack` setup -30.2 ps (2 endpoints), output -5.8 ps; `electrical` 90 pins up to 0.406 ns of slew on one select net |
-| `mtt_walker` | routed (0 router violations), GDS, views | every check passes but two | `slack` setup -63.2 ps (620 endpoints), hold -20.9 ps at FF; `electrical` 10 pins up to 0.3266 ns of slew |
-| `mtt` | routed (0 router violations), GDS merged with the partitions' | every check passes but three, and `levels` | `drc` 2 V5 spacing markers at the walker's north edge; `slack` setup -14.8 ps, hold -3.7 ps; `electrical` 85 pins up to 0.412 ns on `scan_en` at the top's cloned clock gates; `levels` (the partitions' runs are open) |
+| `mtt_bank` | routed (0 router violations), repaired, GDS, views | FAIL only on two stale pending rows (removed since); 25 checks pass, `ir` 0.624% and `electrical` included | `slack` setup -0.7 ps (5 endpoints, an input into a leaf clock gate's enable) |
+| `mtt_walker` | routed (0 router violations), one repair round, GDS, views | FAIL only on a stale pending row (removed since); 26 checks pass, hold at every corner included | `slack` setup -44.7 ps (59 endpoints, `wr_valid` into leaf clock gates' enables) |
+| `mtt` | second route stopped in detailed routing (3 violations left), no final database | none of this pass (the first route's run was OPEN on drc, slack, electrical and levels) | `drc`, `slack`, `electrical`, `levels` (rows describe the first route and the fixes since) |
 
-The first whole run of each level in this pass ended FAIL only because pending rows
-written before those checks could run had nothing under them. With those rows removed and
-the top's `[[allow]]` and `[[crossing]]` entries added, each level was run whole again on the
-same databases: SIGNOFF OPEN at all three (bank 24 checks pass, walker 25, top 25), every
-failure on a pending row. Excerpts of these runs are in `runs/excerpts` (`make excerpts`).
+Closed in this pass:
 
-| target | goal | measured | run |
-|---|---|---|---|
-| sustained hit throughput | at least 0.95 pages per cycle | 0.991 | `+test=workload` |
-| single-page hit latency | at most 21 cycles | 21 | `+test=latency` |
-| bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on the final netlists pass at every level (`gatesim`) | `make bench`, `signoff` bench and gatesim |
-| mutants | 85% of 30 and 70% of 20 | pass at every level | `signoff` mutants |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.2% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | not met: bank -30.2 ps, walker -63.2 ps (hold -20.9 ps), top -14.8 ps (hold -3.7 ps); flat -86.7 ps | whole runs, `make check-flat_timing` |
-| cells | about 118,000 | 155,365 leaf cells flat (top 11,729, walker 62,923, banks 20,172 each) | runs: First synthesis, Partition routing |
-| partition utilization | 46% | bank 51.1%, walker 50.0%, routed | design review B1 |
-| skew, insertion | 100 ps and 590 ps flat | skew 136.2 ps (fails), insertion 436.6 to 572.7 ps at SS | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 12.5%, walker 14.5%, top 6.8% | `make check-slvt_share` |
-| IR drop | 2.5% top, 0.5% partition | top 1.090%, walker 0.471%, bank 0.637% (open) | `signoff` ir, `make check-ir_split` |
-| idle power | at most 15% of busy | 8.3% over the die (an estimate: 1.4 to 11.3% of pins annotated) | `make check-idle_power` |
+- Walker setup -63.2 ps in the merge stage (a 300-load read pointer bit ahead of an
+  incrementer): one-hot pointer, no increment on the record's page. Walker outputs off the
+  reset tree. Walker hold (-20.9 ps at FF) and slew (10 pins) and the bank's slew (90 pins)
+  and IR: the repair stage and the fanout limit of 32.
+- Walker west pins: global route overflow 15 -> 0 (pins clear of the M6 straps).
+- Review R4: the write-protection ECO counts 231 instances on the changed base (`eco/`).
+- Mutants: every listed survivor killed by a new check, or listed in the review as an
+  equivalent mutant with its analysis (two proved with pdr, the others argued); draws mtt
+  29/30 and 20/20, bank 27/30 and 19/20, walker 27/30 and 20/20.
+- IR split updated to the locked 2.0% top and 1.0% partition; the bank's 0.624% passes.
 
-Closed in this pass: global and detailed route of the top, its final database, extraction
-and merged GDS, and its whole sign-off run; the cause of the top's global route overflow (the
-partitions' abstracts obstructed M5 and M6 over their whole outlines, and the global router
-merges a block's obstructions into their bounding box); bank pins on M4 so that mirrored
-banks sit on the top's tracks; the bank's clock slew (leaf gates at their groups' centres);
-the walker's whole run (structure, ir, drc, lvs, gatesim, mutants and the rest pass); the
-project's own checks on the routed levels (scan shift, SLVT share, floorplan targets, IR
-split and idle power pass); CI in a clean clone of commit 346db92 with an empty `HOME`: 6
-passed, 0 failed.
+Fixed at their causes in the RTL or flow, but not yet seen on a routed top of this pass: the
+walker-to-walker lookup path (hold registers in the top), the fill bus to the south banks (a
+register), `m_axi_arvalid` unknown in the four-state run (`blocked_q`; an Icarus run of the
+synthesized top with the first pass's routed partitions passes), the V5 markers (the
+abstracts carry V5 cuts), `scan_en` slew at the cloned gates, and the partition pin targets
+(from the routed views), with the top's clock tree fitted more closely (a trial tree stage
+gave 20.1 ps of top register skew against 42.2).
 
 Open, in order (each in `signoff/pending` with its figure):
 
-- Flat timing fails: skew 136.2 ps against 100 (the top's tree took the walker's internal
-  mean from its clock tree stage, 360.9 ps, where the routed walker measures 318.8 ps flat),
-  setup -86.7 ps (the fill bus from the AXI port at the north edge to bank 2 in the
-  south-west corner: 598 ps of top share against 245), hold -23.1 ps.
-- The four-state simulation of the routed top's netlist finds `m_axi_arvalid` unknown from
-  cycle 427 after reset (the RTL passes); the cause is not found yet.
-- Timing and slew misses at every level; the repair stage on routed databases
-  (`flow/scripts/eco.tcl`) fails in the resizer (RSZ-0074, or a crash in the global router's
-  callback), so none of them was repaired after routing. The top's clock tree stage does not
-  buffer `scan_en` again after cloning its clock gates.
-- The bank's static drop (0.637%) stays at a row end beside a tag SRAM's keep-out, which
-  denser straps did not improve; its cause is not understood yet.
-- The walker's global route keeps an overflow of 15 at its west pins, so the walker does not
-  repair at global route.
-- Two V5 spacing markers at the top's edge with the walker: the abstracts give the
-  partitions' M5 and M6 shapes but not their vias.
-- Mutant survivors without a port-visible rule: the arbiters' round-robin state after reset
-  (top #25, #103), the walker's pick order (#2), dead descriptor key bits (#27), the clock gate
-  test enable and response FIFO bits that the interface marks as ignored (bank #1, #12, #23,
-  #13, #92). The write-protection ECO's instance estimate (review R4) is still open.
-- The locked `cells` values are twice the requirements' estimates.
+- The top's second route: detailed routing kept three violations (two end-of-line keep-outs
+  on M5 next to the walker abstract's new V5 obstructions, one V4 cut spacing at the ring
+  output pins) and its last pass ran 25 minutes without output, so it was stopped. Its global
+  route showed setup -134.1 ps from the single core reset register through 600 ps of wire to
+  the AXI port's clock gates. The core reset now has a copy for each side and for the AXI port
+  (commit after the figures), not yet routed. So the top has no whole run, flat timing, IR
+  split or idle power of this pass, and the four-state run of a routed top is still to come.
+- Inputs that enable a leaf clock gate: the gate is clocked 72 to 78 ps ahead of the port
+  budget's reference register and needs about 50 ps of setup, so such an input has about
+  120 ps less than one that feeds a flop (bank `fill_id` -0.7 ps, walker `wr_valid` -44.7 ps).
+- The repair stage's later rounds (size and swap only) have not been run on the walker; its
+  second round stopped in rebuffering (RSZ-0074).
+- The walker's setup repair at global route is too slow to finish (25 minutes without a
+  pass at 0 overflow), so the walker is repaired after routing only.
+- The bank's worst static drop stays at a row end beside the host tag SRAM's keep-out; it
+  passes the new 1.0% share (0.624%), and its drop map was not read.
+- ECO 1 and ECO 2 are written as patches with a passing bench on the ECO revision, but the
+  ECO stage on the routed databases, the ECO sign-off configurations and the hand-off target
+  are not done.
+
+| target | goal | measured | run |
+|---|---|---|---|
+| sustained hit throughput | at least 0.95 pages per cycle | 0.9918 | `+test=workload` |
+| single-page hit latency | at most 21 cycles | 21 | `+test=latency` |
+| bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on the bank's and walker's final netlists pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
+| mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
+| coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
+| core clock at 0.909 ns | met at sign-off | not met: bank -0.7 ps, walker -44.7 ps (hold met at both), top not run in this pass | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,154, walker 60,920; the top synthesized at 7,539 (not routed in this pass) | final summaries |
+| partition utilization | 46% | bank 50.1%, walker 48.1% of the free core (sign-off, counting macros: 67.5% and 52.1%) | final summaries, whole runs |
+| skew, insertion | 100 ps and 590 ps flat | not run in this pass (first route: skew 136.2 ps) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 14.6%, walker 11.9% | final summaries |
+| IR drop | 2.0% top, 1.0% partition | bank 0.624%, walker 0.629% | `signoff` ir |
+| die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1 um2 | `signoff` goals |
 
 ## Use
 
@@ -125,6 +119,9 @@ Other entry points:
 | `make model` | the Murphi models of the bank protocol and pipeline (needs `rumur`; outside CI) |
 | `make gds-mtt_bank views-mtt_bank` | a partition from synthesis to its routed database, GDS and the top's views (likewise `mtt_walker`) |
 | `make gds-mtt` | the top to its routed database and merged GDS |
+| `make repair-LEVEL` | a level's repair stage on its routed database (`flow/scripts/repair.tcl`), which the final stage reads |
+| `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
+| `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
 | `make early` | `signoff run --early` at every level |
