@@ -10,7 +10,7 @@ set top $::env(DESIGN_NAME)
 select -set reset_registers $top/w:*_rst_n_q %ci1:+\[Q\] $top/t:\$dff %i
 simplemap @reset_registers
 select -set reset_registers $top/w:*_rst_n_q %ci1:+\[Q\] $top/t:\$_DFF_P_ %i
-select -assert-count 5 @reset_registers
+select -assert-count 8 @reset_registers
 setattr -set keep 1 @reset_registers
 
 # COARSE

@@ -51,6 +51,9 @@ module mtt
   logic                              walker_rst_n_q;
   logic [3:0]                        bank_rst_n_q;
   logic                              core_reset_q;
+  logic [1:0]                        side_rst_n_q;
+  logic                              axi_core_rst_n_q;
+  logic [1:0]                        side_reset;
   logic                              axi_reset_q;
   logic                              ring_reset_q;
   logic [1:0]                        side_enable;
@@ -162,9 +165,14 @@ module mtt
 
   // RESET REGISTERS
   // One register per partition reset pin so that each drives a short net into its own partition.
+  // The core reset has its own copies for each side's crossbar logic and for the AXI port:
+  // one register for all of them ran 600 ps of wire to the AXI port's clock gates in the
+  // closure pass's top route (setup -134 ps at global route).
   always_ff @(posedge clk) begin
     walker_rst_n_q <= core_rst_sync_n;
     bank_rst_n_q <= {4{core_rst_sync_n}};
+    side_rst_n_q <= {2{core_rst_sync_n}};
+    axi_core_rst_n_q <= core_rst_sync_n;
     core_reset_q <= !core_rst_sync_n;
     axi_reset_q <= !m_axi_aresetn;
   end
@@ -176,7 +184,8 @@ module mtt
   // COARSE CLOCK GATES
   // The enables include reset so that gated flops see clock edges while in reset.
   for (genvar side = 0; side < 2; side++) begin : g_side_gate
-    assign side_enable[side] = core_reset_q
+    assign side_reset[side] = !side_rst_n_q[side];
+    assign side_enable[side] = side_reset[side]
                             || guest_valid[side]
                             || host_valid[side]
                             || guest_held_q[side]
@@ -212,8 +221,8 @@ module mtt
   // that its bank does not take at once waits here, and the walker waits while the register
   // is full. A lookup taken at once passes straight through, so the hit latency is unchanged.
   for (genvar side = 0; side < 2; side++) begin : g_lookup_hold
-    assign guest_ready[side] = !guest_held_q[side] && !core_reset_q;
-    assign host_ready[side] = !host_held_q[side] && !core_reset_q;
+    assign guest_ready[side] = !guest_held_q[side] && side_rst_n_q[side];
+    assign host_ready[side] = !host_held_q[side] && side_rst_n_q[side];
 
     assign guest_source_valid[side] = guest_held_q[side] || (guest_valid[side] && guest_ready[side]);
     assign guest_source_addr[side] = guest_held_q[side] ? guest_held_addr_q[side] : guest_addr[side];
@@ -228,7 +237,7 @@ module mtt
                               || (host_grant[side + 2] && lk_ready[side + 2]);
 
     always_ff @(posedge side_clk[side]) begin
-      if (core_reset_q) begin
+      if (side_reset[side]) begin
         guest_held_q[side] <= 1'b0;
         host_held_q[side] <= 1'b0;
       end else begin
@@ -262,7 +271,7 @@ module mtt
 
   mtt_req_arbiter u_req_arbiter0 (
     .clk         (side_clk[0]),
-    .rst         (core_reset_q),
+    .rst         (side_reset[0]),
     .guest_valid (guest_request[0]),
     .guest_addr  (guest_source_addr[0]),
     .guest_tag   (guest_source_tag[0]),
@@ -280,7 +289,7 @@ module mtt
 
   mtt_req_arbiter u_req_arbiter1 (
     .clk         (side_clk[1]),
-    .rst         (core_reset_q),
+    .rst         (side_reset[1]),
     .guest_valid (guest_request[1]),
     .guest_addr  (guest_source_addr[1]),
     .guest_tag   (guest_source_tag[1]),
@@ -298,7 +307,7 @@ module mtt
 
   mtt_req_arbiter u_req_arbiter2 (
     .clk         (side_clk[0]),
-    .rst         (core_reset_q),
+    .rst         (side_reset[0]),
     .guest_valid (guest_request[2]),
     .guest_addr  (guest_source_addr[0]),
     .guest_tag   (guest_source_tag[0]),
@@ -316,7 +325,7 @@ module mtt
 
   mtt_req_arbiter u_req_arbiter3 (
     .clk         (side_clk[1]),
-    .rst         (core_reset_q),
+    .rst         (side_reset[1]),
     .guest_valid (guest_request[3]),
     .guest_addr  (guest_source_addr[1]),
     .guest_tag   (guest_source_tag[1]),
@@ -338,7 +347,7 @@ module mtt
 
   mtt_rsp_arbiter u_rsp_arbiter_guest_west (
     .clk        (side_clk[0]),
-    .rst        (core_reset_q),
+    .rst        (side_reset[0]),
     .bank_valid ({rsp_valid[2] && !rsp_kind[2], rsp_valid[0] && !rsp_kind[0]}),
     .bank_ready ({guest_rsp_bank_ready[2], guest_rsp_bank_ready[0]}),
     .bank_tag   ({rsp_tag[2], rsp_tag[0]}),
@@ -355,7 +364,7 @@ module mtt
 
   mtt_rsp_arbiter u_rsp_arbiter_host_west (
     .clk        (side_clk[0]),
-    .rst        (core_reset_q),
+    .rst        (side_reset[0]),
     .bank_valid ({rsp_valid[2] && rsp_kind[2], rsp_valid[0] && rsp_kind[0]}),
     .bank_ready ({host_rsp_bank_ready[2], host_rsp_bank_ready[0]}),
     .bank_tag   ({rsp_tag[2], rsp_tag[0]}),
@@ -372,7 +381,7 @@ module mtt
 
   mtt_rsp_arbiter u_rsp_arbiter_guest_east (
     .clk        (side_clk[1]),
-    .rst        (core_reset_q),
+    .rst        (side_reset[1]),
     .bank_valid ({rsp_valid[3] && !rsp_kind[3], rsp_valid[1] && !rsp_kind[1]}),
     .bank_ready ({guest_rsp_bank_ready[3], guest_rsp_bank_ready[1]}),
     .bank_tag   ({rsp_tag[3], rsp_tag[1]}),
@@ -389,7 +398,7 @@ module mtt
 
   mtt_rsp_arbiter u_rsp_arbiter_host_east (
     .clk        (side_clk[1]),
-    .rst        (core_reset_q),
+    .rst        (side_reset[1]),
     .bank_valid ({rsp_valid[3] && rsp_kind[3], rsp_valid[1] && rsp_kind[1]}),
     .bank_ready ({host_rsp_bank_ready[3], host_rsp_bank_ready[1]}),
     .bank_tag   ({rsp_tag[3], rsp_tag[1]}),
@@ -411,7 +420,7 @@ module mtt
     .clk           (axi_clk),
     .free_clk      (clk),
     .rst           (axi_reset_q),
-    .core_reset    (core_reset_q),
+    .core_reset    (!axi_core_rst_n_q),
     .clock_enable  (axi_enable),
     .miss_valid    (miss_valid),
     .miss_ready    (miss_ready),
