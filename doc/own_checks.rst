@@ -188,9 +188,12 @@ workload log to its busy window, and the check fails at 100%.
 Results
 =======
 
-The figures below are from the routed levels of the README's status (bank fourth route,
+The figures below are from the routed levels of the first full pass (bank fourth route,
 walker second route, top first route), each check run once on them with ``make
-check-NAME``.
+check-NAME``. In the closure pass the bank and walker were rebuilt and the top's second
+route did not finish, so only the partition-level checks were run again: ``scan_shift``,
+``four_state`` (RTL and routed netlists) and ``slvt_share`` pass on the new bank and walker
+(SLVT 14.6% and 11.9%); the rest wait for a routed top (runs: Closure pass).
 
 .. list-table::
    :header-rows: 1

@@ -439,7 +439,10 @@ Resets
 Each is synchronized by two flops in its own domain. The top registers the
 synchronized core reset once per partition, and each partition registers it
 once more and uses that register as its synchronous reset. Every partition
-therefore leaves reset in the same cycle. ``m_axi_aresetn`` is the memory
+therefore leaves reset in the same cycle. The top's own logic takes the core
+reset from registers of the same stage, one for each side's crossbar and one for
+the AXI port, each placed near its loads, so all of it leaves reset in that cycle
+too. ``m_axi_aresetn`` is the memory
 fabric's reset. It is synchronous to ``clk``, is registered once in the AXI port
 and resets only the port's handshake and outstanding-read state. It is asserted
 only together with ``rst_n``.
@@ -1010,8 +1013,10 @@ Concurrent cases.
   ``m_axi_aresetn``, not ``rst_n``, so a core reset never drops ``ARVALID``
   before ``ARREADY``. After a core reset the port discards beats of earlier reads
   and never reuses an ID that still has one outstanding.
-- Each port is gated by the registered reset of the logic behind it, and each
-  coarse clock enable includes reset.
+- Every output valid is low in the first cycle of a reset and throughout it. The
+  walker's valids and acknowledges are registers cleared together with its reset
+  register, so no reset logic sits between a register and the port. Each coarse
+  clock enable includes reset.
 - The ring master keeps one access outstanding on the whole ring. A request
   for this station that arrives while the station holds an access gets status
   2 (busy), and otherwise one that arrives while the core is in reset gets

@@ -68,7 +68,7 @@ Open, in order (each in `signoff/pending` with its figure):
   output pins) and its last pass ran 25 minutes without output, so it was stopped. Its global
   route showed setup -134.1 ps from the single core reset register through 600 ps of wire to
   the AXI port's clock gates. The core reset now has a copy for each side and for the AXI port
-  (commit after the figures), not yet routed. So the top has no whole run, flat timing, IR
+  (commit 272dab3, after the figures), not yet routed. So the top has no whole run, flat timing, IR
   split or idle power of this pass, and the four-state run of a routed top is still to come.
 - Inputs that enable a leaf clock gate: the gate is clocked 72 to 78 ps ahead of the port
   budget's reference register and needs about 50 ps of setup, so such an input has about
@@ -80,8 +80,9 @@ Open, in order (each in `signoff/pending` with its figure):
 - The bank's worst static drop stays at a row end beside the host tag SRAM's keep-out; it
   passes the new 1.0% share (0.624%), and its drop map was not read.
 - ECO 1 and ECO 2 are written as patches with a passing bench on the ECO revision, but the
-  ECO stage on the routed databases, the ECO sign-off configurations and the hand-off target
-  are not done.
+  ECO stage on the routed databases and the ECO sign-off configurations are not done. The
+  hand-off target (`make handoff`) collected the partitions' views; its top part and the ECO
+  revision have not run.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -121,6 +122,7 @@ Other entry points:
 | `make gds-mtt` | the top to its routed database and merged GDS |
 | `make repair-LEVEL` | a level's repair stage on its routed database (`flow/scripts/repair.tcl`), which the final stage reads |
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
+| `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the top part has not run yet |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
