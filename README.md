@@ -108,7 +108,7 @@ The test command, which CI runs (`.ci/run`), is
 It checks the design files' lists, runs the reference model's tests, runs `signoff` on the
 sources (lock, design, the twelve bench runs, mutants and coverage), takes the bank from
 synthesis through global placement with its floorplan and scan checks, and runs
-`signoff run --early` at every level. In a clean clone of commit 346db92 with an empty `HOME`
+`signoff run --early` at every level. In a clean clone of commit 272dab3 with an empty `HOME`
 it passed all six steps.
 
 Other entry points:
