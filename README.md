@@ -33,6 +33,8 @@ and the walker's repair stopped after its first round, whose database was filled
 its final stage by hand). Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
 with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that touches
 them is an estimate) and 30 ps setup uncertainty.
+Excerpts of the bank's and walker's whole runs are in `runs/excerpts` (`make excerpts`; the
+top's there are of its first route), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
