@@ -24,7 +24,10 @@ proc read_extracted {database} {
   read_spef -corner fast $results/7_3_repair.spef
 }
 
+# The timer's worst slack goes stale over many incremental cell swaps (it read -1128 ps on
+# the walker where its paths read -52.5 ps), so every delay is computed again first.
 proc timing_figures {} {
+  sta::delays_invalid
   list [corner_slack slow max] [corner_slack fast max] [corner_slack slow min] \
     [corner_slack fast min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
@@ -76,6 +79,47 @@ set before [timing_figures]
 set original [cell_masters]
 puts "repair: before [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, cap %d} {*}$before]"
 
+# A state of the design is kept when its routing is clean and it makes no miss worse. Its
+# figures and path reports are then those of the stage.
+proc keep_round {round figures violations} {
+  global kept original swapped rerouted reports
+  lassign $figures slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
+  lassign [dict get $kept figures] kept_slow_setup kept_fast_setup kept_slow_hold kept_fast_hold \
+    kept_slew_pins kept_cap_pins
+  set setup_miss [expr {min($slow_setup, $fast_setup, 0)}]
+  set hold_miss [expr {min($slow_hold, $fast_hold, 0)}]
+  set kept_setup_miss [expr {min($kept_slow_setup, $kept_fast_setup, 0)}]
+  set kept_hold_miss [expr {min($kept_slow_hold, $kept_fast_hold, 0)}]
+  if {$violations > 0 || $setup_miss < $kept_setup_miss - 1 || $hold_miss < $kept_hold_miss - 1 ||
+      $slew_pins > $kept_slew_pins || $cap_pins > $kept_cap_pins} {
+    puts "repair: round $round not kept,\
+      [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, cap %d} {*}$figures],\
+      $violations router violations"
+    return 0
+  }
+  puts "repair: round $round kept"
+  set added 0
+  set resized 0
+  set now [cell_masters]
+  dict for {name cell} $now {
+    if {![dict exists $original $name]} {
+      incr added
+    } elseif {[lindex [dict get $original $name] 0] ne [lindex $cell 0]} {
+      incr resized
+    }
+  }
+  lassign [vt_counts] logic_cells slvt_cells
+  set kept [dict create round $round figures $figures added $added resized $resized \
+    removed [expr {[dict size $original] + $added - [dict size $now]}] swapped $swapped \
+    rerouted $rerouted slvt [expr {100.0 * $slvt_cells / $logic_cells}]]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/7_3_repair_setup_paths.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/7_3_repair_hold_paths.txt
+  report_check_types -max_slew -max_capacitance -violators > $reports/7_3_repair_electrical.txt
+  return 1
+}
+
 # SETTINGS
 # Repairs aim past zero, since the wires of the changed nets are estimated from their
 # placement until they are routed. Each round routes its changes and reads their extracted
@@ -115,7 +159,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lassign [dict get $kept figures] slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
   if {min($slow_setup, $fast_setup) >= 0 && min($slow_hold, $fast_hold) >= 0 &&
       $slew_pins == 0 && $cap_pins == 0} break
-  remove_fillers
 
   # THRESHOLD VOLTAGE
   # A cell of the SLVT family has the same outline and pins as its LVT and RVT twins, so
@@ -159,6 +202,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   incr swapped $round_swaps
   puts "repair: round $round, $round_swaps cells to SLVT ($undone undone for hold),\
     SLVT share [format %.1f [expr {100.0 * $slvt_cells / $logic_cells}]]%"
+
+  # The swaps alone change no wire, so their timing is exact and they are kept on their own
+  # first, in case the rest of the round is not.
+  if {$round_swaps && [keep_round "$round (threshold voltage)" [timing_figures] 0]} {
+    save_stage 7_3_repair
+  }
+  remove_fillers
   set routed [cell_masters]
   set connections [dict create]
   foreach net [$block getNets] {
@@ -183,13 +233,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   est::set_parasitics_src placement
   repair_design -slew_margin 15 -cap_margin 10
-  # From the second round on, the nets that the first round routed carry global routes, and
-  # rebuffering them stopped the walker's second round (RSZ-0074, a route found to one pin of
-  # two), so later rounds only size and swap.
-  set later [expr {$round > 1 ? "-skip_buffering -skip_gate_cloning" : ""}]
+
+  # repair_timing switches to estimates from global routes when every net has wires, as in
+  # a round where the design repair inserted nothing, and its rebuffering then stops on
+  # RSZ-0074. The check answers that the design is not routed while the repairs run.
+  rename design_is_routed routed_check
+  proc design_is_routed {args} {
+    return 0
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
-    -skip_vt_swap -skip_crit_vt_swap {*}$later
+    -skip_vt_swap -skip_crit_vt_swap
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_buffer_percent 10
+  rename design_is_routed ""
+  rename routed_check design_is_routed
 
   # Hold repair can stop with endpoints still short (RSZ-0064). Each gets delay cells in
   # front of its pin while its setup slack allows.
@@ -304,38 +360,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     $violations router violations"
 
   # KEEP
-  lassign $figures slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
-  lassign [dict get $kept figures] kept_slow_setup kept_fast_setup kept_slow_hold kept_fast_hold \
-    kept_slew_pins kept_cap_pins
-  set setup_miss [expr {min($slow_setup, $fast_setup, 0)}]
-  set hold_miss [expr {min($slow_hold, $fast_hold, 0)}]
-  set kept_setup_miss [expr {min($kept_slow_setup, $kept_fast_setup, 0)}]
-  set kept_hold_miss [expr {min($kept_slow_hold, $kept_fast_hold, 0)}]
-  if {$violations > 0 || $setup_miss < $kept_setup_miss - 1 || $hold_miss < $kept_hold_miss - 1 ||
-      $slew_pins > $kept_slew_pins || $cap_pins > $kept_cap_pins} {
-    puts "repair: round $round is not kept"
-    break
-  }
+  if {![keep_round $round $figures $violations]} break
   file copy -force $results/7_3_repair_round.odb $results/7_3_repair.odb
-  set added 0
-  set resized 0
-  set now [cell_masters]
-  dict for {name cell} $now {
-    if {![dict exists $original $name]} {
-      incr added
-    } elseif {[lindex [dict get $original $name] 0] ne [lindex $cell 0]} {
-      incr resized
-    }
-  }
-  lassign [vt_counts] logic_cells slvt_cells
-  set kept [dict create round $round figures $figures added $added resized $resized \
-    removed [expr {[dict size $original] + $added - [dict size $now]}] swapped $swapped \
-    rerouted $rerouted slvt [expr {100.0 * $slvt_cells / $logic_cells}]]
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/7_3_repair_setup_paths.txt
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/7_3_repair_hold_paths.txt
-  report_check_types -max_slew -max_capacitance -violators > $reports/7_3_repair_electrical.txt
 }
 file delete $results/7_3_repair_round.odb
 if {[dict get $kept round] == 0} {

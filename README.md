@@ -75,8 +75,12 @@ Open, in order (each in `signoff/pending` with its figure):
 - Inputs that enable a leaf clock gate: the gate is clocked 72 to 78 ps ahead of the port
   budget's reference register and needs about 50 ps of setup, so such an input has about
   120 ps less than one that feeds a flop (bank `fill_id` -0.7 ps, walker `wr_valid` -44.7 ps).
-- The repair stage's later rounds (size and swap only) have not been run on the walker; its
-  second round stopped in rebuffering (RSZ-0074).
+- The repair stage's last version (commit after the figures) keeps a round only when its
+  route is clean and no miss grows, and cures the walker's second-round stop (RSZ-0074) at its
+  cause, by keeping the resizer on placement estimates while it repairs. It was tried only on
+  copies of the first pass's databases: bank -33.5 -> +6.6 ps; on the walker only the SLVT
+  swaps were kept (-63.2 -> -52.5 ps), since its full round left 199 router violations, 49 of
+  them at the west edge. It has not run on this pass's databases.
 - The walker's setup repair at global route is too slow to finish (25 minutes without a
   pass at 0 overflow), so the walker is repaired after routing only.
 - The bank's worst static drop stays at a row end beside the host tag SRAM's keep-out; it
