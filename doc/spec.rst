@@ -854,6 +854,17 @@ raise the coarse enable one cycle before work reaches the gated logic. Synthesis
 adds leaf gates on every register group with an enable. Every clock gate takes
 ``scan_en`` on its test enable.
 
+A leaf gate is clocked about 75 ps ahead of the registers that it feeds and
+needs about 50 ps of setup on its enable, so an input that reaches a leaf gate's
+enable has about 120 ps less than one that reaches a register's data pin. Where
+an input port decides a register group's enable, the rest of the enable is
+kept in a register of its own and the input meets one gate before the leaf
+gates: the walker's input buffer loads on ``wr_valid`` and a per-entry load
+flag, the bank's fill register loads on every ``fill_valid`` (the bank's ID
+compare only sets ``fill_q_valid``), and a walker output queue's port register
+loads whenever its head is free. The closure pass's reports gave the reason
+(runs: Closure pass, second pass).
+
 Leaf gating alone does not meet the idle target, because the tree above the
 leaf gates and their clock pins keep switching. Idle power is measured with all
 coarse gates closed.

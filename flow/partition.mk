@@ -236,7 +236,8 @@ gds-$(1): $$(PARTITION_$(1))/6_final.gds
 # VIEWS
 # The top's abstract and timing views of the level, from VIEW_SOURCE. Each is written in an
 # OpenROAD session of its own, the timing views one corner at a time.
-$$(PARTITION_$(1))/$(1).lef: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $(PARTITION_SCRIPTS)/views.tcl
+$$(PARTITION_$(1))/$(1).lef: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $(PARTITION_SCRIPTS)/views.tcl \
+    $(PARTITION_SCRIPTS)/abstract_pins.py
 	$$(call partition_timed,$(1),views_lef,$$(call partition_views,$(1),lef,WC))
 
 $$(PARTITION_$(1))/$(1)_slow.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \

@@ -23,6 +23,9 @@ proc read_physical_libraries {} {
 # pins. Signal pins on M6 keep clear of them (floorplan.tcl).
 set ::grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
+# The top's own M5 straps, which its north and south pins keep clear of.
+set ::top_grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
 # Fanout limit of the flow's design repair only. A select net of 124 loads on
 # one buffer in the bank's MSHR came out of routing at 0.406 ns of slew.
 set ::flow_max_fanout 32

@@ -320,9 +320,25 @@ foreach name [port_names {ring_* rst_n scan_*}] {
 }
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$spine_x0 + $end_span}] \
   [expr {$spine_x1 - $end_span}]] -pin_names $middle
+
+# The top's M5 straps reach the north and south edges in the spine, so the pins there keep
+# 0.4 um clear of each strap pair. Pins beside and under them left access vias that the
+# detailed router could not space from the straps (V4 cut spacing and M5 shorts at the
+# ring_out_data pins, second top route).
+set core [$block getCoreArea]
+set margin 0.4
+set pair [expr {2 * [dict get $::top_grid_m5 width] + [dict get $::top_grid_m5 spacing]}]
+set strap_excludes {}
+for {set x [expr {double([$core xMin]) / $dbu + [dict get $::top_grid_m5 offset]}]} \
+    {$x < double([$core xMax]) / $dbu} {set x [expr {$x + [dict get $::top_grid_m5 pitch]}]} {
+  foreach edge {top bottom} {
+    lappend strap_excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {$x - $margin}] \
+      [expr {$x + $pair + $margin}]]
+  }
+}
 place_pins -hor_layers $::env(PIN_LAYERS_VERTICAL_EDGE) \
   -ver_layers $::env(PIN_LAYERS_HORIZONTAL_EDGE) \
-  -min_distance 1 -min_distance_in_tracks -corner_avoidance 1
+  -min_distance 1 -min_distance_in_tracks -corner_avoidance 1 {*}$strap_excludes
 
 # Every pin keeps to its edge and span.
 set faults 0

@@ -15,7 +15,9 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name top
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width [dict get $::top_grid_m5 width] \
+  -spacing [dict get $::top_grid_m5 spacing] -pitch [dict get $::top_grid_m5 pitch] \
+  -offset [dict get $::top_grid_m5 offset]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 12.5 -offset 3.0

@@ -113,6 +113,10 @@ if {$view eq "lef"} {
   puts -nonewline $file "[string range $text 0 $at][join $lines \n][string range $text $at end]"
   close $file
   puts "views: [llength $cuts] V5 cuts obstructed, grown by [expr {double($bloat) / $dbu}] um"
+
+  # PIN STUBS
+  puts [exec python3 [file dirname [info script]]/abstract_pins.py $results/$design.lef \
+    --layers M5 M6]
   puts "views: $results/$design.lef from $source"
   exit
 }

@@ -75,8 +75,13 @@ module mtt_bank
     end
   end
 
+  // The fill register loads on every fill on the bus, whichever bank it is for:
+  // fill_q_valid marks the ones for this bank, and the MSHR reads the register only
+  // then. The ID compare stays off the register's clock gate enable, where it left
+  // the bank's slowest input path (fill_id to a leaf clock gate, which is clocked
+  // ahead of the port budget's reference register and needs its own setup).
   always_ff @(posedge clk) begin
-    if (fill_mine) begin
+    if (fill_valid) begin
       fill_q_slot <= fill_id[2:0];
       fill_q_error <= fill_error;
       fill_q_data <= fill_data;

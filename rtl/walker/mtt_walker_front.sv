@@ -66,11 +66,19 @@ module mtt_walker_front
   logic              in_push;
   logic              in_pop;
   logic              wr_ready_q;
+  logic [1:0]        in_load_q;   // a request taken now goes into this entry
+  logic              in_write_ptr_next;
   logic [1:0]        in_count;
   logic [1:0]        in_count_next;
 
+  // in_load_q[i] is wr_ready with the write pointer at entry i, kept in a
+  // register of its own, so that wr_valid meets a single AND before the
+  // entries' clock gate enables. Through the shared pointer and ready logic it
+  // took six cells and missed setup at the gates, which are clocked ahead of
+  // the port budget's reference register and need their own setup.
   assign wr_ready = wr_ready_q & ~reset;
-  assign in_push = wr_valid & wr_ready;
+  assign in_push = wr_valid & (|in_load_q);
+  assign in_write_ptr_next = in_push ? ~in_write_ptr : in_write_ptr;
   assign in_count = {1'b0, in_valid[0]} + {1'b0, in_valid[1]};
   assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
 
@@ -80,22 +88,31 @@ module mtt_walker_front
       in_write_ptr <= 1'b0;
       in_read_ptr <= 1'b0;
       wr_ready_q <= 1'b0;
+      in_load_q <= 2'b00;
     end else begin
-      if (in_push) begin
-        in_valid[in_write_ptr] <= 1'b1;
-        in_write_ptr <= ~in_write_ptr;
+      for (int unsigned i = 0; i < 2; i++) begin
+        if (wr_valid && in_load_q[i]) begin
+          in_valid[i] <= 1'b1;
+        end
       end
+      in_write_ptr <= in_write_ptr_next;
       if (in_pop) begin
         in_valid[in_read_ptr] <= 1'b0;
         in_read_ptr <= ~in_read_ptr;
       end
       wr_ready_q <= ~wr_block & (in_count_next != 2'd2);
+      for (int unsigned i = 0; i < 2; i++) begin
+        in_load_q[i] <= ~reset_next & ~wr_block & (in_count_next != 2'd2)
+                        & (in_write_ptr_next == 1'(i));
+      end
     end
   end
 
   always_ff @(posedge clk_free) begin
-    if (in_push) begin
-      in_entry[in_write_ptr] <= {wr_data[119:112], wr_data[109:0]};
+    for (int unsigned i = 0; i < 2; i++) begin
+      if (wr_valid && in_load_q[i]) begin
+        in_entry[i] <= {wr_data[119:112], wr_data[109:0]};
+      end
     end
   end
 

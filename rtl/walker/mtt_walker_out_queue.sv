@@ -50,13 +50,13 @@ module mtt_walker_out_queue #(
     end
   end
 
+  // The port register loads whenever the head is free, and out_data is read
+  // only with out_valid. Loading only with a new entry put that term after
+  // out_ready on the register's clock gate enable, which is clocked ahead of
+  // the port budget's reference register and needs its own setup.
   always_ff @(posedge clk) begin
     if (head_free) begin
-      if (next_valid) begin
-        out_data <= next_data;
-      end else if (push) begin
-        out_data <= push_data;
-      end
+      out_data <= next_valid ? next_data : push_data;
     end
     if (push && !head_free) begin
       next_data <= push_data;
