@@ -79,7 +79,8 @@ set before [timing_figures]
 set original [cell_masters]
 puts "repair: before [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, cap %d} {*}$before]"
 
-# A state of the design is kept when its routing is clean and it makes no miss worse. Its
+# A state of the design is kept when its routing is clean, the sum of its setup and hold
+# misses is no worse and neither grows by more than 5 ps. Its
 # figures and path reports are then those of the stage.
 proc keep_round {round figures violations} {
   global kept original swapped rerouted reports
@@ -90,7 +91,12 @@ proc keep_round {round figures violations} {
   set hold_miss [expr {min($slow_hold, $fast_hold, 0)}]
   set kept_setup_miss [expr {min($kept_slow_setup, $kept_fast_setup, 0)}]
   set kept_hold_miss [expr {min($kept_slow_hold, $kept_fast_hold, 0)}]
-  if {$violations > 0 || $setup_miss < $kept_setup_miss - 1 || $hold_miss < $kept_hold_miss - 1 ||
+  # Setup and hold misses are weighed together: on the rebuilt walker the first full round
+  # gave up 2.3 ps of setup for 22.7 ps of hold and was thrown away on the setup alone.
+  set total_miss [expr {$setup_miss + $hold_miss}]
+  set kept_total_miss [expr {$kept_setup_miss + $kept_hold_miss}]
+  if {$violations > 0 || $total_miss < $kept_total_miss - 1 ||
+      $setup_miss < $kept_setup_miss - 5 || $hold_miss < $kept_hold_miss - 5 ||
       $slew_pins > $kept_slew_pins || $cap_pins > $kept_cap_pins} {
     puts "repair: round $round not kept,\
       [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, cap %d} {*}$figures],\
