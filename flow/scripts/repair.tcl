@@ -237,6 +237,34 @@ for {set round 1} {$round <= $rounds} {incr round} {
   dict for {name master} $partition_masters {
     $master setType BLOCK
   }
+
+  # SLEW ON ROUTED WIRES
+  # The design repair below sees the placement estimate, which can keep a net under the
+  # slew limit that its routed wires put over it (on the bank, the scan enable's fanout
+  # buffers behind one BUFx2 at 0.346 ns). Buffers that drive such a net are sized up
+  # here, while the extracted parasitics are still loaded.
+  set slew_report $reports/7_3_repair_round_slew.txt
+  report_check_types -max_slew -violators > $slew_report
+  set upsized [dict create]
+  set report_file [open $slew_report]
+  foreach line [split [read $report_file] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin_name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(R|L|SL)$} [[$driver getMaster] getName] -> size vt] &&
+          $size < 12 && ![dict exists $upsized [$driver getName]]} {
+        replace_cell [$driver getName] BUFx12f_ASAP7_75t_$vt
+        dict set upsized [$driver getName] 1
+      }
+    }
+  }
+  close $report_file
+  puts "repair: round $round, [dict size $upsized] buffers sized up on routed slew"
   est::set_parasitics_src placement
   repair_design -slew_margin 15 -cap_margin 10
 
