@@ -20,6 +20,7 @@ include $(ROOT)/flow/partition.mk
 include $(ROOT)/flow/top.mk
 include $(wildcard $(ROOT)/flow/checks/*.mk)
 include $(ROOT)/eco/eco.mk
+include $(ROOT)/eco/eco_stage.mk
 include $(ROOT)/flow/handoff.mk
 
 # LINT

@@ -1,0 +1,654 @@
+# The top times its partitions through their views, which only its corner script reads.
+set flow_scripts [file normalize [file dirname [info script]]/../flow/scripts]
+if {[info exists ::env(PARTITION_SLOW_LIBS)]} {
+  source $flow_scripts/top_corners.tcl
+} else {
+  source $flow_scripts/corners.tcl
+}
+set start [clock seconds]
+
+read_physical_libraries
+set ::clock_tree_built 1
+read_db $::env(ECO_BASE)
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $results/eco
+
+proc is_register {master} {
+  regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]
+}
+
+proc signal_iterms {inst} {
+  lmap iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set iterm
+  }
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+# BASE NETLIST
+# Every cell with its place and signal nets, the ports, and the outputs of the macros and
+# partitions, for the patch writer.
+set handle [open $results/eco/base_cells.txt w]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  puts $handle "port [$bterm getName] [string tolower [$bterm getIoType]]\
+    [expr {$net eq "NULL" ? "" : [$net getName]}]"
+}
+set macro_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock]} {
+    dict set macro_masters [$master getName] $master
+  }
+  puts $handle "cell [$inst getName] [$master getName] [join [centre_of $inst]]"
+  foreach iterm [signal_iterms $inst] {
+    puts $handle "pin [[$iterm getMTerm] getName] [[$iterm getNet] getName]"
+  }
+}
+dict for {name master} $macro_masters {
+  set outputs [lmap mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "OUTPUT"} continue
+    $mterm getName
+  }]
+  puts $handle "output $name [join $outputs]"
+}
+close $handle
+
+# PATCH
+# eco/eco_patch.py matches the patched netlist's nets to the database's by function and
+# writes the cells to copy and the pins to reconnect.
+exec python3 [file dirname [info script]]/eco_patch.py --database $results/eco/base_cells.txt \
+  --patched $::env(ECO_NETLIST) --top $design --liberty {*}$::env(WC_NLDM_LIB_FILES) \
+  --edits $results/eco/edits.tcl --report $reports/eco_patch.json >@ stdout 2>@ stderr
+
+# SCAN CHAINS OF THE BASE
+# Each chain is followed from its scan_in port through the SI pins, across any buffers on
+# the way, to the flop of each chain position.
+proc serial_next {net} {
+  set pending [list $net]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc trace_chains {} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {$net ne "NULL" && [llength $flops] < 100000} {
+      set next [serial_next $net]
+      if {[llength $next] != 1} break
+      set flop [lindex $next 0]
+      lappend flops [$flop getName]
+      set net [[$flop findITerm QN] getNet]
+    }
+    dict set chains $chain $flops
+  }
+  return $chains
+}
+
+set chain_of [dict create]
+set base_chains [trace_chains]
+dict for {chain flops} $base_chains {
+  foreach name $flops {
+    dict set chain_of $name $chain
+  }
+}
+puts "eco: [dict size $chain_of] flops on [dict size $base_chains] scan chains"
+
+# ROUTED STATE
+remove_fillers
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [net_terms $net]
+  }
+}
+set routing_layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M3-$::env(MAX_ROUTING_LAYER)]
+set_routing_layers {*}$routing_layers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# The global router merges a block's obstructions into their bounding box, so the top's
+# partitions take the class CORE while it builds its grid (flow/scripts/top_global_route.tcl).
+set partition_masters [dict filter $macro_masters script {name master} {
+  expr {![string match fakeram* $name]}
+}]
+dict for {name master} $partition_masters {
+  $master setType CORE
+}
+global_route -start_incremental -allow_congestion
+dict for {name master} $partition_masters {
+  $master setType BLOCK
+}
+
+# EDITS
+set new_cells {}
+set released {}
+set clock_joins {}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 801 "eco: no net $name"
+  }
+  return $net
+}
+
+proc eco_net {name} {
+  if {[odb::dbNet_create [ord::get_db_block] $name] eq "NULL"} {
+    utl::error FLW 802 "eco: net $name exists"
+  }
+}
+
+proc eco_cell {name master_name connections} {
+  global new_cells
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 803 "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 804 "eco: cell $name exists"
+  }
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect [find_net $net]
+  }
+  lappend new_cells $inst
+}
+
+proc eco_connect {name pin net} {
+  global released
+  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend released [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect [find_net $net]
+}
+
+proc eco_port {name net} {
+  global released
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {[$bterm getNet] ne "NULL"} {
+    lappend released [$bterm getNet]
+    $bterm disconnect
+  }
+  $bterm connect [find_net $net]
+}
+
+proc eco_clock {name pin leaves} {
+  global clock_joins
+  lappend clock_joins [list $name $pin $leaves]
+}
+
+source $results/eco/edits.tcl
+
+# SWEEP
+# Logic of the base that drove only the reconnected pins is removed, back to the registers,
+# macros and logic that still have loads.
+proc has_loads {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swept 0
+set pending $released
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[$net isSpecial] || [has_loads $net]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock] || [is_register [$driver getMaster]]} continue
+  set busy 0
+  foreach iterm [signal_iterms $driver] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne $net && [has_loads [$iterm getNet]]} {
+      set busy 1
+    }
+  }
+  if {$busy} continue
+  foreach iterm [signal_iterms $driver] {
+    if {[$iterm isInputSignal]} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr swept
+}
+puts "eco: [llength $new_cells] cells added, $swept cells of the base swept"
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells and ports it connects to, and the new cells
+# are then moved to the mean of their neighbours until they settle. Nets of more than 24
+# pins (scan enable, ties and clocks) do not pull.
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set fixed_points [dict create]
+set new_neighbours [dict create]
+foreach inst $new_cells {
+  set points {}
+  set neighbours {}
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 24} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[dict exists $new_names [$other_inst getName]]} {
+        lappend neighbours $other_inst
+      } else {
+        lappend points [centre_of $other_inst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  dict set fixed_points [$inst getName] $points
+  dict set new_neighbours [$inst getName] $neighbours
+}
+set all_points [concat {*}[dict values $fixed_points]]
+if {![llength $all_points]} {
+  set core [$block getCoreArea]
+  set all_points [list [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]]
+}
+proc mean_of {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+set position [dict create]
+foreach inst $new_cells {
+  set points [dict get $fixed_points [$inst getName]]
+  dict set position [$inst getName] [mean_of [expr {[llength $points] ? $points : $all_points}]]
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  foreach inst $new_cells {
+    set name [$inst getName]
+    set points [dict get $fixed_points $name]
+    foreach other [dict get $new_neighbours $name] {
+      lappend points [dict get $position [$other getName]]
+    }
+    if {[llength $points]} {
+      dict set position $name [mean_of $points]
+    }
+  }
+}
+set core [$block getCoreArea]
+foreach inst $new_cells {
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight] / 2))}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCKS
+# A new register or clock gate joins the leaf net of its clock whose nearest register is
+# closest, so that the tree gets no new buffer.
+proc clock_root {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set input_term [$driver findITerm $input]
+    if {$input_term eq "NULL" || [$input_term getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input_term getNet]
+  }
+}
+
+set clock_cells 0
+foreach join $clock_joins {
+  lassign $join name pin leaves
+  set inst [$block findInst $name]
+  lassign [centre_of $inst] x y
+  set best ""
+  set best_distance Inf
+  foreach leaf $leaves {
+    set net [find_net $leaf]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+      lassign [centre_of [$iterm getInst]] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 805 "eco: no clock leaf for $name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend released [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $best
+  incr clock_cells
+}
+
+# SCAN
+# A new scan flop goes into the chain of the nearest chained flop of its clock, just ahead
+# of it: it takes that flop's serial input and drives it with its QN. Each flop inverts, so
+# the chain's length sets its polarity, and the chain report gives the new lengths.
+set stitched 0
+set roots [dict create]
+proc root_of {inst} {
+  global roots
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {![dict exists $roots $name]} {
+    dict set roots $name [clock_root $net]
+  }
+  return [dict get $roots $name]
+}
+foreach inst $new_cells {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set root [root_of $inst]
+  lassign [centre_of $inst] x y
+  set best ""
+  set best_distance Inf
+  dict for {name chain} $chain_of {
+    set flop [$block findInst $name]
+    lassign [centre_of $flop] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance && [root_of $flop] eq $root} {
+      set best_distance $distance
+      set best $flop
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 806 "eco: no scan chain on the clock of [$inst getName]"
+  }
+  set serial [$best findITerm SI]
+  set feed [$serial getNet]
+  $serial disconnect
+  [$inst findITerm SI] connect $feed
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[$inst getName]_scan_QN"]
+    [$inst findITerm QN] connect $output
+  }
+  $serial connect $output
+  dict set chain_of [$inst getName] [dict get $chain_of [$best getName]]
+  incr stitched
+}
+
+# HOLD AT THE NEW REGISTERS
+# A new register that takes a port or a register output directly can miss hold. Its data pin
+# gets delay cells while its setup allows, as in the repair stage, with wires estimated from
+# the placement.
+estimate_parasitics -placement
+set hold_margin 5
+set delay_cells 0
+foreach inst $new_cells {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/D"]
+  for {set count 0} {$count < 3} {incr count} {
+    if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 20} break
+    insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_hold \
+      -net_name eco_hold
+    incr delay_cells
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match eco_hold* [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+    lappend new_cells $inst
+    dict set new_names [$inst getName] 1
+  }
+}
+puts "eco: $delay_cells delay cells at the new registers"
+
+# LEGALIZATION
+# Every cell of the base is locked, so only the new cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES
+# A net loses its wires when its pins changed or one of its cells is new.
+set touched [dict create]
+foreach inst $new_cells {
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_terms $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route"
+global_route -end_incremental -allow_congestion
+global_connect
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 &&
+      [llength [$net getGuides]] == 0} {
+    puts "eco: net [$net getName] has neither wires nor guides"
+    incr unguided
+  }
+}
+if {$unguided} {
+  utl::error FLW 807 "$unguided nets have neither wires nor guides"
+}
+
+# ROUTE
+# The detailed router can stop on a pin without an access point on a net that kept its
+# wires (DRT-1231). That net loses them too, and the router runs again.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -or_seed 42 -output_drc $reports/eco_route_drc.rpt \
+                       -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  incr attempts
+  if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set net [[$block findITerm $pin_name] getNet]
+  puts "eco: no access point at $pin_name, net [$net getName] routed again"
+  odb::dbWire_destroy [$net getWire]
+}
+set violations 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set handle [open $reports/eco_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# HAND-OFF FILES
+save_stage 6_final
+write_def $results/6_final.def
+set physical_only {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $results/6_final.v -remove_cells $physical_only
+write_sdc $results/6_final.sdc
+
+# CHAIN REPORT
+# A partition's chains are traced again. The top's report keeps the base's rows, with the
+# new lengths of its own chains and the lengths of the partitions' chains from their ECO
+# reports (ECO_PARTITION_CHAINS: instance and report, in pairs).
+set chains [trace_chains]
+set report [open $reports/scan_chains.txt w]
+if {![info exists ::env(ECO_BASE_CHAINS)]} {
+  dict for {chain flops} $chains {
+    puts $report "chain $chain [llength $flops] flops [lindex $flops 0] [lindex $flops end]"
+  }
+} else {
+  set partition_lengths [dict create]
+  foreach {instance path} $::env(ECO_PARTITION_CHAINS) {
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^chain (\d+) (\d+) flops} $line -> chain length]} {
+        dict set partition_lengths "$instance/scan_in\[$chain\]" $length
+      }
+    }
+    close $handle
+  }
+  set handle [open $::env(ECO_BASE_CHAINS)]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^(\d+)(\s+\S+\s+)(\d+)(\s+\S+\s+)(\S+)( \.\.\. )(\S+)$} $line -> chain clock \
+           length middle first dots last]} {
+      if {[dict exists $partition_lengths $first]} {
+        set length [dict get $partition_lengths $first]
+      } elseif {[dict exists $chains $chain]} {
+        set flops [dict get $chains $chain]
+        set length [llength $flops]
+        set first [lindex $flops 0]
+        set last [lindex $flops end]
+      }
+      set line "$chain$clock$length$middle$first$dots$last"
+    }
+    puts $report $line
+  }
+}
+close $report
+
+# EXTRACTION AND TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/6_final.spef
+read_spef -corner slow $results/6_final.spef
+read_spef -corner fast $results/6_final.spef
+
+set patch_report [open $reports/eco_patch.json]
+set patch_text [read $patch_report]
+close $patch_report
+set summary [open $reports/eco_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s_setup_wns_ps %.1f" $corner [corner_slack $corner max]]
+  puts $summary [format "%s_hold_wns_ps %.1f" $corner [corner_slack $corner min]]
+}
+puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $summary "cells_added [llength $new_cells]"
+puts $summary "hold_delay_cells $delay_cells"
+puts $summary "cells_swept $swept"
+puts $summary "clock_pins_joined $clock_cells"
+puts $summary "scan_flops_stitched $stitched"
+puts $summary "nets_routed [dict size $touched]"
+puts $summary "router_violations $violations"
+puts $summary "runtime_s [expr {[clock seconds] - $start}]"
+close $summary
+puts [exec cat $reports/eco_summary.txt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
+if {$violations} {
+  utl::error FLW 808 "eco: $violations router violations"
+}
