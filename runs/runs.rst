@@ -230,3 +230,23 @@ did not measure.
      - 3
      - \-
      - Closure pass
+   * - 22
+     - ``mtt_bank``
+     - routed, repaired (three rounds), views; fill register loads on every fill_valid
+     - +13.9
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 3,225 / 9,931
+     - Closure pass, second pass
+   * - 23
+     - ``mtt_walker``
+     - routed (0 violations), before repair; input-decided clock gate enables
+     - -109.2
+     - \-
+     - -26.7
+     - 0
+     - 0
+     - \-
+     - Closure pass, second pass

@@ -27,18 +27,18 @@ mtt_bank,bench_idle_start_ns,5050.05
 mtt_bank,bench_pages_per_cycle,0.9918
 mtt_bank,bench_random_hit_pages_per_cycle,0.6881
 mtt_bank,bench_single_bank_pages_per_cycle,0.6957
-mtt_bank,cell_area_um2,3278.14
+mtt_bank,cell_area_um2,3225.29
 mtt_bank,core_area_um2,9931.08
 mtt_bank,die_area_um2,9980.24
 mtt_bank,excepted_endpoints,0
 mtt_bank,exceptions,2
-mtt_bank,hold_slack_ns,0.008321
+mtt_bank,hold_slack_ns,0.005637
 mtt_bank,period_ns,0.909
-mtt_bank,power_mw,23.8009
-mtt_bank,setup_slack_ns,-0.000686
-mtt_bank,synth_cells,13636
-mtt_bank,timed_endpoints,20360
-mtt_bank,wire_length_um,185678
+mtt_bank,power_mw,23.9828
+mtt_bank,setup_slack_ns,0.013895
+mtt_bank,synth_cells,13514
+mtt_bank,timed_endpoints,20386
+mtt_bank,wire_length_um,183451
 mtt_walker,bench_busy_end_ns,5003.64
 mtt_walker,bench_busy_start_ns,2244.51
 mtt_walker,bench_hit_latency_cycles,21

@@ -38,9 +38,17 @@ top's there are of its first route), and each run's main figures in `runs/signof
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired, GDS, views | FAIL only on two stale pending rows (removed since); 25 checks pass, `ir` 0.624% and `electrical` included | `slack` setup -0.7 ps (5 endpoints, an input into a leaf clock gate's enable) |
+| `mtt_bank` | rebuilt in the second pass: routed (0 router violations), repaired, GDS, views | FAIL on `electrical` (20 slew pins on the scan enable's fanout net) and on the stale `slack` row (removed since); 26 checks pass, setup +13.9 ps and hold +5.6 ps included | `electrical` |
 | `mtt_walker` | routed (0 router violations), one repair round, GDS, views | FAIL only on a stale pending row (removed since); 26 checks pass, hold at every corner included | `slack` setup -44.7 ps (59 endpoints, `wr_valid` into leaf clock gates' enables) |
 | `mtt` | second route stopped in detailed routing (3 violations left), no final database | none of this pass (the first route's run was OPEN on drc, slack, electrical and levels) | `drc`, `slack`, `electrical`, `levels` (rows describe the first route and the fixes since) |
+
+The second pass (`runs/closure_pass_2.rst`) rebuilt the bank and the walker from commits
+32b20a9 (RTL) and fd00dd9 (flow) on a new machine. The bank row above is that run's; its
+setup miss is closed, and its slew miss has a repair stage change (commit after the figures)
+that has not run. The rebuilt walker routed clean at setup -109.2 ps before repair, with a
+new worst class (a BUFx2 fanout buffer with 32 loads into the register read data); its repair
+was still running at the end of the session, so the walker row and its pending row still
+describe the closure pass. The top was not rebuilt, and the ECO stage is written but not run.
 
 Closed in this pass:
 
@@ -74,7 +82,8 @@ Open, in order (each in `signoff/pending` with its figure):
   split or idle power of this pass, and the four-state run of a routed top is still to come.
 - Inputs that enable a leaf clock gate: the gate is clocked 72 to 78 ps ahead of the port
   budget's reference register and needs about 50 ps of setup, so such an input has about
-  120 ps less than one that feeds a flop (bank `fill_id` -0.7 ps, walker `wr_valid` -44.7 ps).
+  120 ps less than one that feeds a flop (walker `wr_valid` -44.7 ps; the bank's `fill_id`
+  path is closed by the second pass, +13.9 ps).
 - The repair stage's last version (commit after the figures) keeps a round only when its
   route is clean and no miss grows, and cures the walker's second-round stop (RSZ-0074) at its
   cause, by keeping the resizer on placement estimates while it repairs. It was tried only on
