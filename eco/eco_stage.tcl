@@ -373,22 +373,32 @@ proc clock_root {net} {
   }
 }
 
-set clock_cells 0
-foreach join $clock_joins {
-  lassign $join name pin leaves
-  set inst [$block findInst $name]
+# The sinks of each leaf are listed with their centres when the leaf is first read, and the
+# lists follow the joins, so that the search reads no database object.
+set sinks [dict create]
+proc join_clock {name pin leaves} {
+  global released sinks
+  set inst [[ord::get_db_block] findInst $name]
   lassign [centre_of $inst] x y
   set best ""
   set best_distance Inf
   foreach leaf $leaves {
-    set net [find_net $leaf]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
-      lassign [centre_of [$iterm getInst]] sink_x sink_y
+    if {![dict exists $sinks $leaf]} {
+      set entries {}
+      foreach iterm [[find_net $leaf] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend entries [list [$iterm getInst] {*}[centre_of [$iterm getInst]]]
+        }
+      }
+      dict set sinks $leaf $entries
+    }
+    foreach entry [dict get $sinks $leaf] {
+      lassign $entry sink sink_x sink_y
+      if {$sink eq $inst} continue
       set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
       if {$distance < $best_distance} {
         set best_distance $distance
-        set best $net
+        set best $leaf
       }
     }
   }
@@ -396,19 +406,30 @@ foreach join $clock_joins {
     utl::error FLW 805 "eco: no clock leaf for $name"
   }
   set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    lappend released [$iterm getNet]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend released $old
+    if {[dict exists $sinks [$old getName]]} {
+      dict set sinks [$old getName] \
+        [lsearch -all -inline -exact -index 0 -not [dict get $sinks [$old getName]] $inst]
+    }
     $iterm disconnect
   }
-  $iterm connect $best
-  incr clock_cells
+  $iterm connect [find_net $best]
+  dict set sinks $best [linsert [dict get $sinks $best] 0 [list $inst $x $y]]
 }
+
+foreach join $clock_joins {
+  join_clock {*}$join
+}
+set clock_cells [llength $clock_joins]
 
 # SCAN
 # A new scan flop goes into the chain of the nearest chained flop of its clock, just ahead
 # of it: it takes that flop's serial input and drives it with its QN. Each flop inverts, so
 # the chain's length sets its polarity, and the chain report gives the new lengths.
-set stitched 0
+# The chained flops are listed by clock root with their centres once, so that the search for
+# each new flop reads no database object.
 set roots [dict create]
 proc root_of {inst} {
   global roots
@@ -422,19 +443,27 @@ proc root_of {inst} {
   }
   return [dict get $roots $name]
 }
-foreach inst $new_cells {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+
+set chained [dict create]
+foreach name [dict keys $chain_of] {
+  set flop [$block findInst $name]
+  dict lappend chained [root_of $flop] [list $flop {*}[centre_of $flop]]
+}
+
+proc stitch_scan {inst} {
+  global chained chain_of
   set root [root_of $inst]
   lassign [centre_of $inst] x y
   set best ""
   set best_distance Inf
-  dict for {name chain} $chain_of {
-    set flop [$block findInst $name]
-    lassign [centre_of $flop] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$distance < $best_distance && [root_of $flop] eq $root} {
-      set best_distance $distance
-      set best $flop
+  if {[dict exists $chained $root]} {
+    foreach entry [dict get $chained $root] {
+      lassign $entry flop flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $flop
+      }
     }
   }
   if {$best eq ""} {
@@ -446,11 +475,18 @@ foreach inst $new_cells {
   [$inst findITerm SI] connect $feed
   set output [[$inst findITerm QN] getNet]
   if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block "[$inst getName]_scan_QN"]
+    set output [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_QN"]
     [$inst findITerm QN] connect $output
   }
   $serial connect $output
   dict set chain_of [$inst getName] [dict get $chain_of [$best getName]]
+  dict lappend chained $root [list $inst $x $y]
+}
+
+set stitched 0
+foreach inst $new_cells {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  stitch_scan $inst
   incr stitched
 }
 
@@ -520,21 +556,27 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route"
 global_route -end_incremental -allow_congestion
 global_connect
-set unguided 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 &&
-      [llength [$net getGuides]] == 0} {
-    puts "eco: net [$net getName] has neither wires nor guides"
-    incr unguided
+
+# Fails on a net of several pins that the incremental global route left without guides.
+proc check_route_guides {} {
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1 &&
+        [llength [$net getGuides]] == 0} {
+      puts "eco: net [$net getName] has neither wires nor guides"
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 807 "eco: $unguided nets have neither wires nor guides"
   }
 }
-if {$unguided} {
-  utl::error FLW 807 "$unguided nets have neither wires nor guides"
-}
+check_route_guides
 
 # ROUTE
 # The detailed router can stop on a pin without an access point on a net that kept its
 # wires (DRT-1231). That net loses them too, and the router runs again.
+file delete -force $reports/eco_route_drc.rpt
 set attempts 0
 while {1} {
   utl::teeStringBegin
@@ -624,9 +666,6 @@ write_spef $results/6_final.spef
 read_spef -corner slow $results/6_final.spef
 read_spef -corner fast $results/6_final.spef
 
-set patch_report [open $reports/eco_patch.json]
-set patch_text [read $patch_report]
-close $patch_report
 set summary [open $reports/eco_summary.txt w]
 foreach corner {slow fast} {
   puts $summary [format "%s_setup_wns_ps %.1f" $corner [corner_slack $corner max]]
