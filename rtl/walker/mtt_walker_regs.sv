@@ -141,18 +141,12 @@ module mtt_walker_regs
   always_comb begin
     ack = 1'b0;
     ack_status = RING_OK;
-    ack_data = access_wdata;
     access_done = 1'b0;
     inv_pulse = 1'b0;
     desc_pulse = 1'b0;
     if (state == READ_LEAF) begin
       ack = 1'b1;
       access_done = 1'b1;
-      unique case (access_field)
-        2'd1: ack_data = {leaf_base[19:0], 12'd0};
-        2'd2: ack_data = {12'd0, leaf_base[39:20]};
-        default: ack_data = leaf_size;
-      endcase
     end else if (state == INV_DRAIN) begin
       ack = drained;
     end else if (start && !known) begin
@@ -166,25 +160,45 @@ module mtt_walker_regs
     end else if (start && !leaf_read) begin
       ack = 1'b1;
       access_done = 1'b1;
-      if (!access_write) begin
-        if (is_id) begin
-          ack_data = ID_VALUE;
-        end else if (is_rtb_lo) begin
-          ack_data = {rtb_q[19:0], 12'd0};
-        end else if (is_rtb_hi) begin
-          ack_data = {12'd0, rtb_q[39:20]};
-        end else if (is_nent) begin
-          ack_data = {15'd0, nent_q};
-        end else if (is_status) begin
-          ack_data = {30'd0, invalidating, idle};
-        end else if (is_vf) begin
-          ack_data = {31'd0, enable_table[access_vf]};
-        end else begin
-          ack_data = 32'd0;
-        end
-      end
     end
   end
+
+  // READ DATA
+  // The read data is decoded from the address alone and kept as a net, and the access state
+  // selects it only at the register's input. Folded into the state decode, the multiplexer
+  // took the select through a 32-load buffer ahead of eight more levels of logic.
+  (* keep *) logic [31:0] read_data;
+  logic [31:0]            leaf_data;
+  logic                   read_select;
+
+  always_comb begin
+    if (is_id) begin
+      read_data = ID_VALUE;
+    end else if (is_rtb_lo) begin
+      read_data = {rtb_q[19:0], 12'd0};
+    end else if (is_rtb_hi) begin
+      read_data = {12'd0, rtb_q[39:20]};
+    end else if (is_nent) begin
+      read_data = {15'd0, nent_q};
+    end else if (is_status) begin
+      read_data = {30'd0, invalidating, idle};
+    end else if (is_vf) begin
+      read_data = {31'd0, enable_table[access_vf]};
+    end else begin
+      read_data = 32'd0;
+    end
+  end
+
+  always_comb begin
+    unique case (access_field)
+      2'd1: leaf_data = {leaf_base[19:0], 12'd0};
+      2'd2: leaf_data = {12'd0, leaf_base[39:20]};
+      default: leaf_data = leaf_size;
+    endcase
+  end
+
+  assign read_select = start & known & ~access_write & ~(is_vf & (access_field != 2'd0));
+  assign ack_data = (state == READ_LEAF) ? leaf_data : read_select ? read_data : access_wdata;
 
   assign inv_pulse_kind = access_wdata[2:1];
 
