@@ -27,18 +27,18 @@ mtt_bank,bench_idle_start_ns,5050.05
 mtt_bank,bench_pages_per_cycle,0.9918
 mtt_bank,bench_random_hit_pages_per_cycle,0.6881
 mtt_bank,bench_single_bank_pages_per_cycle,0.6957
-mtt_bank,cell_area_um2,3225.29
+mtt_bank,cell_area_um2,3224.8
 mtt_bank,core_area_um2,9931.08
 mtt_bank,die_area_um2,9980.24
 mtt_bank,excepted_endpoints,0
 mtt_bank,exceptions,2
-mtt_bank,hold_slack_ns,0.005637
+mtt_bank,hold_slack_ns,0.00553
 mtt_bank,period_ns,0.909
-mtt_bank,power_mw,23.9828
-mtt_bank,setup_slack_ns,0.013895
+mtt_bank,power_mw,23.983
+mtt_bank,setup_slack_ns,0.01207
 mtt_bank,synth_cells,13514
 mtt_bank,timed_endpoints,20386
-mtt_bank,wire_length_um,183451
+mtt_bank,wire_length_um,183449
 mtt_walker,bench_busy_end_ns,5003.64
 mtt_walker,bench_busy_start_ns,2244.51
 mtt_walker,bench_hit_latency_cycles,21
@@ -47,15 +47,15 @@ mtt_walker,bench_idle_start_ns,5050.05
 mtt_walker,bench_pages_per_cycle,0.9918
 mtt_walker,bench_random_hit_pages_per_cycle,0.6881
 mtt_walker,bench_single_bank_pages_per_cycle,0.6957
-mtt_walker,cell_area_um2,8850.92
+mtt_walker,cell_area_um2,8857.5
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,0.000276
+mtt_walker,hold_slack_ns,0.000645
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,32.2218
-mtt_walker,setup_slack_ns,-0.044725
-mtt_walker,synth_cells,52409
-mtt_walker,timed_endpoints,41070
-mtt_walker,wire_length_um,477550
+mtt_walker,power_mw,34.1613
+mtt_walker,setup_slack_ns,-0.025336
+mtt_walker,synth_cells,51661
+mtt_walker,timed_endpoints,40908
+mtt_walker,wire_length_um,470578

@@ -46,11 +46,41 @@ foreach {all type sources x0 y0 x1 y1 layer} [regexp -all -inline \
       set owner $name
     }
   }
+  # A top wire that lands on a partition's north or south pin on M5 is collinear with the pin,
+  # but the abstract gives the pin together with the partition's own via landing beside it,
+  # and the router reads the union as a shape that is not a rectangle (Rect Only). It names
+  # only the net then, so the partition is found through the net's pins, and since the pin
+  # ends at the outline, the marker only has to touch it.
+  set owners [expr {$owner eq "" ? {} : [list $owner]}]
+  set by_net 0
+  if {$owner eq "" && $type eq "Rect Only"} {
+    set by_net 1
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> net_name]} continue
+      # The list reading drops the escapes of bus brackets that the database keeps.
+      set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $partitions $name]} {
+          lappend owners $name
+        }
+      }
+    }
+  }
   set inside 0
-  if {$owner ne ""} {
+  foreach owner $owners {
     set box [dict get $partitions $owner]
-    set inside [expr {$x0 * $dbu >= [$box xMin] && $x1 * $dbu <= [$box xMax] \
-      && $y0 * $dbu >= [$box yMin] && $y1 * $dbu <= [$box yMax]}]
+    if {$by_net} {
+      set hit [expr {$x1 * $dbu >= [$box xMin] && $x0 * $dbu <= [$box xMax] \
+        && $y1 * $dbu >= [$box yMin] && $y0 * $dbu <= [$box yMax]}]
+    } else {
+      set hit [expr {$x0 * $dbu >= [$box xMin] && $x1 * $dbu <= [$box xMax] \
+        && $y0 * $dbu >= [$box yMin] && $y1 * $dbu <= [$box yMax]}]
+    }
+    if {$hit} {
+      set inside 1
+    }
   }
   if {$inside} {
     lappend abstract "$type, $sources, ($x0, $y0) - ($x1, $y1) on $layer"
