@@ -179,7 +179,7 @@ $(TOP_BUILD)/7_1_global_route.odb: $(TOP_BUILD)/7_1_global_route.hash
 # DETAILED ROUTE AND FILL
 $(TOP_BUILD)/7_2_detailed_route.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS)
 $(TOP_BUILD)/7_2_detailed_route.hash: $(TOP_BUILD)/7_1_global_route.odb $(TOP_SDC) \
-    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_detailed_route.tcl top-force
+    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_detailed_route.tcl $(TOP_SCRIPTS)/route_markers.tcl top-force
 	$(top_stamp)
 
 $(TOP_BUILD)/7_2_detailed_route.odb: $(TOP_BUILD)/7_2_detailed_route.hash
@@ -190,7 +190,7 @@ $(TOP_BUILD)/7_2_detailed_route.odb: $(TOP_BUILD)/7_2_detailed_route.hash
 # only the nets on new, moved or changed cells are routed again (flow/scripts/repair.tcl).
 $(TOP_BUILD)/7_3_repair.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS)
 $(TOP_BUILD)/7_3_repair.hash: $(TOP_BUILD)/7_2_detailed_route.odb $(TOP_SDC) \
-    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/repair.tcl top-force
+    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/repair.tcl $(TOP_SCRIPTS)/route_markers.tcl top-force
 	$(top_stamp)
 
 $(TOP_BUILD)/7_3_repair.odb: $(TOP_BUILD)/7_3_repair.hash

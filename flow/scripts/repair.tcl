@@ -5,6 +5,7 @@ if {[info exists ::env(PARTITION_SLOW_LIBS)]} {
   source [file dirname [info script]]/corners.tcl
 }
 set start [clock seconds]
+source [file dirname [info script]]/route_markers.tcl
 
 # EXTRACTION
 # Extraction rewrites each net's wire in an order that the detailed router then reads as
@@ -378,11 +379,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     odb::dbWire_destroy [$net getWire]
   }
   set rounds_run $round
+  # At the top, the markers against the partitions' abstracts that the detailed route stage
+  # leaves (Rect Only at the walker's north pins) come back in every round, and only the
+  # others are counted, as in that stage.
   set violations 0
   if {[file exists $reports/7_3_route_drc.rpt]} {
-    set handle [open $reports/7_3_route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
+    if {[dict size $partition_masters]} {
+      lassign [route_markers $reports/7_3_route_drc.rpt] abstract violations
+    } else {
+      set handle [open $reports/7_3_route_drc.rpt]
+      set violations [regexp -all -line {^\s*violation type} [read $handle]]
+      close $handle
+    }
   }
   filler_placement $::env(FILL_CELLS)
   global_connect

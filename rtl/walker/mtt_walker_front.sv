@@ -320,8 +320,11 @@ module mtt_walker_front
     end
   end
 
+  // The fill register loads on every fill on the bus, whichever unit it is for, and
+  // fill_q_valid marks the walker's own. The ID compare stays off the register's clock gate
+  // enable, where it was the walker's input path into leaf clock gates (fill_id, -16.2 ps).
   always_ff @(posedge clk_free) begin
-    if (fill_valid && fill_id == FILL_ID) begin
+    if (fill_valid) begin
       fill_q_error <= fill_error;
       fill_q_data <= stage_key[8] ? fill_data[255:128] : fill_data[127:0];
     end
