@@ -250,3 +250,33 @@ did not measure.
      - 0
      - \-
      - Closure pass, second pass
+   * - 24
+     - ``mtt_bank``
+     - routed, repaired (one round), views; slew sizing on extracted parasitics; SIGNOFF PASS
+     - +12.1
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 3,225 / 9,931
+     - Closure pass, third pass
+   * - 25
+     - ``mtt_walker``
+     - routed, repaired (three rounds), views; register read data decoded from the address alone
+     - -25.3
+     - -427.3
+     - +0.6
+     - 0
+     - 0
+     - 8,858 / 19,810
+     - Closure pass, third pass
+   * - 26
+     - ``mtt``
+     - routed (16 markers against the walker's abstract), repaired (SLVT swaps only), GDS; partitions from runs 24 and 25
+     - +15.2
+     - 0.0
+     - -2.5
+     - 0
+     - 16
+     - 1,993 / 73,662
+     - Closure pass, third pass

@@ -1,24 +1,25 @@
 name,figure,value
-mtt,bench_busy_end_ns,4980.89
-mtt,bench_busy_start_ns,2220.86
+mtt,bench_busy_end_ns,5003.64
+mtt,bench_busy_start_ns,2244.51
 mtt,bench_hit_latency_cycles,21
-mtt,bench_idle_end_ns,5573.3
-mtt,bench_idle_start_ns,5027.3
-mtt,bench_pages_per_cycle,0.9911
+mtt,bench_idle_end_ns,5596.05
+mtt,bench_idle_start_ns,5050.05
+mtt,bench_pages_per_cycle,0.9918
 mtt,bench_random_hit_pages_per_cycle,0.6881
-mtt,cell_area_um2,1483.5
+mtt,bench_single_bank_pages_per_cycle,0.6957
+mtt,cell_area_um2,1993.41
 mtt,core_area_um2,73662
 mtt,die_area_um2,73878.4
 mtt,excepted_endpoints,336
 mtt,exceptions,8
-mtt,hold_slack_ns,-0.003726
+mtt,hold_slack_ns,-0.002451
 mtt,max_delays_ns,0.909
 mtt,period_ns,0.909
-mtt,power_mw,4.46763
-mtt,setup_slack_ns,-0.014786
-mtt,synth_cells,6159
-mtt,timed_endpoints,10254
-mtt,wire_length_um,414917
+mtt,power_mw,136.21
+mtt,setup_slack_ns,0.022193
+mtt,synth_cells,7567
+mtt,timed_endpoints,12270
+mtt,wire_length_um,428605
 mtt_bank,bench_busy_end_ns,5003.64
 mtt_bank,bench_busy_start_ns,2244.51
 mtt_bank,bench_hit_latency_cycles,21

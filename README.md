@@ -23,95 +23,86 @@ partitions' layout pictures are in `doc/layout.rst`.
 
 ## Status
 
-The design is **not signed off**, and no netlist freeze is declared. The closure pass
-(`runs/closure_pass.rst`) changed the RTL where the first full pass's routed reports called
-for it, arranged the walker's base for the write-protection ECO (review R4), added a repair
-stage on the routed database, and rebuilt every level from synthesis. The partition figures
-below come from that rebuild, made with the RTL and flow of commits c9339f4 to 47f0e20 (the
-bank's and walker's repair ran the stage's script before its later-round change in 47f0e20,
-and the walker's repair stopped after its first round, whose database was filled and taken to
-its final stage by hand). Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
-with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that touches
-them is an estimate) and 30 ps setup uncertainty.
-Excerpts of the bank's and walker's whole runs are in `runs/excerpts` (`make excerpts`; the
-top's there are of its first route), and each run's main figures in `runs/signoff.csv`.
+The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
+walker misses setup by 25.3 ps and the slew limit on six pins. The top is routed and streamed,
+but open on routing (16 Rect Only markers at the walker's north pins), one LVS short, hold
+(-2.5 ps at FF on one endpoint), slew (33 pins) and the levels check.
+
+The figures below come from the third closure pass (`runs/closure_pass_3.rst`), built from
+commit d87f5e0, whose bank flow and RTL are those of 9ae7e96 and 32b20a9. The changes of
+commit 11e6947 came after the figures and have not been built. Timing is at SS (0.63 V,
+100 C) for setup and every corner for hold, with 5% OCV, the SRAMs' 10% derate (their views
+are typical only, so every slack that touches them is an estimate) and 30 ps setup
+uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make excerpts`), and each
+run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | rebuilt in the second pass: routed (0 router violations), repaired, GDS, views | FAIL on `electrical` (20 slew pins on the scan enable's fanout net) and on the stale `slack` row (removed since); 26 checks pass, setup +13.9 ps and hold +5.6 ps included | `electrical` |
-| `mtt_walker` | routed (0 router violations), one repair round, GDS, views | FAIL only on a stale pending row (removed since); 26 checks pass, hold at every corner included | `slack` setup -44.7 ps (59 endpoints, `wr_valid` into leaf clock gates' enables) |
-| `mtt` | second route stopped in detailed routing (3 violations left), no final database | none of this pass (the first route's run was OPEN on drc, slack, electrical and levels) | `drc`, `slack`, `electrical`, `levels` (rows describe the first route and the fixes since) |
+| `mtt_bank` | routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS**, 28 checks, setup +12.1 ps, hold +5.5 ps | none |
+| `mtt_walker` | routed (0 router violations), repaired in three rounds, GDS, views | FAIL on `electrical` (6 slew pins at up to 0.3226 ns), OPEN on `slack` (setup -25.3 ps, 46 endpoints); 26 checks pass, hold at every corner included | `slack`, `electrical` |
+| `mtt` | routed (16 router markers against the walker's abstract), repaired (SLVT swaps only), GDS | FAIL on `routing` (16 Rect Only markers), `lvs` (one short, `fill_data[156]` to `fill_data[157]`) and the stale `drc` row (removed: the deck found nothing in its 154 windows); OPEN on `slack` (hold -2.5 ps), `electrical` (33 pins) and `levels`; 23 checks pass, setup and `ir` included | `routing`, `slack` (hold), `electrical`, `levels`, `lvs` |
 
-The second pass (`runs/closure_pass_2.rst`) rebuilt the bank and the walker from commits
-32b20a9 (RTL) and fd00dd9 (flow) on a new machine. The bank row above is that run's; its
-setup miss is closed, and its slew miss has a repair stage change (commit after the figures)
-that has not run. The rebuilt walker routed clean at setup -109.2 ps before repair, with a
-new worst class (a BUFx2 fanout buffer with 32 loads into the register read data); its repair
-was still running at the end of the session, so the walker row and its pending row still
-describe the closure pass. The top was not rebuilt, and the ECO stage is written but not run.
+The top's global route has no overflow and setup +0.6 ps, and its repair stage took the routed
+setup from -50.1 to +15.2 ps with 72 SLVT swaps. Its full repair round reached hold +5.3 ps
+and no slew pins, but was thrown away because the stage counted the 16 Rect Only markers that
+detailed routing had left at the walker's north pins; commit 11e6947 makes the stage sort
+them as the detailed route stage does (not yet run). The Rect Only markers themselves are
+real to sign-off (`routing`): a top wire meets a north pin whose abstract joins the pin and
+the walker's own via landing beside it. The project's own checks on this build: four-state
+(RTL and routed netlists of all three levels), scan shift, idle power, SLVT share and
+floorplan targets pass. Flat timing fails with setup -73.7 ps (bank 0's response FIFO valid
+into the walker's guest port, 121 endpoints) and hold -42.7 ps in shift mode, while its clock
+skew is 75.2 ps against 100 (136.2 ps before). The IR split passes (top 1.182%, 1.865%
+through a bank and 1.678% through the walker, against 3.0%).
 
 Closed in this pass:
 
-- Walker setup -63.2 ps in the merge stage (a 300-load read pointer bit ahead of an
-  incrementer): one-hot pointer, no increment on the record's page. Walker outputs off the
-  reset tree. Walker hold (-20.9 ps at FF) and slew (10 pins) and the bank's slew (90 pins)
-  and IR: the repair stage and the fanout limit of 32.
-- Walker west pins: global route overflow 15 -> 0 (pins clear of the M6 straps).
-- Review R4: the write-protection ECO counts 231 instances on the changed base (`eco/`).
-- Mutants: every listed survivor killed by a new check, or listed in the review as an
-  equivalent mutant with its analysis (two proved with pdr, the others argued); draws mtt
-  29/30 and 20/20, bank 27/30 and 19/20, walker 27/30 and 20/20.
-- IR split updated to the locked 2.0% top and 1.0% partition; the bank's 0.624% passes.
-
-Fixed at their causes in the RTL or flow, but not yet seen on a routed top of this pass: the
-walker-to-walker lookup path (hold registers in the top), the fill bus to the south banks (a
-register), `m_axi_arvalid` unknown in the four-state run (`blocked_q`; an Icarus run of the
-synthesized top with the first pass's routed partitions passes), the V5 markers (the
-abstracts carry V5 cuts), `scan_en` slew at the cloned gates, and the partition pin targets
-(from the routed views), with the top's clock tree fitted more closely (a trial tree stage
-gave 20.1 ps of top register skew against 42.2).
+- The bank's slew (20 pins on the scan enable's fanout net): the repair stage sizes up
+  buffers on extracted parasitics. The bank passes every check.
+- The walker's register read data class (-120.7 ps at global route through a 32-load
+  buffer): the read data is decoded from the address alone and selected by the access state
+  at the register input (proven equivalent). Walker setup at global route went from -120.7
+  to -43.7 ps, and from -109.2 to -41.7 ps routed.
+- The top's single core reset register (-134.1 ps at global route in the closure pass): with
+  a copy for each side and the AXI port, the top's global route has setup +0.6 ps.
+- The ECO stage's own errors (FLW 801 to 807) and its base-file check are each seen to fail
+  on a bad input (`make check-eco-stage-cases`, in CI), and `make -n eco-mtt` lists no run
+  of the base flow.
 
 Open, in order (each in `signoff/pending` with its figure):
 
-- The top's second route: detailed routing kept three violations (two end-of-line keep-outs
-  on M5 next to the walker abstract's new V5 obstructions, one V4 cut spacing at the ring
-  output pins) and its last pass ran 25 minutes without output, so it was stopped. Its global
-  route showed setup -134.1 ps from the single core reset register through 600 ps of wire to
-  the AXI port's clock gates. The core reset now has a copy for each side and for the AXI port
-  (commit 272dab3, after the figures), not yet routed. So the top has no whole run, flat timing, IR
-  split or idle power of this pass, and the four-state run of a routed top is still to come.
-- Inputs that enable a leaf clock gate: the gate is clocked 72 to 78 ps ahead of the port
-  budget's reference register and needs about 50 ps of setup, so such an input has about
-  120 ps less than one that feeds a flop (walker `wr_valid` -44.7 ps; the bank's `fill_id`
-  path is closed by the second pass, +13.9 ps).
-- The repair stage's last version (commit after the figures) keeps a round only when its
-  route is clean and no miss grows, and cures the walker's second-round stop (RSZ-0074) at its
-  cause, by keeping the resizer on placement estimates while it repairs. It was tried only on
-  copies of the first pass's databases: bank -33.5 -> +6.6 ps; on the walker only the SLVT
-  swaps were kept (-63.2 -> -52.5 ps), since its full round left 199 router violations, 49 of
-  them at the west edge. It has not run on this pass's databases.
-- The walker's setup repair at global route is too slow to finish (25 minutes without a
-  pass at 0 overflow), so the walker is repaired after routing only.
-- The bank's worst static drop stays at a row end beside the host tag SRAM's keep-out; it
-  passes the new 1.0% share (0.624%), and its drop map was not read.
-- ECO 1 and ECO 2 are written as patches with a passing bench on the ECO revision, but the
-  ECO stage on the routed databases and the ECO sign-off configurations are not done. The
-  hand-off target (`make handoff`) collected the partitions' views; its top part and the ECO
-  revision have not run.
+- Walker setup -25.3 ps in three classes: the descriptor cache SRAM's read data into
+  `u_front.stage_cached` (the SRAM is clocked 38 ps after the capturing register), the input
+  `grsp_e_tag` into the guest port's held context, and the input `fill_id` into leaf clock
+  gate enables. The last has an RTL change at the end of this pass (the fill register loads
+  on every fill, as the bank's does; bench 12 of 12, ECO bench 14 of 14), which has not been
+  built.
+- Walker slew: six scan enable pins of the front end's fill register at 0.3226 ns.
+- Top LVS: one short between `fill_data[156]` and `fill_data[157]`, whose place was not
+  determined (the two nets meet the walker at adjacent north pins).
+- Top routing: 16 Rect Only markers on M5 at eight of the walker's north pins, where the
+  abstract's pin includes the walker's via landing (the abstract pin stubs of the second pass
+  traded the earlier end-of-line markers for these).
+- Top hold -2.5 ps at FF (`side_rst_n_q[0]` into `guest_held_q[0]`) and 33 slew pins (worst
+  0.385 ns): the repair round that cleared both was not kept (see above).
+- Flat timing: setup -73.7 ps from bank 0's response FIFO valid into the walker's guest port
+  held entry (the walker's `grsp_e_tag` class seen flat), and hold -42.7 ps in shift mode.
+- `levels` at the top, once both partitions and the top pass.
+- The ECO stage has not run on a routed database, since no netlist freeze is declared.
 
 | target | goal | measured | run |
 |---|---|---|---|
 | sustained hit throughput | at least 0.95 pages per cycle | 0.9918 | `+test=workload` |
 | single-page hit latency | at most 21 cycles | 21 | `+test=latency` |
-| bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on the bank's and walker's final netlists pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
+| bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | not met: bank -0.7 ps, walker -44.7 ps (hold met at both), top not run in this pass | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,154, walker 60,920; the top synthesized at 7,539 (not routed in this pass) | final summaries |
-| partition utilization | 46% | bank 50.1%, walker 48.1% of the free core (sign-off, counting macros: 67.5% and 52.1%) | final summaries, whole runs |
-| skew, insertion | 100 ps and 590 ps flat | not run in this pass (first route: skew 136.2 ps) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 14.6%, walker 11.9% | final summaries |
-| IR drop | 2.0% top, 1.0% partition | bank 0.624%, walker 0.629% | `signoff` ir |
+| core clock at 0.909 ns | met at sign-off | bank met (+12.1 ps, hold +5.5 ps); walker setup -25.3 ps (hold met); top setup met, hold -2.5 ps at FF on one endpoint | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 19,737, walker 61,594, top 15,237 (final summaries, fill and taps not counted) | final summaries |
+| partition utilization | 46% | bank 49.3%, walker 48.1% of the free core | final summaries |
+| skew, insertion | 100 ps and 590 ps flat | skew 75.2 ps, insertion 466.6 to 541.8 ps (flat setup -73.7 ps and shift-mode hold -42.7 ps fail the check) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 14.4%, walker 13.6%, top 11.9% | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.682%, walker 0.496% (own IR split); the top's `ir` passes | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1 um2 | `signoff` goals |
 
 ## Use
@@ -122,9 +113,10 @@ The test command, which CI runs (`.ci/run`), is
 
 It checks the design files' lists, runs the reference model's tests, runs `signoff` on the
 sources (lock, design, the twelve bench runs, mutants and coverage), takes the bank from
-synthesis through global placement with its floorplan and scan checks, and runs
-`signoff run --early` at every level. In a clean clone of commit 272dab3 with an empty `HOME`
-it passed all six steps.
+synthesis through global placement with its floorplan and scan checks, shows the ECO
+stage's own errors failing on bad inputs (`make check-eco-stage-cases`), and runs
+`signoff run --early` at every level. In a clean clone of commit d87f5e0 with an empty `HOME`
+it passed all seven steps in 540 s.
 
 Other entry points:
 
@@ -139,6 +131,8 @@ Other entry points:
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
 | `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the top part has not run yet |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
+| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); not yet run on a routed database |
+| `make check-eco-stage-cases` | the ECO stage's bad-input cases (`tests/cases/eco_edits_*`), each of which must stop the stage with its error |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
 | `make early` | `signoff run --early` at every level |
