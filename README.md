@@ -115,8 +115,8 @@ It checks the design files' lists, runs the reference model's tests, runs `signo
 sources (lock, design, the twelve bench runs, mutants and coverage), takes the bank from
 synthesis through global placement with its floorplan and scan checks, shows the ECO
 stage's own errors failing on bad inputs (`make check-eco-stage-cases`), and runs
-`signoff run --early` at every level. In a clean clone of commit d87f5e0 with an empty `HOME`
-it passed all seven steps in 540 s.
+`signoff run --early` at every level. In a clean clone of commit 5bcf803 with an empty `HOME`
+it passed all seven steps in 481 s.
 
 Other entry points:
 
