@@ -250,8 +250,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set report_file [open $slew_report]
   foreach line [split [read $report_file] "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin_name]} continue
+    # The report prints bus bits unescaped, while the database keeps the escapes
+    # (u_front.fill_q_data\[123\]$_DFFE_PP_), so both spellings are tried.
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "repair: round $round, slew pin $name/$pin_name not found in the database"
+      continue
+    }
     set net [[$inst findITerm $pin_name] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
