@@ -515,21 +515,21 @@ diff --git a/rtl/walker/mtt_walker_response_port.sv b/rtl/walker/mtt_walker_resp
  
    /* verilator lint_off UNUSEDSIGNAL */
    function automatic logic [HOLD_W-1:0] pack(input logic [1:0] lane, input logic retry,
-@@ -111,11 +113,13 @@
+@@ -119,11 +121,13 @@
    always_ff @(posedge clk) begin
-     if (capture[0]) begin
+     if (ready_q[0]) begin
        hold[0] <= pack(west_tag[1:0], west_retry, west_error, west_data);
 +      hold_write[0] <= {west_data[193], west_data[129], west_data[65], west_data[1]};
        held_context[0] <= decode(west_tag);
        held_distance[0] <= distance(west_tag[1:0]);
      end
-     if (capture[1]) begin
+     if (ready_q[1]) begin
        hold[1] <= pack(east_tag[1:0], east_retry, east_error, east_data);
 +      hold_write[1] <= {east_data[193], east_data[129], east_data[65], east_data[1]};
        held_context[1] <= decode(east_tag);
        held_distance[1] <= distance(east_tag[1:0]);
      end
-@@ -126,6 +130,7 @@
+@@ -134,6 +138,7 @@
      for (genvar e = 0; e < 4; e++) begin : g_entry
        assign held_entry_valid[p][e] = hold[p][e * 41];
        assign held_entry_page[p][e] = hold[p][e * 41 + 1 +: 40];

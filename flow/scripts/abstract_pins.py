@@ -67,8 +67,13 @@ def main():
     # OBSTRUCTIONS
     # The writer leaves the stub of a pin's own wire that overlaps the pin's end
     # as an obstruction, and the top's router then flags an end-of-line keep-out
-    # at the pin that it cannot repair. A stub no wider than the pin is moved
-    # into it. Merged obstructions over several pins stay.
+    # at the pin that it cannot repair. A stub that stays on the pin's track
+    # (inside the pin's width, across the pin's length) is moved into it. A shape
+    # that leaves the track stays an obstruction: it need not be the pin's net
+    # (the walker's fill_data[157] wire ran beside pin fill_data[156] and was
+    # joined to it, which the top's LVS found as a short), and joined to the pin
+    # it would make a pin shape that is not a rectangle. Merged obstructions over
+    # several pins stay.
     moved = defaultdict(list)
     dropped = set()
     layer = None
@@ -90,9 +95,12 @@ def main():
         if len(owners) != 1:
             continue
         name, pin_box = owners.popitem()
-        inside_x = box[0] >= pin_box[0] and box[2] <= pin_box[2]
-        inside_y = box[1] >= pin_box[1] and box[3] <= pin_box[3]
-        if inside_x or inside_y:
+        vertical = pin_box[3] - pin_box[1] > pin_box[2] - pin_box[0]
+        if vertical:
+            on_track = box[0] >= pin_box[0] and box[2] <= pin_box[2]
+        else:
+            on_track = box[1] >= pin_box[1] and box[3] <= pin_box[3]
+        if on_track:
             moved[name].append((layer, line.strip()))
             dropped.add(number)
 

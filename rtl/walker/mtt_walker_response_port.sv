@@ -108,13 +108,21 @@ module mtt_walker_response_port #(
     return lanes;
   endfunction
 
+  //
+  // The fields load whenever the port is ready, not only on a capture. A ready
+  // port holds nothing that is not taken in the same cycle (see ready_q), and
+  // the fields of a port that captured nothing are not read, since its held bit
+  // is then clear. So the port's valid input reaches the two held bits only,
+  // not the enables of the field registers: the path from a bank's response
+  // valid to those enables missed setup by 73.7 ps in the flat timing check
+  // (runs: Closure pass, third pass).
   always_ff @(posedge clk) begin
-    if (capture[0]) begin
+    if (ready_q[0]) begin
       hold[0] <= pack(west_tag[1:0], west_retry, west_error, west_data);
       held_context[0] <= decode(west_tag);
       held_distance[0] <= distance(west_tag[1:0]);
     end
-    if (capture[1]) begin
+    if (ready_q[1]) begin
       hold[1] <= pack(east_tag[1:0], east_retry, east_error, east_data);
       held_context[1] <= decode(east_tag);
       held_distance[1] <= distance(east_tag[1:0]);

@@ -1,0 +1,50 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+MACRO abstract_pins_tracks
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 10 BY 10 ;
+  PIN on_track
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  1.6 9.8 1.624 10 ;
+    END
+  END on_track
+  PIN via_landing
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  3.6 9.8 3.624 10 ;
+    END
+  END via_landing
+  PIN beside
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  5.6 9.8 5.624 10 ;
+    END
+  END beside
+  PIN west
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  0 4.0 0.2 4.024 ;
+    END
+  END west
+  OBS
+    LAYER M5 ;
+     RECT  1.6 9.6 1.624 9.815 ;
+     RECT  3.6 9.927 3.72 9.981 ;
+     RECT  5.6 9.815 5.672 9.826 ;
+    LAYER M6 ;
+     RECT  0.185 4.0 0.5 4.024 ;
+     RECT  0.19 3.95 0.21 4.05 ;
+  END
+END abstract_pins_tracks
+END LIBRARY
