@@ -64,6 +64,13 @@ mtt_walker_GLOBAL_ROUTE_REPAIR = 0
 mtt_bank_CTS_HOLD_MARGIN = 5
 mtt_walker_CTS_HOLD_MARGIN = 5
 
+# SRAM clock taps (flow/scripts/cts.tcl): an SRAM whose clock pin shares its leaf buffer
+# gets a buffer of its own. The routed walker clocked its descriptor SRAM 39 ps after the
+# register that captures its read data, through a shared BUFx8 leaf of 41 fF (106 ps),
+# and that path was its worst setup class (-25.3 ps). The bank passes sign-off without.
+mtt_bank_CTS_SRAM_TAPS = 0
+mtt_walker_CTS_SRAM_TAPS = 1
+
 # Power grid: the M5 strap pitch of the core grid and of the SRAM grid, in um
 # (flow/scripts/pdn.tcl). The bank's static drop was over its limit with 5.4 and 1.35; the
 # walker keeps the grid it was routed with.
@@ -87,7 +94,7 @@ partition_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 partition_run = $(call partition_orfs,$(1)) run \
   RUN_SCRIPT=$(PARTITION_SCRIPTS)/$(2) RUN_LOG_NAME_STEM=$(3) QT_QPA_PLATFORM=offscreen \
   GLOBAL_ROUTE_REPAIR=$($(1)_GLOBAL_ROUTE_REPAIR) CTS_HOLD_MARGIN=$($(1)_CTS_HOLD_MARGIN) \
-  $($(1)_PDN)
+  CTS_SRAM_TAPS=$($(1)_CTS_SRAM_TAPS) $($(1)_PDN)
 
 # One view of a level: $(1) level, $(2) lef, slow, typ or fast, $(3) the platform's corner
 partition_views = $(call partition_run,$(1),views.tcl,views_$(2)) \
@@ -175,7 +182,7 @@ $$(PARTITION_$(1))/5_2_place.odb: $$(PARTITION_$(1))/5_2_place.hash
 
 # CLOCK TREE
 $$(PARTITION_$(1))/6_cts.hash: private STAMP_SETTINGS = CTS_LEAF_GATE_SINKS=$(CTS_LEAF_GATE_SINKS) \
-  CTS_HOLD_MARGIN=$$($(1)_CTS_HOLD_MARGIN)
+  CTS_HOLD_MARGIN=$$($(1)_CTS_HOLD_MARGIN) CTS_SRAM_TAPS=$$($(1)_CTS_SRAM_TAPS)
 $$(PARTITION_$(1))/6_cts.hash: $$(PARTITION_$(1))/5_2_place.odb $$(PARTITION_COMMON_$(1)) \
     $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/corners.tcl $(PARTITION_SCRIPTS)/cts.tcl partition-force
 	$$(partition_stamp)

@@ -426,6 +426,47 @@ puts [format "balanced: %d points from %.1f to %.1f ps, %d buffers" [dict size $
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
   $delay_buffers]
 
+# SRAM CLOCK TAPS
+# The SRAMs are meant to be clocked at the early end. On the routed walker the descriptor
+# SRAM's clock pin shared a BUFx8 leaf with three leaf gates (41 fF, 106 ps) and was
+# clocked 39 ps after the register that captures its read data (u_front.stage_cached,
+# setup -25.3 ps; runs: Closure pass, third pass). Where the level asks for it
+# (CTS_SRAM_TAPS), an SRAM clock pin that shares its leaf buffer gets a BUFx12 of its
+# own, fed from the leaf buffer's input net and placed at the pin.
+set sram_taps 0
+if {$::env(CTS_SRAM_TAPS)} {
+  set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 2} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set feed [[$leaf findITerm A] getNet]
+    incr sram_taps
+    set tap [odb::dbInst_create $block $tap_master sram_clock_tap_$sram_taps]
+    set tap_net [odb::dbNet_create $block sram_clock_tap_net_$sram_taps]
+    $tap_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+    [$tap findITerm A] connect $feed
+    [$tap findITerm Y] connect $tap_net
+    set pin_box [$clock_pin getBBox]
+    $tap setLocation [$pin_box xMin] [$pin_box yMin]
+    $tap setPlacementStatus PLACED
+    puts "sram clock tap: [$inst getName]/clk off [$leaf getName] ([llength [$net getITerms]] pins)"
+  }
+  if {$sram_taps} {
+    global_connect
+    detailed_placement
+  }
+}
+puts "sram clock taps: $sram_taps"
+
 # The port delays' reference register is chosen again on the balanced tree.
 read_constraints
 set_clock_wire_rc
