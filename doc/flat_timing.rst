@@ -60,6 +60,21 @@ While the SDC is read, the script therefore narrows the helper's measure to the
 top's own registers, so the reference pin is the one the top is signed off
 with. The report names that pin in each session.
 
+In the shift sessions the SDC holds ``scan_en`` at 1, and OpenSTA passes no
+rising edge through a clock gate whose test enable is held at 1, so every gated
+register would go untimed. The script lifts that constant. In shift the scan
+registers' D inputs are not selected, and a case analysis on their SE pins does
+not remove their D checks, since the kit's scan flops have no conditional arcs
+(this was tried: the figures did not change). So the shift sessions do not time
+paths to the D pins of scan registers, which the functional sessions time, and
+do not time the setup of ``scan_en``, which changes only with the clocks stopped
+or at shift speed, as in the flow's own mode of the SDC; its hold is timed. Both
+are timing exceptions of this check only, not of the design's SDC. Before this,
+the shift session reported functional D paths against shift mode's port
+references (hold -42.7 ps from ``ring_in_valid`` into the ring station) and
+``scan_en`` into the ring_clk chain under the clock crossing's 909 ps bound (setup
+-4,272.7 ps), which shift mode does not have (runs: Closure pass, fourth pass).
+
 Checks
 ------
 

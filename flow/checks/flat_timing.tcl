@@ -181,11 +181,33 @@ figure mean_narrowed $narrowed
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is held
 # at 1, which leaves every gated register untimed in shift mode. The constant
-# is lifted here, so shift is timed with scan_en free at the shift period, which
-# covers the shift paths and the functional ones together.
+# is lifted here, so shift is timed with scan_en free at the shift period. In
+# shift the scan registers' D inputs are not selected, and a case on their SE
+# pins does not remove their D checks (the kit's scan flops have no conditional
+# arcs), so paths to the D pins of scan registers are not timed in this
+# session; the functional sessions time them. scan_en itself changes only with
+# the clocks stopped or at shift speed, so its setup is not timed, as in the
+# flow's own mode of the SDC; its hold is. Timed with both, the session had
+# reported functional D paths against shift mode's port references (hold
+# -42.7 ps from ring_in_valid) and scan_en's transition into the ring_clk chain
+# under the clock crossing's 909 ps bound (setup -4,272.7 ps).
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set data_pins {}
+  set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  foreach pin [get_pins -of_objects $scan_cells -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend data_pins $pin
+    }
+  }
+  if {![llength $data_pins]} {
+    puts "flat_timing: no D pin of a scan register found"
+    exit 1
+  }
+  set_false_path -to $data_pins
+  set_false_path -setup -from [get_ports scan_en]
   figure shift_scan_en free
+  figure shift_untimed_data_pins [llength $data_pins]
 }
 
 # The helper has propagated the clocks already. Setting them again would time the design twice.
