@@ -302,25 +302,31 @@ check-floorplan-cases:
 	done
 
 # The abstract pin rewrite (flow/scripts/abstract_pins.py) on a small abstract:
-# the stubs on a pin's own track join the pin, and a via landing wider than the
-# pin, a shape beside the pin and a cross piece on an M6 pin stay obstructions.
-ABSTRACT_PINS_CASE = tests/cases/abstract_pins_tracks.lef
+# the stubs of a pin's own wire on its track join the pin; a via landing wider
+# than the pin, a shape beside the pin, a cross piece on an M6 pin, and the part
+# of a merged shape past the pin's own wire (another net's wire on its track)
+# stay obstructions.
+ABSTRACT_PINS_CASE = tests/cases/abstract_pins_tracks
 ABSTRACT_PINS_SCRIPT ?= $(PARTITION_SCRIPTS)/abstract_pins.py
 check-abstract-pins-cases:
 	@mkdir -p build/checks
-	@cp $(ABSTRACT_PINS_CASE) build/checks/abstract_pins_tracks.lef
-	@python3 $(ABSTRACT_PINS_SCRIPT) build/checks/abstract_pins_tracks.lef --layers M5 M6
+	@cp $(ABSTRACT_PINS_CASE).lef build/checks/abstract_pins_tracks.lef
+	@python3 $(ABSTRACT_PINS_SCRIPT) build/checks/abstract_pins_tracks.lef --layers M5 M6 \
+	  --wires $(ABSTRACT_PINS_CASE).wires
 	@sed -n '/^  OBS/,/^  END$$/p' build/checks/abstract_pins_tracks.lef > build/checks/abstract_pins_obs.txt
+	@sed -n '/^  PIN merged/,/^  END merged/p' build/checks/abstract_pins_tracks.lef > build/checks/abstract_pins_merged.txt
 	@test -s build/checks/abstract_pins_obs.txt || { echo "abstract pins: no obstructions left"; exit 1; }
-	@for rect in "3.6 9.927" "5.6 9.815" "0.19 3.95"; do \
+	@for rect in "3.6 9.927" "5.6 9.815" "0.19 3.95" "2.3 6 5 6.032"; do \
 	  grep -q "RECT  $$rect" build/checks/abstract_pins_obs.txt || \
-	    { echo "abstract pins: off-track shape $$rect joined to a pin"; exit 1; }; \
+	    { echo "abstract pins: shape $$rect joined to a pin"; exit 1; }; \
 	done
-	@for rect in "1.6 9.6" "0.185 4.0"; do \
+	@for rect in "1.6 9.6" "0.185 4.0" "0.144 6.0 5.0"; do \
 	  ! grep -q "RECT  $$rect" build/checks/abstract_pins_obs.txt || \
-	    { echo "abstract pins: on-track stub $$rect left an obstruction"; exit 1; }; \
+	    { echo "abstract pins: own stub $$rect left an obstruction"; exit 1; }; \
 	done
-	@echo "abstract pins: 2 stubs joined, 3 off-track shapes kept as obstructions"
+	@grep -q "RECT  0.144 6 2.3 6.032" build/checks/abstract_pins_merged.txt || \
+	  { echo "abstract pins: own part of the merged shape not joined to its pin"; exit 1; }
+	@echo "abstract pins: 3 own stubs joined, 4 other shapes kept as obstructions"
 
 # Synthesis of the walker at several context counts, each in a folder of
 # its own, for sizing the design.

@@ -6,6 +6,7 @@ import sys
 from collections import defaultdict
 
 BUCKET = 1.0
+GROWTH = 0.05  # um; the abstract grows shapes by one spacing, 0.024 to 0.032 um on M5 and M6
 RECT = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 
@@ -25,8 +26,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--layers", nargs="+", required=True)
+    parser.add_argument("--wires", required=True,
+                        help="pin, layer and box of each wire shape of the pins' nets, in um")
     args = parser.parse_args()
     lines = open(args.lef).read().split("\n")
+
+    # WIRES OF THE PINS' NETS
+    wires = defaultdict(list)
+    for number, line in enumerate(open(args.wires), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 6:
+            sys.exit(f"abstract_pins: {args.wires}:{number}: unparsed line: {line.strip()}")
+        wires[(words[0], words[1])].append(tuple(float(value) for value in words[2:]))
+    if not wires:
+        sys.exit(f"abstract_pins: no wire shapes in {args.wires}")
 
     # PINS
     pin = None
@@ -67,15 +82,21 @@ def main():
     # OBSTRUCTIONS
     # The writer leaves the stub of a pin's own wire that overlaps the pin's end
     # as an obstruction, and the top's router then flags an end-of-line keep-out
-    # at the pin that it cannot repair. A stub that stays on the pin's track
-    # (inside the pin's width, across the pin's length) is moved into it. A shape
-    # that leaves the track stays an obstruction: it need not be the pin's net
-    # (the walker's fill_data[157] wire ran beside pin fill_data[156] and was
-    # joined to it, which the top's LVS found as a short), and joined to the pin
-    # it would make a pin shape that is not a rectangle. Merged obstructions over
-    # several pins stay.
+    # at the pin that it cannot repair. Of a shape that stays on the pin's track
+    # (inside the pin's width), the stretch along the track that the pin's own
+    # wires cover, as drawn and joined to the pin, is moved into it, and the rest
+    # stays an obstruction. The writer merges the grown shapes of several nets on
+    # one track: the walker's glk_w_addr[5] ran on the track of pin
+    # glk_w_addr[10] from 0.096 um past that pin's own wire, both came out as one
+    # shape 19.4 um long, and joined whole to glk_w_addr[10] it was the top's LVS
+    # short between the two. A shape that leaves the track stays an obstruction:
+    # it need not be the pin's net (the walker's fill_data[157] wire ran beside
+    # pin fill_data[156], the third pass's short), and joined to the pin it would
+    # make a pin shape that is not a rectangle. Merged obstructions over several
+    # pins stay.
     moved = defaultdict(list)
     dropped = set()
+    kept = {}
     layer = None
     for number in range(obs_start, obs_end):
         line = lines[number]
@@ -100,9 +121,42 @@ def main():
             on_track = box[0] >= pin_box[0] and box[2] <= pin_box[2]
         else:
             on_track = box[1] >= pin_box[1] and box[3] <= pin_box[3]
-        if on_track:
-            moved[name].append((layer, line.strip()))
-            dropped.add(number)
+        if not on_track:
+            continue
+        # The pin's own stretch of its track: the pin, and its net's wires on this
+        # layer and track that touch it or each other.
+        axis = 1 if vertical else 0
+        low, high = pin_box[axis], pin_box[axis + 2]
+        across = 0 if vertical else 1
+        own = [wire for wire in wires.get((name, layer), ())
+               if wire[across] >= pin_box[across] - 1e-4
+               and wire[across + 2] <= pin_box[across + 2] + 1e-4]
+        grown = True
+        while grown:
+            grown = False
+            for wire in own:
+                if wire[axis] <= high + 1e-4 and wire[axis + 2] >= low - 1e-4 and \
+                        (wire[axis] < low or wire[axis + 2] > high):
+                    low, high = min(low, wire[axis]), max(high, wire[axis + 2])
+                    grown = True
+        start, end = max(box[axis], low), min(box[axis + 2], high)
+        # What the writer grew the pin's own wire by, at most one spacing past its end,
+        # goes with it: another net's wire would start a spacing past that end and
+        # reach further.
+        if start - box[axis] <= GROWTH:
+            start = box[axis]
+        if box[axis + 2] - end <= GROWTH:
+            end = box[axis + 2]
+        if end <= start:
+            continue
+        def piece(a, b):
+            corners = list(box)
+            corners[axis], corners[axis + 2] = a, b
+            return "RECT  " + " ".join(f"{value:g}" for value in corners) + " ;"
+        moved[name].append((layer, piece(start, end)))
+        dropped.add(number)
+        kept[number] = [f"     {piece(a, b)}" for a, b in ((box[axis], start), (end, box[axis + 2]))
+                        if b - a > 1e-4]
 
     # OUTPUT
     inserts = defaultdict(list)
@@ -111,13 +165,16 @@ def main():
             inserts[port_end[name]] += [f"      LAYER {shape_layer} ;", f"        {rect}"]
     out = []
     for number, line in enumerate(lines):
-        if number in dropped:
-            continue
         out += inserts.get(number, [])
+        if number in dropped:
+            out += kept.get(number, [])
+            continue
         out.append(line)
     with open(args.lef, "w") as stream:
         stream.write("\n".join(out))
-    print(f"abstract_pins: {len(dropped)} obstructions overlapping {len(moved)} pins moved into them")
+    pieces = sum(len(value) for value in kept.values())
+    print(f"abstract_pins: {len(dropped)} obstructions overlapping {len(moved)} pins joined to them"
+          f" along their own wires, {pieces} pieces left as obstructions")
 
 
 if __name__ == "__main__":

@@ -115,8 +115,34 @@ if {$view eq "lef"} {
   puts "views: [llength $cuts] V5 cuts obstructed, grown by [expr {double($bloat) / $dbu}] um"
 
   # PIN STUBS
+  # The wires of each pin's net on M5 and M6, as drawn (not grown), so that only a pin's
+  # own metal is joined to it (flow/scripts/abstract_pins.py).
+  set pin_wires [open $results/${design}_pin_wires.txt w]
+  set wire_count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWirePathItr]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} continue
+        set layer_name [[$shape getTechLayer] getName]
+        if {$layer_name ni {M5 M6}} continue
+        puts $pin_wires [format "%s %s %.4f %.4f %.4f %.4f" [$bterm getName] $layer_name \
+          [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+          [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}]]
+        incr wire_count
+      }
+    }
+  }
+  close $pin_wires
+  puts "views: $wire_count M5 and M6 wire shapes of the pins' nets written"
   puts [exec python3 [file dirname [info script]]/abstract_pins.py $results/$design.lef \
-    --layers M5 M6]
+    --layers M5 M6 --wires $results/${design}_pin_wires.txt]
   puts "views: $results/$design.lef from $source"
   exit
 }

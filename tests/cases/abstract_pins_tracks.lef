@@ -29,6 +29,14 @@ MACRO abstract_pins_tracks
         RECT  5.6 9.8 5.624 10 ;
     END
   END beside
+  PIN merged
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  0 6.0 0.2 6.032 ;
+    END
+  END merged
   PIN west
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -44,6 +52,7 @@ MACRO abstract_pins_tracks
      RECT  5.6 9.815 5.672 9.826 ;
     LAYER M6 ;
      RECT  0.185 4.0 0.5 4.024 ;
+     RECT  0.144 6.0 5.0 6.032 ;
      RECT  0.19 3.95 0.21 4.05 ;
   END
 END abstract_pins_tracks
