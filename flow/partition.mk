@@ -138,7 +138,7 @@ $$(PARTITION_$(1))/1_2_yosys.v: $$(PARTITION_$(1))/1_synth.hash
 	$$(call partition_run,$(1),synth_report.tcl,1_3_synth_report)
 
 # FLOORPLAN
-$$(PARTITION_$(1))/2_floorplan.hash: STAMP_SETTINGS = $$($(1)_OUTLINE)
+$$(PARTITION_$(1))/2_floorplan.hash: STAMP_SETTINGS = $$($(1)_OUTLINE) $$($(1)_PDN)
 $$(PARTITION_$(1))/2_floorplan.hash: $$(PARTITION_$(1))/1_2_yosys.v $$(PARTITION_COMMON_$(1)) \
     $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/floorplan.tcl $(PARTITION_SCRIPTS)/floorplan_$(1).tcl \
     partition-force

@@ -22,6 +22,8 @@ proc read_physical_libraries {} {
 # The M6 straps of a partition's grid, which run out to its edges as its supply
 # pins. Signal pins on M6 keep clear of them (floorplan.tcl).
 set ::grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# The partitions' M5 strap pairs; their pitch is the level's PDN_CORE_M5_PITCH.
+set ::grid_m5 {width 0.12 spacing 0.072 offset 0.3}
 
 # The top's own M5 straps, which its north and south pins keep clear of.
 set ::top_grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}

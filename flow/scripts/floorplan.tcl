@@ -83,16 +83,28 @@ proc edge_blockages {edge} {
   return $found
 }
 
-# Spans of the edge, along it, that the partition grid's M6 straps cross on
-# their way to the edge, widened by a margin. Pins packed beside the straps
+# Spans of the edge, along it, that the partition grid's straps cross on
+# their way to the edge, widened by a margin. Pins packed beside the M6 straps
 # overflowed the global router's edge cells there (the walker's second route).
+# An M5 pin on the track of an M5 strap pair has the strap's end just below it:
+# all 19 of the walker's north pins that the router reached by an M6 jog and a
+# V5 onto the pin stood on a strap pair, and that via's landing made each pin
+# shape one that is not a rectangle, which the top's router marked (Rect Only).
 proc strap_keepouts {edge} {
-  if {$edge ni {left right}} {
-    return {}
-  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
+  if {$edge in {top bottom}} {
+    set margin 0.1
+    set width [expr {2 * [dict get $::grid_m5 width] + [dict get $::grid_m5 spacing]}]
+    set found {}
+    for {set x [expr {double([$core xMin]) / $dbu + [dict get $::grid_m5 offset]}]} \
+        {$x < double([$core xMax]) / $dbu} {set x [expr {$x + $::env(PDN_CORE_M5_PITCH)}]} {
+      lappend found [list M5 [expr {round(($x - $margin) * $dbu)}] \
+        [expr {round(($x + $width + $margin) * $dbu)}]]
+    }
+    return $found
+  }
   set margin 0.4
   set width [expr {2 * [dict get $::grid_m6 width] + [dict get $::grid_m6 spacing]}]
   set pitch [dict get $::grid_m6 pitch]

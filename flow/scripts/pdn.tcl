@@ -18,7 +18,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_CORE_M5_PITCH) -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width [dict get $::grid_m5 width] \
+  -spacing [dict get $::grid_m5 spacing] -pitch $::env(PDN_CORE_M5_PITCH) -offset [dict get $::grid_m5 offset]
 add_pdn_stripe -grid core -layer M6 -width [dict get $::grid_m6 width] \
   -spacing [dict get $::grid_m6 spacing] -pitch [dict get $::grid_m6 pitch] -offset [dict get $::grid_m6 offset]
 add_pdn_connect -grid core -layers {M1 M2}

@@ -82,6 +82,23 @@ module mtt_walker_front
   assign in_count = {1'b0, in_valid[0]} + {1'b0, in_valid[1]};
   assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
 
+  // Next ready and load for either value of this cycle's push.
+  logic              ready_if_push;
+  logic              ready_if_idle;
+  logic [1:0]        load_if_push;
+  logic [1:0]        load_if_idle;
+  logic [1:0]        count_if_push;
+  logic [1:0]        count_if_idle;
+
+  assign count_if_push = in_count + 2'd1 - {1'b0, in_pop};
+  assign count_if_idle = in_count - {1'b0, in_pop};
+  assign ready_if_push = ~wr_block & (count_if_push != 2'd2);
+  assign ready_if_idle = ~wr_block & (count_if_idle != 2'd2);
+  for (genvar i = 0; i < 2; i++) begin : g_load_next
+    assign load_if_push[i] = ~reset_next & ready_if_push & (~in_write_ptr == 1'(i));
+    assign load_if_idle[i] = ~reset_next & ready_if_idle & (in_write_ptr == 1'(i));
+  end
+
   always_ff @(posedge clk_free) begin
     if (reset) begin
       in_valid <= 2'b00;
@@ -100,10 +117,14 @@ module mtt_walker_front
         in_valid[in_read_ptr] <= 1'b0;
         in_read_ptr <= ~in_read_ptr;
       end
-      wr_ready_q <= ~wr_block & (in_count_next != 2'd2);
+      // Both outcomes of this cycle's push are formed from registers, and the
+      // push selects one of them last, so wr_valid meets a single multiplexer
+      // before these registers: through the pointer and count update it took
+      // nine cells, and the walker's global route missed setup by 52.0 ps at
+      // in_load_q (runs: Closure pass, fourth pass).
+      wr_ready_q <= in_push ? ready_if_push : ready_if_idle;
       for (int unsigned i = 0; i < 2; i++) begin
-        in_load_q[i] <= ~reset_next & ~wr_block & (in_count_next != 2'd2)
-                        & (in_write_ptr_next == 1'(i));
+        in_load_q[i] <= in_push ? load_if_push[i] : load_if_idle[i];
       end
     end
   end
