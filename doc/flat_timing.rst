@@ -182,3 +182,17 @@ from the walker's internal mean at its clock tree stage (360.9 ps) where the rou
 measures 318.8 ps. Insertion is 436.6 to 572.7 ps at SS, within 590 ps. In shift mode the
 check times ``scan_en`` free (see Constraints), and its setup figure (-4,094.7 ps at SS, 160
 endpoints) is reported, not yet read through. An excerpt is in ``runs/excerpts/flat_timing.txt``.
+
+Fourth closure pass
+-------------------
+
+Run on the fourth pass's routed levels (bank from run 27, walker from run 28, top from run
+29 of the runs table; 155,804 leaf cells), with the shift sessions as described under
+Constraints: it fails. Setup is -33.6 ps at SS in func mode (91 endpoints, all across a
+boundary), bank 0's response FIFO valid through the top's response arbiter into the walker's
+host port held context. Hold is -13.8 ps at SS in shift mode (``scan_in[25]`` into the ring
+station's first chain register, against the shift sessions' ring_clk reference, the ungated
+``ring_out_valid``, where the functional sessions take a gated ``ring_out_data`` register)
+and -22.3 ps at FF inside the walker, whose hold was not repaired in that build. The skew is
+69.7 ps and insertion 466.8 to 536.5 ps at SS, within the limits (runs: Closure pass, fourth
+pass).

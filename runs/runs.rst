@@ -280,3 +280,43 @@ did not measure.
      - 16
      - 1,993 / 73,662
      - Closure pass, third pass
+   * - 27
+     - ``mtt_bank``
+     - routed again from detailed route, repaired (one round), views; repeats run 24; SIGNOFF PASS
+     - +12.1
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 3,225 / 9,931
+     - Closure pass, fourth pass
+   * - 28
+     - ``mtt_walker``
+     - routed, repair round not kept (77 router markers), SLVT swaps only, views; SRAM clock tap, response port fields on ready
+     - -41.0
+     - -785.8
+     - -22.8
+     - 0
+     - 0
+     - 8,800 / 19,810
+     - Closure pass, fourth pass
+   * - 29
+     - ``mtt``
+     - routed (0 markers), repaired (one round), GDS; partitions from runs 27 and 28
+     - -19.5
+     - -89.5
+     - +5.2
+     - 0
+     - 0
+     - 1,991 / 73,662
+     - Closure pass, fourth pass
+   * - 30
+     - ``mtt_walker``
+     - scratch build: pins off the M5 strap pairs, input register late select; routed, one repair round kept, no whole run
+     - -14.7
+     - -52.3
+     - -2.5
+     - 0
+     - 0
+     - 8,845 / 19,810
+     - Closure pass, fourth pass

@@ -24,69 +24,66 @@ partitions' layout pictures are in `doc/layout.rst`.
 ## Status
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
-walker misses setup by 25.3 ps and the slew limit on six pins. The top is routed and streamed,
-but open on routing (16 Rect Only markers at the walker's north pins), one LVS short, hold
-(-2.5 ps at FF on one endpoint), slew (33 pins) and the levels check.
+walker misses setup by 41.0 ps and hold by 22.8 ps at FF and has 61 slew pins, because its
+repair round was not kept. The top routes with no router markers and passes routing,
+electrical, hold, drc and ir, but misses setup by 19.5 ps on one input class and has one LVS
+short.
 
-The figures below come from the third closure pass (`runs/closure_pass_3.rst`), built from
-commit d87f5e0, whose bank flow and RTL are those of 9ae7e96 and 32b20a9. The changes of
-commit 11e6947 came after the figures and have not been built. Timing is at SS (0.63 V,
-100 C) for setup and every corner for hold, with 5% OCV, the SRAMs' 10% derate (their views
-are typical only, so every slack that touches them is an estimate) and 30 ps setup
-uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make excerpts`), and each
-run's main figures in `runs/signoff.csv`.
+The figures below come from the fourth closure pass (`runs/closure_pass_4.rst`), built from
+commit e3afbb1: the bank from detailed routing (same figures as the third pass), the walker
+from synthesis and the top from its sources. Commits a0cd146 (abstract pins along each pin
+net's own wires) and bea7e5d (pins off the walker's M5 strap pairs, the walker input
+register's late select) came after the build and have not been built in it; bea7e5d's two
+changes were built only in a scratch folder (run 30 of `runs/runs.rst`, no whole run). Timing
+is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs' 10%
+derate (their views are typical only, so every slack that touches them is an estimate) and
+30 ps setup uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make excerpts`),
+and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
 | `mtt_bank` | routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS**, 28 checks, setup +12.1 ps, hold +5.5 ps | none |
-| `mtt_walker` | routed (0 router violations), repaired in three rounds, GDS, views | FAIL on `electrical` (6 slew pins at up to 0.3226 ns), OPEN on `slack` (setup -25.3 ps, 46 endpoints); 26 checks pass, hold at every corner included | `slack`, `electrical` |
-| `mtt` | routed (16 router markers against the walker's abstract), repaired (SLVT swaps only), GDS | FAIL on `routing` (16 Rect Only markers), `lvs` (one short, `fill_data[156]` to `fill_data[157]`) and the stale `drc` row (removed: the deck found nothing in its 154 windows); OPEN on `slack` (hold -2.5 ps), `electrical` (33 pins) and `levels`; 23 checks pass, setup and `ir` included | `routing`, `slack` (hold), `electrical`, `levels`, `lvs` |
+| `mtt_walker` | routed (0 router violations), SLVT swaps only (repair round not kept), GDS, views | OPEN on `slack` (setup -41.0 ps, 43 endpoints; hold -22.8 ps at FF, 129 endpoints) and `electrical` (61 slew pins, worst 0.345 ns); 26 checks pass | `slack`, `electrical` |
+| `mtt` | routed (0 router markers), repaired (one round), GDS | OPEN on `slack` (setup -19.5 ps, 6 endpoints), `lvs` (one short, `guest_addr[10]` to `guest_addr[5]`) and `levels`; 24 checks pass, hold, drc, ir, routing and electrical included (the last two failed only on their stale pending rows, now removed) | `slack`, `lvs`, `levels` |
 
-The top's global route has no overflow and setup +0.6 ps, and its repair stage took the routed
-setup from -50.1 to +15.2 ps with 72 SLVT swaps. Its full repair round reached hold +5.3 ps
-and no slew pins, but was thrown away because the stage counted the 16 Rect Only markers that
-detailed routing had left at the walker's north pins; commit 11e6947 makes the stage sort
-them as the detailed route stage does (not yet run). The Rect Only markers themselves are
-real to sign-off (`routing`): a top wire meets a north pin whose abstract joins the pin and
-the walker's own via landing beside it. The project's own checks on this build: four-state
-(RTL and routed netlists of all three levels), scan shift, idle power, SLVT share and
-floorplan targets pass. Flat timing fails with setup -73.7 ps (bank 0's response FIFO valid
-into the walker's guest port, 121 endpoints) and hold -42.7 ps in shift mode, while its clock
-skew is 75.2 ps against 100 (136.2 ps before). The IR split passes (top 1.182%, 1.865%
-through a bank and 1.678% through the walker, against 3.0%).
+The project's own checks on this build: floorplan targets, four-state (RTL and routed
+netlists of all three levels), idle power, scan shift, SLVT share and the IR split (top
+1.069%, 1.752% through a bank, 1.615% through the walker, against 3.0%) pass. Flat timing
+fails on setup -33.6 ps (bank 0's response valid through the top's response arbiter into the
+walker's host port, 91 endpoints), on shift-mode hold -13.8 ps (`scan_in[25]` into the ring
+station's first chain register) and on the walker's unrepaired hold (-22.3 ps at FF); its
+skew passes (69.7 ps).
 
 Closed in this pass:
 
-- The bank's slew (20 pins on the scan enable's fanout net): the repair stage sizes up
-  buffers on extracted parasitics. The bank passes every check.
-- The walker's register read data class (-120.7 ps at global route through a 32-load
-  buffer): the read data is decoded from the address alone and selected by the access state
-  at the register input (proven equivalent). Walker setup at global route went from -120.7
-  to -43.7 ps, and from -109.2 to -41.7 ps routed.
-- The top's single core reset register (-134.1 ps at global route in the closure pass): with
-  a copy for each side and the AXI port, the top's global route has setup +0.6 ps.
-- The ECO stage's own errors (FLW 801 to 807) and its base-file check are each seen to fail
-  on a bad input (`make check-eco-stage-cases`, in CI), and `make -n eco-mtt` lists no run
-  of the base flow.
+- Top routing: the 16 Rect Only markers at the walker's north pins are gone, with the
+  abstract's pin stubs joined only along the pin's track (3ed2ae0); the top routed with 0
+  markers. Their cause in the walker was found: each of the 19 north pins reached by a V5
+  onto the pin stands on an M5 strap pair whose end lies 0.05 um below it (bea7e5d moves the
+  pins off the pairs).
+- Top LVS short `fill_data[156]` to `fill_data[157]` (a neighbour's grown wire joined to a
+  pin), top hold (-2.5 ps) and top slew (33 pins): the repair stage keeps the round that
+  clears them.
+- The repair stage's slew step finds the report's bus-bit pins (1c07854).
+- The walker's SRAM read class (-25.3 ps): the SRAM's clock pin gets a buffer of its own
+  (345d89f), and that path meets setup at +1.2 ps on the flow's extraction of the routed
+  walker (OpenSTA on its repair database; -25.3 ps before).
+- Flat timing's shift-mode setup (-4,272.7 ps) and most of its shift hold (110 endpoints):
+  the check no longer times D pins of scan registers or `scan_en`'s setup in shift (9212cf2).
 
 Open, in order (each in `signoff/pending` with its figure):
 
-- Walker setup -25.3 ps in three classes: the descriptor cache SRAM's read data into
-  `u_front.stage_cached` (the SRAM is clocked 38 ps after the capturing register), the input
-  `grsp_e_tag` into the guest port's held context, and the input `fill_id` into leaf clock
-  gate enables. The last has an RTL change at the end of this pass (the fill register loads
-  on every fill, as the bank's does; bench 12 of 12, ECO bench 14 of 14), which has not been
-  built.
-- Walker slew: six scan enable pins of the front end's fill register at 0.3226 ns.
-- Top LVS: one short between `fill_data[156]` and `fill_data[157]`, whose place was not
-  determined (the two nets meet the walker at adjacent north pins).
-- Top routing: 16 Rect Only markers on M5 at eight of the walker's north pins, where the
-  abstract's pin includes the walker's via landing (the abstract pin stubs of the second pass
-  traded the earlier end-of-line markers for these).
-- Top hold -2.5 ps at FF (`side_rst_n_q[0]` into `guest_held_q[0]`) and 33 slew pins (worst
-  0.385 ns): the repair round that cleared both was not kept (see above).
-- Flat timing: setup -73.7 ps from bank 0's response FIFO valid into the walker's guest port
-  held entry (the walker's `grsp_e_tag` class seen flat), and hold -42.7 ps in shift mode.
+- Walker: the repair stage's round that reached setup -40.6 ps, hold +0.5 ps and no slew
+  pins was not kept, because its incremental route stayed at 77 markers after a first attempt
+  stopped on a pin without an access point (DRT-1231); the same happened in the scratch
+  build's second round. The cause is not yet tested. The worst setup class is the input
+  `wr_valid` into the input register (bea7e5d, not built in the main build).
+- Top setup -19.5 ps: `m_axi_arready` through a hold buffer at the port into six clock gate
+  enables of the AXI port, which are clocked 160 ps ahead of the port budget's reference.
+- Top LVS: one short, `guest_addr[10]` to `guest_addr[5]`, from a merged M6 shape of the
+  walker's abstract joined whole to one pin (a0cd146, not built).
+- Flat timing: setup -33.6 ps on the bank response path into the walker, shift-mode hold
+  -13.8 ps at `scan_in[25]`, and the walker's hold.
 - `levels` at the top, once both partitions and the top pass.
 - The ECO stage has not run on a routed database, since no netlist freeze is declared.
 
@@ -97,13 +94,13 @@ Open, in order (each in `signoff/pending` with its figure):
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+12.1 ps, hold +5.5 ps); walker setup -25.3 ps (hold met); top setup met, hold -2.5 ps at FF on one endpoint | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 19,737, walker 61,594, top 15,237 (final summaries, fill and taps not counted) | final summaries |
-| partition utilization | 46% | bank 49.3%, walker 48.1% of the free core | final summaries |
-| skew, insertion | 100 ps and 590 ps flat | skew 75.2 ps, insertion 466.6 to 541.8 ps (flat setup -73.7 ps and shift-mode hold -42.7 ps fail the check) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 14.4%, walker 13.6%, top 11.9% | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.682%, walker 0.496% (own IR split); the top's `ir` passes | `signoff` ir, `make check-ir_split` |
-| die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1 um2 | `signoff` goals |
+| core clock at 0.909 ns | met at sign-off | bank met (+12.1 ps, hold +5.5 ps); walker setup -41.0 ps, hold -22.8 ps at FF; top setup -19.5 ps, hold met (+5.2 ps) | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 19,737, walker 60,422, top 15,259 (final summaries, fill and taps not counted) | final summaries |
+| partition utilization | 46% | bank 49.3%, walker 47.8% of the free core | final summaries |
+| skew, insertion | 100 ps and 590 ps flat | skew 69.7 ps, insertion 466.8 to 536.5 ps at SS (flat setup -33.6 ps and hold fail the check) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 14.4%, walker 12.3%, top 11.4% | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | top 1.069%, bank 0.682%, walker 0.546% | `signoff` ir, `make check-ir_split` |
+| die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
 
