@@ -53,8 +53,9 @@ a scratch build (below) and is not committed in this pass's build.
 Bank
 ----
 
-The bank was rebuilt from detailed routing (the stage's script had changed and changed back)
-and repeated the third pass exactly: routed setup -1.2 ps, one repair round to +15.5 ps, hold
+The bank was rebuilt from detailed routing with the scripts of commit 345d89f, whose detailed
+route step puts a V5 obstruction over each M5 pin (the bank has none: "0 V5 obstructions
+over M5 pins" in its log), and repeated the third pass exactly: routed setup -1.2 ps, one repair round to +15.5 ps, hold
 +5.5 ps at FF, 0 slew pins, 76 SLVT swaps (14.4%). The whole run (``signoff run
 signoff/mtt_bank.toml -j 4 --record``)::
 

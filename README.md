@@ -30,8 +30,9 @@ electrical, hold, drc and ir, but misses setup by 19.5 ps on one input class and
 short.
 
 The figures below come from the fourth closure pass (`runs/closure_pass_4.rst`), built from
-commit e3afbb1: the bank from detailed routing (same figures as the third pass), the walker
-from synthesis and the top from its sources. Commits a0cd146 (abstract pins along each pin
+commit e3afbb1: the walker from synthesis and the top from its sources; the bank from
+detailed routing with the scripts of 345d89f, whose detailed route step adds a V5 obstruction
+over each M5 pin (the bank has none, and its figures repeat the third pass's). Commits a0cd146 (abstract pins along each pin
 net's own wires) and bea7e5d (pins off the walker's M5 strap pairs, the walker input
 register's late select) came after the build and have not been built in it; bea7e5d's two
 changes were built only in a scratch folder (run 30 of `runs/runs.rst`, no whole run). Timing
