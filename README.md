@@ -112,9 +112,10 @@ The test command, which CI runs (`.ci/run`), is
 It checks the design files' lists, runs the reference model's tests, runs `signoff` on the
 sources (lock, design, the twelve bench runs, mutants and coverage), takes the bank from
 synthesis through global placement with its floorplan and scan checks, shows the ECO
-stage's own errors failing on bad inputs (`make check-eco-stage-cases`), and runs
-`signoff run --early` at every level. In a clean clone of commit 5bcf803 with an empty `HOME`
-it passed all seven steps in 481 s.
+stage's own errors and the abstract pin rewrite failing on bad inputs (`make
+check-eco-stage-cases`, `make check-abstract-pins-cases`), and runs `signoff run --early` at
+every level. In a clean clone of commit cd337cc with an empty `HOME` it passed all eight
+steps in about 490 s.
 
 Other entry points:
 
