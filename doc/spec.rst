@@ -838,6 +838,9 @@ gates. The flat timing script checks every arrival against the target.
 The SRAM clock pins sit at the early end of the window, to absorb the macros'
 50 ps hold rather than add five hold buffers on each of a bank's 740 SRAM
 inputs. Paths into the SRAMs lose up to the partition's 40 ps of skew for it.
+In the walker the descriptor SRAM's clock pin has a leaf buffer of its own: on
+a shared leaf it was clocked 39 ps after the register that captures its read
+data (runs: Closure pass, fourth pass).
 
 The tree starts at ``clk`` on the south edge at the centre of the spine, runs
 north up the spine and branches to the banks' clock pins at the middle of their
@@ -863,7 +866,11 @@ gates: the walker's input buffer loads on ``wr_valid`` and a per-entry load
 flag, the bank's fill register loads on every ``fill_valid`` (the bank's ID
 compare only sets ``fill_q_valid``), and a walker output queue's port register
 loads whenever its head is free. The closure pass's reports gave the reason
-(runs: Closure pass, second pass).
+(runs: Closure pass, second pass). The same holds for the walker's fill
+register, which loads on every fill on the bus, and its response ports' held
+fields, which load whenever the port is ready; the per-entry load flags are
+formed for either value of the cycle's push and selected by it last (runs:
+Closure pass, fourth pass).
 
 Leaf gating alone does not meet the idle target, because the tree above the
 leaf gates and their clock pins keep switching. Idle power is measured with all
