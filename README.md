@@ -25,15 +25,15 @@ partitions' layout pictures are in `doc/layout.rst`.
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
 walker misses setup by 41.0 ps and hold by 22.8 ps at FF and has 61 slew pins, because its
-repair round was not kept. The top routes with no router markers and passes routing,
-electrical, hold, drc and ir, but misses setup by 19.5 ps on one input class and has one LVS
+repair round was not kept. The top routes with no router markers, meets hold, passes drc and ir,
+and its routing and electrical items pass, but it misses setup by 19.5 ps on one input class and has one LVS
 short.
 
 The figures below come from the fourth closure pass (`runs/closure_pass_4.rst`), built from
 commit e3afbb1: the walker from synthesis and the top from its sources; the bank from
-detailed routing with the scripts of 345d89f, whose detailed route step adds a V5 obstruction
-over each M5 pin (the bank has none, and its figures repeat the third pass's). Commits a0cd146 (abstract pins along each pin
-net's own wires) and bea7e5d (pins off the walker's M5 strap pairs, the walker input
+detailed routing with the scripts of 345d89f, whose detailed route step adds a V5
+obstruction over each M5 pin (the bank has none, and its figures repeat the third pass's).
+Commits a0cd146 (abstract pins along each pin net's own wires) and bea7e5d (pins off the walker's M5 strap pairs, the walker input
 register's late select) came after the build and have not been built in it; bea7e5d's two
 changes were built only in a scratch folder (run 30 of `runs/runs.rst`, no whole run). Timing
 is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs' 10%
@@ -45,7 +45,7 @@ and each run's main figures in `runs/signoff.csv`.
 |---|---|---|---|
 | `mtt_bank` | routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS**, 28 checks, setup +12.1 ps, hold +5.5 ps | none |
 | `mtt_walker` | routed (0 router violations), SLVT swaps only (repair round not kept), GDS, views | OPEN on `slack` (setup -41.0 ps, 43 endpoints; hold -22.8 ps at FF, 129 endpoints) and `electrical` (61 slew pins, worst 0.345 ns); 26 checks pass | `slack`, `electrical` |
-| `mtt` | routed (0 router markers), repaired (one round), GDS | OPEN on `slack` (setup -19.5 ps, 6 endpoints), `lvs` (one short, `guest_addr[10]` to `guest_addr[5]`) and `levels`; 24 checks pass, hold, drc, ir, routing and electrical included (the last two failed only on their stale pending rows, now removed) | `slack`, `lvs`, `levels` |
+| `mtt` | routed (0 router markers), repaired (one round), GDS | OPEN on `slack` (setup -19.5 ps, 6 endpoints), `lvs` (one short, `guest_addr[10]` to `guest_addr[5]`) and `levels`; 24 checks pass, hold (slack's hold items), drc and ir included; `routing` and `electrical` failed only on their stale pending rows, now removed | `slack`, `lvs`, `levels` |
 
 The project's own checks on this build: floorplan targets, four-state (RTL and routed
 netlists of all three levels), idle power, scan shift, SLVT share and the IR split (top
