@@ -25,9 +25,9 @@ partitions' layout pictures are in `doc/layout.rst`.
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
 walker misses setup by 41.0 ps and hold by 22.8 ps at FF and has 61 slew pins, because its
-repair round was not kept. The top routes with no router markers, meets hold, passes drc and ir,
-and its routing and electrical items pass, but it misses setup by 19.5 ps on one input class and has one LVS
-short.
+repair round was not kept. The top routes with no router markers, meets hold, passes drc and
+ir, and its routing and electrical items pass, but it misses setup by 19.5 ps on one input
+class and has one LVS short.
 
 The figures below come from the fourth closure pass (`runs/closure_pass_4.rst`), built from
 commit e3afbb1: the walker from synthesis and the top from its sources; the bank from
