@@ -256,9 +256,14 @@ former path from a walker lookup valid through the arbiter to the walker's
 ready (runs: Top level from placement to GDS).
 
 The AXI port arbitrates the four banks' miss requests and the walker's
-descriptor reads and issues single-beat reads. Accepted misses queue in two
-entries ahead of the AR register, so ``miss_ready`` and ``dmiss_ready`` never
-depend on ``m_axi_arready``. They are combinational from the requester's miss
+descriptor reads and issues single-beat reads. Each requester's accepted miss
+waits in a register of its own ahead of the AR queue, so ``miss_ready`` and
+``dmiss_ready`` never depend on ``m_axi_arready``. The AR queue holds two
+issued reads, and a read is issued into it whenever an entry is free, so
+``m_axi_arready`` reaches only the D pins of the queue's valid and head flops
+and no register's load enable or clock gate. With a single AR register that
+loaded on ``m_axi_arready``, the routed top missed setup by 19.5 ps from that
+input into the register's clock gates (runs: Closure pass, fourth pass). They are combinational from the requester's miss
 valid and slot and from the port's own flops, and a miss is refused while its
 ARID has a read outstanding. Each R beat goes straight into a register, the
 orphan and outstanding-read logic works from that register, and a second
@@ -712,7 +717,7 @@ Flop estimates
      - miss register and control
      - 80
    * - top
-     - AXI port (AR register and two queue entries, 40 outstanding and 40
+     - AXI port (five miss registers, two AR queue entries, 40 outstanding and 40
        orphan bits, R register, fill register)
      - 780
    * - top

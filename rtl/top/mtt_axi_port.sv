@@ -59,14 +59,17 @@ module mtt_axi_port
   logic [SOURCES-1:0]         grant;
   logic [2:0]                 grant_source;
   logic                       granted;
-  logic                       ar_load;
   logic                       issue;
   logic [LINE_W-1:0]          issue_line;
   logic [AXI_ID_W-1:0]        issue_id;
 
-  logic                       ar_valid_q;
-  logic [LINE_W-1:0]          ar_line_q;
-  logic [AXI_ID_W-1:0]        ar_id_q;
+  logic [1:0]                 ar_valid_q;
+  logic [LINE_W-1:0]          ar_line_q [2];
+  logic [AXI_ID_W-1:0]        ar_id_q [2];
+  logic                       ar_head_q;
+  logic                       ar_tail_q;
+  logic                       ar_full;
+  logic                       ar_handshake;
 
   logic                       r_valid_q;
   logic [AXI_ID_W-1:0]        r_id_q;
@@ -81,6 +84,7 @@ module mtt_axi_port
   logic [IDS-1:0]             outstanding_q;
   logic [IDS-1:0]             orphan_q;
   logic [IDS-1:0]             ar_decoded;
+  logic [IDS-1:0]             head_decoded;
   logic [IDS-1:0]             handshake_decoded;
   logic [IDS-1:0]             in_use;
   logic [IDS-1:0]             still_in_use;
@@ -95,7 +99,7 @@ module mtt_axi_port
   // These registers capture the partitions' outputs on the free clock, so that the port's gate
   // opens on their registered valid bits. A take needs a pending miss, which holds the gate
   // open, so the gated logic sees every edge at which one of these registers changes.
-  assign take = grant & {SOURCES{ar_load}};
+  assign take = grant & {SOURCES{!ar_full}};
   assign pending_valid_next = (pending_valid_q & ~take) | (miss_valid & miss_ready);
 
   always_ff @(posedge free_clk) begin
@@ -178,36 +182,51 @@ module mtt_axi_port
     end
   end
 
-  // AR REGISTER
-  // The grant and its payload come from flops, so the late ARREADY only enables registers.
-  // ARVALID and its payload follow only m_axi_aresetn, so a core reset never drops a read
-  // before ARREADY.
-  assign ar_load = !ar_valid_q || m_axi_arready;
-  assign issue = ar_load && granted;
+  // AR QUEUE
+  // The grant and its payload come from flops. Two entries hold the reads issued to the
+  // fabric, and a read is issued into the free entry whenever one is free, so the late
+  // ARREADY reaches only the D pins of the entry valid and head flops, never a register's
+  // load enable. The payload registers load on the grant and the full flag, which come from
+  // flops, and their clock gates open on those alone. (With one AR register that loaded on
+  // ARREADY, the routed top missed setup by 19.5 ps from m_axi_arready into that register's
+  // clock gates; runs: Closure pass, fourth pass.) ARVALID and its payload follow only
+  // m_axi_aresetn, so a core reset never drops a read before ARREADY.
+  assign ar_full = &ar_valid_q;
+  assign issue = granted && !ar_full;
+  assign ar_handshake = ar_valid_q[ar_head_q] && m_axi_arready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ar_valid_q <= 1'b0;
+      ar_valid_q <= '0;
+      ar_head_q <= 1'b0;
+      ar_tail_q <= 1'b0;
       last_source_q <= '0;
-    end else if (ar_load) begin
-      ar_valid_q <= granted;
-      if (granted) begin
+    end else begin
+      for (int entry = 0; entry < 2; entry++) begin
+        ar_valid_q[entry] <= (ar_valid_q[entry] && !(ar_handshake && ar_head_q == 1'(entry)))
+                             || (issue && ar_tail_q == 1'(entry));
+      end
+      ar_head_q <= ar_head_q ^ ar_handshake;
+      if (issue) begin
+        ar_tail_q <= !ar_tail_q;
         last_source_q <= grant_source;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      ar_line_q <= issue_line;
-      ar_id_q <= issue_id;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (issue && ar_tail_q == 1'(entry)) begin
+        ar_line_q[entry] <= issue_line;
+        ar_id_q[entry] <= issue_id;
+      end
     end
   end
 
   // A flop can start high, so the port is held quiet by the registered reset itself.
-  assign m_axi_arvalid = ar_valid_q && !rst;
-  assign m_axi_araddr = {ar_line_q, 5'b0};
-  assign m_axi_arid = ar_id_q;
+  assign m_axi_arvalid = ar_valid_q[ar_head_q] && !rst;
+  assign m_axi_araddr = {ar_line_q[ar_head_q], 5'b0};
+  assign m_axi_arid = ar_id_q[ar_head_q];
   assign m_axi_arlen = 8'd0;
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'd1;
@@ -232,17 +251,19 @@ module mtt_axi_port
   end
 
   // OUTSTANDING READS
-  // An ID is in use from the cycle its read enters the AR register until its beat. The AR
-  // register's ID covers the time to ARREADY and the outstanding bit the time after, which
+  // An ID is in use from the cycle its read enters the AR queue until its beat. The queue
+  // entries' IDs cover the time to ARREADY and the outstanding bit the time after, which
   // keeps ARREADY one gate away from the outstanding bits. A read in use when the core reset
   // is seen becomes an orphan, even one still waiting for ARREADY, and its beat is dropped.
   for (genvar id = 0; id < IDS; id++) begin : g_id
     localparam logic [AXI_ID_W-1:0] ID = id[AXI_ID_W-1:0];
-    assign ar_decoded[id] = ar_valid_q && (ar_id_q == ID);
+    assign ar_decoded[id] = (ar_valid_q[0] && (ar_id_q[0] == ID))
+                         || (ar_valid_q[1] && (ar_id_q[1] == ID));
+    assign head_decoded[id] = ar_valid_q[ar_head_q] && (ar_id_q[ar_head_q] == ID);
     assign beat_decoded[id] = r_valid_q && (r_id_q == ID);
   end
 
-  assign handshake_decoded = ar_decoded & {IDS{m_axi_arready}};
+  assign handshake_decoded = head_decoded & {IDS{m_axi_arready}};
   assign in_use = outstanding_q | ar_decoded;
   assign still_in_use = (outstanding_q & ~beat_decoded) | ar_decoded;
   assign discard_beat = core_reset || ((orphan_q & beat_decoded) != '0);
@@ -286,7 +307,7 @@ module mtt_axi_port
   assign clock_enable = rst
                      || r_valid_q
                      || fill_valid_q
-                     || ar_valid_q
+                     || (ar_valid_q != '0)
                      || (outstanding_q != '0)
                      || (pending_valid_q != '0)
                      || (ready_q != {SOURCES{!core_reset}});
