@@ -62,7 +62,16 @@ with. The report names that pin in each session.
 
 In the shift sessions the SDC holds ``scan_en`` at 1, and OpenSTA passes no
 rising edge through a clock gate whose test enable is held at 1, so every gated
-register would go untimed. The script lifts that constant. In shift the scan
+register would go untimed. The script therefore leaves that one case analysis
+out while the SDC is read, and fails if shift mode does not set it exactly once.
+It was first lifted only after the SDC was read; the port budgets' reference
+pins had then been measured over the ungated registers alone, and for
+``ring_clk`` the shift sessions counted from another register than sign-off's
+shift mode names, which put ``scan_in[25]`` at -13.8 ps of hold (fourth closure
+pass). Lifting the case inside the helper's measure instead stopped the helper
+("clk reaches every register inverted"). With the case left out, a slow/shift
+session on the fourth pass's routed netlists chose the pins that sign-off's
+shift mode names and read hold +11.1 ps (fifth closure pass). In shift the scan
 registers' D inputs are not selected, and a case analysis on their SE pins does
 not remove their D checks, since the kit's scan flops have no conditional arcs
 (this was tried: the figures did not change). So the shift sessions do not time

@@ -173,15 +173,40 @@ trace add execution source leave narrow_mean_arrival
 
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1. Shift
+# mode's case on scan_en, set ahead of the port budgets, then left the SDC helper only the
+# ungated registers to measure, and it chose other reference pins than sign-off's shift mode
+# names (for ring_clk a register of ring_out_valid, which put scan_in[25] at -13.8 ps of hold
+# in the fourth closure pass). In shift sessions the case on scan_en is not set, so the
+# measure takes every register, as sign-off's does. The SDC is read otherwise unchanged.
+if {$mode eq "shift"} {
+  rename set_case_analysis flat_set_case_analysis
+  proc set_case_analysis {value objects} {
+    set names [lmap object $objects {sta::get_full_name $object}]
+    if {$names eq {scan_en}} {
+      incr ::scan_en_case_skipped
+      return
+    }
+    flat_set_case_analysis $value $objects
+  }
+  set ::scan_en_case_skipped 0
+}
 foreach line [warnings_of {read_sdc $::env(FLAT_SDC)}] {
   figure sdc_warning $line
+}
+if {$mode eq "shift"} {
+  rename set_case_analysis ""
+  rename flat_set_case_analysis set_case_analysis
+  if {$::scan_en_case_skipped != 1} {
+    puts "flat_timing: shift mode's SDC set $::scan_en_case_skipped cases on scan_en, expected 1"
+    exit 1
+  }
 }
 trace remove execution source leave narrow_mean_arrival
 figure mean_narrowed $narrowed
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is held
-# at 1, which leaves every gated register untimed in shift mode. The constant
-# is lifted here, so shift is timed with scan_en free at the shift period. In
+# With the case on scan_en left out (above), shift is timed with scan_en free
+# at the shift period, so the gated registers are timed too. In
 # shift the scan registers' D inputs are not selected, and a case on their SE
 # pins does not remove their D checks (the kit's scan flops have no conditional
 # arcs), so paths to the D pins of scan registers are not timed in this
@@ -192,7 +217,6 @@ figure mean_narrowed $narrowed
 # -42.7 ps from ring_in_valid) and scan_en's transition into the ring_clk chain
 # under the clock crossing's 909 ps bound (setup -4,272.7 ps).
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
   set data_pins {}
   set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
   foreach pin [get_pins -of_objects $scan_cells -filter "direction == input"] {
