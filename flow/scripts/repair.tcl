@@ -370,21 +370,73 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # ROUTE
   # The detailed router can stop on a pin without an access point on a net that kept its
-  # wires (DRT-1231). That net loses them too, and the router runs again.
-  set attempts 0
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -or_seed 42 -output_drc $reports/7_3_route_drc.rpt \
-                         -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
-    incr attempts
-    if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+  # wires (DRT-1231). That net loses its wires too, and the router runs again. A second
+  # detailed_route in the same session starts from the router's own copy of the design:
+  # on the walker (runs 28 and the scratch build of the fourth closure pass) it then kept
+  # 77 and 190 shorts between new and kept nets through 50 iterations. So the database is
+  # written, and every further attempt reads it in an OpenROAD session of its own, which
+  # also fills and saves the round. This session then only judges the round and stops.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -or_seed 42 -output_drc $reports/7_3_route_drc.rpt \
+                       -verbose 1} message]
+  set output [utl::teeStringEnd]
+  set routed_elsewhere 0
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
-    set net [[$block findITerm $pin_name] getNet]
-    puts "repair: no access point at $pin_name, net [$net getName] routed again"
-    odb::dbWire_destroy [$net getWire]
+    set retry_nets {}
+    for {set attempt 1} {1} {incr attempt} {
+      if {$attempt > 5} {
+        utl::error FLW 121 "detailed route: pins without access points after 5 attempts"
+      }
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 122 "detailed route: no net at $pin_name"
+      }
+      lappend retry_nets [[$iterm getNet] getName]
+      puts "repair: no access point at $pin_name, net [[$iterm getNet] getName] routed again\
+        in a new session (attempt $attempt)"
+      if {$attempt == 1} {
+        foreach name $retry_nets {
+          set net [$block findNet $name]
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        write_db $results/7_3_repair_reroute.odb
+      }
+      set script $::env(OBJECTS_DIR)/7_3_repair_route.tcl
+      set handle [open $script w]
+      puts $handle [list read_db $results/7_3_repair_reroute.odb]
+      puts $handle [list foreach name $retry_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }]
+      puts $handle [list set_routing_layers {*}$routing_layers]
+      puts $handle [list detailed_route -or_seed 42 -output_drc $reports/7_3_route_drc.rpt \
+                      -verbose 1]
+      puts $handle [list filler_placement $::env(FILL_CELLS)]
+      puts $handle "global_connect"
+      puts $handle "check_placement -verbose"
+      puts $handle [list write_db $results/7_3_repair_round.odb]
+      close $handle
+      set log $::env(OBJECTS_DIR)/7_3_repair_route.log
+      file delete $results/7_3_repair_round.odb
+      catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads \
+               [thread_count] $script > $log 2>@1}
+      set handle [open $log]
+      set output [read $handle]
+      close $handle
+      puts $output
+      if {[file exists $results/7_3_repair_round.odb]} break
+      if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+        utl::error FLW 123 "detailed route in a new session failed (see [file tail $log])"
+      }
+    }
+    set routed_elsewhere 1
   }
   set rounds_run $round
   # At the top, the markers against the partitions' abstracts that the detailed route stage
@@ -400,10 +452,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
       close $handle
     }
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  save_stage 7_3_repair_round
+  if {!$routed_elsewhere} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    save_stage 7_3_repair_round
+  }
   read_extracted $results/7_3_repair_round.odb
   set figures [timing_figures]
   puts "repair: round $round, [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, cap %d} {*}$figures],\
@@ -412,7 +466,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # KEEP
   if {![keep_round $round $figures $violations]} break
   file copy -force $results/7_3_repair_round.odb $results/7_3_repair.odb
+  # This session's database has the round's cells but not its wires.
+  if {$routed_elsewhere} break
 }
+file delete -force $results/7_3_repair_reroute.odb
 file delete $results/7_3_repair_round.odb
 if {[dict get $kept round] == 0} {
   file copy -force $results/7_2_detailed_route.odb $results/7_3_repair.odb
