@@ -248,15 +248,15 @@ $$(PARTITION_$(1))/$(1).lef: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $(PARTITION_S
 	$$(call partition_timed,$(1),views_lef,$$(call partition_views,$(1),lef,WC))
 
 $$(PARTITION_$(1))/$(1)_slow.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
-    $(PARTITION_SCRIPTS)/views.tcl
+    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py
 	$$(call partition_timed,$(1),views_slow,$$(call partition_views,$(1),slow,WC))
 
 $$(PARTITION_$(1))/$(1)_typ.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
-    $(PARTITION_SCRIPTS)/views.tcl
+    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py
 	$$(call partition_timed,$(1),views_typ,$$(call partition_views,$(1),typ,TC))
 
 $$(PARTITION_$(1))/$(1)_fast.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
-    $(PARTITION_SCRIPTS)/views.tcl
+    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py
 	$$(call partition_timed,$(1),views_fast,$$(call partition_views,$(1),fast,BC))
 
 PARTITION_VIEWS_$(1) = $$(addprefix $$(PARTITION_$(1))/$(1),.lef _slow.lib _typ.lib _fast.lib)

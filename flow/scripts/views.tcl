@@ -273,3 +273,7 @@ if {$view eq "slow"} {
   close $file
   puts [exec cat $results/${design}_insertion.txt]
 }
+
+# DERATES
+# The view's arcs are shifted by the level's timing derates (flow/scripts/view_derates.tcl).
+source [file dirname [info script]]/view_derates.tcl
