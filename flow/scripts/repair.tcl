@@ -144,7 +144,9 @@ set_max_fanout 100000 [current_design]
 set swapped 0
 set rerouted 0
 set rounds_run 0
-set kept [dict create round 0 figures $before added 0 resized 0 removed 0 swapped 0 rerouted 0]
+lassign [vt_counts] logic_cells slvt_cells
+set kept [dict create round 0 figures $before added 0 resized 0 removed 0 swapped 0 rerouted 0 \
+  slvt [expr {100.0 * $slvt_cells / $logic_cells}]]
 set routing_layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M3-$::env(MAX_ROUTING_LAYER)]
 set_routing_layers {*}$routing_layers
@@ -385,10 +387,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       error $message
     }
+    # Each new session takes about 10 minutes on the walker. In its second round of the fifth
+    # closure pass every attempt stopped on another scan pin of u_regs, so after two the round
+    # is given up: it is not kept, and the stage ends with the last kept round.
     set retry_nets {}
+    set route_failed ""
     for {set attempt 1} {1} {incr attempt} {
-      if {$attempt > 5} {
-        utl::error FLW 121 "detailed route: pins without access points after 5 attempts"
+      if {$attempt > 2} {
+        set route_failed "pins without access points after two new sessions"
+        break
       }
       set iterm [$block findITerm $pin_name]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -433,8 +440,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
       puts $output
       if {[file exists $results/7_3_repair_round.odb]} break
       if {![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-        utl::error FLW 123 "detailed route in a new session failed (see [file tail $log])"
+        set route_failed "the detailed route in a new session failed (see [file tail $log])"
+        break
       }
+    }
+    if {$route_failed ne ""} {
+      puts "repair: round $round not kept, $route_failed"
+      set rounds_run $round
+      break
     }
     set routed_elsewhere 1
   }
@@ -473,8 +486,6 @@ file delete -force $results/7_3_repair_reroute.odb
 file delete $results/7_3_repair_round.odb
 if {[dict get $kept round] == 0} {
   file copy -force $results/7_2_detailed_route.odb $results/7_3_repair.odb
-  lassign [vt_counts] logic_cells slvt_cells
-  dict set kept slvt [expr {100.0 * $slvt_cells / $logic_cells}]
 }
 
 # SUMMARY
