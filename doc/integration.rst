@@ -490,7 +490,16 @@ every file.
 The kit has a single set of extraction rules, so the slow and the fast SPEF of a
 level are the same extraction under two names, and the typical timing models
 were written with it too. The timing models leave out the input driving cell,
-which the top counts with its own drivers.
+which the top counts with its own drivers. OpenSTA's ``write_timing_model``
+leaves the SDC's timing derates (5% on cells and nets, 10% on the SRAMs) out of
+every arc, so the flow measures each port's arcs again with and without them and
+shifts the model by the difference: setup constraints by the late data and early
+clock derates, hold constraints by the reverse, and the clock-to-output tables
+by the late derate in the slow model and the early one in the typical and fast
+models, since one delay arc serves both checks
+(``flow/scripts/view_derates.tcl``). The models carry no input slew: their
+constraints hold for an ideal input edge, and a slow edge at a partition pin
+adds to the partition's share of the path.
 
 The flow's SDCs take their mode from ``SIGNOFF_MODE`` and find their port budget
 reference by measuring the built clock tree. The hand-off SDCs are these
