@@ -205,3 +205,16 @@ station's first chain register, against the shift sessions' ring_clk reference, 
 and -22.3 ps at FF inside the walker, whose hold was not repaired in that build. The skew is
 69.7 ps and insertion 466.8 to 536.5 ps at SS, within the limits (runs: Closure pass, fourth
 pass).
+
+Fifth closure pass
+------------------
+
+Run on the fifth pass's routed levels (bank from run 32, walker from run 33, top from run 34
+of the runs table; 154,600 leaf cells), with the shift sessions reading the SDC without shift mode's case on
+``scan_en`` and the partition views carrying the timing derates: it fails on setup only.
+Setup is -31.8 ps at SS in func mode on 8 endpoints: bank 2's response FIFO valid through the
+top's guest-west response arbiter into the walker's guest port held entry pages (bank share
+282.1 ps, top 395.0 ps, walker 253.0 ps), bank 0 paths into the held fields at -3.0 to -0.3
+ps, and one path inside the walker at -5.7 ps. Hold passes in every session (+18.8 ps at
+SS, +4.8 ps at FF). The skew is 70.1 ps and insertion 479.9 to 550.0 ps at SS (runs: Closure
+pass, fifth pass).

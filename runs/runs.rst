@@ -320,3 +320,43 @@ did not measure.
      - 0
      - 8,845 / 19,810
      - Closure pass, fourth pass
+   * - 31
+     - ``mtt_walker``
+     - scratch: the fourth pass's routed walker through the repair stage with the first route's stop (DRT-1231) forced; rerouted in a new session, round kept
+     - -40.5
+     - \-
+     - +0.6
+     - \-
+     - 0
+     - \-
+     - Closure pass, fifth pass
+   * - 32
+     - ``mtt_bank``
+     - rebuilt from the floorplan, repaired (one round), GDS, derated views; SIGNOFF PASS
+     - +12.1
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 3,225 / 9,931
+     - Closure pass, fifth pass
+   * - 33
+     - ``mtt_walker``
+     - rebuilt from synthesis, repaired (one round and the second's SLVT swaps), GDS, derated views; open on slack and ir
+     - -10.0
+     - -65.8
+     - +1.2
+     - 0
+     - 0
+     - 8,784 / 19,810
+     - Closure pass, fifth pass
+   * - 34
+     - ``mtt``
+     - routed (0 markers), repaired (one round), GDS; partitions from runs 32 and 33; slack and lvs failed only on their pending rows, levels open
+     - +9.4
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 2,025 / 73,662
+     - Closure pass, fifth pass

@@ -24,68 +24,57 @@ partitions' layout pictures are in `doc/layout.rst`.
 ## Status
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
-walker misses setup by 41.0 ps and hold by 22.8 ps at FF and has 61 slew pins, because its
-repair round was not kept. The top routes with no router markers, meets hold, passes drc and
-ir, and its routing and electrical items pass, but it misses setup by 19.5 ps on one input
-class and has one LVS short.
+top meets setup (+9.4 ps) and hold (+5.4 ps) and passes every check of its own, drc and lvs
+included; its `levels` check is open because the walker does not pass. The walker misses
+setup by 10.0 ps on one input class and its VSS drop is 1.185% against its 1.0% share.
 
-The figures below come from the fourth closure pass (`runs/closure_pass_4.rst`), built from
-commit e3afbb1: the walker from synthesis and the top from its sources; the bank from
-detailed routing with the scripts of 345d89f, whose detailed route step adds a V5
-obstruction over each M5 pin (the bank has none, and its figures repeat the third pass's).
-Commits a0cd146 (abstract pins along each pin net's own wires) and bea7e5d (pins off the walker's M5 strap pairs, the walker input
-register's late select) came after the build and have not been built in it; bea7e5d's two
-changes were built only in a scratch folder (run 30 of `runs/runs.rst`, no whole run). Timing
-is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs' 10%
-derate (their views are typical only, so every slack that touches them is an estimate) and
-30 ps setup uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make excerpts`),
-and each run's main figures in `runs/signoff.csv`.
+The figures below come from the fifth closure pass (`runs/closure_pass_5.rst`, runs 31 to
+35), built from commit 5f07032 (bank from the floorplan and again from its repair stage,
+walker from synthesis, top from its sources); the commits after it change documents and
+`signoff/pending` only. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
+with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that touches
+them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are in
+`runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS**, 28 checks, setup +12.1 ps, hold +5.5 ps | none |
-| `mtt_walker` | routed (0 router violations), SLVT swaps only (repair round not kept), GDS, views | OPEN on `slack` (setup -41.0 ps, 43 endpoints; hold -22.8 ps at FF, 129 endpoints) and `electrical` (61 slew pins, worst 0.345 ns); 26 checks pass | `slack`, `electrical` |
-| `mtt` | routed (0 router markers), repaired (one round), GDS | OPEN on `slack` (setup -19.5 ps, 6 endpoints), `lvs` (one short, `guest_addr[10]` to `guest_addr[5]`) and `levels`; 24 checks pass, hold (slack's hold items), drc and ir included; `routing` and `electrical` failed only on their stale pending rows, now removed | `slack`, `lvs`, `levels` |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS**, 28 checks, setup +12.1 ps, hold +5.5 ps | none |
+| `mtt_walker` | routed (0 router violations), repaired (one round and the second round's SLVT swaps), GDS, views | FAIL on `ir` (VSS 1.185%) and OPEN on `slack` (setup -10.0 ps, 11 endpoints; hold +1.2 ps); 25 checks pass; `electrical` failed only on its stale pending row, now removed | `slack`, `ir` |
+| `mtt` | routed (0 router violations), repaired (one round), GDS | OPEN on `levels` only; 26 checks pass, drc, ir, hold and setup (+9.4 ps) included; `slack` and `lvs` failed only on their stale pending rows, now removed (run 34; run 35 repeats it without them) | `levels` |
 
 The project's own checks on this build: floorplan targets, four-state (RTL and routed
-netlists of all three levels), idle power, scan shift, SLVT share and the IR split (top
-1.069%, 1.752% through a bank, 1.615% through the walker, against 3.0%) pass. Flat timing
-fails on setup -33.6 ps (bank 0's response valid through the top's response arbiter into the
-walker's host port, 91 endpoints), on shift-mode hold -13.8 ps (`scan_in[25]` into the ring
-station's first chain register) and on the walker's unrepaired hold (-22.3 ps at FF); its
-skew passes (69.7 ps).
+netlists of all three levels), scan shift, SLVT share, the IR split (top 0.984%, 1.666%
+through a bank, 2.169% through the walker, against 3.0%) and idle power pass. Flat timing
+passes hold at every corner and mode and skew (70.1 ps) and fails setup by 31.8 ps on 8
+endpoints (bank 2's response valid through the top's response arbiter into the walker's
+guest port).
 
 Closed in this pass:
 
-- Top routing: the 16 Rect Only markers at the walker's north pins are gone, with the
-  abstract's pin stubs joined only along the pin's track (3ed2ae0); the top routed with 0
-  markers. Their cause in the walker was found: each of the 19 north pins reached by a V5
-  onto the pin stands on an M5 strap pair whose end lies 0.05 um below it (bea7e5d moves the
-  pins off the pairs).
-- Top LVS short `fill_data[156]` to `fill_data[157]` (a neighbour's grown wire joined to a
-  pin), top hold (-2.5 ps) and top slew (33 pins): the repair stage keeps the round that
-  clears them.
-- The repair stage's slew step finds the report's bus-bit pins (1c07854).
-- The walker's SRAM read class (-25.3 ps): the SRAM's clock pin gets a buffer of its own
-  (345d89f), and that path meets setup at +1.2 ps on the flow's extraction of the routed
-  walker (OpenSTA on its repair database; -25.3 ps before).
-- Flat timing's shift-mode setup (-4,272.7 ps) and most of its shift hold (110 endpoints):
-  the check no longer times D pins of scan registers or `scan_en`'s setup in shift (9212cf2).
+- Top setup (-19.5 ps from `m_axi_arready`): the AXI port issues into a two-entry AR queue,
+  so ARREADY reaches no clock gate enable (f42c193).
+- Top LVS short `guest_addr[10]` to `guest_addr[5]`: gone with the abstract pins joined only
+  along each pin net's own wires (a0cd146).
+- Walker hold (-22.8 ps at FF) and slew (61 pins): the repair stage's rounds are kept. After
+  a detailed route that stops on a pin without an access point (DRT-1231), the round is
+  routed again in a new OpenROAD session (73a90f3); a round that still stops after two is
+  given up (5f07032).
+- Flat timing's shift-mode hold (`scan_in[25]`, -13.8 ps): the shift sessions measure the
+  port budgets' reference with every register, as sign-off does (e6b9837).
+- Partition timing views leave out the timing derates (`write_timing_model`), which hid
+  about 50 ps of a bank-to-walker path from the top: the views are now shifted by the
+  derates (7e44ad7); flat setup went from 91 failing endpoints to 8.
 
 Open, in order (each in `signoff/pending` with its figure):
 
-- Walker: the repair stage's round that reached setup -40.6 ps, hold +0.5 ps and no slew
-  pins was not kept, because its incremental route stayed at 77 markers after a first attempt
-  stopped on a pin without an access point (DRT-1231); the same happened in the scratch
-  build's second round. The cause is not yet tested. The worst setup class is the input
-  `wr_valid` into the input register (bea7e5d, not built in the main build).
-- Top setup -19.5 ps: `m_axi_arready` through a hold buffer at the port into six clock gate
-  enables of the AXI port, which are clocked 160 ps ahead of the port budget's reference.
-- Top LVS: one short, `guest_addr[10]` to `guest_addr[5]`, from a merged M6 shape of the
-  walker's abstract joined whole to one pin (a0cd146, not built).
-- Flat timing: setup -33.6 ps on the bank response path into the walker, shift-mode hold
-  -13.8 ps at `scan_in[25]`, and the walker's hold.
-- `levels` at the top, once both partitions and the top pass.
+- Walker setup -10.0 ps: `wr_valid` into the input entries' clock gate enables. The entries
+  can load on `in_load_q` alone, as the AR queue does (not built).
+- Walker IR: VSS 1.185% on the row segment below the descriptor SRAM at the west edge, fed
+  from its east end only, where the repair stage put the west pins' hold buffers.
+- The walker's second repair round stops on scan pins of `u_regs` without access points in
+  every new session; the cause is not known.
+- Flat timing setup -31.8 ps: the views assume an ideal edge at partition pins.
+- `levels` at the top, once the walker passes.
 - The ECO stage has not run on a routed database, since no netlist freeze is declared.
 
 | target | goal | measured | run |
@@ -95,12 +84,12 @@ Open, in order (each in `signoff/pending` with its figure):
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+12.1 ps, hold +5.5 ps); walker setup -41.0 ps, hold -22.8 ps at FF; top setup -19.5 ps, hold met (+5.2 ps) | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 19,737, walker 60,422, top 15,259 (final summaries, fill and taps not counted) | final summaries |
-| partition utilization | 46% | bank 49.3%, walker 47.8% of the free core | final summaries |
-| skew, insertion | 100 ps and 590 ps flat | skew 69.7 ps, insertion 466.8 to 536.5 ps at SS (flat setup -33.6 ps and hold fail the check) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 14.4%, walker 12.3%, top 11.4% | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | top 1.069%, bank 0.682%, walker 0.546% | `signoff` ir, `make check-ir_split` |
+| core clock at 0.909 ns | met at sign-off | bank met (+12.1 ps, hold +5.5 ps); walker setup -10.0 ps, hold +1.2 ps; top met (+9.4 ps, hold +5.4 ps) | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 19,737, walker 60,149, top 15,478 (final summaries, fill and taps not counted) | final summaries |
+| partition utilization | 46% | bank 49.3%, walker 47.7% of the free core | final summaries |
+| skew, insertion | 100 ps and 590 ps flat | skew 70.1 ps, insertion 479.9 to 550.0 ps at SS (flat setup -31.8 ps fails the check) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 14.4%, walker 15.7%, top 8.0% | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | top 0.984%, bank 0.682%, walker 1.185% (VSS, over its share) | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
