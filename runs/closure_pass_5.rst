@@ -116,7 +116,9 @@ Whole run (``-j 8``): SIGNOFF FAIL, 26 checks pass, drc (1,581 s), ir, hold and
 electrical among them. Setup +9.4 ps and hold +5.4 ps: the fourth pass's ``m_axi_arready``
 class is gone. ``slack`` and ``lvs`` failed only on their pending rows (the ``guest_addr``
 short is gone with a0cd146's abstract pins), which are removed; ``levels`` is open on the
-walker. The top was run again with the rows removed (see the runs table).
+walker. Run again with the rows removed (run 35): SIGNOFF OPEN, 28 checks pass, open on
+``levels`` only. Mutants 96.7% of 30 and 100% of 20; coverage 99.3% of lines and 99.2% of
+branches.
 
 Own checks
 ----------

@@ -360,3 +360,13 @@ did not measure.
      - 0
      - 2,025 / 73,662
      - Closure pass, fifth pass
+   * - 35
+     - ``mtt``
+     - whole run of run 34's layout again with the stale pending rows removed: SIGNOFF OPEN on levels only, 28 checks pass
+     - +9.4
+     - 0.0
+     - +5.4
+     - 0
+     - 0
+     - 2,025 / 73,662
+     - Closure pass, fifth pass

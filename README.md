@@ -40,7 +40,7 @@ them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are
 |---|---|---|---|
 | `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS**, 28 checks, setup +12.1 ps, hold +5.5 ps | none |
 | `mtt_walker` | routed (0 router violations), repaired (one round and the second round's SLVT swaps), GDS, views | FAIL on `ir` (VSS 1.185%) and OPEN on `slack` (setup -10.0 ps, 11 endpoints; hold +1.2 ps); 25 checks pass; `electrical` failed only on its stale pending row, now removed | `slack`, `ir` |
-| `mtt` | routed (0 router violations), repaired (one round), GDS | OPEN on `levels` only; 26 checks pass, drc, ir, hold and setup (+9.4 ps) included; `slack` and `lvs` failed only on their stale pending rows, now removed (run 34; run 35 repeats it without them) | `levels` |
+| `mtt` | routed (0 router violations), repaired (one round), GDS | **SIGNOFF OPEN** on `levels` only (run 35), 28 checks pass, drc, lvs, ir, setup (+9.4 ps) and hold (+5.4 ps) included; in run 34 `slack` and `lvs` had failed only on their stale pending rows | `levels` |
 
 The project's own checks on this build: floorplan targets, four-state (RTL and routed
 netlists of all three levels), scan shift, SLVT share, the IR split (top 0.984%, 1.666%
@@ -103,8 +103,8 @@ sources (lock, design, the twelve bench runs, mutants and coverage), takes the b
 synthesis through global placement with its floorplan and scan checks, shows the ECO
 stage's own errors and the abstract pin rewrite failing on bad inputs (`make
 check-eco-stage-cases`, `make check-abstract-pins-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit cd337cc with an empty `HOME` it passed all eight
-steps in about 490 s.
+every level. In a clean clone of commit ab5ffea with an empty `HOME` it passed all eight
+steps in about 515 s.
 
 Other entry points:
 
