@@ -875,7 +875,12 @@ loads whenever its head is free. The closure pass's reports gave the reason
 register, which loads on every fill on the bus, and its response ports' held
 fields, which load whenever the port is ready; the per-entry load flags are
 formed for either value of the cycle's push and selected by it last (runs:
-Closure pass, fourth pass).
+Closure pass, fourth pass). The input entries load whenever their load flag is
+set, since the entry it names is free, so ``wr_valid`` reaches no clock gate
+enable (setup -10.0 ps at those gates in the walker's sign-off; runs: Closure
+pass, fifth pass; not yet built). The top's AXI port issues reads into a
+two-entry AR queue, so ``m_axi_arready`` reaches only D pins (runs: Closure
+pass, fifth pass).
 
 Leaf gating alone does not meet the idle target, because the tree above the
 leaf gates and their clock pins keep switching. Idle power is measured with all

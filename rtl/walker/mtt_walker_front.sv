@@ -129,9 +129,16 @@ module mtt_walker_front
     end
   end
 
+  // An entry that in_load_q names is free in the next cycle whether or not a
+  // request comes (in_load_q is set only with room after this cycle, and the
+  // write pointer names the free entry), so the entry loads on in_load_q alone
+  // and wr_valid reaches no clock gate enable. Loaded on wr_valid as well,
+  // its leaf clock gates, clocked ahead of the port budget's reference
+  // register, missed setup by 10.0 ps in the walker's sign-off (runs: Closure
+  // pass, fifth pass).
   always_ff @(posedge clk_free) begin
     for (int unsigned i = 0; i < 2; i++) begin
-      if (wr_valid && in_load_q[i]) begin
+      if (in_load_q[i]) begin
         in_entry[i] <= {wr_data[119:112], wr_data[109:0]};
       end
     end
