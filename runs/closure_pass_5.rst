@@ -177,9 +177,16 @@ the walker 2.169% against 3.0%; the walker's own 1.185% is over its share (sign-
 Not done in this pass
 ---------------------
 
-- The walker's input entries still load on ``wr_valid`` (its setup class); the change is not
-  made, since the walker's whole run reads the working tree's RTL.
-- The walker's grid below the descriptor SRAM is unchanged (its IR miss).
+- The walker's input entries load on ``in_load_q`` alone since 5f7f924, committed after the
+  walker's whole run (which reads the working tree's RTL) and not built. With the flow's
+  clock gate step on ``mtt_walker_front`` alone, ``wr_valid`` was in an ICG enable's
+  fan-in before and is not after; bench 12 of 12, ECO bench 14 of 14, four-state on the RTL
+  passes.
+- The walker's grid below the descriptor SRAM is unchanged (its IR miss). The power grid's
+  macro grid takes the SRAM's 2.16 um keep-out as its halo, so the core grid's M5 straps
+  stop at the keep-out's lower edge (y 43.488 um), and the row just below it, whose rail
+  lies at y 43.47 um, is likely left without vias to them up to the SRAM's east side. Not
+  checked on the layout.
 - Why the second repair round's route finds no access point at scan pins of ``u_regs`` in
   every new session was not looked into.
 - A slew limit at partition input pins in the top's flow, with views written at that slew,
