@@ -182,11 +182,13 @@ Not done in this pass
   clock gate step on ``mtt_walker_front`` alone, ``wr_valid`` was in an ICG enable's
   fan-in before and is not after; bench 12 of 12, ECO bench 14 of 14, four-state on the RTL
   passes.
-- The walker's grid below the descriptor SRAM is unchanged (its IR miss). The power grid's
-  macro grid takes the SRAM's 2.16 um keep-out as its halo, so the core grid's M5 straps
-  stop at the keep-out's lower edge (y 43.488 um), and the row just below it, whose rail
-  lies at y 43.47 um, is likely left without vias to them up to the SRAM's east side. Not
-  checked on the layout.
+- The walker's IR miss: the power grid's macro grid took the SRAM's 2.16 um keep-out as its
+  halo, and on the walker's grid stage the core grid's VSS straps west of the SRAM's east
+  side ended at y 42.953 um, so the VSS rail at y 43.47 um had its first vias at x 21.85 um.
+  Since the commit after this record the macro grid has no halo; the walker's grid stage run
+  alone in a scratch folder then put VSS vias on that rail at x 0.25, 5.65, 11.05 and 16.45
+  um, with both nets connected and the same 109 PDN-0110 warnings (M4 to M5 at the SRAM's
+  east pin edge) as before. Not built further, and the drop not measured.
 - Why the second repair round's route finds no access point at scan pins of ``u_regs`` in
   every new session was not looked into.
 - A slew limit at partition input pins in the top's flow, with views written at that slew,

@@ -41,9 +41,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend srams [[$inst getMaster] getName]
   }
 }
-set halo $::env(MACRO_HALO)
+# The core grid runs up to each SRAM's edge. With the placement keep-out (MACRO_HALO) as
+# the macro grid's halo, the core grid's M5 straps ended one rail short of the keep-out,
+# and the row below the walker's descriptor SRAM had its VSS rail fed only from the first
+# strap east of the SRAM, 21.8 um along the row: once the repair stage put the west pins'
+# hold buffers there, the walker's VSS drop was 1.185% against its 1.0% share (runs:
+# Closure pass, fifth pass). No cell stands in the keep-out, so the straps there carry
+# no rail and only reach the rows beside it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
-  -halo [list $halo $halo $halo $halo]
+  -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_SRAM_M5_PITCH) -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

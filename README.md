@@ -31,7 +31,8 @@ setup by 10.0 ps on one input class and its VSS drop is 1.185% against its 1.0% 
 The figures below come from the fifth closure pass (`runs/closure_pass_5.rst`, runs 31 to
 35), built from commit 5f07032 (bank from the floorplan and again from its repair stage,
 walker from synthesis, top from its sources). The commits after it change documents and
-`signoff/pending`, apart from the walker input entries' load (see Open), which is not built. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
+`signoff/pending`, apart from the walker input entries' load and the grid stage's SRAM halo
+(see Open), which are not built. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
 with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that touches
 them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are in
 `runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
@@ -71,7 +72,8 @@ Open, in order (each in `signoff/pending` with its figure):
   now load on `in_load_q` alone, as the AR queue does (the commit after the records; bench
   12 of 12, ECO bench 14 of 14, four-state on the RTL passes; not built).
 - Walker IR: VSS 1.185% on the row segment below the descriptor SRAM at the west edge, fed
-  from its east end only, where the repair stage put the west pins' hold buffers.
+  from its east end only, where the repair stage put the west pins' hold buffers. The grid
+  stage now lets the core straps reach that row (not built).
 - The walker's second repair round stops on scan pins of `u_regs` without access points in
   every new session; the cause is not known.
 - Flat timing setup -31.8 ps: the views assume an ideal edge at partition pins.
