@@ -32,10 +32,10 @@ The figures below come from the fifth closure pass (`runs/closure_pass_5.rst`, r
 35), built from commit 5f07032 (bank from the floorplan and again from its repair stage,
 walker from synthesis, top from its sources). The commits after it change documents and
 `signoff/pending`, apart from the walker input entries' load and the grid stage's SRAM halo
-(see Open), which are not built. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
-with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that touches
-them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are in
-`runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
+(see Open), which are not built. Timing is at SS (0.63 V, 100 C) for setup and every corner
+for hold, with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack
+that touches them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs
+are in `runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
