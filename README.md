@@ -106,8 +106,8 @@ sources (lock, design, the twelve bench runs, mutants and coverage), takes the b
 synthesis through global placement with its floorplan and scan checks, shows the ECO
 stage's own errors and the abstract pin rewrite failing on bad inputs (`make
 check-eco-stage-cases`, `make check-abstract-pins-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit ab5ffea with an empty `HOME` it passed all eight
-steps in about 515 s.
+every level. In a clean clone of commit 3378f77 with an empty `HOME` it passed all eight
+steps in about 507 s.
 
 Other entry points:
 
