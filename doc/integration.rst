@@ -497,9 +497,13 @@ shifts the model by the difference: setup constraints by the late data and early
 clock derates, hold constraints by the reverse, and the clock-to-output tables
 by the late derate in the slow model and the early one in the typical and fast
 models, since one delay arc serves both checks
-(``flow/scripts/view_derates.tcl``). The models carry no input slew: their
-constraints hold for an ideal input edge, and a slow edge at a partition pin
-adds to the partition's share of the path.
+(``flow/scripts/view_derates.tcl``). ``write_timing_model`` gives each input
+a scalar constraint at the session's input transition, so each model is written
+at input transitions of 5, 40, 120, 240 and 480 ps and the setup and hold
+constraints are merged into tables indexed by the data pin's transition
+(``flow/scripts/view_slews.py``, template ``view_input_slew``). A top that reads
+the models times a slow edge at a partition pin in the partition's share of the
+path. Beyond 480 ps the tables are extrapolated.
 
 The flow's SDCs take their mode from ``SIGNOFF_MODE`` and find their port budget
 reference by measuring the built clock tree. The hand-off SDCs are these

@@ -178,15 +178,18 @@ $(ECO_FLOW)/mtt_walker/mtt_walker.lef: $(ECO_FLOW)/mtt_walker/6_final.odb $(ROOT
 	$(call eco_timed,mtt_walker,views_lef,$(call eco_views,lef,WC))
 
 $(ECO_FLOW)/mtt_walker/mtt_walker_slow.lib: $(ECO_FLOW)/mtt_walker/6_final.odb $(ROOT)/flow/sdc/mtt_walker.sdc \
-    $(ROOT)/flow/scripts/views.tcl $(ROOT)/flow/scripts/view_derates.tcl $(ROOT)/flow/scripts/view_derates.py
+    $(ROOT)/flow/scripts/views.tcl $(ROOT)/flow/scripts/view_derates.tcl $(ROOT)/flow/scripts/view_derates.py \
+    $(ROOT)/flow/scripts/view_slews.py
 	$(call eco_timed,mtt_walker,views_slow,$(call eco_views,slow,WC))
 
 $(ECO_FLOW)/mtt_walker/mtt_walker_typ.lib: $(ECO_FLOW)/mtt_walker/6_final.odb $(ROOT)/flow/sdc/mtt_walker.sdc \
-    $(ROOT)/flow/scripts/views.tcl $(ROOT)/flow/scripts/view_derates.tcl $(ROOT)/flow/scripts/view_derates.py
+    $(ROOT)/flow/scripts/views.tcl $(ROOT)/flow/scripts/view_derates.tcl $(ROOT)/flow/scripts/view_derates.py \
+    $(ROOT)/flow/scripts/view_slews.py
 	$(call eco_timed,mtt_walker,views_typ,$(call eco_views,typ,TC))
 
 $(ECO_FLOW)/mtt_walker/mtt_walker_fast.lib: $(ECO_FLOW)/mtt_walker/6_final.odb $(ROOT)/flow/sdc/mtt_walker.sdc \
-    $(ROOT)/flow/scripts/views.tcl $(ROOT)/flow/scripts/view_derates.tcl $(ROOT)/flow/scripts/view_derates.py
+    $(ROOT)/flow/scripts/views.tcl $(ROOT)/flow/scripts/view_derates.tcl $(ROOT)/flow/scripts/view_derates.py \
+    $(ROOT)/flow/scripts/view_slews.py
 	$(call eco_timed,mtt_walker,views_fast,$(call eco_views,fast,BC))
 
 ECO_WALKER_VIEWS = $(addprefix $(ECO_FLOW)/mtt_walker/mtt_walker,.lef _slow.lib _typ.lib _fast.lib)

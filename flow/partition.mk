@@ -248,15 +248,18 @@ $$(PARTITION_$(1))/$(1).lef: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $(PARTITION_S
 	$$(call partition_timed,$(1),views_lef,$$(call partition_views,$(1),lef,WC))
 
 $$(PARTITION_$(1))/$(1)_slow.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
-    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py
+    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py \
+    $(PARTITION_SCRIPTS)/view_slews.py
 	$$(call partition_timed,$(1),views_slow,$$(call partition_views,$(1),slow,WC))
 
 $$(PARTITION_$(1))/$(1)_typ.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
-    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py
+    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py \
+    $(PARTITION_SCRIPTS)/view_slews.py
 	$$(call partition_timed,$(1),views_typ,$$(call partition_views,$(1),typ,TC))
 
 $$(PARTITION_$(1))/$(1)_fast.lib: $$(PARTITION_$(1))/$(VIEW_SOURCE).odb $$(PARTITION_SDC_$(1)) \
-    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py
+    $(PARTITION_SCRIPTS)/views.tcl $(PARTITION_SCRIPTS)/view_derates.tcl $(PARTITION_SCRIPTS)/view_derates.py \
+    $(PARTITION_SCRIPTS)/view_slews.py
 	$$(call partition_timed,$(1),views_fast,$$(call partition_views,$(1),fast,BC))
 
 PARTITION_VIEWS_$(1) = $$(addprefix $$(PARTITION_$(1))/$(1),.lef _slow.lib _typ.lib _fast.lib)
@@ -366,3 +369,34 @@ units-mtt_bank units-mtt_walker: units-%:
 	  REPORTS_DIR=$(PARTITION_BUILD)/units/$* OBJECTS_DIR=$(PARTITION_BUILD)/units/$*/objects \
 	  SYNTH_SCRIPT=$(PARTITION_SCRIPTS)/synth_units.tcl do-yosys-canonicalize do-yosys
 	python3 $(PARTITION_SCRIPTS)/synth_units.py $* $(PARTITION_BUILD)/units/$*/synth_units.txt
+
+# The view merge (flow/scripts/view_slews.py) on a two-pin model written at two input
+# transitions: the merged view holds one table per constraint with both values, and the merge
+# fails on models that do not differ (the transition was not applied), on models with other
+# arcs, and on transitions that do not increase.
+VIEW_SLEWS_CASE = tests/cases/view_slews_model
+.PHONY: check-view-slews-cases
+check-view-slews-cases:
+	@mkdir -p build/checks/view_slews
+	@python3 $(PARTITION_SCRIPTS)/view_slews.py build/checks/view_slews/merged.lib \
+	  5 $(VIEW_SLEWS_CASE)_a.lib 300 $(VIEW_SLEWS_CASE)_b.lib
+	@grep -q 'index_1("5.00000, 300.00000")' build/checks/view_slews/merged.lib || \
+	  { echo "view slews: no transition template in the merged view"; exit 1; }
+	@grep -q 'values("-100.00000, -60.00000")' build/checks/view_slews/merged.lib || \
+	  { echo "view slews: setup rise of d not merged"; exit 1; }
+	@grep -q 'values("21.00000, 4.00000")' build/checks/view_slews/merged.lib || \
+	  { echo "view slews: hold fall of d not merged"; exit 1; }
+	@test "$$(grep -c '(view_input_slew)' build/checks/view_slews/merged.lib)" = 5 || \
+	  { echo "view slews: expected the template and four tables"; exit 1; }
+	@grep -q 'values("50.00000, 60.00000")' build/checks/view_slews/merged.lib || \
+	  { echo "view slews: the clock-to-output arc changed"; exit 1; }
+	@for bad in "5 $(VIEW_SLEWS_CASE)_a.lib 300 $(VIEW_SLEWS_CASE)_a.lib" \
+	            "5 $(VIEW_SLEWS_CASE)_a.lib 300 $(VIEW_SLEWS_CASE)_bad_arcs.lib" \
+	            "300 $(VIEW_SLEWS_CASE)_a.lib 5 $(VIEW_SLEWS_CASE)_b.lib"; do \
+	  if python3 $(PARTITION_SCRIPTS)/view_slews.py build/checks/view_slews/bad.lib $$bad \
+	       > build/checks/view_slews/bad.log; then \
+	    echo "view slews: merge of $$bad passed"; exit 1; fi; \
+	  grep -q "view_slews: FAIL" build/checks/view_slews/bad.log || \
+	    { echo "view slews: merge of $$bad failed without its reason"; exit 1; }; \
+	done
+	@echo "view slews: merged tables checked, three bad inputs refused"

@@ -211,8 +211,28 @@ if {[file exists $results/$source.spef]} {
 }
 
 # TIMING MODEL
+# write_timing_model gives each input a scalar setup and hold constraint, taken at the input
+# transition that the session sets. Written at an ideal edge, the fifth closure pass's slow
+# walker view hid the top's slow edges at partition pins: in flat timing the top drove a
+# walker response pin through 32.6 fF at 326.6 ps, the walker's first buffer took 83.1 ps
+# instead of about 25 ps, and the path missed by 31.8 ps where the top, timed with the view,
+# passed. So the model is written once for each input transition in view_input_slews, the
+# late transition for setup and the early one for hold, and flow/scripts/view_slews.py
+# merges them into constraint tables indexed by the data pin's transition. The top then
+# times each partition input at the edge its own net gives. The first transition's model is
+# the view's base (clock-to-output arcs do not depend on the input transition).
 set lib $results/${design}_$view.lib
-write_timing_model -library_name ${design}_$view -cell_name $design $lib
+set view_input_slews {5 40 120 240 480}
+set slew_inputs [all_inputs -no_clocks]
+set slew_models {}
+foreach slew $view_input_slews {
+  set_input_transition $slew $slew_inputs
+  set model $results/views/${design}_${view}_slew$slew.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $model
+  lappend slew_models $slew $model
+}
+puts [exec python3 [file dirname [info script]]/view_slews.py $lib {*}$slew_models]
+set_input_transition 0 $slew_inputs
 
 # Before the tree the arcs count from an ideal clock at the registers, but the model's clock
 # tree path still takes the unbuffered clock nets' delay (about 4 ns behind the coarse gate).
