@@ -481,7 +481,97 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 save_stage 6_cts_tree
 
 # REPAIR
+set before_setup_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_setup_repair [$inst getName] 1
+}
 repair_timing -setup -setup_margin 0
+
+# DELAY CHAINS
+# Setup repair can put a light load behind one more buffer each time it rebuffers the
+# driver's net. On the sixth closure pass's walker it left 37 BUFx2 in series within 4 um,
+# between two flops of one leaf gate (held_context[36] to held_context[52]'s SI pin), about
+# 0.8 ns that made the worst setup path after global routing (-59.7 ps). Chains of four or
+# more buffers from that repair, each driving one pin and all within 10 um of the chain's
+# driver and load, are removed before hold repair.
+proc single_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return NULL
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+  }
+  return NULL
+}
+proc input_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        return $driver
+      }
+    }
+  }
+  return NULL
+}
+set repair_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_setup_repair [$inst getName]] &&
+      [regexp {^BUFx[0-9]+f?_ASAP7} [[$inst getMaster] getName]]} {
+    dict set repair_buffers [$inst getName] $inst
+  }
+}
+set chain_buffers {}
+set chains 0
+set micron [$block getDbUnitsPerMicron]
+dict for {name inst} $repair_buffers {
+  set driver [input_driver $inst]
+  if {$driver ne "NULL" && [dict exists $repair_buffers [[$driver getInst] getName]] &&
+      [single_load [$driver getInst]] ne "NULL"} continue
+  set chain [list $inst]
+  set load [single_load $inst]
+  while {$load ne "NULL" && [dict exists $repair_buffers [[$load getInst] getName]]} {
+    lappend chain [$load getInst]
+    set load [single_load [$load getInst]]
+  }
+  if {[llength $chain] < 4 || $driver eq "NULL" || $load eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach member [concat $chain [list [$driver getInst] [$load getInst]]] {
+    lassign [$member getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+  if {$span > 10.0} continue
+  incr chains
+  puts "delay chain: [llength $chain] buffers within [format %.1f $span] um into\
+    [[$load getInst] getName]/[[$load getMTerm] getName]"
+  foreach member $chain {
+    lappend chain_buffers [$member getName]
+  }
+}
+# remove_buffers takes instance names as arguments, and with none it removes every buffer.
+if {[llength $chain_buffers]} {
+  set count [llength [$block getInsts]]
+  remove_buffers {*}$chain_buffers
+  if {$count - [llength [$block getInsts]] != [llength $chain_buffers]} {
+    utl::error FLW 130 "delay chains: [expr {$count - [llength [$block getInsts]]}] buffers\
+      removed, [llength $chain_buffers] expected"
+  }
+  estimate_parasitics -placement
+}
+puts "delay chains: $chains removed, [llength $chain_buffers] buffers"
+
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 60
 global_connect
 
