@@ -29,8 +29,66 @@ set file [open $reports/7_2_route_abstract.txt w]
 puts $file "[llength $abstract] violations against partition abstracts, $others others"
 puts $file [join $abstract \n]
 close $file
+
+# RETRY
+# In the sixth closure pass the views' slew tables had the top buffer its nets at the walker's
+# west pins, and one short stayed in that channel through the last passes (guest_rsp_data[30]
+# against a repeater net on M6). A few such markers lose their nets' wires, and the route runs
+# again in a new OpenROAD session, since a second detailed_route in this session starts from
+# the router's own copy of the design (flow/scripts/repair.tcl). That session fills and saves
+# the stage, and stops on any marker left outside the abstracts.
 if {$others} {
-  utl::error FLW 311 "$others router violations outside the partitions' abstracts"
+  set file [open $reports/7_2_route_drc.rpt]
+  set text [read $file]
+  close $file
+  set retry_nets [dict create]
+  foreach {all sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    if {[regexp {inst:u_(walker|bank[0-3])\M} $sources]} continue
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> net_name]} continue
+      set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $net_name]]
+      if {$net ne "NULL"} {
+        dict set retry_nets [$net getName] $net
+      }
+    }
+  }
+  if {$others > 10 || ![dict size $retry_nets]} {
+    utl::error FLW 311 "$others router violations outside the partitions' abstracts"
+  }
+  puts "detailed route: $others violations outside the abstracts, [dict size $retry_nets] nets\
+    routed again in a new session ([join [dict keys $retry_nets] {, }])"
+  dict for {name net} $retry_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  write_db $results/7_2_retry.odb
+  set script $::env(OBJECTS_DIR)/7_2_retry.tcl
+  set handle [open $script w]
+  puts $handle [list read_db $results/7_2_retry.odb]
+  puts $handle [list read_guides $results/7_1_global_route.guide]
+  puts $handle [list set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                  -clock M3-$::env(MAX_ROUTING_LAYER)]
+  puts $handle [list detailed_route -or_seed 42 -droute_end_iter 45 \
+                  -output_drc $reports/7_2_route_drc.rpt -verbose 1]
+  puts $handle [list source [file dirname [info script]]/route_markers.tcl]
+  puts $handle "lassign \[route_markers [list $reports/7_2_route_drc.rpt]\] abstract others"
+  puts $handle {if {$others} { puts "retry: $others violations outside the abstracts"; exit 1 }}
+  puts $handle [list filler_placement $::env(FILL_CELLS)]
+  puts $handle "global_connect"
+  puts $handle "check_placement -verbose"
+  puts $handle [list write_db $results/7_2_detailed_route.odb]
+  close $handle
+  set log $::env(OBJECTS_DIR)/7_2_retry.log
+  file delete $results/7_2_detailed_route.odb
+  catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads [thread_count] \
+           $script > $log 2>@1}
+  puts [exec tail -n 40 $log]
+  file delete $results/7_2_retry.odb
+  if {![file exists $results/7_2_detailed_route.odb]} {
+    utl::error FLW 312 "the route again in a new session left violations or failed (see [file tail $log])"
+  }
+  exit
 }
 
 # FILL
