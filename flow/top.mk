@@ -179,7 +179,8 @@ $(TOP_BUILD)/7_1_global_route.odb: $(TOP_BUILD)/7_1_global_route.hash
 # DETAILED ROUTE AND FILL
 $(TOP_BUILD)/7_2_detailed_route.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS)
 $(TOP_BUILD)/7_2_detailed_route.hash: $(TOP_BUILD)/7_1_global_route.odb $(TOP_SDC) \
-    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_detailed_route.tcl $(TOP_SCRIPTS)/route_markers.tcl top-force
+    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/top_detailed_route.tcl $(TOP_SCRIPTS)/route_markers.tcl \
+    $(TOP_SCRIPTS)/gcell_edge_nets.tcl top-force
 	$(top_stamp)
 
 $(TOP_BUILD)/7_2_detailed_route.odb: $(TOP_BUILD)/7_2_detailed_route.hash

@@ -57,6 +57,16 @@ if {$others} {
   }
   puts "detailed route: $others violations outside the abstracts, [dict size $retry_nets] nets\
     routed again in a new session ([join [dict keys $retry_nets] {, }])"
+
+  # The new session's route passes over the whole design, and a net that ends on a pin at a
+  # gcell line stops it as in the repair stage (DRT-1231 at u_axi_port.ar_line_q[0][5]/SE in
+  # the first try), so those nets are routed again as well.
+  source [file dirname [info script]]/gcell_edge_nets.tcl
+  set edge_nets [gcell_edge_nets [ord::get_db_block]]
+  foreach net $edge_nets {
+    dict set retry_nets [$net getName] $net
+  }
+  puts "detailed route: [llength $edge_nets] nets ending on a pin at a gcell line routed again"
   dict for {name net} $retry_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
