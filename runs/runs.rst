@@ -370,3 +370,43 @@ did not measure.
      - 0
      - 2,025 / 73,662
      - Closure pass, fifth pass
+   * - 36
+     - ``mtt_bank``
+     - rebuilt from the grid stage (macro grid without halo), repaired (one round), GDS, views indexed by input transition; SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, sixth pass
+   * - 37
+     - ``mtt_walker``
+     - rebuilt from synthesis with the tree stage's delay chains removed, repaired (three rounds), GDS, views; ir failed only on its pending row (VSS 0.60%), slack open on hold
+     - +5.8
+     - 0.0
+     - -4.6
+     - 0
+     - 0
+     - 8,984 / 19,810
+     - Closure pass, sixth pass
+   * - 38
+     - ``mtt_walker``
+     - whole run of run 37's layout again with the ir row removed
+     - +5.8
+     - 0.0
+     - -4.6
+     - 0
+     - 0
+     - 8,984 / 19,810
+     - Closure pass, sixth pass
+   * - 39
+     - ``mtt``
+     - rebuilt from its sources with run 36's and 37's views; detailed route stopped on one M6 short at the walker's west edge, also after two routes again in a new session; no whole run
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1
+     - \-
+     - Closure pass, sixth pass

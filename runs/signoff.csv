@@ -28,18 +28,18 @@ mtt_bank,bench_idle_start_ns,5050.05
 mtt_bank,bench_pages_per_cycle,0.9918
 mtt_bank,bench_random_hit_pages_per_cycle,0.6881
 mtt_bank,bench_single_bank_pages_per_cycle,0.6957
-mtt_bank,cell_area_um2,3224.8
+mtt_bank,cell_area_um2,3249.81
 mtt_bank,core_area_um2,9931.08
 mtt_bank,die_area_um2,9980.24
 mtt_bank,excepted_endpoints,0
 mtt_bank,exceptions,2
-mtt_bank,hold_slack_ns,0.00553
+mtt_bank,hold_slack_ns,0.007167
 mtt_bank,period_ns,0.909
-mtt_bank,power_mw,23.983
-mtt_bank,setup_slack_ns,0.01207
+mtt_bank,power_mw,24.0194
+mtt_bank,setup_slack_ns,0.010196
 mtt_bank,synth_cells,13514
-mtt_bank,timed_endpoints,20386
-mtt_bank,wire_length_um,183449
+mtt_bank,timed_endpoints,20370
+mtt_bank,wire_length_um,186672
 mtt_walker,bench_busy_end_ns,5003.64
 mtt_walker,bench_busy_start_ns,2244.51
 mtt_walker,bench_hit_latency_cycles,21
@@ -48,15 +48,15 @@ mtt_walker,bench_idle_start_ns,5050.05
 mtt_walker,bench_pages_per_cycle,0.9918
 mtt_walker,bench_random_hit_pages_per_cycle,0.6881
 mtt_walker,bench_single_bank_pages_per_cycle,0.6957
-mtt_walker,cell_area_um2,8783.72
+mtt_walker,cell_area_um2,8984.46
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,0.0012
+mtt_walker,hold_slack_ns,-0.004607
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,34.9151
-mtt_walker,setup_slack_ns,-0.010002
-mtt_walker,synth_cells,52063
-mtt_walker,timed_endpoints,40928
-mtt_walker,wire_length_um,472956
+mtt_walker,power_mw,36.5279
+mtt_walker,setup_slack_ns,0.005801
+mtt_walker,synth_cells,52544
+mtt_walker,timed_endpoints,40916
+mtt_walker,wire_length_um,491707

@@ -24,60 +24,57 @@ partitions' layout pictures are in `doc/layout.rst`.
 ## Status
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
-top meets setup (+9.4 ps) and hold (+5.4 ps) and passes every check of its own, drc and lvs
-included; its `levels` check is open because the walker does not pass. The walker misses
-setup by 10.0 ps on one input class and its VSS drop is 1.185% against its 1.0% share.
+walker passes every check but `slack`: setup passes (+5.8 ps) and one input misses hold by
+4.6 ps at SS. The top was rebuilt with
+the partitions' new views and stopped in detailed routing on one short at the walker's west
+edge, so it has no routed database or whole run from this pass.
 
-The figures below come from the fifth closure pass (`runs/closure_pass_5.rst`, runs 31 to
-35), built from commit 5f07032 (bank from the floorplan and again from its repair stage,
-walker from synthesis, top from its sources). The commits after it change documents and
-`signoff/pending`, apart from the walker input entries' load and the grid stage's SRAM halo
-(see Open), which are not built. Timing is at SS (0.63 V, 100 C) for setup and every corner
-for hold, with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack
-that touches them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs
-are in `runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
+The figures below come from the sixth closure pass (`runs/closure_pass_6.rst`, runs 36 to
+39). The partitions were built from commit dbecd2c (bank from the grid stage, walker from
+synthesis); the top was built from its sources at dbecd2c, and its detailed route ran again at
+cf00f42; later commits change records only. The top's excerpts and picture are still the fifth pass's (run
+35, built from 5f07032 with the earlier partitions). Timing is at SS (0.63 V,
+100 C) for setup and every corner for hold, with 5% OCV, the SRAMs' 10% derate (their views
+are typical only, so every slack that touches them is an estimate) and 30 ps setup
+uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make excerpts`), and each
+run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS**, 28 checks, setup +12.1 ps, hold +5.5 ps | none |
-| `mtt_walker` | routed (0 router violations), repaired (one round and the second round's SLVT swaps), GDS, views | FAIL on `ir` (VSS 1.185%) and OPEN on `slack` (setup -10.0 ps, 11 endpoints; hold +1.2 ps); 25 checks pass; `electrical` failed only on its stale pending row, now removed | `slack`, `ir` |
-| `mtt` | routed (0 router violations), repaired (one round), GDS | **SIGNOFF OPEN** on `levels` only (run 35), 28 checks pass, drc, lvs, ir, setup (+9.4 ps) and hold (+5.4 ps) included; in run 34 `slack` and `lvs` had failed only on their stale pending rows | `levels` |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS**, 28 checks, setup +10.2 ps, hold +7.2 ps | none |
+| `mtt_walker` | routed (0 router violations), repaired (three rounds), GDS, views | **SIGNOFF OPEN** on `slack` only (run 38), 27 checks pass; setup +5.8 ps, hold -4.6 ps at SS on one endpoint; IR VSS 0.60% | `slack` |
+| `mtt` | global route (setup -6.7 ps); detailed route stopped with one M6 short at the walker's west edge | none in this pass (run 35 of the fifth pass: SIGNOFF OPEN on `levels` only) | `levels` |
 
-The project's own checks on this build: floorplan targets, four-state (RTL and routed
-netlists of all three levels), scan shift, SLVT share, the IR split (top 0.984%, 1.666%
-through a bank, 2.169% through the walker, against 3.0%) and idle power pass. Flat timing
-passes hold at every corner and mode and skew (70.1 ps) and fails setup by 31.8 ps on 8
-endpoints (bank 2's response valid through the top's response arbiter into the walker's
-guest port).
+The project's own checks that need the routed top (flat timing, IR split, idle power,
+four-state on the netlists) did not run in this pass. In the fifth pass all passed but flat
+timing, which failed setup by 31.8 ps on a path whose slow edge at a walker pin the views
+hid; the views now carry it.
 
 Closed in this pass:
 
-- Top setup (-19.5 ps from `m_axi_arready`): the AXI port issues into a two-entry AR queue,
-  so ARREADY reaches no clock gate enable (f42c193).
-- Top LVS short `guest_addr[10]` to `guest_addr[5]`: gone with the abstract pins joined only
-  along each pin net's own wires (a0cd146).
-- Walker hold (-22.8 ps at FF) and slew (61 pins): the repair stage's rounds are kept. After
-  a detailed route that stops on a pin without an access point (DRT-1231), the round is
-  routed again in a new OpenROAD session (73a90f3); a round that still stops after two is
-  given up (5f07032).
-- Flat timing's shift-mode hold (`scan_in[25]`, -13.8 ps): the shift sessions measure the
-  port budgets' reference with every register, as sign-off does (e6b9837).
-- Partition timing views leave out the timing derates (`write_timing_model`), which hid
-  about 50 ps of a bank-to-walker path from the top: the views are now shifted by the
-  derates (7e44ad7); flat setup went from 91 failing endpoints to 8.
+- Walker setup (-10.0 ps from `wr_valid`): the input entries load on `in_load_q` alone
+  (5f7f924).
+- Walker IR (VSS 1.185%): the SRAM macro grid has no halo, so the core straps reach the row
+  below the descriptor SRAM (9ef05e1); VSS now 0.60%.
+- Repair rounds stopping on DRT-1231: the router leaves wire stubs that end on a pin exactly
+  at a gcell line with the pin's access points across it; each round now routes those nets
+  again (dbecd2c). The walker kept three rounds and the bank one, with no stop.
+- A 37-buffer delay chain left by the clock tree stage's setup repair (-59.7 ps after the
+  walker's global route) is removed in that stage (96c28d2).
+- The partition timing views hid a slow edge at a partition pin (flat timing's -31.8 ps):
+  their setup and hold constraints are now tables indexed by the input transition (3d02316).
 
 Open, in order (each in `signoff/pending` with its figure):
 
-- Walker setup -10.0 ps: `wr_valid` into the input entries' clock gate enables. The entries
-  now load on `in_load_q` alone, as the AR queue does (the commit after the records; bench
-  12 of 12, ECO bench 14 of 14, four-state on the RTL passes; not built).
-- Walker IR: VSS 1.185% on the row segment below the descriptor SRAM at the west edge, fed
-  from its east end only, where the repair stage put the west pins' hold buffers. The grid
-  stage now lets the core straps reach that row (not built).
-- The walker's second repair round stops on scan pins of `u_regs` without access points in
-  every new session; the cause is not known.
-- Flat timing setup -31.8 ps: the views assume an ideal edge at partition pins.
-- `levels` at the top, once the walker passes.
+- Walker hold -4.6 ps at SS: the input `grsp_e_tag[1]` into `held_lane[3]` through an SLVT
+  input buffer alone, captured 40 ps after the port budget's reference register. Next: the
+  SLVT cells of hold paths left short go back to their LVT or RVT twins while setup allows.
+- The top's detailed route: one M6 short between `guest_rsp_data[30]` and another top net
+  0.47 um inside the walker's west edge stays through 45 passes and two routes again in a
+  new session. Cause not found.
+- Flat timing, last measured at -31.8 ps setup (fifth pass), with the top not routed in this
+  pass.
+- `levels` at the top, once the walker passes and the top is routed.
 - The ECO stage has not run on a routed database, since no netlist freeze is declared.
 
 | target | goal | measured | run |
@@ -87,12 +84,12 @@ Open, in order (each in `signoff/pending` with its figure):
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+12.1 ps, hold +5.5 ps); walker setup -10.0 ps, hold +1.2 ps; top met (+9.4 ps, hold +5.4 ps) | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 19,737, walker 60,149, top 15,478 (final summaries, fill and taps not counted) | final summaries |
-| partition utilization | 46% | bank 49.3%, walker 47.7% of the free core | final summaries |
-| skew, insertion | 100 ps and 590 ps flat | skew 70.1 ps, insertion 479.9 to 550.0 ps at SS (flat setup -31.8 ps fails the check) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 14.4%, walker 15.7%, top 8.0% | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | top 0.984%, bank 0.682%, walker 1.185% (VSS, over its share) | `signoff` ir, `make check-ir_split` |
+| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 36); walker setup +5.8 ps, hold -4.6 ps at SS on one endpoint (run 38); top met in the fifth pass with the earlier partitions (+9.4 ps, hold +5.4 ps, run 35), not routed in the sixth | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 62,307 (sixth pass), top 15,478 (fifth pass) (final summaries, fill and taps not counted) | final summaries |
+| partition utilization | 46% | bank 49.6%, walker 48.8% of the free core | final summaries |
+| skew, insertion | 100 ps and 590 ps flat | fifth pass: skew 70.1 ps, insertion 479.9 to 550.0 ps at SS (flat setup -31.8 ps fails the check); not run in the sixth | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 13.5%, walker 14.9%, top 8.0% (fifth pass) | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.72%, walker 0.60% (VSS, sixth pass); top 0.984% (fifth pass) | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
@@ -104,10 +101,11 @@ The test command, which CI runs (`.ci/run`), is
 It checks the design files' lists, runs the reference model's tests, runs `signoff` on the
 sources (lock, design, the twelve bench runs, mutants and coverage), takes the bank from
 synthesis through global placement with its floorplan and scan checks, shows the ECO
-stage's own errors and the abstract pin rewrite failing on bad inputs (`make
-check-eco-stage-cases`, `make check-abstract-pins-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit 3378f77 with an empty `HOME` it passed all eight
-steps in about 507 s.
+stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
+inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
+check-view-slews-cases`), and runs `signoff run --early` at
+every level. In a clean clone of commit cf00f42 with an empty `HOME` it passed all nine
+steps in about 495 s.
 
 Other entry points:
 
