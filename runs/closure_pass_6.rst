@@ -179,8 +179,12 @@ those nets again too (11 of them). The second try routed to five markers again, 
 between ``guest_rsp_data[30]`` and ``guest_rsp_data[49]`` at the same place, so the stage
 stopped (FLW-0312) and the top has no routed database from this pass. The walker's pins for
 those two bits lie at its west edge on M6 elsewhere (y 134.3 and 137.6 um in the walker), so
-the short is between top wires running over the walker's M6 near its west edge; why the
-router cannot clear that spot was not looked into. No whole run of the top was made, and
+the short is between top wires running over the walker on M6. In the walker's abstract the
+spot (walker x 0.47 to 0.78 um, y 77.18 to 77.22 um) is a pocket one track high between the
+walker's own M6 shapes grown by a spacing (obstructions from y 76.24 to 77.02 um and from
+77.38 to 81.38 um, which end between x 0.61 and 0.76 um), entered from the east; both nets
+take that track into the pocket. A next step is to obstruct M6 along the walker's edges in
+the abstract apart from the pins, so that the top cannot route into such pockets; not tried. No whole run of the top was made, and
 the fifth pass's top (run 35) was built with the earlier views and partitions.
 
 Own checks

@@ -71,7 +71,8 @@ Open, in order (each in `signoff/pending` with its figure):
   SLVT cells of hold paths left short go back to their LVT or RVT twins while setup allows.
 - The top's detailed route: one M6 short between `guest_rsp_data[30]` and another top net
   0.47 um inside the walker's west edge stays through 45 passes and two routes again in a
-  new session. Cause not found.
+  new session. The spot is a pocket one track high between the walker abstract's own M6
+  shapes; obstructing M6 along the walker's edges apart from its pins is the next step.
 - Flat timing, last measured at -31.8 ps setup (fifth pass), with the top not routed in this
   pass.
 - `levels` at the top, once the walker passes and the top is routed.
