@@ -215,7 +215,8 @@ $$(PARTITION_$(1))/7_2_detailed_route.odb: $$(PARTITION_$(1))/7_2_detailed_route
 # only the nets on new, moved or changed cells are routed again (flow/scripts/repair.tcl).
 $$(PARTITION_$(1))/7_3_repair.hash: $$(PARTITION_$(1))/7_2_detailed_route.odb \
     $$(PARTITION_COMMON_$(1)) $$(PARTITION_SDC_$(1)) $(PARTITION_SCRIPTS)/corners.tcl \
-    $(PARTITION_SCRIPTS)/repair.tcl $(PARTITION_SCRIPTS)/route_markers.tcl partition-force
+    $(PARTITION_SCRIPTS)/repair.tcl $(PARTITION_SCRIPTS)/route_markers.tcl \
+    $(PARTITION_SCRIPTS)/gcell_edge_nets.tcl partition-force
 	$$(partition_stamp)
 
 $$(PARTITION_$(1))/7_3_repair.odb: $$(PARTITION_$(1))/7_3_repair.hash

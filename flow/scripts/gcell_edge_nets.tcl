@@ -1,7 +1,7 @@
 # Nets whose wires end on one of their pins exactly at a gcell line, while every preferred
 # access point of that pin lies across the line. A detailed route worker whose box starts at
-# that line finds no access point for the pin and stops (DRT-1231). The same procedure is in
-# flow/scripts/repair.tcl, which the partitions' built stages hash.
+# that line finds no access point for the pin and stops (DRT-1231). Read by the repair stage
+# (flow/scripts/repair.tcl) and the top's detailed route stage.
 proc gcell_edge_nets {block} {
   set grid [$block getGCellGrid]
   set lines_x [dict create]

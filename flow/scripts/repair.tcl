@@ -69,100 +69,7 @@ proc net_terms {net} {
   return [lsort $terms]
 }
 
-# Nets whose wires end on one of their pins exactly at a gcell line, while every preferred
-# access point of that pin lies across the line.
-proc gcell_edge_nets {block} {
-  set grid [$block getGCellGrid]
-  set lines_x [dict create]
-  foreach x [$grid getGridX] {
-    dict set lines_x $x 1
-  }
-  set lines_y [dict create]
-  foreach y [$grid getGridY] {
-    dict set lines_y $y 1
-  }
-  set decoder [odb::dbWireDecoder]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set points {}
-    set layer ""
-    set last {}
-    $decoder begin [$net getWire]
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint] x y
-        set last {}
-        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
-          set last [list $x $y]
-          lappend points [list $layer $x $y]
-        }
-      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-        if {$op == $odb::dbWireDecoder_VIA} {
-          set via [$decoder getVia]
-        } else {
-          set via [$decoder getTechVia]
-        }
-        set bottom [[$via getBottomLayer] getName]
-        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
-        if {[llength $last]} {
-          lappend points [list $layer {*}$last]
-        }
-      } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
-                $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-        set layer [[$decoder getLayer] getName]
-      }
-    }
-    if {![llength $points]} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isCore]} continue
-      lassign [$inst getLocation] inst_x inst_y
-      set access {}
-      foreach ap [$iterm getPrefAccessPoints] {
-        lassign [$ap getPoint] ap_x ap_y
-        lappend access [expr {$inst_x + $ap_x}] [expr {$inst_y + $ap_y}]
-      }
-      if {![llength $access]} continue
-      set found 0
-      foreach point $points {
-        lassign $point layer x y
-        set on_pin 0
-        foreach geometry [$iterm getGeometries] {
-          lassign $geometry tech_layer rect
-          if {[$tech_layer getName] eq $layer && [$rect xMin] <= $x && $x <= [$rect xMax] &&
-              [$rect yMin] <= $y && $y <= [$rect yMax]} {
-            set on_pin 1
-            break
-          }
-        }
-        if {!$on_pin} continue
-        foreach {coordinate lines index} [list $x $lines_x 0 $y $lines_y 1] {
-          if {![dict exists $lines $coordinate]} continue
-          set below 0
-          set above 0
-          foreach {ap_x ap_y} $access {
-            set ap_coordinate [expr {$index ? $ap_y : $ap_x}]
-            if {$ap_coordinate < $coordinate} {
-              incr below
-            } elseif {$ap_coordinate > $coordinate} {
-              incr above
-            }
-          }
-          if {$below * 2 == [llength $access] || $above * 2 == [llength $access]} {
-            set found 1
-          }
-        }
-        if {$found} break
-      }
-      if {$found} {
-        lappend nets $net
-        break
-      }
-    }
-  }
-  return $nets
-}
+source [file dirname [info script]]/gcell_edge_nets.tcl
 
 read_physical_libraries
 set ::clock_tree_built 1
@@ -179,7 +86,7 @@ puts "repair: before [format {setup %.1f / %.1f, hold %.1f / %.1f ps, slew %d, c
 # misses is no worse and neither grows by more than 5 ps. Its
 # figures and path reports are then those of the stage.
 proc keep_round {round figures violations} {
-  global kept original swapped rerouted reports
+  global kept original swapped hold_swapped rerouted reports
   lassign $figures slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
   lassign [dict get $kept figures] kept_slow_setup kept_fast_setup kept_slow_hold kept_fast_hold \
     kept_slew_pins kept_cap_pins
@@ -213,6 +120,7 @@ proc keep_round {round figures violations} {
   lassign [vt_counts] logic_cells slvt_cells
   set kept [dict create round $round figures $figures added $added resized $resized \
     removed [expr {[dict size $original] + $added - [dict size $now]}] swapped $swapped \
+    hold_swapped $hold_swapped \
     rerouted $rerouted slvt [expr {100.0 * $slvt_cells / $logic_cells}]]
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/7_3_repair_setup_paths.txt
@@ -230,17 +138,19 @@ proc keep_round {round figures violations} {
 set setup_margin 15
 set hold_margin 5
 set slvt_share_limit 0.30
-set rounds 3
+# A scratch run may set fewer rounds (REPAIR_ROUNDS=0 makes the threshold voltage pass alone).
+set rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 3}]
 
 # The design repair here fixes slew and capacitance, which sign-off holds. The flow's fanout
 # limit is met by the stages before routing. On the routed walker it had the repair buffer
 # 275 nets, at a cost of about 330 ps of estimated setup slack, so it is lifted here.
 set_max_fanout 100000 [current_design]
 set swapped 0
+set hold_swapped 0
 set rerouted 0
 set rounds_run 0
 lassign [vt_counts] logic_cells slvt_cells
-set kept [dict create round 0 figures $before added 0 resized 0 removed 0 swapped 0 rerouted 0 \
+set kept [dict create round 0 figures $before added 0 resized 0 removed 0 swapped 0 hold_swapped 0 rerouted 0 \
   slvt [expr {100.0 * $slvt_cells / $logic_cells}]]
 set routing_layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M3-$::env(MAX_ROUTING_LAYER)]
@@ -259,7 +169,82 @@ foreach inst [$block getInsts] {
   }
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
+# HOLD BY THRESHOLD VOLTAGE
+# An SLVT cell on a hold path that stays short goes back to its RVT twin, or else its LVT
+# twin, while the setup slack of every path through it stays at or above hold_vt_setup_floor.
+# The sixth closure pass left the walker's hold at -4.6 ps in sign-off on one endpoint whose
+# path held a single SLVT input buffer, where a delay cell would have cost more setup than
+# the path had. Like the swaps to SLVT, these keep every wire, so their timing is exact.
+set hold_vt_setup_floor 3
+proc hold_vt_swaps {} {
+  global hold_margin hold_vt_setup_floor
+  set db [ord::get_db]
+  # The path ends go stale with the first swap, so every path's cells are listed first.
+  set entries {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.1}] -sort_by_slack] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || ![$pin is_driver]} continue
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_SL$} $master_name] ||
+          [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master_name]} continue
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {!$clocked} {
+        lappend cells [list $inst [get_full_name $pin]]
+      }
+    }
+    lappend entries [list [get_full_name [$path_end pin]] $cells]
+  }
+  set swaps 0
+  set endpoints 0
+  set seen [dict create]
+  foreach entry $entries {
+    lassign $entry endpoint_name cells
+    set endpoint [sta::find_pin $endpoint_name]
+    set changed 0
+    foreach cell $cells {
+      lassign $cell inst output_name
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem]} continue
+      set output [sta::find_pin $output_name]
+      set hold_before [get_property $endpoint slack_min]
+      set kept_vt ""
+      foreach vt {R L} {
+        set twin [$db findMaster $stem$vt]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        if {[get_property $output slack_max] >= $hold_vt_setup_floor &&
+            [get_property $endpoint slack_min] > $hold_before + 0.1} {
+          set kept_vt $vt
+          break
+        }
+        $inst swapMaster $master
+      }
+      if {$kept_vt ne ""} {
+        incr swaps
+        set changed 1
+      }
+    }
+    if {$changed} {
+      incr endpoints
+    }
+  }
+  list $swaps $endpoints [llength $entries]
+}
+
+# The rounds run while a miss is left. A last pass after them makes the threshold voltage
+# swaps alone, whose timing is exact, on the last round kept.
+for {set round 1} {$round <= $rounds + 1} {incr round} {
   lassign [dict get $kept figures] slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
   if {min($slow_setup, $fast_setup) >= 0 && min($slow_hold, $fast_hold) >= 0 &&
       $slew_pins == 0 && $cap_pins == 0} break
@@ -306,12 +291,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   incr swapped $round_swaps
   puts "repair: round $round, $round_swaps cells to SLVT ($undone undone for hold),\
     SLVT share [format %.1f [expr {100.0 * $slvt_cells / $logic_cells}]]%"
+  lassign [hold_vt_swaps] hold_swaps hold_endpoints hold_short
+  incr hold_swapped $hold_swaps
+  puts "repair: round $round, $hold_swaps SLVT cells back to RVT or LVT on $hold_endpoints of\
+    $hold_short hold endpoints under the margin"
 
   # The swaps alone change no wire, so their timing is exact and they are kept on their own
   # first, in case the rest of the round is not.
-  if {$round_swaps && [keep_round "$round (threshold voltage)" [timing_figures] 0]} {
+  set label [expr {$round > $rounds ? "final" : $round}]
+  if {($round_swaps || $hold_swaps) && [keep_round "$label (threshold voltage)" [timing_figures] 0]} {
     save_stage 7_3_repair
   }
+  if {$round > $rounds} break
   remove_fillers
   set routed [cell_masters]
   set connections [dict create]
@@ -604,8 +595,8 @@ puts $summary "slew_violations [lindex [dict get $kept figures] 4] (before [lind
 puts $summary "cap_violations [lindex [dict get $kept figures] 5] (before [lindex $before 5])"
 puts $summary "rounds_run $rounds_run"
 puts $summary "round_kept [dict get $kept round]"
-foreach key {swapped added resized removed rerouted} label {slvt_swaps cells_added cells_resized
-                                                            cells_removed rerouted_nets} {
+foreach key {swapped hold_swapped added resized removed rerouted} label {slvt_swaps hold_vt_swaps
+    cells_added cells_resized cells_removed rerouted_nets} {
   puts $summary "$label [dict get $kept $key]"
 }
 puts $summary [format "slvt_pct %.1f" [dict get $kept slvt]]
