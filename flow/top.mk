@@ -30,6 +30,7 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
+  PARTITION_BUILD=$(TOP_PARTITION_BUILD) STUB_DIR=$(TOP_STUBS) \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   ADDER_MAP_FILE=
@@ -191,7 +192,8 @@ $(TOP_BUILD)/7_2_detailed_route.odb: $(TOP_BUILD)/7_2_detailed_route.hash
 # only the nets on new, moved or changed cells are routed again (flow/scripts/repair.tcl).
 $(TOP_BUILD)/7_3_repair.hash: private STAMP_VIEWS = $(TOP_CORNER_LIBS)
 $(TOP_BUILD)/7_3_repair.hash: $(TOP_BUILD)/7_2_detailed_route.odb $(TOP_SDC) \
-    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/repair.tcl $(TOP_SCRIPTS)/route_markers.tcl top-force
+    $(TOP_SCRIPTS)/top_corners.tcl $(TOP_SCRIPTS)/repair.tcl $(TOP_SCRIPTS)/route_markers.tcl \
+    $(TOP_SCRIPTS)/gcell_edge_nets.tcl top-force
 	$(top_stamp)
 
 $(TOP_BUILD)/7_3_repair.odb: $(TOP_BUILD)/7_3_repair.hash
