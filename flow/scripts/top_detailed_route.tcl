@@ -73,14 +73,45 @@ if {$others} {
     }
   }
   write_db $results/7_2_retry.odb
+
+  # The nets keep their global route guides, and in the sixth closure pass the retry put the
+  # same short back on the same track (the walker's west-edge pocket). So each marker on a
+  # routing layer becomes a routing obstruction of the top for the retry's route, grown by one
+  # pitch of its layer, and the nets take another track or way. The obstructions are removed
+  # before the database is written.
+  set tech [ord::get_db_tech]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keepouts {}
+  foreach {all sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {[regexp {inst:u_(walker|bank[0-3])\M} $sources]} continue
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set grow [$layer getPitch]
+    lappend keepouts [list $layer_name [expr {round($x0 * $dbu) - $grow}] \
+      [expr {round($y0 * $dbu) - $grow}] [expr {round($x1 * $dbu) + $grow}] \
+      [expr {round($y1 * $dbu) + $grow}]]
+  }
+  puts "detailed route: [llength $keepouts] markers kept out of the retry's route ($keepouts)"
+
   set script $::env(OBJECTS_DIR)/7_2_retry.tcl
   set handle [open $script w]
   puts $handle [list read_db $results/7_2_retry.odb]
   puts $handle [list read_guides $results/7_1_global_route.guide]
   puts $handle [list set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                   -clock M3-$::env(MAX_ROUTING_LAYER)]
+  puts $handle [list set keepouts $keepouts]
+  puts $handle {set obstructions {}
+foreach keepout $keepouts {
+  lassign $keepout layer_name x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create [ord::get_db_block] \
+    [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1]
+}}
   puts $handle [list detailed_route -or_seed 42 -droute_end_iter 45 \
                   -output_drc $reports/7_2_route_drc.rpt -verbose 1]
+  puts $handle {foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}}
   puts $handle [list source [file dirname [info script]]/route_markers.tcl]
   puts $handle "lassign \[route_markers [list $reports/7_2_route_drc.rpt]\] abstract others"
   puts $handle {if {$others} { puts "retry: $others violations outside the abstracts"; exit 1 }}
