@@ -410,3 +410,33 @@ did not measure.
      - 1
      - \-
      - Closure pass, sixth pass
+   * - 40
+     - ``mtt_walker``
+     - repair stage again from the sixth pass's routed database (b6f1d88, three rounds and the swap pass), views; whole run judged the sixth pass's GDS (not rewritten, see the record), so drc and lvs failed
+     - +6.2
+     - 0.0
+     - -1.6
+     - 0
+     - \-
+     - 8,985 / 19,810
+     - Closure pass, seventh pass
+   * - 41
+     - ``mtt_walker``
+     - run 40's layout with its GDS written; SIGNOFF OPEN on slack only (hold on one input)
+     - +6.2
+     - 0.0
+     - -1.6
+     - 0
+     - 0
+     - 8,985 / 19,810
+     - Closure pass, seventh pass
+   * - 42
+     - ``mtt``
+     - rebuilt from its sources with run 41's and 36's views; routed with 4 markers against the walker's abstract, repaired (two rounds), GDS; SIGNOFF FAIL on routing (those 4), drc (2 M6 bends), slack (hold on 7 inputs)
+     - +3.6
+     - 0.0
+     - -1.4
+     - 0
+     - 4
+     - 2,018 / 73,662
+     - Closure pass, seventh pass

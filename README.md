@@ -24,58 +24,54 @@ partitions' layout pictures are in `doc/layout.rst`.
 ## Status
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
-walker passes every check but `slack`: setup passes (+5.8 ps) and one input misses hold by
-4.6 ps at SS. The top was rebuilt with
-the partitions' new views and stopped in detailed routing on one short at the walker's west
-edge, so it has no routed database or whole run from this pass.
+walker passes every check but `slack`: setup passes (+6.2 ps) and one input misses hold by
+1.6 ps at FF. The top is routed and run whole: it fails `routing` (4 markers at the walker's
+north pins), `drc` (2 M6 bends) and `slack` (hold -1.4 ps at FF on seven inputs), and
+`levels` is open.
 
-The figures below come from the sixth closure pass (`runs/closure_pass_6.rst`, runs 36 to
-39). The partitions were built from commit dbecd2c (bank from the grid stage, walker from
-synthesis); the top was built from its sources at dbecd2c, and its detailed route ran again at
-cf00f42; later commits change records only. The top's excerpts and picture are still the fifth pass's (run
-35, built from 5f07032 with the earlier partitions). Timing is at SS (0.63 V,
-100 C) for setup and every corner for hold, with 5% OCV, the SRAMs' 10% derate (their views
-are typical only, so every slack that touches them is an estimate) and 30 ps setup
-uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make excerpts`), and each
-run's main figures in `runs/signoff.csv`.
+The figures below come from the seventh closure pass (`runs/closure_pass_7.rst`, runs 40
+to 42). The walker's repair stage ran at b6f1d88 from the sixth pass's routed database; the
+bank's layout is the sixth pass's (run 36, built from dbecd2c; its repair stage ran again
+at b6f1d88 with the same result); the top was built from its sources at 767b483. Later
+commits change records only. Timing is at SS (0.63 V, 100 C) for setup and every corner for
+hold, with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that
+touches them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are in
+`runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS**, 28 checks, setup +10.2 ps, hold +7.2 ps | none |
-| `mtt_walker` | routed (0 router violations), repaired (three rounds), GDS, views | **SIGNOFF OPEN** on `slack` only (run 38), 27 checks pass; setup +5.8 ps, hold -4.6 ps at SS on one endpoint; IR VSS 0.60% | `slack` |
-| `mtt` | global route (setup -6.7 ps); detailed route stopped with one M6 short at the walker's west edge | none in this pass (run 35 of the fifth pass: SIGNOFF OPEN on `levels` only) | `levels` |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 36), 28 checks, setup +10.2 ps, hold +7.2 ps | none |
+| `mtt_walker` | routed (0 router violations), repaired (three rounds and a threshold voltage pass), GDS, views | **SIGNOFF OPEN** on `slack` only (run 41), 27 checks pass; setup +6.2 ps, hold -1.4 ps at SS and -1.6 ps at FF on one endpoint; IR 0.597% | `slack` |
+| `mtt` | routed (4 markers against the walker's abstract), repaired (two rounds), GDS | **SIGNOFF FAIL** (run 42), 25 checks pass; setup +3.6 ps, hold -1.4 ps at FF; IR 0.919% | `slack`, `routing`, `drc`, `levels` |
 
-The project's own checks that need the routed top (flat timing, IR split, idle power,
-four-state on the netlists) did not run in this pass. In the fifth pass all passed but flat
-timing, which failed setup by 31.8 ps on a path whose slow edge at a walker pin the views
-hid; the views now carry it.
+The project's own checks on these levels: flat timing fails on hold (-1.4 ps at fast/func,
+the top's `m_axi_rdata` class; setup +9.2 ps and skew 67.0 ps pass); IR split, idle power,
+four-state (RTL and the routed top's netlist), scan shift, SLVT share and floorplan targets
+pass.
 
 Closed in this pass:
 
-- Walker setup (-10.0 ps from `wr_valid`): the input entries load on `in_load_q` alone
-  (5f7f924).
-- Walker IR (VSS 1.185%): the SRAM macro grid has no halo, so the core straps reach the row
-  below the descriptor SRAM (9ef05e1); VSS now 0.60%.
-- Repair rounds stopping on DRT-1231: the router leaves wire stubs that end on a pin exactly
-  at a gcell line with the pin's access points across it; each round now routes those nets
-  again (dbecd2c). The walker kept three rounds and the bank one, with no stop.
-- A 37-buffer delay chain left by the clock tree stage's setup repair (-59.7 ps after the
-  walker's global route) is removed in that stage (96c28d2).
-- The partition timing views hid a slow edge at a partition pin (flat timing's -31.8 ps):
-  their setup and hold constraints are now tables indexed by the input transition (3d02316).
+- The top's detailed route: its retry now keeps its route out of the first route's markers
+  (767b483); in a scratch rebuild of the sixth pass's top this cleared the M6 short at the
+  walker's west edge. The build's top routed without needing the retry.
+- Flat timing setup (-31.8 ps in the fifth pass): +9.2 ps with the views' slew tables.
+- The top's ORFS runs read the partitions' views from the folder their stamps hash
+  (39cc0c8); before, a top built against other views silently read the build's.
 
 Open, in order (each in `signoff/pending` with its figure):
 
-- Walker hold -4.6 ps at SS: the input `grsp_e_tag[1]` into `held_lane[3]` through an SLVT
-  input buffer alone, captured 40 ps after the port budget's reference register. Next: the
-  SLVT cells of hold paths left short go back to their LVT or RVT twins while setup allows.
-- The top's detailed route: one M6 short between `guest_rsp_data[30]` and another top net
-  0.47 um inside the walker's west edge stays through 45 passes and two routes again in a
-  new session. The spot is a pocket one track high between the walker abstract's own M6
-  shapes; obstructing M6 along the walker's edges apart from its pins is the next step.
-- Flat timing, last measured at -31.8 ps setup (fifth pass), with the top not routed in this
-  pass.
-- `levels` at the top, once the walker passes and the top is routed.
+- Hold on input ports, walker (-1.6 ps, one endpoint) and top (-1.4 ps, seven `m_axi_rdata`
+  bits; also flat timing's hold). Cause: the flow's sessions hold two corners, and the SDC
+  helper then picks a port budget reference register that is not the one sign-off picks for
+  each corner alone, so the flow reads these paths 3 to 7 ps better. Returning SLVT cells on
+  short hold paths to RVT (b6f1d88) took the walker from -4.6 ps to -1.6 ps. A scratch trial
+  with delay cells on the extracted wires and a larger margin on port paths met hold but lost
+  37 ps of setup and is not committed.
+- The top's `routing`: 4 M5 end-of-line keep-outs where a walker north pin, extended along
+  its own wire by the abstract pin rewrite, ends against the walker's own wire jog, which the
+  abstract gives as an obstruction.
+- The top's `drc`: two M6 bends east of the walker, not examined.
+- `levels` at the top, once the walker passes.
 - The ECO stage has not run on a routed database, since no netlist freeze is declared.
 
 | target | goal | measured | run |
@@ -85,12 +81,12 @@ Open, in order (each in `signoff/pending` with its figure):
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 36); walker setup +5.8 ps, hold -4.6 ps at SS on one endpoint (run 38); top met in the fifth pass with the earlier partitions (+9.4 ps, hold +5.4 ps, run 35), not routed in the sixth | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 62,307 (sixth pass), top 15,478 (fifth pass) (final summaries, fill and taps not counted) | final summaries |
+| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 36); walker setup +6.2 ps, hold -1.6 ps at FF on one endpoint (run 41); top setup +3.6 ps, hold -1.4 ps at FF on seven inputs (run 42) | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 62,308, top 15,335 (final summaries, fill and taps not counted) | final summaries |
 | partition utilization | 46% | bank 49.6%, walker 48.8% of the free core | final summaries |
-| skew, insertion | 100 ps and 590 ps flat | fifth pass: skew 70.1 ps, insertion 479.9 to 550.0 ps at SS (flat setup -31.8 ps fails the check); not run in the sixth | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5%, walker 14.9%, top 8.0% (fifth pass) | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.72%, walker 0.60% (VSS, sixth pass); top 0.984% (fifth pass) | `signoff` ir, `make check-ir_split` |
+| skew, insertion | 100 ps and 590 ps flat | skew 67.0 ps, insertion 473.5 to 540.5 ps at SS (the check fails on hold, -1.4 ps at fast/func) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 13.5%, walker 14.9%, top 10.6% | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.597%, top 0.919% | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
