@@ -107,7 +107,10 @@ Whole run 42 (``-j 8``): **SIGNOFF FAIL**, 25 checks pass:
   extended along the pin's own wire, against the walker's own wire jog just below, which the
   abstract gives as an obstruction. Not fixed.
 - ``drc``: 2 markers of M6.AUX.3 (M6 may not bend) at (227.24, 190.02) and (227.34, 190.02) um
-  in the top, east of the walker. Not examined further.
+  in the top, east of the walker. Both lie on the lower edge of the top's VDD M6 strap that
+  runs from x 218.43 to 227.35 um at y 190.02 to 190.31 um, near its east end; the routed
+  database has no other M6 shape within about 0.5 um (read with OpenROAD). The shape that
+  makes the bend was not found.
 - ``slack``: hold -1.4 ps at FF on 7 endpoints, ``m_axi_rdata`` bits into
   ``u_axi_port.r_data_q``, where the flow read +5.6 ps. The flow's port budget reference at
   FF is ``u_ring_station.ring_out_data[10]``, sign-off's ``south_fill_data_q[198]``. Setup
