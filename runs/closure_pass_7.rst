@@ -137,6 +137,20 @@ repairs, and routed the round cleanly, with hold +16.0 / +2.8 ps but setup -37.3
 20 ps at the pin before each cell, is read on a net without parasitics, which is one
 candidate). The change is not committed.
 
+Two more scratch runs then kept only the port-path margin (no delay cells on the extracted
+wires), with the stage's delay-cell step after the repairs as before:
+
+- The walker, one round on its repaired database (port margin 10.1 ps): 96 delay cells,
+  setup -40.3 ps, hold -0.0 / -2.0 ps; not kept. The delay cells cost setup and did not reach
+  ``held_lane[3]``.
+- The top from its routed database (offset 8.8 ps, port margin 13.8 ps): two rounds kept,
+  56 delay cells in the first, setup +3.4 ps, hold +18.0 / +5.4 ps at the flow's extraction
+  (the build's stage: +3.6 ps, +18.0 / +5.6 ps). Its GDS and a sign-off run were not made, so
+  whether the seven ``m_axi_rdata`` endpoints pass is not known.
+
+The delay-cell step's cost in setup on the walker is the next thing to read (where the cells
+were placed and which paths lost setup).
+
 Own checks
 ----------
 
