@@ -242,12 +242,156 @@ proc hold_vt_swaps {} {
   list $swaps $endpoints [llength $entries]
 }
 
+# PORT REFERENCE
+# Sign-off reads the SDC in one session per corner, where the SDC helper's at_mean_arrival
+# picks the register nearest that corner's mean clock arrival as the port budgets'
+# reference. This session has both corners loaded, and there it picks the register nearest
+# both means at once, which arrives up to about 9 ps away from either (seventh closure
+# pass: the walker's u_issue.read_base[13] against sign-off's u_regs.size_table[803] at SS
+# and u_split.split_va[34] at FF; the top's m_axi_rdata hold read +5.6 ps here and -1.4 ps
+# in sign-off). For each clock, the offset is how much later this session's reference
+# arrives than sign-off's at either corner: by that much an input's hold reads better here.
+# An input's hold path must keep the margin plus that offset.
+proc register_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $name]} {
+      lappend arrivals [list [sta::get_full_name $pin] [dict get $rising $name]]
+    }
+  }
+  list $means $arrivals
+}
+
+proc port_reference_offsets {} {
+  set offsets [dict create]
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ,] clock label
+    lassign [register_arrivals $clock] means arrivals
+    set chosen_times {}
+    foreach entry $arrivals {
+      if {[lindex $entry 0] eq $label} {
+        set chosen_times [lindex $entry 1]
+      }
+    }
+    if {![llength $chosen_times]} {
+      error "repair: the port reference $label of $clock has no rising arrival"
+    }
+    set offset 0.0
+    dict for {corner mean} $means {
+      # Sign-off's pick at this corner alone: the register nearest the corner's mean,
+      # ties broken by name as at_mean_arrival breaks them.
+      set ranked [lmap entry $arrivals {
+        list [expr {abs([dict get [lindex $entry 1] $corner] - $mean)}] [lindex $entry 0] \
+          [dict get [lindex $entry 1] $corner]
+      }]
+      lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off pick pick_time
+      set late [sta::time_sta_ui [expr {[dict get $chosen_times $corner] - $pick_time}]]
+      puts [format "repair: port reference of %s at %s: %s, sign-off's %s, %.1f ps later" \
+        $clock $corner $label $pick $late]
+      set offset [expr {max($offset, $late)}]
+    }
+    dict set offsets $clock $offset
+  }
+  return $offsets
+}
+set port_offsets [port_reference_offsets]
+set port_offset_max [tcl::mathfunc::max 0.0 {*}[dict values $port_offsets]]
+
+# The hold margin of a path end: the stage's margin, and the clock's port reference offset
+# where the path starts at an input port.
+proc path_hold_margin {path_end} {
+  global hold_margin port_offsets
+  set start [get_property $path_end startpoint]
+  if {[sta::sta_to_db_inst [$start instance]] ne "NULL" || ![$start is_driver]} {
+    return $hold_margin
+  }
+  set clock [get_property $path_end startpoint_clock]
+  if {$clock eq "" || $clock eq "NULL"} {
+    return $hold_margin
+  }
+  set name [get_property $clock name]
+  expr {$hold_margin + ([dict exists $port_offsets $name] ? [dict get $port_offsets $name] : 0.0)}
+}
+
+# Input-port hold paths that sign-off would read as missing: slack under the clock's offset.
+proc port_hold_short {} {
+  global hold_margin port_offset_max
+  set short 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max [expr {$port_offset_max - 0.1}]] {
+    set margin [path_hold_margin $path_end]
+    if {$margin > $hold_margin && [get_property $path_end slack] < $margin - $hold_margin} {
+      incr short
+    }
+  }
+  return $short
+}
+
+# DELAY CELLS
+# HB1xp67 adds about 19 ps at FF and 36 ps at SS on a light load (Liberty, read through
+# OpenSTA); the HB4xp67 used before adds about 50 ps at FF and 106 ps at SS, which a guard of
+# 20 ps of setup slack did not cover, and in front of an endpoint it also delays that
+# endpoint's register-to-register paths. The cell goes on the load pin of the worst hold
+# path with the most setup slack, other than the net of an input port, whose buffer the
+# sign-off's electrical check wants at the port.
+set delay_cell HB1xp67_ASAP7_75t_R
+set delay_setup_guard 50
+proc hold_delay_cells {} {
+  global delay_cell delay_setup_guard hold_margin port_offset_max
+  set block [ord::get_db_block]
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max [expr {$hold_margin + $port_offset_max - 0.1}]] {
+    set margin [path_hold_margin $path_end]
+    if {[get_property $path_end slack] < $margin - 0.1} {
+      lappend short [list [get_full_name [$path_end pin]] $margin]
+    }
+  }
+  set cells 0
+  set endpoints 0
+  foreach entry $short {
+    lassign $entry endpoint_name margin
+    set endpoint [sta::find_pin $endpoint_name]
+    set added 0
+    for {set count 0} {$count < 3} {incr count} {
+      set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+      if {$path_end eq "" || [get_property $path_end slack] >= $margin} break
+      set best ""
+      set best_slack $delay_setup_guard
+      foreach pin [[$path_end path] pins] {
+        if {![$pin is_load]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best $pin
+          set best_slack $slack
+        }
+      }
+      if {$best eq ""} break
+      insert_buffer -load_pins $best -buffer_cell $delay_cell \
+        -buffer_name hold_delay -net_name hold_delay
+      incr cells
+      set added 1
+    }
+    incr endpoints $added
+  }
+  list $cells $endpoints [llength $short]
+}
+
 # The rounds run while a miss is left. A last pass after them makes the threshold voltage
 # swaps alone, whose timing is exact, on the last round kept.
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   lassign [dict get $kept figures] slow_setup fast_setup slow_hold fast_hold slew_pins cap_pins
   if {min($slow_setup, $fast_setup) >= 0 && min($slow_hold, $fast_hold) >= 0 &&
-      $slew_pins == 0 && $cap_pins == 0} break
+      $slew_pins == 0 && $cap_pins == 0 && [port_hold_short] == 0} break
 
   # THRESHOLD VOLTAGE
   # A cell of the SLVT family has the same outline and pins as its LVT and RVT twins, so
@@ -378,22 +522,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   rename design_is_routed ""
   rename routed_check design_is_routed
 
-  # Hold repair can stop with endpoints still short (RSZ-0064). Each gets delay cells in
-  # front of its pin while its setup slack allows.
-  set delay_cells 0
-  set endpoints [lmap path_end [find_timing_paths -path_delay min -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.1}]] {get_full_name [$path_end pin]}]
-  foreach endpoint $endpoints {
-    set pin [sta::find_pin $endpoint]
-    for {set count 0} {$count < 3} {incr count} {
-      if {[get_property $pin slack_min] >= $hold_margin} break
-      if {[get_property $pin slack_max] < 20} break
-      insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R \
-        -buffer_name hold_delay -net_name hold_delay
-      incr delay_cells
-    }
-  }
-  puts "repair: round $round, $delay_cells delay cells at hold endpoints"
+  # Hold repair can stop with endpoints still short (RSZ-0064), and it does not see the
+  # port reference offsets. Each short endpoint gets a delay cell at the pin of its worst
+  # hold path with the most setup slack, while that slack stays above the cell's delay.
+  lassign [hold_delay_cells] delay_cells delay_endpoints delay_short
+  puts "repair: round $round, $delay_cells delay cells on $delay_endpoints of $delay_short\
+    hold endpoints under their margin"
 
   # LEGALIZATION
   # Cells that kept their master and place are locked, so only new and resized cells move.
@@ -600,6 +734,9 @@ foreach key {swapped hold_swapped added resized removed rerouted} label {slvt_sw
   puts $summary "$label [dict get $kept $key]"
 }
 puts $summary [format "slvt_pct %.1f" [dict get $kept slvt]]
+dict for {clock offset} $port_offsets {
+  puts $summary [format "port_reference_offset_%s_ps %.1f" $clock $offset]
+}
 puts $summary "runtime_s [expr {[clock seconds] - $start}]"
 close $summary
 puts [exec cat $reports/7_3_repair_summary.txt]
