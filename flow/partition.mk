@@ -309,7 +309,8 @@ check-floorplan-cases:
 # the stubs of a pin's own wire on its track join the pin; a via landing wider
 # than the pin, a shape beside the pin, a cross piece on an M6 pin, and the part
 # of a merged shape past the pin's own wire (another net's wire on its track)
-# stay obstructions.
+# stay obstructions. A jog of the pin's own wire that leaves its track joins the
+# pin; a jog at another pin whose wires do not cover it stays.
 ABSTRACT_PINS_CASE = tests/cases/abstract_pins_tracks
 ABSTRACT_PINS_SCRIPT ?= $(PARTITION_SCRIPTS)/abstract_pins.py
 check-abstract-pins-cases:
@@ -330,7 +331,14 @@ check-abstract-pins-cases:
 	done
 	@grep -q "RECT  0.144 6 2.3 6.032" build/checks/abstract_pins_merged.txt || \
 	  { echo "abstract pins: own part of the merged shape not joined to its pin"; exit 1; }
-	@echo "abstract pins: 3 own stubs joined, 4 other shapes kept as obstructions"
+	@sed -n '/^  PIN jog$$/,/^  END jog/p' build/checks/abstract_pins_tracks.lef > build/checks/abstract_pins_jog.txt
+	@grep -q "RECT  7.576 9.676 7.9 9.748" build/checks/abstract_pins_jog.txt || \
+	  { echo "abstract pins: the own jog not joined to its pin"; exit 1; }
+	@! grep -q "RECT  7.576 9.676 7.9 9.748" build/checks/abstract_pins_obs.txt || \
+	  { echo "abstract pins: the own jog left an obstruction"; exit 1; }
+	@grep -q "RECT  8.576 9.676 8.9 9.748" build/checks/abstract_pins_obs.txt || \
+	  { echo "abstract pins: a jog not on the pin's wires joined to it"; exit 1; }
+	@echo "abstract pins: 3 own stubs and 1 own jog joined, 5 other shapes kept as obstructions"
 
 # Synthesis of the walker at several context counts, each in a folder of
 # its own, for sizing the design.

@@ -158,6 +158,81 @@ def main():
         kept[number] = [f"     {piece(a, b)}" for a, b in ((box[axis], start), (end, box[axis + 2]))
                         if b - a > 1e-4]
 
+    # JOGS
+    # Where a pin's own wire leaves its track (a jog on the same layer), the writer
+    # gives the jog as an obstruction that touches the pin as joined above. The top's
+    # router then flags an end-of-line keep-out at the pin's end against it, which it
+    # cannot repair (seventh closure pass: the walker's north pins fill_data[192] and
+    # fill_data[85]). A shape that touches the pin's shapes and whose drawn extent (the
+    # shape less the writer's growth) lies on the pin's own wires on that layer is the
+    # pin's metal, and joins the pin whole. Shapes over other pins, and shapes that
+    # reach past the pin's wires (another net's metal, a via landing), stay.
+    def touches(a, b):
+        return min(a[2], b[2]) >= max(a[0], b[0]) - 1e-4 and \
+            min(a[3], b[3]) >= max(a[1], b[1]) - 1e-4
+
+    def drawn_points(box):
+        x0, y0, x1, y1 = box[0] + GROWTH, box[1] + GROWTH, box[2] - GROWTH, box[3] - GROWTH
+        if x1 < x0:
+            x0 = x1 = (box[0] + box[2]) / 2
+        if y1 < y0:
+            y0 = y1 = (box[1] + box[3]) / 2
+        return [(x0, y0), (x0, y1), (x1, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)]
+
+    def on_wires(box, own):
+        return all(any(w[0] - 1e-4 <= x <= w[2] + 1e-4 and w[1] - 1e-4 <= y <= w[3] + 1e-4
+                       for w in own) for x, y in drawn_points(box))
+
+    candidates = []
+    layer = None
+    for number in range(obs_start, obs_end):
+        line = lines[number]
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+            continue
+        found = RECT.match(line)
+        if not found or number in dropped or layer not in args.layers:
+            continue
+        box = tuple(float(value) for value in found.groups())
+        if any(overlaps(box, pin_box) for key in buckets(box)
+               for _, pin_box in index.get((layer, key), ())):
+            continue
+        candidates.append((number, layer, box))
+    extents = defaultdict(list)
+
+    def add_extent(name, shape_layer, box):
+        for key in buckets(box):
+            extents[(shape_layer, key)].append((name, box))
+
+    for (shape_layer, key), shapes in list(index.items()):
+        for name, pin_box in shapes:
+            extents[(shape_layer, key)].append((name, pin_box))
+    for name, shapes in moved.items():
+        for shape_layer, rect in shapes:
+            found = RECT.match(rect)
+            add_extent(name, shape_layer, tuple(float(value) for value in found.groups()))
+    jogs = 0
+    grown = True
+    while grown:
+        grown = False
+        for number, shape_layer, box in candidates:
+            if number in dropped:
+                continue
+            near = {name for key in buckets((box[0] - 1e-3, box[1] - 1e-3, box[2] + 1e-3, box[3] + 1e-3))
+                    for name, other in extents.get((shape_layer, key), ()) if touches(box, other)}
+            owners = [name for name in near if on_wires(box, wires.get((name, shape_layer), ()))]
+            if len(owners) != 1:
+                continue
+            name = owners[0]
+            rect = "RECT  " + " ".join(f"{value:g}" for value in box) + " ;"
+            moved[name].append((shape_layer, rect))
+            add_extent(name, shape_layer, box)
+            dropped.add(number)
+            kept[number] = []
+            jogs += 1
+            grown = True
+
     # OUTPUT
     inserts = defaultdict(list)
     for name, shapes in moved.items():
@@ -174,7 +249,8 @@ def main():
         stream.write("\n".join(out))
     pieces = sum(len(value) for value in kept.values())
     print(f"abstract_pins: {len(dropped)} obstructions overlapping {len(moved)} pins joined to them"
-          f" along their own wires, {pieces} pieces left as obstructions")
+          f" along their own wires, {jogs} touching shapes of their own wires (jogs, abutting stubs) joined,"
+          f" {pieces} pieces left as obstructions")
 
 
 if __name__ == "__main__":

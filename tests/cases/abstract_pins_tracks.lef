@@ -29,6 +29,22 @@ MACRO abstract_pins_tracks
         RECT  5.6 9.8 5.624 10 ;
     END
   END beside
+  PIN jog
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  7.6 9.8 7.624 10 ;
+    END
+  END jog
+  PIN foreign_jog
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT  8.6 9.8 8.624 10 ;
+    END
+  END foreign_jog
   PIN merged
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -50,6 +66,10 @@ MACRO abstract_pins_tracks
      RECT  1.6 9.6 1.624 9.815 ;
      RECT  3.6 9.927 3.72 9.981 ;
      RECT  5.6 9.815 5.672 9.826 ;
+     RECT  7.6 9.676 7.624 9.8 ;
+     RECT  7.576 9.676 7.9 9.748 ;
+     RECT  8.6 9.676 8.624 9.8 ;
+     RECT  8.576 9.676 8.9 9.748 ;
     LAYER M6 ;
      RECT  0.185 4.0 0.5 4.024 ;
      RECT  0.144 6.0 5.0 6.032 ;
