@@ -431,7 +431,8 @@ and is equivalent too.
      - ``+test=inval_drain`` (descriptor window)
      - caught
    * - M13
-     - ``mtt_walker`` 25 (24 before the host lanes' status codes):
+     - ``mtt_walker`` 26 (25 and, before the host lanes' status codes, 24 in
+       earlier runs):
        ``state == READ_LEAF`` inverted in the logic of ``access_done`` alone,
        so the register block's access flag clears in every state but
        READ_LEAF
@@ -465,8 +466,9 @@ and is equivalent too.
      - none needed
      - equivalent
    * - M15
-     - ``mtt_walker`` 24: bit 1 of slot 22's ``sub`` field stuck at 0 at the
-       edge at which the slot takes a host-leaf response that is not a retry
+     - ``mtt_walker`` 25 (24 in an earlier run): bit 1 of slot 22's ``sub``
+       field stuck at 0 at the edge at which the slot takes a host-leaf
+       response that is not a retry
      - Equivalent. Bits 1 and 0 of ``sub`` are read only as the entry index
        of the leader of a response, of either kind, and the guest issue reads
        bits 8 to 2. A host-leaf response that is not a retry ends the slot,
