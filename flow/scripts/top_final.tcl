@@ -9,6 +9,26 @@ check_supply_pins
 set_upper_layer_rc
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# NAMES
+# insert_buffer numbers cells and nets from separate counters, so a repair stage delay cell
+# can take the name of another net (hold_delay15795 on the walker), which Yosys refuses in
+# the netlist and which leaves that net without parasitics in sign-off. Such cells are
+# renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} continue
+  set new ${name}_cell
+  for {set suffix 1} {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {incr suffix} {
+    set new ${name}_cell$suffix
+  }
+  $inst rename $new
+  incr renamed
+}
+puts "final: $renamed cells renamed apart from nets of the same name"
+
 save_stage 6_final
 
 # HAND-OFF FILES
