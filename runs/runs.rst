@@ -440,3 +440,43 @@ did not measure.
      - 4
      - 2,018 / 73,662
      - Closure pass, seventh pass
+   * - 43
+     - ``mtt_bank``
+     - rebuilt from synthesis on a new machine, repaired (one round), GDS, views; SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, eighth pass
+   * - 44
+     - ``mtt_walker``
+     - rebuilt from synthesis, repaired with input-port hold margins (fba1650); SIGNOFF FAIL: 157 delay cells shared names with nets, which Yosys refused (eight checks)
+     - -5.4
+     - \-
+     - +0.5
+     - 0
+     - 0
+     - 8,983 / 19,810
+     - Closure pass, eighth pass
+   * - 45
+     - ``mtt_walker``
+     - run 44's layout with its final stage's renaming (57c68e0); SIGNOFF OPEN on slack only (setup on one SRAM read path)
+     - -5.4
+     - -5.4
+     - +0.5
+     - 0
+     - 0
+     - 8,983 / 19,810
+     - Closure pass, eighth pass
+   * - 46
+     - ``mtt``
+     - rebuilt from its sources with run 45's and 43's views; routed with 0 violations, repaired; SIGNOFF FAIL only on the pending rows routing and drc, which no longer fail (removed); open slack (setup on reg_ack), levels
+     - -13.5
+     - -26.9
+     - +5.6
+     - 0
+     - 0
+     - 2,039 / 73,662
+     - Closure pass, eighth pass
