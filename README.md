@@ -24,54 +24,58 @@ partitions' layout pictures are in `doc/layout.rst`.
 ## Status
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
-walker passes every check but `slack`: setup passes (+6.2 ps) and one input misses hold by
-1.6 ps at FF. The top is routed and run whole: it fails `routing` (4 markers at the walker's
-north pins), `drc` (2 M6 bends) and `slack` (hold -1.4 ps at FF on seven inputs), and
-`levels` is open.
+walker passes every check but `slack`: hold passes at every corner and one SRAM read path
+misses setup by 5.4 ps. The top is routed with no router violations and passes `routing`,
+`drc`, `lvs` and hold; it misses setup by 13.5 ps on the walker's `reg_ack` output as the
+walker's timing view reads it, and `levels` is open.
 
-The figures below come from the seventh closure pass (`runs/closure_pass_7.rst`, runs 40
-to 42). The walker's repair stage ran at b6f1d88 from the sixth pass's routed database; the
-bank's layout is the sixth pass's (run 36, built from dbecd2c; its repair stage ran again
-at b6f1d88 with the same result); the top was built from its sources at 767b483. Later
-commits change records only. Timing is at SS (0.63 V, 100 C) for setup and every corner for
-hold, with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that
-touches them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are in
-`runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
+The figures below come from the eighth closure pass (`runs/closure_pass_8.rst`, runs 43 to
+46), in which every level was rebuilt from its sources on a new machine: the bank and the
+walker's routed databases with the flow of fba1650 and 4dcfb4f, the walker's final stage,
+GDS and views and the top's whole flow with 57c68e0. Later commits change records only.
+Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs'
+10% derate (their views are typical only, so every slack that touches them is an estimate)
+and 30 ps setup uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make
+excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 36), 28 checks, setup +10.2 ps, hold +7.2 ps | none |
-| `mtt_walker` | routed (0 router violations), repaired (three rounds and a threshold voltage pass), GDS, views | **SIGNOFF OPEN** on `slack` only (run 41), 27 checks pass; setup +6.2 ps, hold -1.4 ps at SS and -1.6 ps at FF on one endpoint; IR 0.597% | `slack` |
-| `mtt` | routed (4 markers against the walker's abstract), repaired (two rounds), GDS | **SIGNOFF FAIL** (run 42), 25 checks pass; setup +3.6 ps, hold -1.4 ps at FF; IR 0.919% | `slack`, `routing`, `drc`, `levels` |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 43), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717% | none |
+| `mtt_walker` | routed (0 router violations), repaired (two rounds and a threshold voltage pass), GDS, views | **SIGNOFF OPEN** on `slack` only (run 45), 27 checks pass; setup -5.4 ps on one endpoint (SRAM `rd_out[24]` into `stage_cached`), hold +0.5 ps at FF; IR 0.463% | `slack` |
+| `mtt` | routed (0 router violations), repaired (three rounds and a threshold voltage pass), GDS | **SIGNOFF FAIL** (run 46), 25 checks pass; `routing` and `drc` failed only on their pending rows, which nothing failed under any more and which are removed; open: setup -13.5 ps (2 endpoints), hold +5.6 ps; IR 1.022% | `slack`, `levels` |
 
-The project's own checks on these levels: flat timing fails on hold (-1.4 ps at fast/func,
-the top's `m_axi_rdata` class; setup +9.2 ps and skew 67.0 ps pass); IR split, idle power,
-four-state (RTL and the routed top's netlist), scan shift, SLVT share and floorplan targets
-pass.
+The project's own checks on these levels: flat timing fails on setup only (-5.4 ps at
+slow/func, the walker's SRAM path; hold +0.7 ps and skew 51.6 ps pass, and the top's
+`reg_ack` path has setup to spare there); IR split, idle power, four-state (RTL and every
+level's routed netlist), scan shift, SLVT share and floorplan targets pass.
 
 Closed in this pass:
 
-- The top's detailed route: its retry now keeps its route out of the first route's markers
-  (767b483); in a scratch rebuild of the sixth pass's top this cleared the M6 short at the
-  walker's west edge. The build's top routed without needing the retry.
-- Flat timing setup (-31.8 ps in the fifth pass): +9.2 ps with the views' slew tables.
-- The top's ORFS runs read the partitions' views from the folder their stamps hash
-  (39cc0c8); before, a top built against other views silently read the build's.
+- Hold on input ports (walker -1.6 ps, top -1.4 ps, flat timing -1.4 ps in the seventh
+  pass). The repair stage measures how far its two-corner session's port budget reference
+  register arrives from sign-off's per-corner pick, and holds input-port hold paths to its
+  margin plus that offset. Its delay cells are now HB1xp67 (about 36 ps at SS) on the worst
+  hold path's pin with the most setup slack, not HB4xp67 (about 106 ps at SS) in front of the
+  endpoint (fba1650).
+- The top's routing markers at the walker's north pins did not come back (the route
+  differs; the abstract pin rewrite of 4dcfb4f joined no jog on this walker).
+- Repair delay cells that shared a name with a net broke every netlist check of run 44; the
+  final stage renames them (57c68e0).
 
-Open, in order (each in `signoff/pending` with its figure):
+Open, in order (each in `signoff/pending` with its figure, but the last two):
 
-- Hold on input ports, walker (-1.6 ps, one endpoint) and top (-1.4 ps, seven `m_axi_rdata`
-  bits; also flat timing's hold). Cause: the flow's sessions hold two corners, and the SDC
-  helper then picks a port budget reference register that is not the one sign-off picks for
-  each corner alone, so the flow reads these paths 3 to 7 ps better. Returning SLVT cells on
-  short hold paths to RVT (b6f1d88) took the walker from -4.6 ps to -1.6 ps. A scratch trial
-  with delay cells on the extracted wires and a larger margin on port paths met hold but lost
-  37 ps of setup and is not committed.
-- The top's `routing`: 4 M5 end-of-line keep-outs where a walker north pin, extended along
-  its own wire by the abstract pin rewrite, ends against the walker's own wire jog, which the
-  abstract gives as an obstruction.
-- The top's `drc`: two M6 bends east of the walker, not examined.
+- The walker's setup on the descriptor SRAM's read into `stage_cached` (-5.4 ps, also flat
+  timing's only miss).
+- The top's setup from the walker's `reg_ack` output into a ring station clock gate, -13.5
+  ps through the walker's timing view (570.5 ps from its clock pin), while flat timing reads
+  that boundary with setup to spare.
 - `levels` at the top, once the walker passes.
+- An M6 bend at the east end of the top's VDD M6 strap at y 190.02 um, found by reading this
+  pass's GDS: the via cell `VIA_VIA56_1_2_66_58` carries a second M6 rectangle 8 nm below the
+  strap. Sign-off's deck did not draw that window in run 46 (154 of 768 windows), so `drc`
+  passed and its pending row was removed; the seventh pass's run flagged it.
+- The repair stage corrects only the hold side of the port reference offset; at the top the
+  flow reads input setup up to 16.2 ps better than sign-off.
 - The ECO stage has not run on a routed database, since no netlist freeze is declared.
 
 | target | goal | measured | run |
@@ -81,12 +85,12 @@ Open, in order (each in `signoff/pending` with its figure):
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 36); walker setup +6.2 ps, hold -1.6 ps at FF on one endpoint (run 41); top setup +3.6 ps, hold -1.4 ps at FF on seven inputs (run 42) | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 62,308, top 15,335 (final summaries, fill and taps not counted) | final summaries |
+| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 43); walker setup -5.4 ps on one endpoint, hold +0.5 ps (run 45); top setup -13.5 ps on two endpoints, hold +5.6 ps (run 46) | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 62,310, top 15,705 (final summaries, fill and taps not counted) | final summaries |
 | partition utilization | 46% | bank 49.6%, walker 48.8% of the free core | final summaries |
-| skew, insertion | 100 ps and 590 ps flat | skew 67.0 ps, insertion 473.5 to 540.5 ps at SS (the check fails on hold, -1.4 ps at fast/func) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5%, walker 14.9%, top 10.6% | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.597%, top 0.919% | `signoff` ir, `make check-ir_split` |
+| skew, insertion | 100 ps and 590 ps flat | skew 51.6 ps, insertion 512.8 to 564.4 ps at SS (the check fails on setup, -5.4 ps at slow/func) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 13.5%, walker 12.6%, top 9.5% | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.463%, top 1.022% | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
