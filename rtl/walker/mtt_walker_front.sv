@@ -69,7 +69,6 @@ module mtt_walker_front
   logic [1:0]        in_load_q;   // a request taken now goes into this entry
   logic              in_write_ptr_next;
   logic [1:0]        in_count;
-  logic [1:0]        in_count_next;
 
   // in_load_q[i] is wr_ready with the write pointer at entry i, kept in a
   // register of its own, so that wr_valid meets a single AND before the
@@ -80,7 +79,6 @@ module mtt_walker_front
   assign in_push = wr_valid & (|in_load_q);
   assign in_write_ptr_next = in_push ? ~in_write_ptr : in_write_ptr;
   assign in_count = {1'b0, in_valid[0]} + {1'b0, in_valid[1]};
-  assign in_count_next = in_count + {1'b0, in_push} - {1'b0, in_pop};
 
   // Next ready and load for either value of this cycle's push.
   logic              ready_if_push;
@@ -213,6 +211,18 @@ module mtt_walker_front
   logic [127:0] fill_q_data;
 
   assign hit = stage_cached & (sram_rdata[29:22] == stage_key[23:16]);
+
+  // The cached flag of either address is read from desc_valid ahead of the address select,
+  // so that stage_load, which waits for this cycle's tag compare on the SRAM's read data,
+  // meets one AND-OR before stage_cached instead of the 256-entry select. Through the
+  // selected SRAM address the path missed setup by 5.4 ps at the slow corner (runs:
+  // Closure pass, eighth pass). The AND-OR form keeps synthesis from sharing the two
+  // selects behind one multiplexed address again.
+  logic         cached_head;
+  logic         cached_stage;
+
+  assign cached_head = desc_valid[head_key[15:8]];
+  assign cached_stage = desc_valid[stage_key[15:8]];
   assign look = stage_valid & (state == LOOK);
   assign resolved = (look & (stage_over_nent | hit)) | (stage_valid & (state == FETCH_ERROR));
   assign stage_advance = resolved & req_ready;
@@ -288,7 +298,7 @@ module mtt_walker_front
       stage_vf_enable <= vf_enable[head_vf];
     end
     if (sram_ce && !sram_we) begin
-      stage_cached <= desc_valid[sram_addr];
+      stage_cached <= (stage_load & cached_head) | (~stage_load & cached_stage);
     end
     if (miss) begin
       miss_line <= {rtb_page, 7'd0} + {32'd0, stage_key[23:9]};
