@@ -46,6 +46,19 @@ if {[llength $typical_only]} {
   set_timing_derate -cell_delay -late 1.10 $typical_only
 }
 
+# The partitions' timing views carry their own level's derates in every arc (the view stage
+# shifts each arc by the derated path's difference), so the top leaves them underated. With
+# the top's late derate on the walker's view as well, the clock-to-output arc of reg_ack read
+# 570.5 ps where the view gives 543.4 ps, and the top missed setup by 13.5 ps on reg_ack into
+# a ring station clock gate, where flat timing of both netlists read +15.3 ps (runs: Closure
+# pass, eighth pass). In flat timing the partitions are modules, not library cells, and
+# nothing here applies.
+set partition_views [get_lib_cells -quiet {*/mtt_walker */mtt_bank}]
+if {[llength $partition_views]} {
+  set_timing_derate -cell_delay -early 1.0 $partition_views
+  set_timing_derate -cell_delay -late 1.0 $partition_views
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
