@@ -56,6 +56,62 @@ pdngen
 foreach obstruction $held {
   odb::dbObstruction_destroy $obstruction
 }
+
+# PARTIAL M5-M6 VIAS
+# Where a channel's M5 strap ends inside one of the top's M6 straps, pdngen joins the two with
+# a via only as tall as their overlap. In the eighth closure pass's GDS such a via
+# (VIA56_1_2_66_58 at x 227.29, y 190.07 um: 94 nm of a 288 nm VDD strap) carried a second M6
+# rectangle that reached 8 nm past the strap's edge, a bend on M6 that the database and DEF
+# do not hold. An M5-M6 via that does not span its M6 strap's width is removed; the M5 strap
+# keeps its vias at the other M6 straps that it crosses.
+proc partial_m56_vias {block} {
+  set partial {}
+  foreach net_name {VDD VSS} {
+    set straps {}
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M5" \
+              && [[$via getTopLayer] getName] eq "M6"} {
+            lappend vias $box
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M6"} {
+          lappend straps $box
+        }
+      }
+    }
+    foreach via $vias {
+      set x [expr {([$via xMin] + [$via xMax]) / 2}]
+      set y [expr {([$via yMin] + [$via yMax]) / 2}]
+      foreach strap $straps {
+        if {$x < [$strap xMin] || $x > [$strap xMax] || $y < [$strap yMin] || $y > [$strap yMax]} {
+          continue
+        }
+        if {[$strap getDX] >= [$strap getDY]} {
+          set short [expr {[$via getDY] < [$strap getDY]}]
+        } else {
+          set short [expr {[$via getDX] < [$strap getDX]}]
+        }
+        if {$short} {
+          lappend partial $via
+        }
+        break
+      }
+    }
+  }
+  return $partial
+}
+set dbu [$block getDbUnitsPerMicron]
+set partial [partial_m56_vias $block]
+foreach via $partial {
+  puts [format "pdn: partial M5-M6 via %s on %s at %.3f %.3f removed" [[$via getBlockVia] getName] \
+    [[[$via getSWire] getNet] getName] [expr {([$via xMin] + [$via xMax]) / 2.0 / $dbu}] \
+    [expr {([$via yMin] + [$via yMax]) / 2.0 / $dbu}]]
+  odb::dbSBox_destroy $via
+}
+puts "pdn: [llength $partial] partial M5-M6 vias removed"
 check_supply_pins
 
 # CHECKS
