@@ -265,7 +265,9 @@ proc register_arrivals {clock} {
 }
 
 proc port_reference_offsets {} {
+  global port_setup_offsets
   set offsets [dict create]
+  set port_setup_offsets [dict create]
   foreach key [array names ::clock_arrival::chosen] {
     lassign [split $key ,] clock label
     lassign [register_arrivals $clock] means arrivals
@@ -279,6 +281,7 @@ proc port_reference_offsets {} {
       error "repair: the port reference $label of $clock has no rising arrival"
     }
     set offset 0.0
+    set setup_offset 0.0
     dict for {corner mean} $means {
       # Sign-off's pick at this corner alone: the register nearest the corner's mean,
       # ties broken by name as at_mean_arrival breaks them.
@@ -291,13 +294,24 @@ proc port_reference_offsets {} {
       puts [format "repair: port reference of %s at %s: %s, sign-off's %s, %.1f ps later" \
         $clock $corner $label $pick $late]
       set offset [expr {max($offset, $late)}]
+      set setup_offset [expr {max($setup_offset, -$late)}]
     }
     dict set offsets $clock $offset
+    dict set port_setup_offsets $clock $setup_offset
   }
   return $offsets
 }
 set port_offsets [port_reference_offsets]
 set port_offset_max [tcl::mathfunc::max 0.0 {*}[dict values $port_offsets]]
+
+# Where sign-off's reference arrives later than this session's, an input's setup reads better
+# here by the difference (the eighth closure pass's top: clk 16.2 ps at SS, where the setup
+# margin was 15 ps). repair_timing takes one setup margin for every path, so the stage's
+# margin is raised to cover the largest such offset with the hold stage's margin on top.
+set port_setup_offset_max [tcl::mathfunc::max 0.0 {*}[dict values $port_setup_offsets]]
+set setup_margin [expr {max($setup_margin, $port_setup_offset_max + $hold_margin)}]
+puts [format "repair: setup margin %.1f ps (largest setup port reference offset %.1f ps)" \
+  $setup_margin $port_setup_offset_max]
 
 # The hold margin of a path end: the stage's margin, and the clock's port reference offset
 # where the path starts at an input port.
@@ -737,6 +751,10 @@ puts $summary [format "slvt_pct %.1f" [dict get $kept slvt]]
 dict for {clock offset} $port_offsets {
   puts $summary [format "port_reference_offset_%s_ps %.1f" $clock $offset]
 }
+dict for {clock offset} $port_setup_offsets {
+  puts $summary [format "port_setup_offset_%s_ps %.1f" $clock $offset]
+}
+puts $summary [format "setup_margin_ps %.1f" $setup_margin]
 puts $summary "runtime_s [expr {[clock seconds] - $start}]"
 close $summary
 puts [exec cat $reports/7_3_repair_summary.txt]
