@@ -490,10 +490,47 @@ foreach inst $new_cells {
   incr stitched
 }
 
+# SCAN ENABLE
+# The patch connects the SE pins of new flops and clock gates to the scan_en port's own net,
+# which then reached 950 ps of slew on the walker. Each takes instead the scan enable leaf of
+# the nearest flop of the base whose SE pin is not on the port's net.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set enable_leaves {}
+foreach name [dict keys $chain_of] {
+  set flop [$block findInst $name]
+  if {[dict exists $new_names $name]} continue
+  set net [[$flop findITerm SE] getNet]
+  if {$net eq "NULL" || $net eq $scan_port_net} continue
+  lappend enable_leaves [list $net {*}[centre_of $flop]]
+}
+set enable_joins 0
+foreach inst $new_cells {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] ne $scan_port_net} continue
+  lassign [centre_of $inst] x y
+  set best ""
+  set best_distance Inf
+  foreach entry $enable_leaves {
+    lassign $entry net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} continue
+  $iterm disconnect
+  $iterm connect $best
+  incr enable_joins
+}
+puts "eco: $enable_joins scan enable pins moved from the scan_en port net to the nearest leaf"
+
 # HOLD AT THE NEW REGISTERS
 # A new register that takes a port or a register output directly can miss hold. Its data pin
 # gets delay cells while its setup allows, as in the repair stage, with wires estimated from
-# the placement.
+# the placement. The cells and their nets take different prefixes, because insert_buffer
+# numbers them from separate counters and a cell named like a net (eco_hold15979 on the walker)
+# loses that net's parasitics when the SPEF is read.
 estimate_parasitics -placement
 set hold_margin 5
 set delay_cells 0
@@ -502,13 +539,13 @@ foreach inst $new_cells {
   set pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/D"]
   for {set count 0} {$count < 3} {incr count} {
     if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 20} break
-    insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_hold \
-      -net_name eco_hold
+    insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_hold_cell \
+      -net_name eco_hold_net
     incr delay_cells
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match eco_hold* [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
+  if {[string match eco_hold_cell* [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
     lappend new_cells $inst
     dict set new_names [$inst getName] 1
   }
@@ -678,6 +715,7 @@ puts $summary "hold_delay_cells $delay_cells"
 puts $summary "cells_swept $swept"
 puts $summary "clock_pins_joined $clock_cells"
 puts $summary "scan_flops_stitched $stitched"
+puts $summary "scan_enable_pins_joined $enable_joins"
 puts $summary "nets_routed [dict size $touched]"
 puts $summary "router_violations $violations"
 puts $summary "runtime_s [expr {[clock seconds] - $start}]"
