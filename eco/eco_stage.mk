@@ -225,6 +225,14 @@ eco_case = ECO_CASE=$(1) ECO_CASE_DIR=$(ECO_CASE_DIR)/$$(basename $(1) .tcl) \
   openroad -no_init -no_splash -exit -threads 1 $(ROOT)/tests/cases/eco_stage_block.tcl \
   > $(ECO_CASE_DIR)/$$(basename $(1) .tcl).log 2>&1
 
+# The patch writer's check of its edits against the patched netlist, on a register whose AND
+# the patch makes an OR: the control edits and the writer's own must pass, a NOR must not.
+ECO_CASE_LIBERTY = $(addprefix $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_,AO_RVT_SS_nldm_211120.lib.gz \
+  INVBUF_RVT_SS_nldm_220122.lib.gz OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib \
+  SIMPLE_RVT_SS_nldm_211120.lib.gz)
+eco_patch_case = python3 $(ROOT)/eco/eco_patch.py --database $(ROOT)/tests/cases/eco_patch_base.txt \
+  --patched $(ROOT)/tests/cases/eco_patch_patched.v --top mtt_case --liberty $(ECO_CASE_LIBERTY) --edits $(1)
+
 # $(1) base folder, $(2) level; the output is $(ECO_CASE_DIR)/base_<level>.log
 eco_base_case = $(MAKE) --no-print-directory eco-base-$(2) ECO_BASE_FLOW=$(1) > $(ECO_CASE_DIR)/base_$(2).log 2>&1
 
@@ -245,6 +253,18 @@ check-eco-stage-cases:
 	  fi; \
 	  echo "$$name: rejected, $$(grep -m1 "ERROR FLW-0$$code\]" $$log)"; \
 	done
+	@$(call eco_patch_case,$(ROOT)/tests/cases/eco_patch_edits_control.tcl) --check-only \
+	  > $(ECO_CASE_DIR)/eco_patch_control.log 2>&1 && grep -q 'matches' $(ECO_CASE_DIR)/eco_patch_control.log || \
+	  { echo "eco_patch_control: not accepted, see $(ECO_CASE_DIR)/eco_patch_control.log"; exit 1; }
+	@echo "eco_patch_control: $$(tail -1 $(ECO_CASE_DIR)/eco_patch_control.log)"
+	@$(call eco_patch_case,$(ECO_CASE_DIR)/eco_patch_edits.tcl) > $(ECO_CASE_DIR)/eco_patch_written.log 2>&1 || \
+	  { echo "eco_patch_written: the writer's own edits failed, see $(ECO_CASE_DIR)/eco_patch_written.log"; exit 1; }
+	@echo "eco_patch_written: $$(tail -1 $(ECO_CASE_DIR)/eco_patch_written.log)"
+	@if $(call eco_patch_case,$(ROOT)/tests/cases/eco_patch_edits_bad_function.tcl) --check-only \
+	    > $(ECO_CASE_DIR)/eco_patch_bad_function.log 2>&1 || \
+	    ! grep -q 'differ from' $(ECO_CASE_DIR)/eco_patch_bad_function.log; then \
+	  echo "eco_patch_bad_function: not rejected, see $(ECO_CASE_DIR)/eco_patch_bad_function.log"; exit 1; fi
+	@echo "eco_patch_bad_function: rejected, $$(grep -m1 'differ from' $(ECO_CASE_DIR)/eco_patch_bad_function.log)"
 	@for level in mtt_walker mtt; do \
 	  if $(call eco_base_case,$(ECO_CASE_DIR)/empty_base,$$level); then \
 	    echo "base_$$level: an empty base folder was not rejected"; exit 1; fi; \

@@ -16,6 +16,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $results/eco
 
+# BASE PARASITICS
+# The repair below times the nets that the ECO leaves alone on their extracted wires and
+# estimates only the nets that change. Extraction rewrites each net's wire in an order that
+# the detailed router then reads as broken, so the base is extracted in a session of its own.
+set script $results/eco/extract_base.tcl
+set handle [open $script w]
+puts $handle [list read_db $::env(ECO_BASE)]
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+puts $handle [list write_spef $results/eco/base.spef]
+close $handle
+exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+read_spef -corner slow $results/eco/base.spef
+read_spef -corner fast $results/eco/base.spef
+
 proc is_register {master} {
   regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]
 }
@@ -450,9 +465,13 @@ foreach name [dict keys $chain_of] {
   dict lappend chained [root_of $flop] [list $flop {*}[centre_of $flop]]
 }
 
+# A chained flop on the new flop's own clock leaf comes first, since a serial connection
+# between two leaves takes their skew as a hold miss (-10.1 ps at u_front.in_entry[44]/SI
+# behind u_split.record_write in the first trial).
 proc stitch_scan {inst} {
   global chained chain_of
   set root [root_of $inst]
+  set leaf [[$inst findITerm CLK] getNet]
   lassign [centre_of $inst] x y
   set best ""
   set best_distance Inf
@@ -460,6 +479,9 @@ proc stitch_scan {inst} {
     foreach entry [dict get $chained $root] {
       lassign $entry flop flop_x flop_y
       set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {[[$flop findITerm CLK] getNet] ne $leaf} {
+        set distance [expr {$distance + 1e12}]
+      }
       if {$distance < $best_distance} {
         set best_distance $distance
         set best $flop
@@ -525,38 +547,198 @@ foreach inst $new_cells {
 }
 puts "eco: $enable_joins scan enable pins moved from the scan_en port net to the nearest leaf"
 
-# HOLD AT THE NEW REGISTERS
-# A new register that takes a port or a register output directly can miss hold. Its data pin
-# gets delay cells while its setup allows, as in the repair stage, with wires estimated from
-# the placement. The cells and their nets take different prefixes, because insert_buffer
-# numbers them from separate counters and a cell named like a net (eco_hold15979 on the walker)
-# loses that net's parasitics when the SPEF is read.
-estimate_parasitics -placement
+# REPAIR OF THE NEW LOGIC
+# The new cells are copies at the smallest drive, placed at the mean of their neighbours, and
+# the base drivers they load were sized without them. The resizer may change only the new
+# cells, the nets that the ECO made or changed, and the cells of the base on those nets;
+# every other cell and net is held. Clock and scan enable nets are held too, although new
+# flops joined them, so that no register is sized. Wires are estimated from the placement,
+# as in the repair stage, with margins for the routing that follows. Each cell it adds and
+# each cell of the base it sizes counts in the ECO's instance count.
+set setup_margin 15
 set hold_margin 5
-set delay_cells 0
-foreach inst $new_cells {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/D"]
-  for {set count 0} {$count < 3} {incr count} {
-    if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 20} break
-    insert_buffer -load_pins $pin -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name eco_hold_cell \
-      -net_name eco_hold_net
-    incr delay_cells
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set enable_nets [[$iterm getNet] getName] 1
+  }
+}
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $enable_nets $name]} continue
+  set new_pins 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      set new_pins 1
+      break
+    }
+  }
+  if {$new_pins || ![dict exists $connections $name] || [dict get $connections $name] ne [net_terms $net]} {
+    dict set changed_nets $name 1
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $changed_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_cell* [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
-    lappend new_cells $inst
-    dict set new_names [$inst getName] 1
+  if {[dict exists $new_names [$inst getName]]} continue
+  set boundary 0
+  foreach iterm [signal_iterms $inst] {
+    if {[dict exists $changed_nets [[$iterm getNet] getName]]} {
+      set boundary 1
+      break
+    }
+  }
+  if {!$boundary} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
-puts "eco: $delay_cells delay cells at the new registers"
+puts "eco: [dict size $changed_nets] nets open to the repair"
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout 100000 [current_design]
+est::set_parasitics_src placement
+# Every cell of the base that the resizer sized would count in the ECO's instance count,
+# and on the first repair trial it swapped 44 of them to SLVT, so each goes back to its
+# master after each repair. The new cells keep their sizes.
+set base_resized 0
+proc set_back_base {} {
+  global routed base_resized
+  set block [ord::get_db_block]
+  dict for {name cell} $routed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex $cell 0]} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $cell 0]]
+      incr base_resized
+    }
+  }
+}
+
+# A repair that stops (RSZ-3006 on a net whose loads it could not split, say) leaves its
+# changes so far, and the steps after it go on.
+proc repair_step {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    puts "eco: [lindex $args 0] stopped: $message"
+  }
+}
+repair_step repair_design -slew_margin 15 -cap_margin 10
+puts [format "eco: after the design repair setup %.1f ps (slow), hold %.1f / %.1f ps (slow / fast)" \
+  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+
+# repair_timing switches to estimates from global routes when every net has wires, and its
+# rebuffering then stops on RSZ-0074, so the check answers that the design is not routed.
+rename design_is_routed routed_check
+proc design_is_routed {args} {
+  return 0
+}
+# The timing repairs then change only the new cells and the nets they drive: every cell of
+# the base is held, and so is every net that a cell of the base drives, where a buffer would
+# have to move pins of held cells (RSZ-3009 at u_slots.g_slot[11].vf[2]). Pin swaps and gate
+# clones would move pins of held nets (ODB-0372).
+set_back_base
+foreach inst [$block getInsts] {
+  if {[dict exists $routed [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set new_driver 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $routed [[$iterm getInst] getName]]} {
+      set new_driver 1
+    }
+  }
+  if {!$new_driver} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_step repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+  -skip_pin_swap -skip_gate_cloning
+set_back_base
+repair_step repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_buffer_percent 1
+set_back_base
+rename design_is_routed ""
+rename routed_check design_is_routed
+
+foreach item $held {
+  $item setDoNotTouch 0
+}
+
+# DELAY CELLS
+# Hold repair can leave endpoints short, among them the serial inputs that the new flops
+# now drive. Each gets a delay cell on the load pin of its worst hold path with the most
+# setup slack, on a net that the ECO made or changed or at a new cell's own pin. A pin of
+# the base on a port's net is left alone, as in the repair stage. HB1xp67 adds about 36 ps
+# at SS.
+set delay_cell HB1xp67_ASAP7_75t_R
+set delay_setup_guard 50
+set delay_cells 0
+# The path ends go stale with the first cell, so the endpoints are listed by name first.
+set short [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                            -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.1}]] {
+  get_full_name [$path_end pin]
+}]
+foreach endpoint_name $short {
+  set endpoint [sta::find_pin $endpoint_name]
+  for {set count 0} {$count < 3} {incr count} {
+    set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    if {$path_end eq "" || [get_property $path_end slack] >= $hold_margin} break
+    set best ""
+    set best_slack $delay_setup_guard
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_load]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set base_pin [dict exists $routed [$inst getName]]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || ($base_pin && [llength [$net getBTerms]]) ||
+          ($base_pin && ![dict exists $changed_nets [$net getName]])} continue
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack} {
+        set best $pin
+        set best_slack $slack
+      }
+    }
+    if {$best eq "" || [catch {insert_buffer -load_pins $best -buffer_cell $delay_cell \
+                                 -buffer_name eco_hold_cell -net_name eco_hold_net} message]} break
+    incr delay_cells
+  }
+}
+
+# The cells that the resizer added join the new cells, and a base cell that changed master
+# would count as moved.
+set repair_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_names $name] || [[$inst getMaster] isFiller]} continue
+  if {![dict exists $routed $name]} {
+    lappend new_cells $inst
+    dict set new_names $name 1
+    incr repair_cells
+  }
+}
+puts "eco: $repair_cells cells from the repair, $delay_cells of them delay cells, $base_resized base cells\
+  sized and set back"
+puts [format "eco: after repair setup %.1f ps (slow), hold %.1f / %.1f ps (slow / fast)" \
+  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
 
 # LEGALIZATION
 # Every cell of the base is locked, so only the new cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $new_names $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -568,9 +750,17 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES
-# A net loses its wires when its pins changed or one of its cells is new.
+# A net loses its wires when its pins changed, or one of its cells is new, moved or sized.
 set touched [dict create]
-foreach inst $new_cells {
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_names $name] || [[$inst getMaster] isFiller]} continue
+  if {[lrange [dict get $routed $name] 0 2] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend moved $inst
+  }
+}
+foreach inst [concat $new_cells $moved] {
   foreach iterm [signal_iterms $inst] {
     set net [$iterm getNet]
     if {![$net isSpecial]} {
@@ -710,8 +900,14 @@ foreach corner {slow fast} {
 }
 puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $summary "max_slew_violations [sta::max_slew_violation_count]"
+puts $summary "max_capacitance_violations [sta::max_capacitance_violation_count]"
 puts $summary "cells_added [llength $new_cells]"
+puts $summary "repair_cells $repair_cells"
 puts $summary "hold_delay_cells $delay_cells"
+puts $summary "base_cells_sized_and_set_back $base_resized"
+puts $summary "base_cells_moved [llength $moved]"
+puts $summary "instances_added_or_moved [expr {[llength $new_cells] + [llength $moved]}]"
 puts $summary "cells_swept $swept"
 puts $summary "clock_pins_joined $clock_cells"
 puts $summary "scan_flops_stitched $stitched"

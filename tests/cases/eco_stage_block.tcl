@@ -62,7 +62,7 @@ file mkdir $results/eco
 file copy -force $::env(ECO_CASE) $results/eco/edits.tcl
 set unrouted {}
 eval [section "SCAN CHAINS OF THE BASE" "ROUTED STATE"]
-eval [section EDITS "HOLD AT THE NEW REGISTERS"]
+eval [section EDITS "REPAIR OF THE NEW LOGIC"]
 
 # ROUTE
 set layer [[$db getTech] findLayer M2]
