@@ -505,6 +505,12 @@ constraints are merged into tables indexed by the data pin's transition
 the models times a slow edge at a partition pin in the partition's share of the
 path. Beyond 480 ps the tables are extrapolated.
 
+Because the models already carry the partition's derates, the reading level must
+not derate them again. The top's SDC sets a derate of 1.0 on the partitions'
+library cells. With its own 5% on the walker's model as well, the eighth closure
+pass's top read the ``reg_ack`` clock-to-output arc 27 ps longer than the model
+gives and missed setup on it, where flat timing of both netlists passed.
+
 The flow's SDCs take their mode from ``SIGNOFF_MODE`` and find their port budget
 reference by measuring the built clock tree. The hand-off SDCs are these
 constraints read in one mode on the routed database, with both corners loaded,

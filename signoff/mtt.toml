@@ -2,6 +2,11 @@ include = "signoff/mtt.limits.toml"
 design = "designs/mtt.json"
 patience = 4
 
+# The partitions' timing views carry their own level's derates in every arc (the view stage
+# measures each arc with and without them), so the top's SDC gives their library cells a
+# derate of 1.0 instead of counting its 5% a second time.
+timing.depth_derates = "the mtt_bank and mtt_walker library cells are the partitions' timing views, whose arcs already include the partitions' 5% cell and net derates and 10% SRAM derates; the top's own 5% on them counted the derate twice (reg_ack clock-to-output read 570.5 ps for the view's 543.4 ps). Flat timing of both netlists with every derate checks these boundaries (Tongariro-MTT integration notes, section Views)"
+
 [vars]
 flow = "build/flow/mtt"
 bank = "build/flow/mtt_bank"
