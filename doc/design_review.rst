@@ -277,9 +277,12 @@ write-protection ECO and the ring station through their own cases.
        specification, section ECO readiness). The VF select at the head slot
        (95 cells) stays in the ECO, since no base function carries the VF there.
      - patched walker and top synthesized with ``make eco-count`` (ECO
-       revision's bench passes 14 of 14); the ECO on the frozen database's
-       instance count is still to come
-     - fits by the standalone count, with about 70 instances of room
+       revision's bench passes 14 of 14); the ECO stage's trial on the
+       eighth closure pass's routed walker (not a frozen database)
+     - fits by the standalone count, with about 70 instances of room, but
+       the stage's trial added 318 instances: the slots read merged lane
+       status nets, not the named taps, so each slot needs a new cell
+       (runs: Closure pass, ninth pass); open
    * - R5
      - A second ring access arriving while one is pending, or a reply meeting
        a flit that must be forwarded, had nowhere to go.

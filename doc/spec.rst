@@ -1130,6 +1130,12 @@ its buffers, which is close. The VF select (95) is the largest part, and no base
 function can carry the VF to the merge stage: the request records would need
 120 more flops for it.
 
+The first trial of the ECO stage on a routed walker (Closure pass, ninth pass) added
+318 instances, not 231. Synthesis of the base merged each lane's status bits 1 and 2
+with its error and fault bits, so the slots read those nets and not the named taps,
+and each of the 32 slots needs at least one new cell. Until the base keeps those bits
+apart, ECO 2 does not fit.
+
 
 Verification
 ============

@@ -480,3 +480,63 @@ did not measure.
      - 0
      - 2,039 / 73,662
      - Closure pass, eighth pass
+   * - 47
+     - ``mtt_walker``
+     - rebuilt from synthesis with the cached-flag select (df85c2b), repaired (two rounds); SIGNOFF OPEN on slack only (setup on the response tag inputs into held_context)
+     - -5.7
+     - -28.6
+     - +1.1
+     - 0
+     - 0
+     - 8,897 / 19,810
+     - Closure pass, ninth pass
+   * - 48
+     - ``mtt``
+     - rebuilt from synthesis with run 47's views, the underated views (1707eb4) and the grid via rule (f51dabc); stopped after sdc FAILED on the views' derates under 5%
+     - +14.6
+     - \-
+     - +5.7
+     - 0
+     - \-
+     - 2,034 / 73,662
+     - Closure pass, ninth pass
+   * - 49
+     - ``mtt``
+     - run 48's layout with timing.depth_derates given its reason; SIGNOFF OPEN on levels only
+     - +14.6
+     - 0.0
+     - +5.7
+     - 0
+     - 0
+     - 2,034 / 73,662
+     - Closure pass, ninth pass
+   * - 50
+     - ``mtt_bank``
+     - the eighth pass's layout, signed off again after the walker RTL change; SIGNOFF PASS
+     - +10.2
+     - \-
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, ninth pass
+   * - 51
+     - ``mtt_walker`` ECO 2
+     - ECO stage trial on the eighth pass's routed walker (6 threads), with 7fe22ab; 606 instances added
+     - -433.6
+     - -70,605.8
+     - -12.4
+     - 0
+     - 0
+     - \-
+     - Closure pass, ninth pass
+   * - 52
+     - ``mtt_walker`` ECO 2
+     - ECO stage trial with the reworked patch writer and repair (3 threads); 318 instances added
+     - -285.6
+     - -17,959
+     - -2.5
+     - 0
+     - 0
+     - \-
+     - Closure pass, ninth pass

@@ -7,19 +7,19 @@ mtt,bench_idle_start_ns,5050.05
 mtt,bench_pages_per_cycle,0.9918
 mtt,bench_random_hit_pages_per_cycle,0.6881
 mtt,bench_single_bank_pages_per_cycle,0.6957
-mtt,cell_area_um2,2038.94
+mtt,cell_area_um2,2034.26
 mtt,core_area_um2,73662
 mtt,die_area_um2,73878.4
 mtt,excepted_endpoints,336
 mtt,exceptions,8
-mtt,hold_slack_ns,0.005637
+mtt,hold_slack_ns,0.005745
 mtt,max_delays_ns,0.909
 mtt,period_ns,0.909
-mtt,power_mw,138.645
-mtt,setup_slack_ns,-0.013501
+mtt,power_mw,138.946
+mtt,setup_slack_ns,0.014635
 mtt,synth_cells,7729
-mtt,timed_endpoints,12502
-mtt,wire_length_um,430432
+mtt,timed_endpoints,12522
+mtt,wire_length_um,424556
 mtt_bank,bench_busy_end_ns,5003.64
 mtt_bank,bench_busy_start_ns,2244.51
 mtt_bank,bench_hit_latency_cycles,21
@@ -48,15 +48,15 @@ mtt_walker,bench_idle_start_ns,5050.05
 mtt_walker,bench_pages_per_cycle,0.9918
 mtt_walker,bench_random_hit_pages_per_cycle,0.6881
 mtt_walker,bench_single_bank_pages_per_cycle,0.6957
-mtt_walker,cell_area_um2,8983.09
+mtt_walker,cell_area_um2,8897.31
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,0.000487
+mtt_walker,hold_slack_ns,0.001145
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,36.3519
-mtt_walker,setup_slack_ns,-0.005377
-mtt_walker,synth_cells,52544
-mtt_walker,timed_endpoints,40956
-mtt_walker,wire_length_um,491641
+mtt_walker,power_mw,36.5637
+mtt_walker,setup_slack_ns,-0.005694
+mtt_walker,synth_cells,51798
+mtt_walker,timed_endpoints,40868
+mtt_walker,wire_length_um,478148

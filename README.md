@@ -24,59 +24,55 @@ partitions' layout pictures are in `doc/layout.rst`.
 ## Status
 
 The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
-walker passes every check but `slack`: hold passes at every corner and one SRAM read path
-misses setup by 5.4 ps. The top is routed with no router violations and passes `routing`,
-`drc`, `lvs` and hold; it misses setup by 13.5 ps on the walker's `reg_ack` output as the
-walker's timing view reads it, and `levels` is open.
+walker passes every check but `slack`: ten input paths of the responses' tags miss setup by
+up to 5.7 ps against the walker's port budget, and hold passes at every corner. The top
+is routed with no router violations and passes every check but `levels`, which waits for the
+walker. Flat timing of all three netlists passes.
 
-The figures below come from the eighth closure pass (`runs/closure_pass_8.rst`, runs 43 to
-46), in which every level was rebuilt from its sources on a new machine: the bank and the
-walker's routed databases with the flow of fba1650 and 4dcfb4f, the walker's final stage,
-GDS and views and the top's whole flow with 57c68e0. Later commits change records only.
-Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs'
-10% derate (their views are typical only, so every slack that touches them is an estimate)
-and 30 ps setup uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make
-excerpts`), and each run's main figures in `runs/signoff.csv`.
+The figures below come from the ninth closure pass (`runs/closure_pass_9.rst`, runs 47 to
+52): the walker rebuilt from synthesis with df85c2b and 0a3bfb9, the top rebuilt from
+synthesis with f51dabc, 1707eb4 and the walker's new views, and the bank's layout of the eighth
+pass, signed off again in run 50. Every layout was built from sources equal to commit 7fe22ab, and
+runs 49 and 50 read the sign-off configuration of the commit that records them. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with
+5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that touches them
+is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are in
+`runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 43), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717% | none |
-| `mtt_walker` | routed (0 router violations), repaired (two rounds and a threshold voltage pass), GDS, views | **SIGNOFF OPEN** on `slack` only (run 45), 27 checks pass; setup -5.4 ps on one endpoint (SRAM `rd_out[24]` into `stage_cached`), hold +0.5 ps at FF; IR 0.463% | `slack` |
-| `mtt` | routed (0 router violations), repaired (three rounds and a threshold voltage pass), GDS | **SIGNOFF FAIL** (run 46), 25 checks pass; `routing` and `drc` failed only on their pending rows, which nothing failed under any more and which are removed; open: setup -13.5 ps (2 endpoints), hold +5.6 ps; IR 1.022% | `slack`, `levels` |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 50, again after the walker RTL change; the layout of run 43), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717% | none |
+| `mtt_walker` | routed (0 router violations), repaired (two rounds), GDS, views | **SIGNOFF OPEN** on `slack` only (run 47), 27 checks pass; setup -5.7 ps on 10 endpoints (response tag inputs into `held_context`), hold +1.1 ps at FF; IR 0.530% | `slack` |
+| `mtt` | routed (0 router violations), repaired (two rounds), GDS | **SIGNOFF OPEN** on `levels` only (run 49), 28 checks pass; setup +14.6 ps, hold +5.7 ps at FF; IR 1.076% | `levels` |
 
-The project's own checks on these levels: flat timing fails on setup only (-5.4 ps at
-slow/func, the walker's SRAM path; hold +0.7 ps and skew 51.6 ps pass, and the top's
-`reg_ack` path has setup to spare there); IR split, idle power, four-state (RTL and every
-level's routed netlist), scan shift, SLVT share and floorplan targets pass.
+The project's own checks on these levels pass: flat timing (setup +5.1 ps at slow/func,
+hold +0.4 ps at fast/func, skew 59.8 ps), IR split (top 1.076%, through a bank 1.793%), idle power,
+four-state (RTL and every level's routed netlist), scan shift, SLVT share and floorplan
+targets.
 
 Closed in this pass:
 
-- Hold on input ports (walker -1.6 ps, top -1.4 ps, flat timing -1.4 ps in the seventh
-  pass). The repair stage measures how far its two-corner session's port budget reference
-  register arrives from sign-off's per-corner pick, and holds input-port hold paths to its
-  margin plus that offset. Its delay cells are now HB1xp67 (about 36 ps at SS) on the worst
-  hold path's pin with the most setup slack, not HB4xp67 (about 106 ps at SS) in front of the
-  endpoint (fba1650).
-- The top's routing markers at the walker's north pins did not come back (the route
-  differs; the abstract pin rewrite of 4dcfb4f joined no jog on this walker).
-- Repair delay cells that shared a name with a net broke every netlist check of run 44; the
-  final stage renames them (57c68e0).
+- The walker's descriptor SRAM read into `stage_cached` (-5.4 ps). The cached flag of both
+  candidate addresses is read ahead of the address select (df85c2b, proven equivalent).
+- The top's setup on the walker's `reg_ack` (-13.5 ps). The top's SDC derated the
+  partitions' views a second time. It now gives their library cells a derate of 1.0, with
+  the reason under `timing.depth_derates` in `signoff/mtt.toml` (1707eb4).
+- The M6 bend at the end of the top's VDD strap at y 190.02 um. M5-M6 vias that do not span
+  their M6 strap are removed from the top's grid (f51dabc), and the new GDS has no
+  non-rectangular M6 polygon.
+- The setup side of the port reference offset. The repair stage raises its setup margin
+  to cover it (0a3bfb9). In this pass no offset was negative.
 
-Open, in order (each in `signoff/pending` with its figure, but the last two):
+Open, in order:
 
-- The walker's setup on the descriptor SRAM's read into `stage_cached` (-5.4 ps, also flat
-  timing's only miss).
-- The top's setup from the walker's `reg_ack` output into a ring station clock gate, -13.5
-  ps through the walker's timing view (570.5 ps from its clock pin), while flat timing reads
-  that boundary with setup to spare.
+- The walker's setup on the response tag inputs into `held_context` (-5.7 ps). Those
+  registers are on the free-running clock's tree, 59 ps before the port budget's reference
+  register on the gated tree. Flat timing passes these paths.
 - `levels` at the top, once the walker passes.
-- An M6 bend at the east end of the top's VDD M6 strap at y 190.02 um, found by reading this
-  pass's GDS: the via cell `VIA_VIA56_1_2_66_58` carries a second M6 rectangle 8 nm below the
-  strap. Sign-off's deck did not draw that window in run 46 (154 of 768 windows), so `drc`
-  passed and its pending row was removed; the seventh pass's run flagged it.
-- The repair stage corrects only the hold side of the port reference offset; at the top the
-  flow reads input setup up to 16.2 ps better than sign-off.
-- The ECO stage has not run on a routed database, since no netlist freeze is declared.
+- The ECO stage. Its first trial on a routed walker (the eighth pass's, with ECO 2) routed
+  cleanly, but it added 606 instances against the specification's 300 and missed setup by
+  433.6 ps, since it copies whole cones from a synthesis of the patched walker and never
+  sizes what it adds (`runs/closure_pass_9.rst`, ECO stage trial). The top's ECO has not
+  run.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -85,12 +81,12 @@ Open, in order (each in `signoff/pending` with its figure, but the last two):
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 43); walker setup -5.4 ps on one endpoint, hold +0.5 ps (run 45); top setup -13.5 ps on two endpoints, hold +5.6 ps (run 46) | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 62,310, top 15,705 (final summaries, fill and taps not counted) | final summaries |
-| partition utilization | 46% | bank 49.6%, walker 48.8% of the free core | final summaries |
-| skew, insertion | 100 ps and 590 ps flat | skew 51.6 ps, insertion 512.8 to 564.4 ps at SS (the check fails on setup, -5.4 ps at slow/func) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5%, walker 12.6%, top 9.5% | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.463%, top 1.022% | `signoff` ir, `make check-ir_split` |
+| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 50); walker setup -5.7 ps on 10 endpoints, hold +1.1 ps (run 47); top met (+14.6 ps, hold +5.7 ps, run 49) | whole runs |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 61,977, top 15,618 (final summaries, fill and taps not counted) | final summaries |
+| partition utilization | 46% | bank 49.6%, walker 48.3% of the free core | final summaries |
+| skew, insertion | 100 ps and 590 ps flat | skew 59.8 ps, insertion 479.8 to 539.6 ps at SS (the check passes: setup +5.1 ps, hold +0.4 ps) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 13.5%, walker 15.1%, top 9.9% | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.530%, top 1.076% | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
@@ -121,7 +117,7 @@ Other entry points:
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
 | `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the top part has not run yet |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
-| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); not yet run on a routed database |
+| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's was tried on the eighth pass's routed walker (318 instances, setup -285.6 ps), the top's has not run |
 | `make check-eco-stage-cases` | the ECO stage's bad-input cases (`tests/cases/eco_edits_*`), each of which must stop the stage with its error |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
