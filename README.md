@@ -101,8 +101,8 @@ synthesis through global placement with its floorplan and scan checks, shows the
 stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
 inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
 check-view-slews-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit d609113 with an empty `HOME` it passed all nine
-steps in about 660 s.
+every level. In a clean clone of commit 0f53f3c with an empty `HOME` it passed all nine
+steps in about 745 s.
 
 Other entry points:
 
