@@ -111,8 +111,7 @@ set leaf_limit $::env(CTS_LEAF_GATE_SINKS)
 # drives it within the clock slew limit.
 set leaf_span [expr {12 * [$block getDbUnitsPerMicron]}]
 
-proc split_by_location {iterms limit} {
-  global leaf_span
+proc split_by_location {iterms limit span} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -123,7 +122,7 @@ proc split_by_location {iterms limit} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {[llength $iterms] <= 1 ||
-      ([llength $iterms] <= $limit && max($width, $height) <= $leaf_span)} {
+      ([llength $iterms] <= $limit && max($width, $height) <= $span)} {
     return [list $iterms]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -136,8 +135,8 @@ proc split_by_location {iterms limit} {
     lappend sorted [lindex $entry 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 set clones 0
@@ -152,7 +151,7 @@ foreach inst [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set groups [split_by_location $sinks $leaf_limit]
+  set groups [split_by_location $sinks $leaf_limit $leaf_span]
   if {[llength $groups] < 2} continue
   incr split_gates
   # The gate itself keeps the first group and moves to its centre too. Left where
@@ -372,6 +371,14 @@ proc delay_loads {net loads count location} {
   }
 }
 
+# A chain's last buffer drives its loads from their centre. Loads spread
+# wider or higher than balance_span_um are split as the leaf gates' groups
+# are, and each group gets a chain of its own. On the walker of run 55 one
+# chain's last BUFx12 drove 12 registers over 7.6 x 98.8 um, and their clock
+# pins saw a 74.8 ps slew at TT against the specification's 60 ps (Clock
+# tree). The bank's chains spread 41.6 um at most, so they stay whole.
+set balance_span_um 50.0
+
 # The target is the latest point before any buffer goes in. Points that
 # share a net and a count share one chain, so that the net's load stays put.
 set delay_buffers 0
@@ -401,22 +408,31 @@ foreach pass {1 2 3} {
     }
   }
   set inserted 0
-  dict for {key loads} $chains {
+  set split 0
+  set span [expr {round($balance_span_um * [$block getDbUnitsPerMicron])}]
+  dict for {key all_loads} $chains {
     lassign $key name count
     set net [$block findNet $name]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    set groups [split_by_location $all_loads [llength $all_loads] $span]
+    if {[llength $groups] > 1} {
+      incr split
+      puts [format "balancing: %d loads of %s in %d groups" [llength $all_loads] $name [llength $groups]]
     }
-    set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-    delay_loads $net $loads $count $location
-    incr inserted $count
+    foreach loads $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      delay_loads $net $loads $count $location
+      incr inserted $count
+    }
   }
-  puts [format "balancing pass %d: target %.1f ps, %d points, %d chains, %d buffers" \
-    $pass $target [dict size $means] [dict size $chains] $inserted]
+  puts [format "balancing pass %d: target %.1f ps, %d points, %d chains, %d split, %d buffers" \
+    $pass $target [dict size $means] [dict size $chains] $split $inserted]
   if {!$inserted} break
   global_connect
   detailed_placement
