@@ -410,7 +410,9 @@ and is equivalent too.
        pick's age compare of slot 13 alone (``13 >= head``)
      - Equivalent. A head value and the same value with bit 0 inverted lie on
        the same side of the threshold between 13 and 14, so the compare gives
-       the same result for every head value.
+       the same result for every head value. Yosys's ``sat -prove`` shows the
+       two compares equal over all 128 head values, and fails with the
+       threshold 12 in place of 13.
      - none needed
      - equivalent
    * - M11
@@ -482,9 +484,12 @@ and is equivalent too.
        bits 8 to 2. A host-leaf response that is not a retry ends the slot,
        which leads no lookup again until its next allocation loads the field
        afresh. Nor can the slot take a guest response in the same cycle, which
-       could keep it alive, since a guest response (a retry too) targets only
-       slots that wait for a guest line. The twelve bench runs pass with the
-       mutant applied by hand to slot 22.
+       could keep it alive. A guest response that is not a retry targets only
+       slots that wait for a guest line, and a guest retry targets the slot
+       that its tag names, which has a guest lookup outstanding and so waits
+       for one. The twelve bench runs pass with the mutant applied by hand to
+       slot 22, and with a stronger one that inverts all of ``sub[2:0]`` in
+       every slot on every such response.
      - none needed
      - equivalent
    * - M16
