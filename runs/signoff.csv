@@ -48,15 +48,15 @@ mtt_walker,bench_idle_start_ns,5050.05
 mtt_walker,bench_pages_per_cycle,0.9918
 mtt_walker,bench_random_hit_pages_per_cycle,0.6881
 mtt_walker,bench_single_bank_pages_per_cycle,0.6957
-mtt_walker,cell_area_um2,8750.68
+mtt_walker,cell_area_um2,8748.34
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,-0.003154
+mtt_walker,hold_slack_ns,0.001364
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,34.7505
-mtt_walker,setup_slack_ns,0.007215
+mtt_walker,power_mw,34.8199
+mtt_walker,setup_slack_ns,0.010107
 mtt_walker,synth_cells,52296
 mtt_walker,timed_endpoints,40246
-mtt_walker,wire_length_um,480353
+mtt_walker,wire_length_um,478157
