@@ -321,7 +321,9 @@ check-floorplan-cases:
 # than the pin, a shape beside the pin, a cross piece on an M6 pin, and the part
 # of a merged shape past the pin's own wire (another net's wire on its track)
 # stay obstructions. A jog of the pin's own wire that leaves its track joins the
-# pin; a jog at another pin whose wires do not cover it stays.
+# pin; a jog at another pin whose wires do not cover it stays. Another net's
+# shape on a pin's track that abuts the pin's end is cut back from it by 0.05 um,
+# a box 0.046 um long across a pin's end is dropped, and a longer one stays.
 ABSTRACT_PINS_CASE = tests/cases/abstract_pins_tracks
 ABSTRACT_PINS_SCRIPT ?= $(PARTITION_SCRIPTS)/abstract_pins.py
 check-abstract-pins-cases:
@@ -332,11 +334,11 @@ check-abstract-pins-cases:
 	@sed -n '/^  OBS/,/^  END$$/p' build/checks/abstract_pins_tracks.lef > build/checks/abstract_pins_obs.txt
 	@sed -n '/^  PIN merged/,/^  END merged/p' build/checks/abstract_pins_tracks.lef > build/checks/abstract_pins_merged.txt
 	@test -s build/checks/abstract_pins_obs.txt || { echo "abstract pins: no obstructions left"; exit 1; }
-	@for rect in "3.6 9.927" "5.6 9.815" "0.19 3.95" "2.3 6 5 6.032"; do \
+	@for rect in "3.6 9.927" "5.6 9.815" "0.19 3.95" "2.35 6 5 6.032" "0.45 1 3 1.032" "0.3 2.936 0.6 3.096"; do \
 	  grep -q "RECT  $$rect" build/checks/abstract_pins_obs.txt || \
 	    { echo "abstract pins: shape $$rect joined to a pin"; exit 1; }; \
 	done
-	@for rect in "1.6 9.6" "0.185 4.0" "0.144 6.0 5.0"; do \
+	@for rect in "1.6 9.6" "0.185 4.0" "0.144 6.0 5.0" "2.3 6 5" "0.4 1.0 3.0" "0.3 1.936"; do \
 	  ! grep -q "RECT  $$rect" build/checks/abstract_pins_obs.txt || \
 	    { echo "abstract pins: own stub $$rect left an obstruction"; exit 1; }; \
 	done
@@ -349,7 +351,7 @@ check-abstract-pins-cases:
 	  { echo "abstract pins: the own jog left an obstruction"; exit 1; }
 	@grep -q "RECT  8.576 9.676 8.9 9.748" build/checks/abstract_pins_obs.txt || \
 	  { echo "abstract pins: a jog not on the pin's wires joined to it"; exit 1; }
-	@echo "abstract pins: 3 own stubs and 1 own jog joined, 5 other shapes kept as obstructions"
+	@echo "abstract pins: 3 own stubs and 1 own jog joined, 7 other shapes kept as obstructions (2 cut back from a pin's end), 1 bridge across a pin's end dropped"
 
 # Synthesis of the walker at several context counts, each in a folder of
 # its own, for sizing the design.

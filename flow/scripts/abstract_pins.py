@@ -7,6 +7,7 @@ from collections import defaultdict
 
 BUCKET = 1.0
 GROWTH = 0.05  # um; the abstract grows shapes by one spacing, 0.024 to 0.032 um on M5 and M6
+NEAR_TRACKS = 0.2  # um; two M5 or M6 tracks each side
 RECT = re.compile(r"^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
 
@@ -245,12 +246,91 @@ def main():
             out += kept.get(number, [])
             continue
         out.append(line)
+    line_ends = trim_line_ends(out, args.layers)
     with open(args.lef, "w") as stream:
         stream.write("\n".join(out))
     pieces = sum(len(value) for value in kept.values())
     print(f"abstract_pins: {len(dropped)} obstructions overlapping {len(moved)} pins joined to them"
           f" along their own wires, {jogs} touching shapes of their own wires (jogs, abutting stubs) joined,"
-          f" {pieces} pieces left as obstructions")
+          f" {pieces} pieces left as obstructions, {line_ends} obstructions cut back from a pin's end")
+
+
+# LINE ENDS
+# Another net's wire can run on a pin's track past the pin's inward end, and the writer
+# grows it up to the pin. The top's wire on the pin then ends against it, which the
+# router flags as an end-of-line keep-out that it cannot repair (eleventh closure pass:
+# four markers at the walker's pins hrsp_w_data[217], hrsp_e_data[94], fill_data[162] and
+# fill_data[189]). In the walker that wire lay 0.112 um past the pin's metal. At
+# hrsp_e_data[94] the writer bridged the pin's own wire and its jog two tracks over with
+# a box 0.046 um long across the pin's end. An obstruction on a pin's track that abuts the
+# pin's end is cut back by GROWTH there, past the keep-out's 0.048 um on M5 and M6, and
+# a box no longer than GROWTH that abuts it across the track, at most two tracks wider
+# than the pin, is dropped.
+def trim_line_ends(out, layers):
+    pins = defaultdict(list)
+    section = None
+    layer = None
+    for line in out:
+        words = line.split()
+        if len(words) == 2 and words[0] == "PIN":
+            section = "pin"
+        elif words == ["OBS"]:
+            section = "obs"
+        elif words[:1] == ["END"]:
+            if section == "pin" and len(words) == 2:
+                section = None
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+            continue
+        found = RECT.match(line)
+        if found and section == "pin" and layer in layers:
+            box = tuple(float(value) for value in found.groups())
+            for key in buckets(box):
+                pins[(layer, key)].append(box)
+    trimmed = 0
+    section = None
+    layer = None
+    for number, line in enumerate(out):
+        words = line.split()
+        if words == ["OBS"]:
+            section = "obs"
+        elif section == "obs" and words == ["END"]:
+            section = None
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+            continue
+        found = RECT.match(line)
+        if not found or section != "obs" or layer not in layers:
+            continue
+        box = list(float(value) for value in found.groups())
+        cut = False
+        for key in buckets(box):
+            for pin in pins.get((layer, key), ()):
+                vertical = pin[3] - pin[1] > pin[2] - pin[0]
+                axis, across = (1, 0) if vertical else (0, 1)
+                on_track = box[across] >= pin[across] - 1e-4 and box[across + 2] <= pin[across + 2] + 1e-4
+                bridge = box[axis + 2] - box[axis] <= GROWTH and \
+                    min(box[across + 2], pin[across + 2]) > max(box[across], pin[across]) and \
+                    box[across + 2] - box[across] <= pin[across + 2] - pin[across] + NEAR_TRACKS
+                if not on_track and not bridge:
+                    continue
+                if abs(box[axis] - pin[axis + 2]) < 1e-4:
+                    box[axis] += GROWTH
+                    cut = True
+                elif abs(box[axis + 2] - pin[axis]) < 1e-4:
+                    box[axis + 2] -= GROWTH
+                    cut = True
+        if not cut:
+            continue
+        trimmed += 1
+        indent = line[:len(line) - len(line.lstrip())]
+        if box[2] - box[0] > 1e-4 and box[3] - box[1] > 1e-4:
+            out[number] = indent + "RECT  " + " ".join(f"{value:g}" for value in box) + " ;"
+        else:
+            out[number] = ""
+    return trimmed
 
 
 if __name__ == "__main__":

@@ -61,6 +61,30 @@ MACRO abstract_pins_tracks
         RECT  0 4.0 0.2 4.024 ;
     END
   END west
+  PIN line_end
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  0 1.0 0.4 1.032 ;
+    END
+  END line_end
+  PIN bridged
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  0 2.0 0.3 2.032 ;
+    END
+  END bridged
+  PIN wide_end
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M6 ;
+        RECT  0 3.0 0.3 3.032 ;
+    END
+  END wide_end
   OBS
     LAYER M5 ;
      RECT  1.6 9.6 1.624 9.815 ;
@@ -74,6 +98,9 @@ MACRO abstract_pins_tracks
      RECT  0.185 4.0 0.5 4.024 ;
      RECT  0.144 6.0 5.0 6.032 ;
      RECT  0.19 3.95 0.21 4.05 ;
+     RECT  0.4 1.0 3.0 1.032 ;
+     RECT  0.3 1.936 0.346 2.096 ;
+     RECT  0.3 2.936 0.6 3.096 ;
   END
 END abstract_pins_tracks
 END LIBRARY
