@@ -590,3 +590,33 @@ did not measure.
      - 0
      - \-
      - Closure pass, tenth pass
+   * - 58
+     - ``mtt_walker``
+     - rebuilt from the clock tree stage with balance chains split by location (4995718), repaired (three rounds and a hold round); SIGNOFF PASS
+     - +10.1
+     - 0.0
+     - +1.4
+     - 0
+     - 0
+     - 8,748 / 19,810
+     - Closure pass, eleventh pass
+   * - 59
+     - ``mtt``
+     - rebuilt from synthesis with run 58's walker views, repaired (three rounds); stopped after lvs: routing FAILED (8 end-of-line keep-out markers at four walker pins' ends), slack FAILED (setup -0.4 ps, ``u_walker/reg_ack`` into a clock gate)
+     - -0.4
+     - -0.4
+     - \-
+     - 0
+     - 8
+     - \-
+     - Closure pass, eleventh pass
+   * - 60
+     - ``mtt``
+     - rebuilt from synthesis with the abstract of 93ebf68, repaired (three rounds); SIGNOFF FAIL on levels only (no bank run has judged the bank's current GDS); flat timing -11.8 ps
+     - +0.3
+     - 0.0
+     - +3.4
+     - 0
+     - 0
+     - 2,023 / 73,662
+     - Closure pass, eleventh pass

@@ -23,57 +23,62 @@ partitions' layout pictures are in `doc/layout.rst`.
 
 ## Status
 
-The design is **not signed off**, and no netlist freeze is declared. The bank signs off. The
-walker passes setup at every corner; one input hold path misses by 3.2 ps at FF, and one
-register's clock pin is over the clock slew limit at TT. The top was last built and run in the ninth pass, with the walker of
-that pass, and has not been rebuilt with the current walker.
+The design is **not signed off**, and no netlist freeze is declared. The bank and the walker
+sign off. The top has been rebuilt with the walker's final views and a mended abstract, and
+its whole run (run 60) passes every check but `levels`, which fails because the bank's GDS
+was written again after the bank's run 53 (its repair stage's rerun in the tenth pass), so
+no bank run has judged the file that the top merges. A bank run on that GDS and a top run
+again are the next step.
 
-The figures below come from the tenth closure pass (`runs/closure_pass_10.rst`, runs 53 to
-57) for the bank and the walker, and from the ninth (`runs/closure_pass_9.rst`, run 49) for
-the top. The walker was rebuilt from synthesis with d09432c and run whole in run 55 with the
-configuration of 264e345. The bank's layout is the eighth pass's, signed off again in run 53;
-rebuilt from its repair stage with this pass's repair script, it gave the same netlist, DEF,
-abstract and timing views byte for byte. Timing is at SS (0.63 V, 100 C) for setup and every
-corner for hold, with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every
-slack that touches them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole
-runs are in `runs/excerpts` (`make excerpts`), and each run's main figures in
-`runs/signoff.csv`.
+The figures below come from the eleventh closure pass (`runs/closure_pass_11.rst`, runs 58
+to 60) for the walker and the top, and from the tenth (`runs/closure_pass_10.rst`, run 53)
+for the bank. The walker was rebuilt from its clock tree stage with 4995718 and signed off
+in run 58. The top was rebuilt from synthesis with the walker's views of run 58 and the
+abstract of 93ebf68 (run 60). The bank's layout is the eighth pass's, signed off again in
+run 53; its clock tree stage, rerun with 4995718, wrote the same database byte for byte.
+Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs'
+10% derate (their views are typical only, so every slack that touches them is an estimate)
+and 30 ps setup uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make
+excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 53, again after the walker RTL change; the layout of run 43), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717% | none |
-| `mtt_walker` | routed (0 router violations), repaired (three rounds), GDS, views | **SIGNOFF FAIL** (run 55), 26 checks pass; setup +7.2 ps; `slack` open on hold -3.2 ps at FF on one endpoint (`grsp_w_tag[1]` into `held_lane[1]`); `clocks` fails on one clock pin's slew at TT (74.8 ps against 60); IR 0.58% | `slack` |
-| `mtt` | the ninth pass's: routed (0 router violations), repaired (two rounds), GDS | **SIGNOFF OPEN** on `levels` only (run 49, with the ninth pass's walker), 28 checks pass; setup +14.6 ps, hold +5.7 ps at FF; IR 1.076% | `levels` |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 53; the layout of run 43), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717% | none |
+| `mtt_walker` | routed (0 router violations), repaired (three rounds and a hold round), GDS, views | **SIGNOFF PASS** (run 58), setup +10.1 ps, hold +1.4 ps at FF, worst clock slew 26.6 ps; IR 0.575%, 34.82 mW | none |
+| `mtt` | rebuilt with run 58's walker views and the abstract of 93ebf68: routed (0 router violations), repaired (three rounds), GDS | **SIGNOFF FAIL** on `levels` only (run 60), 28 checks pass; setup +0.3 ps, hold +3.4 ps, worst clock slew 46.1 ps; IR 1.000%, 40.88 mW | `levels` |
 
-The project's own checks last ran on the ninth pass's levels, where all passed: flat timing
-(setup +5.1 ps at slow/func, hold +0.4 ps at fast/func, skew 59.8 ps), IR split (top 1.076%,
-through a bank 1.793%), idle power, four-state (RTL and every level's routed netlist), scan
-shift, SLVT share and floorplan targets. They have not run on this pass's walker.
+The project's own checks: flat timing **fails** on run 60's layout (setup -11.8 ps at
+slow/func on 13 endpoints, bank 0's response FIFO into the walker's guest port, with 330 ps
+of top share against 245 ps; hold +1.4 ps, skew 67.0 ps). On run 59's layout of the same
+pass (the top before the abstract change) four-state, scan shift, SLVT share (die 14.1%),
+floorplan targets and idle power passed, and flat timing failed by 2.5 ps in the same
+class. The IR split has not run on run 60.
 
 Closed in this pass:
 
-- The walker's setup on the response tag inputs into `held_context` (-5.7 ps in run 47). A
-  response's tag names an issued lookup, below 4 x `WALK_CONTEXTS`, so the decode compares
-  only the context bits a slot number can have (d09432c). Setup passes at every corner.
-- The ECO base's lane code: bit 1 is now a net of its own, and ECO 2 no longer needs a new
-  cell in each slot (d09432c).
+- The walker's clock slew at `u_front.fill_q_valid` (74.8 ps at TT in run 55, now 26.6 ps
+  at worst). A clock tree balance chain's last buffer drove 12 registers over 98.8 um; the
+  tree stage now gives each group of loads within 50 um a chain of its own (4995718).
+- The walker's hold at FF on `grsp_w_tag[1]` (-3.2 ps in run 55): the repair stage's hold
+  round with delay cells alone, hold +1.4 ps at FF in run 58.
+- The walker's mutant survivors #12, #25 and #26: each is one of the review's equivalent
+  mutants (M10, M15, M13 in `doc/design_review.rst`), applied by hand with the twelve bench
+  runs passing; #12 and #26 are proved equal, #25 rests on simulation and reasoning.
+- The top's end-of-line keep-out markers at four walker pins (run 59): the abstract now cuts
+  back an obstruction that abuts a pin's inward end (93ebf68); the top's detailed route of
+  run 60 ended with 0 markers.
 
 Open, in order:
 
-- The walker's hold at FF on `grsp_w_tag[1]` into `held_lane[1]` (-3.2 ps, one endpoint).
-  The repair stage read it above zero but under the port reference offset after its
-  third round. A fourth full round fixed it and moved another endpoint, and was not kept.
-  The stage now has a hold round with delay cells alone (95c2171). The walker's repair
-  stage with it reads hold +4.9 ps at FF (was +0.7 ps) and setup +0.6 ps; its final stage
-  and sign-off are the next step.
-- The walker's clock slew at `u_front.fill_q_valid` (74.8 ps at TT against 60 ps), new in
-  run 55: it hangs on a clock tree balance chain whose last buffer drives 12 registers
-  spread over the partition from their mean place.
-- The walker's mutant survivors #12, #25 and #26 of run 55, each of which needs a test.
-- The top, rebuilt with the walker's final views, and `levels`; then the own checks.
-- ECO 2 does not fit: the ECO stage added 309 instances on this pass's routed walker,
+- Flat timing at the top (own check): the banks' responses into the walker's guest port
+  take 330 to 373 ps of top share against 245 ps (-11.8 ps in run 60's layout, -2.5 ps in
+  run 59's). The hit latency is at its limit, so the fix is in the top's channel route
+  and buffering; not tried yet.
+- The own checks other than flat timing on run 60's layout, IR split among them.
+- ECO 2 does not fit: the ECO stage added 309 instances on the tenth pass's routed walker,
   against the specification's 300, and missed setup by 128.3 ps after its route
-  (`runs/closure_pass_10.rst`, ECO stage trial). The top's ECO has not run.
+  (`runs/closure_pass_10.rst`, ECO stage trial). It has not run on run 58's walker. The
+  top's ECO has not run.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -82,12 +87,12 @@ Open, in order:
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 53); walker setup met, hold -3.2 ps at FF on one endpoint (run 55); top met with the ninth pass's walker (+14.6 ps, hold +5.7 ps, run 49) | whole runs |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 60,686, top 15,618 (final summaries, fill and taps not counted) | final summaries |
-| partition utilization | 46% | bank 49.6%, walker 47.5% of the free core | final summaries |
-| skew, insertion | 100 ps and 590 ps flat | skew 59.8 ps, insertion 479.8 to 539.6 ps at SS (the check passes: setup +5.1 ps, hold +0.4 ps) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5%, walker 17.6%, top 9.9% | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.58%, top 1.076% | `signoff` ir, `make check-ir_split` |
+| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 53); walker met (+10.1 ps, hold +1.4 ps, run 58); top met (+0.3 ps, hold +3.4 ps, run 60); flat timing -11.8 ps (run 60's layout) | whole runs, `make check-flat_timing` |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 60,761, top 15,404 (fill and taps not counted) | `make check-slvt_share` on run 59's top |
+| partition utilization | 46% | bank 49.6%, walker 51.6% of the free core (sign-off figure, run 58) | final summaries, whole runs |
+| skew, insertion | 100 ps and 590 ps flat | skew 67.0 ps, insertion 480.7 to 547.7 ps at SS (run 60's layout; the check fails on setup) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 13.5%, walker 16.1%, top 9.2% (run 59's top) | `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.575%, top 1.000% (run 60) | `signoff` ir |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
@@ -102,8 +107,8 @@ synthesis through global placement with its floorplan and scan checks, shows the
 stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
 inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
 check-view-slews-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit 554b7fd with an empty `HOME` it passed all nine
-steps in about 810 s.
+every level. In a clean clone of commit 93ebf68 with an empty `HOME` it passed all nine
+steps in about 700 s, beside a top build on the same machine.
 
 Other entry points:
 
@@ -118,7 +123,7 @@ Other entry points:
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
 | `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the top part has not run yet |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
-| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's was tried on the tenth pass's routed walker (309 instances, setup -128.3 ps), the top's has not run |
+| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's was tried on the tenth pass's routed walker (309 instances, setup -128.3 ps), not on run 58's; the top's has not run |
 | `make check-eco-stage-cases` | the ECO stage's bad-input cases (`tests/cases/eco_edits_*`), each of which must stop the stage with its error |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
