@@ -15,7 +15,7 @@ mtt,exceptions,8
 mtt,hold_slack_ns,0.003351
 mtt,max_delays_ns,0.909
 mtt,period_ns,0.909
-mtt,power_mw,40.8798
+mtt,power_mw,136.957
 mtt,setup_slack_ns,0.000266
 mtt,synth_cells,7729
 mtt,timed_endpoints,12494
