@@ -620,3 +620,43 @@ did not measure.
      - 0
      - 2,023 / 73,662
      - Closure pass, eleventh pass
+   * - 61
+     - ``mtt_bank``
+     - sign-off of the current GDS (the tenth pass's repair rerun); SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, twelfth pass
+   * - 62
+     - ``mtt``
+     - sign-off of run 60's layout after run 61; SIGNOFF PASS at every level; flat timing -11.8 ps
+     - +0.3
+     - 0.0
+     - +3.4
+     - 0
+     - 0
+     - 2,023 / 73,662
+     - Closure pass, twelfth pass
+   * - 63
+     - ``mtt``
+     - trial: 30 ps setup margin before routing and BUFx12 drivers at the partitions' clock pins; repaired (one round, not kept); not kept, flat timing -36.7 ps
+     - -27.5
+     - \-
+     - -6.4 (SS)
+     - 0
+     - 0
+     - \-
+     - Closure pass, twelfth pass
+   * - 64
+     - ``mtt``
+     - trial: 30 ps setup margin and 60 um wire length limit; stopped at global route (94 overflows); not kept
+     - \-
+     - \-
+     - \-
+     - 94
+     - \-
+     - \-
+     - Closure pass, twelfth pass

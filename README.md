@@ -23,19 +23,18 @@ partitions' layout pictures are in `doc/layout.rst`.
 
 ## Status
 
-The design is **not signed off**, and no netlist freeze is declared. The bank and the walker
-sign off. The top has been rebuilt with the walker's final views and a mended abstract, and
-its whole run (run 60) passes every check but `levels`, which fails because the bank's GDS
-was written again after the bank's run 53 (its repair stage's rerun in the tenth pass), so
-no bank run has judged the file that the top merges. A bank run on that GDS and a top run
-again are the next step.
+Every level passes a whole `signoff run`: the bank in run 61 (on its current GDS), the
+walker in run 58 and the top in run 62, which judged run 60's layout with both partitions'
+own runs. The design is **not released** and no netlist freeze is declared, because one of
+the project's own checks fails: flat timing misses setup by 11.8 ps on run 60's layout.
 
-The figures below come from the eleventh closure pass (`runs/closure_pass_11.rst`, runs 58
-to 60) for the walker and the top, and from the tenth (`runs/closure_pass_10.rst`, run 53)
-for the bank. The walker was rebuilt from its clock tree stage with 4995718 and signed off
-in run 58. The top was rebuilt from synthesis with the walker's views of run 58 and the
-abstract of 93ebf68 (run 60). The bank's layout is the eighth pass's, signed off again in
-run 53; its clock tree stage, rerun with 4995718, wrote the same database byte for byte.
+The figures below come from the twelfth closure pass (`runs/closure_pass_12.rst`, runs 61
+to 64, sign-off figures committed at 45dd89d) for the bank and the top, and from the
+eleventh (`runs/closure_pass_11.rst`, run 58) for the walker. The walker was rebuilt from
+its clock tree stage with 4995718. The top was rebuilt from synthesis with the walker's views
+of run 58 and the abstract of 93ebf68 (run 60). The bank's layout is the eighth pass's,
+with the tenth pass's repair rerun. The twelfth pass's two top trials were not kept, so
+the flow scripts are those that built run 60.
 Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs'
 10% derate (their views are typical only, so every slack that touches them is an estimate)
 and 30 ps setup uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make
@@ -43,42 +42,35 @@ excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 53; the layout of run 43), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717% | none |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 61), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717%, 24.02 mW | none |
 | `mtt_walker` | routed (0 router violations), repaired (three rounds and a hold round), GDS, views | **SIGNOFF PASS** (run 58), setup +10.1 ps, hold +1.4 ps at FF, worst clock slew 26.6 ps; IR 0.575%, 34.82 mW | none |
-| `mtt` | rebuilt with run 58's walker views and the abstract of 93ebf68: routed (0 router violations), repaired (three rounds), GDS | **SIGNOFF FAIL** on `levels` only (run 60), 28 checks pass; setup +0.3 ps, hold +3.4 ps, worst clock slew 46.1 ps; IR 1.000%, 40.88 mW | `levels` |
+| `mtt` | routed (0 router violations), repaired (three rounds), GDS merged with the partitions | **SIGNOFF PASS** (run 62), 29 checks; setup +0.3 ps, hold +3.4 ps, worst clock slew 46.1 ps; IR 1.181%; 136.96 mW with the partitions | `own:flat_timing` (the project's own check) |
 
-The project's own checks: flat timing **fails** on run 60's layout (setup -11.8 ps at
-slow/func on 13 endpoints, bank 0's response FIFO into the walker's guest port, with 330 ps
-of top share against 245 ps; hold +1.4 ps, skew 67.0 ps). On run 59's layout of the same
-pass (the top before the abstract change) four-state, scan shift, SLVT share (die 14.1%),
-floorplan targets and idle power passed, and flat timing failed by 2.5 ps in the same
-class. The IR split has not run on run 60.
+The project's own checks on run 60's layout: SLVT share, floorplan targets, four-state,
+scan shift, idle power and the IR split (top 1.181% plus bank 0.717%, 1.898% of 3%) pass.
+Flat timing **fails**: setup -11.8 ps at slow/func on 13 endpoints, bank 0's response
+FIFO into the walker's guest port, with 330 ps of top share against 245 ps. Hold +1.4 ps,
+skew 67.0 ps.
 
 Closed in this pass:
 
-- The walker's clock slew at `u_front.fill_q_valid` (74.8 ps at TT in run 55, now 26.6 ps
-  at worst). A clock tree balance chain's last buffer drove 12 registers over 98.8 um; the
-  tree stage now gives each group of loads within 50 um a chain of its own (4995718).
-- The walker's hold at FF on `grsp_w_tag[1]` (-3.2 ps in run 55): the repair stage's hold
-  round with delay cells alone, hold +1.4 ps at FF in run 58.
-- The walker's mutant survivors #12, #25 and #26: each is one of the review's equivalent
-  mutants (M10, M15, M13 in `doc/design_review.rst`), applied by hand with the twelve bench
-  runs passing; #12 and #26 are proved equal, #25 rests on simulation and reasoning.
-- The top's end-of-line keep-out markers at four walker pins (run 59): the abstract now cuts
-  back an obstruction that abuts a pin's inward end (93ebf68); the top's detailed route of
-  run 60 ended with 0 markers.
+- `levels` at the top: the bank's run 61 judged the GDS that the top merges, and the top's
+  run 62 passes every check.
+- The own checks other than flat timing on run 60's layout, the IR split among them.
 
 Open, in order:
 
-- Flat timing at the top (own check): the banks' responses into the walker's guest port
-  take 330 to 373 ps of top share against 245 ps (-11.8 ps in run 60's layout, -2.5 ps in
-  run 59's). The hit latency is at its limit, so the fix is in the top's channel route
-  and buffering; not tried yet.
-- The own checks other than flat timing on run 60's layout, IR split among them.
-- ECO 2 does not fit: the ECO stage added 309 instances on the tenth pass's routed walker,
-  against the specification's 300, and missed setup by 128.3 ps after its route
-  (`runs/closure_pass_10.rst`, ECO stage trial). It has not run on run 58's walker. The
+- Flat timing at the top (own check, -11.8 ps). The west guest arbiter's tag select drives
+  103 um of wire to the walker's pins unbuffered, and the partitions' views, written with
+  an ideal clock edge, put bank 0's clock-to-output 10.5 ps early. Two attempts this pass,
+  neither kept: a 30 ps setup margin before routing with buffers at the partitions' clock
+  pins (-36.7 ps; bank 0's pin came 24 ps later) and a 60 um wire length limit (global
+  route overflow 94). The hit latency is at its limit, so no register stage can go in.
+- ECO 2 does not fit yet: its patch adds 282 cells before any repair, against the
+  specification's 300 with the repair. On run 58's walker the ECO stage ended with setup
+  -1,106.8 ps after its delay cells and 835 router violations, causes not yet found. The
   top's ECO has not run.
+- Netlist freeze, the ECO revision's runs, the hand-off views of the top, and release 1.0.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -87,12 +79,12 @@ Open, in order:
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 53); walker met (+10.1 ps, hold +1.4 ps, run 58); top met (+0.3 ps, hold +3.4 ps, run 60); flat timing -11.8 ps (run 60's layout) | whole runs, `make check-flat_timing` |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 60,761, top 15,404 (fill and taps not counted) | `make check-slvt_share` on run 59's top |
+| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 61); walker met (+10.1 ps, hold +1.4 ps, run 58); top met (+0.3 ps, hold +3.4 ps, run 62); flat timing -11.8 ps (run 60's layout) | whole runs, `make check-flat_timing` |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 60,761, top 15,429, 156,686 on the die (fill and taps not counted) | `make check-slvt_share` on run 60's top |
 | partition utilization | 46% | bank 49.6%, walker 51.6% of the free core (sign-off figure, run 58) | final summaries, whole runs |
 | skew, insertion | 100 ps and 590 ps flat | skew 67.0 ps, insertion 480.7 to 547.7 ps at SS (run 60's layout; the check fails on setup) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5%, walker 16.1%, top 9.2% (run 59's top) | `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.717%, walker 0.575%, top 1.000% (run 60) | `signoff` ir |
+| SLVT share | at most 32% | bank 13.5%, walker 16.1%, top 9.0%, die 14.1% (run 60's top) | `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.717% (run 61), walker 0.575% (run 58), top 1.181% (run 62); 1.898% through a bank | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
