@@ -33,6 +33,9 @@ fails there for the expected reason.
    * - ``idle_power``
      - trace of the workload run, final database of each level
      - idle power at most 15% of busy
+   * - ``rsp_arbiter_copy``
+     - RTL of the top's response arbiter, Yosys
+     - the tag select's copy of the priority state equals the data select's
 
 A make variable names the stage of each check's inputs (for example
 ``FOUR_STATE_STAGE=5_2_place``), so that the scripts can be tried on the placed
@@ -183,6 +186,19 @@ trace of the netlist is used (``--vcd`` and ``--bench-log`` take one).
 
 Bad case: ``tests/cases/idle_power_busy_idle.sed`` sets the idle window of the
 workload log to its busy window, and the check fails at 100%.
+
+Response arbiter state copy
+===========================
+
+Each of the top's four response arbiters keeps two copies of its priority state, one for
+the data select and one for the tag, retry and error select, so that synthesis keeps the
+two grants apart and the tag select can be placed near the walker's pins. The copy is
+updated from its own grant, which synthesis cannot merge with the first. Yosys's temporal
+induction (``sat -tempinduct -verify``) on the arbiter's RTL proves the two copies equal in
+every cycle from reset, and with them the tag and data selects.
+
+Bad case: the make target inverts the copy's update in a copy of the source, and the proof
+must fail there with a counterexample in its base case.
 
 
 Results

@@ -23,24 +23,35 @@ module mtt_rsp_arbiter
   logic       high_last_q;  // bank 2 or 3 won the last transfer
   logic [1:0] grant;
 
+  // The tag, retry and error select keeps its own copy of the priority state, updated from
+  // its own grant, so that synthesis cannot merge it with the data select's. The tag select
+  // can then sit by the walker's pins, away from the grant tree that spans the 256 data bits
+  // along the channel (flat timing of the eleventh closure pass, -11.8 ps into the guest
+  // port). Both copies leave reset at 0 and take the same update, so they stay equal.
+  logic high_last_tag_q;
+  logic grant_tag;
+
   // GRANT
   assign grant[0] = bank_valid[0] && (!bank_valid[1] || high_last_q);
   assign grant[1] = bank_valid[1] && (!bank_valid[0] || !high_last_q);
+  assign grant_tag = bank_valid[1] && (!bank_valid[0] || !high_last_tag_q);
   assign bank_ready = grant & {2{port_ready}};
 
   // RESPONSE MULTIPLEXER
   assign port_valid = |bank_valid;
-  assign port_tag = grant[1] ? bank_tag[1] : bank_tag[0];
-  assign port_retry = grant[1] ? bank_retry[1] : bank_retry[0];
-  assign port_error = grant[1] ? bank_error[1] : bank_error[0];
+  assign port_tag = grant_tag ? bank_tag[1] : bank_tag[0];
+  assign port_retry = grant_tag ? bank_retry[1] : bank_retry[0];
+  assign port_error = grant_tag ? bank_error[1] : bank_error[0];
   assign port_data = grant[1] ? bank_data[1] : bank_data[0];
 
   // PRIORITY STATE
   always_ff @(posedge clk) begin
     if (rst) begin
       high_last_q <= 1'b0;
+      high_last_tag_q <= 1'b0;
     end else if (port_valid && port_ready) begin
       high_last_q <= grant[1];
+      high_last_tag_q <= grant_tag;
     end
   end
 
