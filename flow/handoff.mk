@@ -75,6 +75,16 @@ if {[regexp -line {^.*(WARNING|Warning).*$} $messages line]} {
 }
 if {$::env(HANDOFF_STEP) eq "write"} {
   write_sdc -no_timestamp $::env(HANDOFF_SDC)
+  # write_sdc leaves out a cell derate of 1.0, so the partitions' views would take the
+  # global 5% again (the top's func SDC read 29.4 ps worse without these lines).
+  set views [get_lib_cells -quiet {*/mtt_walker */mtt_bank}]
+  if {[llength $views]} {
+    set file [open $::env(HANDOFF_SDC) a]
+    foreach side {early late} {
+      puts $file "set_timing_derate -cell_delay -$side 1.0 \[get_lib_cells {*/mtt_walker */mtt_bank}\]"
+    }
+    close $file
+  }
 }
 
 set file [open $::env(HANDOFF_SLACK) w]
