@@ -287,7 +287,9 @@ write-protection ECO and the ring station through their own cases.
        adds 308 instances, not 343, with no new cell in any slot (runs:
        Closure pass, tenth pass). On the tenth pass's routed walker the
        stage added 309 (282 from the patch writer, 27 from its repair),
-       with setup -128.3 ps after its route; open
+       with setup -128.3 ps after its route. The reworked patch counts 268
+       by the patch writer against that walker's netlist (Closure pass,
+       twelfth pass); the stage has not run with it; open
    * - R5
      - A second ring access arriving while one is pending, or a reply meeting
        a flit that must be forwarded, had nowhere to go.

@@ -244,7 +244,10 @@ The request crossbar has one 2:1 round-robin arbiter per bank, between the
 walker's guest-line and host-leaf lookups on that bank's side. The response
 crossbar has one 2:1 round-robin arbiter and 256-bit mux per walker response
 port, between the two banks of its side. Every partition port is registered on
-the partition side.
+the partition side. Each response arbiter keeps a second copy of its priority
+state for the tag, retry and error select, so that this select has a grant of
+its own and can be placed by the walker's pins. The copy is proved equal to the
+first in every cycle (project checks, response arbiter state copy).
 
 Each of the walker's four lookup ports has a one-entry hold register in the top.
 The walker's lookup ready is the register's empty bit, so it does not depend on
@@ -1148,6 +1151,20 @@ walker the ECO stage added 282 instances from the patch writer (236 logic cells 
 mapped again, 45 flops, a clock gate) and 27 from its own repair of the new logic (21
 of them delay cells), 309 in all (Closure pass, tenth pass). ECO 2 therefore still
 does not fit in 300, and setup after its route misses by 128.3 ps. Both stay open.
+
+The patch was reworked in the twelfth pass. A valid host entry with W clear now takes
+slot code 2, which sets bit 1 alone, and a bounds fault enters its slot as code 6, which
+the merge stage maps back. The fault is recorded when its page leaves the slot, so the VF
+needs no register of its own beside the page, and the FAULT clear takes the register
+decode's write strobe. Counted with the stage's patch writer against the netlist of the
+tenth pass's routed walker (not run in the stage), ECO 2 adds 268 instances (227 logic
+cells, 40 flops, a clock gate), 270 against the synthesized base. The VF select is still
+95 cells. A further base change (``eco/base_r4b.patch``, not applied) keeps the raw slot
+code in the merge stage's page register and maps the bus error on the fault descriptor's
+status instead, adding no cells to the base. ECO 2 then counts 229 against the
+synthesized base, but the patch writer's clock check rejects 40 splitter registers on
+that base, whose synthesized clock gate enable keeps a redundant input (Closure pass,
+twelfth pass).
 
 
 Verification

@@ -55,9 +55,10 @@ eco-model-test: eco-src
 ECO_COUNT_DIR := $(ECO_DIR)/count
 ECO1_ENDPOINTS := ^u_req_arbiter[0-9]\.(guest_wait|host_grant|guest_grant|guest_due)|^(guest|host)_(ready|grant)|^lk_(kind|addr|tag)
 ECO1_MUX := lk_(addr|tag)
-# ECO 2 changes the host lanes' status codes, which every slot writes whole, the merge
-# stage's page status and the FAULT bits of the read data.
-ECO2_ENDPOINTS := u_lanes\.g_host\.g_lane\[[0-9]\]\.status|u_merge\.page_status|u_regs\.reg_rdata(_q)?\[(0|8|9|10|11|12)\]
+# ECO 2 changes the host lanes' status codes, which every slot writes whole, the splitter's
+# status (a bounds fault moves to slot code 6), the merge stage's page status and the FAULT
+# bits of the read data.
+ECO2_ENDPOINTS := u_lanes\.g_host\.g_lane\[[0-9]\]\.status|u_split\.(alloc|split)_status|u_merge\.page_status|u_regs\.reg_rdata(_q)?\[(0|8|9|10|11|12)\]
 # The guest port and lanes share their module with the host's, and the counting synthesis
 # keeps the W bits that the flow removes there. The front end's write flag register is
 # only renamed after its new output.

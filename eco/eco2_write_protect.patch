@@ -77,14 +77,17 @@ diff --git a/model/test_mtt_model.py b/model/test_mtt_model.py
 diff --git a/rtl/mtt_pkg.sv b/rtl/mtt_pkg.sv
 --- a/rtl/mtt_pkg.sv
 +++ b/rtl/mtt_pkg.sv
-@@ -40,6 +40,7 @@
+@@ -40,7 +40,10 @@
    localparam logic [2:0] STATUS_ACCESS = 3'd3;
    localparam logic [2:0] STATUS_PAGE = 3'd4;
    localparam logic [2:0] STATUS_BUS = 3'd5;
 +  localparam logic [2:0] STATUS_PROTECT = 3'd6;
    localparam logic [2:0] STATUS_HOST_BUS = 3'd7;   // slot code of a host-leaf bus error, sent as 5
++  localparam logic [2:0] SLOT_BOUNDS = 3'd6;       // slot code of a bounds fault, sent as 2
++  localparam logic [2:0] SLOT_PROTECT = 3'd2;      // slot code of a valid host entry with W clear
  
    // RING REPLY STATUS
+   localparam logic [1:0] RING_OK = 2'd0;
 diff --git a/rtl/walker/mtt_walker.sv b/rtl/walker/mtt_walker.sv
 --- a/rtl/walker/mtt_walker.sv
 +++ b/rtl/walker/mtt_walker.sv
@@ -194,7 +197,7 @@ diff --git a/rtl/walker/mtt_walker_front.sv b/rtl/walker/mtt_walker_front.sv
  
    output logic         input_pending,
    output logic         busy
-@@ -381,6 +382,7 @@
+@@ -439,6 +440,7 @@
    assign req_page_count = stage_page_count;
    assign req_array_base = desc_array_base;
    assign req_vf = stage_vf;
@@ -251,12 +254,7 @@ diff --git a/rtl/walker/mtt_walker_merge.sv b/rtl/walker/mtt_walker_merge.sv
      .nonempty  (record_pending)
    );
  
-@@ -67,14 +76,18 @@
-   logic [47:0] page_fault_addr;
-   logic [7:0]  page_tag;
-   logic [2:0]  page_status;
-+  logic [4:0]  page_vf;
-   logic        page_last;
+@@ -71,10 +80,14 @@
    (* keep *) logic page_take;   // ECO tap
  
    logic [7:0]  current_tag;
@@ -266,7 +264,8 @@ diff --git a/rtl/walker/mtt_walker_merge.sv b/rtl/walker/mtt_walker_merge.sv
  
    logic [7:0]  read_tag;
 +  logic        read_write;
-+  logic        read_pass;
++  (* keep *) logic [2:0] head_code;   // page status as the base sends it
++  logic [2:0]  page_code;
    logic [11:0] read_start_offset;
    logic [11:0] read_end_offset;
    logic [12:0] length_first;
@@ -278,36 +277,45 @@ diff --git a/rtl/walker/mtt_walker_merge.sv b/rtl/walker/mtt_walker_merge.sv
    assign read_start_offset = head_first ? record_va[11:0] : 12'd0;
    assign read_end_offset = head_first ? record_end : current_end;
  
-@@ -113,6 +127,9 @@
+@@ -113,6 +127,18 @@
    // compares and selects registered values.
    assign read_last_byte = {head_page, head_last ? read_end_offset : 12'hFFF};
  
-+  // A page whose host entry has W clear faults for a write only.
-+  assign read_pass = (head_status == STATUS_PROTECT) & ~read_write;
++  // A page with W clear faults for a write only. Bounds faults come from the
++  // splitter as slot code 6, which leaves code 2 to W clear.
++  assign head_code = (head_status == STATUS_HOST_BUS) ? STATUS_BUS : head_status;
++
++  always_comb begin
++    unique case (head_code)
++      SLOT_BOUNDS: page_code = STATUS_BOUNDS;
++      SLOT_PROTECT: page_code = read_write ? STATUS_PROTECT : STATUS_OK;
++      default: page_code = head_code;
++    endcase
++  end
 +
    assign retire = head_done & (~page_valid | page_take);
  
    always_ff @(posedge clk) begin
-@@ -130,9 +147,11 @@
+@@ -130,9 +156,10 @@
        page_length <= read_length;
        page_fault_addr <= read_fault_addr;
        page_tag <= read_tag;
 -      page_status <= (head_status == STATUS_HOST_BUS) ? STATUS_BUS : head_status;
-+      page_status <= (head_status == STATUS_HOST_BUS) ? STATUS_BUS : (read_pass ? STATUS_OK : head_status);
-+      page_vf <= head_vf;
++      page_status <= page_code;
        page_last <= head_last;
        current_tag <= read_tag;
 +      current_write <= read_write;
        current_end <= read_end_offset;
        current_vpage <= head_first ? record_va[47:12] : current_next_vpage;
      end
-@@ -264,6 +283,10 @@
+@@ -264,6 +291,11 @@
      end
    end
  
-+  // The fault page is taken together with its fault descriptor.
-+  assign protect_fault = page_take & ~dropping & (page_status == STATUS_PROTECT);
-+  assign protect_vf = page_vf;
++  // A write fault is recorded as its page leaves the slot, unless an earlier
++  // page of the request has failed. The reset term matches the register's.
++  assign protect_fault = retire & (head_code == SLOT_PROTECT) & read_write & ~(dropping_next & ~reset);
++  assign protect_vf = head_vf;
 +
    // RUN OUTPUT
    mtt_walker_out_queue #(
@@ -337,7 +345,7 @@ diff --git a/rtl/walker/mtt_walker_regs.sv b/rtl/walker/mtt_walker_regs.sv
  
    assign start = (state == IDLE) & access_valid;
    assign leaf_read = start & known & ~access_write & is_vf & (access_field != 2'd0);
-@@ -248,7 +256,7 @@
+@@ -262,7 +270,7 @@
    always_ff @(posedge clk) begin
      if (ack) begin
        reg_status_q <= ack_status;
@@ -346,14 +354,14 @@ diff --git a/rtl/walker/mtt_walker_regs.sv b/rtl/walker/mtt_walker_regs.sv
      end
      if (inv_pulse) begin
        inv_kind <= inv_pulse_kind;
-@@ -288,6 +296,31 @@
+@@ -302,6 +310,33 @@
      end
    end
  
 +  // FAULT REGISTER
 +  // The first fault is kept until software writes 1 to bit 0. A fault in the
 +  // cycle of that write is kept as a new first fault.
-+  assign fault_clear = ack & access_write & is_fault & access_wdata[0];
++  assign fault_clear = do_write & is_fault & access_wdata[0];
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
@@ -365,8 +373,10 @@ diff --git a/rtl/walker/mtt_walker_regs.sv b/rtl/walker/mtt_walker_regs.sv
 +    end
 +  end
 +
++  // The VF follows the head slot while no fault is held, so that it is the
++  // first fault's once fault_q is set.
 +  always_ff @(posedge clk) begin
-+    if (protect_fault && (!fault_q || fault_clear)) begin
++    if (!fault_q || fault_clear) begin
 +      fault_vf_q <= protect_vf;
 +    end
 +  end
@@ -466,7 +476,7 @@ diff --git a/rtl/walker/mtt_walker_response_lanes.sv b/rtl/walker/mtt_walker_res
  
    // SLOT STATE
    input  logic [SLOTS-1:0]       slot_waiting,   // waiting for this kind of entry
-@@ -112,10 +115,11 @@
+@@ -112,13 +115,15 @@
      // whose leader sits in the table's last line is checked here with the
      // limit the leader keeps in its sub field. The status code is written
      // whole into the slot: 7 or 5 for a bus error (7 where the selected entry
@@ -474,29 +484,38 @@ diff --git a/rtl/walker/mtt_walker_response_lanes.sv b/rtl/walker/mtt_walker_res
 -    // 0 otherwise. The entry's one-hot select, fault and status are kept
 -    // through synthesis as ECO taps. Bit 1 takes the entry's validity so that
 -    // it is a net of its own: with bits 1 and 0 both equal to the bus error,
-+    // reads as valid; the merge stage sends both as 5), 4 for a page fault, 6
+-    // synthesis shared their logic in every slot, and write protection, which
+-    // sets bit 1 alone, needed a new cell in each of the 32 slots (Tongariro-MTT
+-    // specification, ECO readiness; runs: Closure pass, ninth pass).
++    // reads as valid; the merge stage sends both as 5), 4 for a page fault, 2
 +    // for a valid entry with W clear (a fault for a write only, decided by the
 +    // merge stage) and 0 otherwise. The entry's one-hot select, fault and
 +    // status are kept through synthesis as ECO taps. Bit 1 takes the entry's
-+    // validity so that it is a net of its own: with bits 1 and 0 both equal to the bus error,
-     // synthesis shared their logic in every slot, and write protection, which
-     // sets bit 1 alone, needed a new cell in each of the 32 slots (Tongariro-MTT
-     // specification, ECO readiness; runs: Closure pass, ninth pass).
-@@ -126,6 +130,7 @@
++    // validity so that it is a net of its own: with bits 1 and 0 both equal to
++    // the bus error, synthesis shared their logic in every slot, and write
++    // protection, which sets bit 1 alone, needed a new cell in each of the 32
++    // slots (Tongariro-MTT specification, ECO readiness; runs: Closure pass,
++    // ninth pass).
+     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+       logic [1:0]            entry;
+       (* keep *) logic [3:0] entry_select;   // one-hot
+@@ -126,6 +131,8 @@
        logic                  ok;
        (* keep *) logic       fault;          // bus error or page fault
        (* keep *) logic [2:0] status;
-+      logic                  clear;          // W clear in the selected entry
++      (* keep *) logic       clear;          // W clear in the selected entry
++      (* keep *) logic       bus_valid;      // bit 1 of the base
  
        assign entry = cand_page[lane];
        assign entry_select = 4'b0001 << entry;
-@@ -141,7 +146,8 @@
+@@ -141,7 +148,9 @@
  
        assign ok = entry_read[40] & ~((lane_distance[lane] != 2'd0) & leader_sub[2] & (entry >= leader_sub[1:0]));
        assign fault = error | ~ok;
 -      assign status = {fault, error & ok, error};
 +      assign clear = ~|(entry_write & entry_select);
-+      assign status = {fault | clear, (error & ok) | (~fault & clear), error};
++      assign bus_valid = error & ok;
++      assign status = {fault, bus_valid | (clear & ~fault), error};
        assign lane_page[lane] = entry_read[39:0];
        assign lane_ok[lane] = ok;
        assign lane_lead[lane] = 2'd0;
@@ -519,7 +538,7 @@ diff --git a/rtl/walker/mtt_walker_response_port.sv b/rtl/walker/mtt_walker_resp
  
    /* verilator lint_off UNUSEDSIGNAL */
    function automatic logic [HOLD_W-1:0] pack(input logic [1:0] lane, input logic retry,
-@@ -119,11 +121,13 @@
+@@ -132,11 +134,13 @@
    always_ff @(posedge clk) begin
      if (ready_q[0]) begin
        hold[0] <= pack(west_tag[1:0], west_retry, west_error, west_data);
@@ -533,7 +552,7 @@ diff --git a/rtl/walker/mtt_walker_response_port.sv b/rtl/walker/mtt_walker_resp
        held_context[1] <= decode(east_tag);
        held_distance[1] <= distance(east_tag[1:0]);
      end
-@@ -134,6 +138,7 @@
+@@ -147,6 +151,7 @@
      for (genvar e = 0; e < 4; e++) begin : g_entry
        assign held_entry_valid[p][e] = hold[p][e * 41];
        assign held_entry_page[p][e] = hold[p][e * 41 + 1 +: 40];
@@ -597,7 +616,20 @@ diff --git a/rtl/walker/mtt_walker_split.sv b/rtl/walker/mtt_walker_split.sv
    logic        split_first;
    logic [1:0]  split_index;        // page index inside the request, saturating at 3
    logic        fault;
-@@ -80,6 +83,7 @@
+@@ -70,9 +73,11 @@
+     end
+   end
+ 
++  // A bounds fault takes slot code 6, so that W clear in a host entry can
++  // set bit 1 of the host code alone.
+   always_ff @(posedge clk) begin
+     if (load) begin
+-      split_status <= req_status;
++      split_status <= (req_status == STATUS_BOUNDS) ? SLOT_BOUNDS : req_status;
+       split_va <= req_va;
+       split_tag <= req_tag;
+       split_end_offset <= req_end_offset;
+@@ -80,6 +85,7 @@
        split_remaining <= req_page_count;
        split_array_base <= req_array_base;
        split_vf <= req_vf;
@@ -605,7 +637,7 @@ diff --git a/rtl/walker/mtt_walker_split.sv b/rtl/walker/mtt_walker_split.sv
        split_first <= 1'b1;
        split_index <= 2'd0;
      end else if (alloc_valid) begin
-@@ -116,6 +120,7 @@
+@@ -116,6 +122,7 @@
  
    assign record_push = alloc_valid & split_first;
    assign record_data = {split_tag, split_va, split_end_offset};
@@ -616,7 +648,7 @@ diff --git a/rtl/walker/mtt_walker_split.sv b/rtl/walker/mtt_walker_split.sv
 diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
 --- a/tb/mtt_tb.sv
 +++ b/tb/mtt_tb.sv
-@@ -252,6 +252,9 @@
+@@ -257,6 +257,9 @@
                       entry.loose ? {" or", expected_text(entry.secondary)} : ""));
      end
      entry.received.push_back(run);
@@ -626,16 +658,17 @@ diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
      if (run.last) begin
        void'(pending.pop_front());
        completed_requests++;
-@@ -2631,6 +2634,44 @@
+@@ -2729,6 +2732,52 @@
        $display("FIGURE guest_contended_cycles %0d", guest_contended);
      endtask
  
 +    // WRITE PROTECTION
 +    // A write to a page whose leaf entry has W clear ends with status 6 on
 +    // that page's descriptor, while reads of the page pass. FAULT keeps the
-+    // first fault's VF until software writes 1 to bit 0.
++    // first fault's VF until software writes 1 to bit 0. A write that fails
++    // at an earlier page ends there and records no fault.
 +    static task test_write_protect();
-+      int region [2];
++      int region [3];
 +      int vf;
 +      bit [39:0] guest_page;
 +      bit [63:0] leaf;
@@ -643,6 +676,7 @@ diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
 +      use_vf(3);
 +      region[0] = add_region(16'h0040, 0, 20'd8);
 +      region[1] = add_region(16'h0041, 3, 20'd8);
++      region[2] = add_region(16'h0042, 3, 20'd8);
 +      foreach (region[index]) begin
 +        map_pages(region[index], 0, 8, 50);
 +        vf = regions[region[index]].vf;
@@ -650,6 +684,9 @@ diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
 +        leaf = host::read_entry(leaf_entry_address(layout_leaf_base[vf], guest_page), 0);
 +        host::write_leaf_entry(layout_leaf_base[vf], guest_page, 1, 0, leaf[51:12]);
 +      end
++      guest_page = guest_page_of(region[2], 1);
++      leaf = host::read_entry(leaf_entry_address(layout_leaf_base[3], guest_page), 0);
++      host::write_leaf_entry(layout_leaf_base[3], guest_page, 0, 1, leaf[51:12]);
 +      program_registers(17'h0100);
 +
 +      send_and_wait(make_request(region[0], 2, 3, 0));
@@ -666,12 +703,15 @@ diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
 +      register_check(REG_FAULT);
 +      register_write(REG_FAULT, 32'd1);
 +      register_check(REG_FAULT);
++      send_and_wait(make_request(region[2], 0, 6, 1));
++      send_and_wait(make_request(region[2], 2, 3, 0));
++      register_check(REG_FAULT);
 +    endtask
 +
    endclass
  
    // BANK ARBITRATION MONITOR
-@@ -2706,6 +2747,7 @@
+@@ -2804,6 +2853,7 @@
        "idle_reset": bench::test_idle_reset();
        "ring_pipelined": bench::test_ring_pipelined();
        "arbitration": bench::test_arbitration();
