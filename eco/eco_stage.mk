@@ -8,7 +8,8 @@ ECO_FLOW := $(ROOT)/build/flow_eco
 ECO_BASE_FLOW := $(ROOT)/build/flow
 ECO_SOURCES = $(ROOT)/$(ECO_SRC)
 ECO_STAGE_SCRIPTS = $(ROOT)/eco/eco_stage.tcl $(ROOT)/eco/eco_patch.py $(ROOT)/flow/checks/scan_shift.py \
-  $(ROOT)/flow/scripts/common.tcl $(ROOT)/flow/scripts/corners.tcl $(ROOT)/flow/scripts/top_corners.tcl
+  $(ROOT)/flow/scripts/common.tcl $(ROOT)/flow/scripts/corners.tcl $(ROOT)/flow/scripts/top_corners.tcl \
+  $(ROOT)/flow/scripts/gcell_edge_nets.tcl
 ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 

@@ -19,15 +19,20 @@ file mkdir $results/eco
 # BASE PARASITICS
 # The repair below times the nets that the ECO leaves alone on their extracted wires and
 # estimates only the nets that change. Extraction rewrites each net's wire in an order that
-# the detailed router then reads as broken, so the base is extracted in a session of its own.
-set script $results/eco/extract_base.tcl
-set handle [open $script w]
-puts $handle [list read_db $::env(ECO_BASE)]
-puts $handle "define_process_corner -ext_model_index 0 X"
-puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-puts $handle [list write_spef $results/eco/base.spef]
-close $handle
-exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+# the detailed router then reads as broken, so a database is extracted in a session of its
+# own.
+proc extract_spef {database spef} {
+  global results
+  set script $results/eco/extract.tcl
+  set handle [open $script w]
+  puts $handle [list read_db $database]
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $handle [list write_spef $spef]
+  close $handle
+  exec [info nameofexecutable] -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+}
+extract_spef $::env(ECO_BASE) $results/eco/base.spef
 read_spef -corner slow $results/eco/base.spef
 read_spef -corner fast $results/eco/base.spef
 
@@ -627,9 +632,18 @@ proc repair_step {args} {
     puts "eco: [lindex $args 0] stopped: $message"
   }
 }
+
+# The timer's worst slack goes stale over the edits of the repair. On the frozen walker it
+# read -1106.8 ps after the delay cells, where the worst path read -55.9 ps, so every delay
+# is computed again before the figures are read.
+proc repair_slacks {} {
+  sta::delays_invalid
+  list [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]
+}
+
 repair_step repair_design -slew_margin 15 -cap_margin 10
 puts [format "eco: after the design repair setup %.1f ps (slow), hold %.1f / %.1f ps (slow / fast)" \
-  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+  {*}[repair_slacks]]
 
 # repair_timing switches to estimates from global routes when every net has wires, and its
 # rebuffering then stops on RSZ-0074, so the check answers that the design is not routed.
@@ -685,7 +699,7 @@ set_back_base
 foreach inst $base_held {
   $inst setDoNotTouch 1
 }
-puts [format "eco: after the setup repair setup %.1f ps (slow)" [corner_slack slow max]]
+puts [format "eco: after the setup repair setup %.1f ps (slow)" [lindex [repair_slacks] 0]]
 repair_step repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_buffer_percent 1
 set_back_base
 rename design_is_routed ""
@@ -704,6 +718,41 @@ foreach item $held {
 set delay_cell HB1xp67_ASAP7_75t_R
 set delay_setup_guard 50
 set delay_cells 0
+
+# A delay cell that leaves its endpoint short takes a larger size, HB2xp67 up to HB4xp67
+# (about 106 ps at SS), before another goes in, while the setup slack at its output keeps the
+# setup margin. Every cell counts in the ECO's instance count, and on the frozen walker
+# chains of two and three HB1xp67 in front of the new held_entry_write registers, which
+# take the response ports' data directly, were 19 of the 21 delay cells. The sizes are
+# tried in turn and the smallest that ends the miss is kept, or else the one with the best
+# hold slack: in front of these registers HB2xp67 read 1 to 9 ps worse than HB1xp67. A swap
+# changes the timing graph's edges, so the worst path is found again after every try.
+set delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc size_up_delay_cell {inst endpoint} {
+  global delay_sizes setup_margin hold_margin
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $delay_sizes $master]
+  if {$index < 0} {
+    return 0
+  }
+  set best $master
+  set best_hold [get_property $endpoint slack_min]
+  foreach size [lrange $delay_sizes $index+1 end] {
+    replace_cell $name $size
+    set hold [get_property $endpoint slack_min]
+    if {[get_property [sta::find_pin $name/Y] slack_max] >= $setup_margin && $hold > $best_hold + 0.1} {
+      set best $size
+      set best_hold $hold
+      if {$hold >= $hold_margin} break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $best} {
+    replace_cell $name $best
+  }
+  expr {$best ne $master}
+}
+
 # The path ends go stale with the first cell, so the endpoints are listed by name first.
 set short [lmap path_end [find_timing_paths -path_delay min -group_path_count 100000 \
                             -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.1}]] {
@@ -711,7 +760,11 @@ set short [lmap path_end [find_timing_paths -path_delay min -group_path_count 10
 }]
 foreach endpoint_name $short {
   set endpoint [sta::find_pin $endpoint_name]
-  for {set count 0} {$count < 3} {incr count} {
+  set cell NULL
+  set inserted 0
+  while {$inserted < 3} {
+    if {$cell ne "NULL" && [get_property $endpoint slack_min] < $hold_margin &&
+        [size_up_delay_cell $cell $endpoint]} continue
     set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 \
       -endpoint_path_count 1] 0]
     if {$path_end eq "" || [get_property $path_end slack] >= $hold_margin} break
@@ -721,19 +774,28 @@ foreach endpoint_name $short {
       if {![$pin is_load]} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL"} continue
-      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
       set base_pin [dict exists $routed [$inst getName]]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || ($base_pin && [llength [$net getBTerms]]) ||
           ($base_pin && ![dict exists $changed_nets [$net getName]])} continue
       set slack [get_property $pin slack_max]
       if {$slack > $best_slack} {
         set best $pin
+        set best_iterm $iterm
         set best_slack $slack
       }
     }
     if {$best eq "" || [catch {insert_buffer -load_pins $best -buffer_cell $delay_cell \
                                  -buffer_name eco_hold_cell -net_name eco_hold_net} message]} break
     incr delay_cells
+    incr inserted
+    set cell NULL
+    foreach iterm [[$best_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
   }
 }
 
@@ -752,7 +814,7 @@ foreach inst [$block getInsts] {
 puts "eco: $repair_cells cells from the repair, $delay_cells of them delay cells, $base_resized base cells\
   sized and set back"
 puts [format "eco: after repair setup %.1f ps (slow), hold %.1f / %.1f ps (slow / fast)" \
-  [corner_slack slow max] [corner_slack slow min] [corner_slack fast min]]
+  {*}[repair_slacks]]
 
 # LEGALIZATION
 # Every cell of the base is locked, so only the new cells move.
@@ -823,38 +885,73 @@ proc check_route_guides {} {
 check_route_guides
 
 # ROUTE
-# The detailed router can stop on a pin without an access point on a net that kept its
-# wires (DRT-1231). That net loses them too, and the router runs again.
-file delete -force $reports/eco_route_drc.rpt
-set attempts 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -or_seed 42 -output_drc $reports/eco_route_drc.rpt \
-                       -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  incr attempts
-  if {$attempts > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  set net [[$block findITerm $pin_name] getNet]
-  puts "eco: no access point at $pin_name, net [$net getName] routed again"
+# A kept net that ends on a pin exactly at a gcell line, with every access point of the pin
+# across it, stops a router worker that starts at that line (DRT-1231 at the SE pin of
+# u_merge.u_records.entry[287] on net8681 in the first run on the frozen walker). Such nets
+# lose their wires and are routed again from their guides, as in the repair stage.
+source $flow_scripts/gcell_edge_nets.tcl
+set edge_nets [gcell_edge_nets $block]
+foreach net $edge_nets {
   odb::dbWire_destroy [$net getWire]
 }
+puts "eco: [llength $edge_nets] nets ending on a pin at a gcell line routed again"
+
+# A second detailed_route in one session starts from the router's own copy of the design.
+# In the first run on the frozen walker, the route again after DRT-1231 kept the 835 markers
+# that the stopped route had left, through 60 iterations. So the route reads the database in
+# an OpenROAD session of its own, which also fills and saves the stage. After DRT-1231 the
+# pin's net loses its wires too, and a new session routes again.
+write_db $results/eco/6_eco_placed.odb
+set retry_nets {}
+set route_script $results/eco/route.tcl
+set route_log $results/eco/route.log
+for {set sessions 1} {1} {incr sessions} {
+  set handle [open $route_script w]
+  puts $handle [list source $flow_scripts/common.tcl]
+  puts $handle [list read_db $results/eco/6_eco_placed.odb]
+  puts $handle [list foreach name $retry_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }]
+  puts $handle [list set_routing_layers {*}$routing_layers]
+  puts $handle [list detailed_route -or_seed 42 -output_drc $reports/eco_route_drc.rpt -verbose 1]
+  puts $handle [list filler_placement $::env(FILL_CELLS)]
+  puts $handle "global_connect"
+  puts $handle "check_placement -verbose"
+  puts $handle "check_supply_pins"
+  puts $handle "save_stage 6_final"
+  puts $handle [list write_def $results/6_final.def]
+  close $handle
+  file delete -force $reports/eco_route_drc.rpt $results/6_final.odb
+  catch {exec [info nameofexecutable] -exit -no_init -no_splash -threads [thread_count] \
+           $route_script > $route_log 2>@1}
+  set handle [open $route_log]
+  set output [read $handle]
+  close $handle
+  puts $output
+  if {[file exists $results/6_final.odb]} break
+  if {$sessions >= 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    utl::error FLW 809 "eco: the detailed route failed in session $sessions (see $route_log)"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 810 "eco: no net at $pin_name"
+  }
+  lappend retry_nets [[$iterm getNet] getName]
+  puts "eco: no access point at $pin_name, net [[$iterm getNet] getName] routed again in a new session"
+}
+file delete $results/eco/6_eco_placed.odb
 set violations 0
 if {[file exists $reports/eco_route_drc.rpt]} {
   set handle [open $reports/eco_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supply_pins
 
 # HAND-OFF FILES
-save_stage 6_final
-write_def $results/6_final.def
+# This session holds the netlist without fillers or wires, which the route session saved.
 set physical_only {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -909,9 +1006,7 @@ if {![info exists ::env(ECO_BASE_CHAINS)]} {
 close $report
 
 # EXTRACTION AND TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
+extract_spef $results/6_final.odb $results/6_final.spef
 read_spef -corner slow $results/6_final.spef
 read_spef -corner fast $results/6_final.spef
 
@@ -935,6 +1030,8 @@ puts $summary "clock_pins_joined $clock_cells"
 puts $summary "scan_flops_stitched $stitched"
 puts $summary "scan_enable_pins_joined $enable_joins"
 puts $summary "nets_routed [dict size $touched]"
+puts $summary "gcell_edge_nets_routed [llength $edge_nets]"
+puts $summary "route_sessions $sessions"
 puts $summary "router_violations $violations"
 puts $summary "runtime_s [expr {[clock seconds] - $start}]"
 close $summary
