@@ -660,3 +660,43 @@ did not measure.
      - \-
      - \-
      - Closure pass, twelfth pass
+   * - 65
+     - ``mtt``
+     - rebuilt from synthesis with the response arbiters' tag grant (a616a31), repaired (one round); SIGNOFF FAIL on levels only (the partitions' runs predate the RTL change); flat timing -7.6 ps
+     - +10.7
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 2,059 / 73,662
+     - Closure pass, twelfth pass
+   * - 66
+     - ``mtt_bank``
+     - sign-off again at a616a31 (same GDS); SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, twelfth pass
+   * - 67
+     - ``mtt_walker``
+     - sign-off again at a616a31 (run 58's layout); SIGNOFF PASS
+     - +10.1
+     - 0.0
+     - +1.4
+     - 0
+     - 0
+     - 8,748 / 19,810
+     - Closure pass, twelfth pass
+   * - 68
+     - ``mtt``
+     - sign-off of run 65's layout after runs 66 and 67; SIGNOFF PASS at every level; flat timing -7.6 ps; netlist freeze at a616a31
+     - +10.7
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 2,059 / 73,662
+     - Closure pass, twelfth pass

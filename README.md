@@ -23,54 +23,58 @@ partitions' layout pictures are in `doc/layout.rst`.
 
 ## Status
 
-Every level passes a whole `signoff run`: the bank in run 61 (on its current GDS), the
-walker in run 58 and the top in run 62, which judged run 60's layout with both partitions'
-own runs. The design is **not released** and no netlist freeze is declared, because one of
-the project's own checks fails: flat timing misses setup by 11.8 ps on run 60's layout.
+Every level passes a whole `signoff run` at the frozen commit: the bank in run 66, the
+walker in run 67 and the top in run 68, which judged the top rebuilt with the response
+arbiters' tag grant (run 65) with both partitions' own runs. **Netlist freeze (the base
+revision) is declared at commit a616a31.** The three signed-off layouts are of its
+RTL; the commits after it change records, the ECO patches and scripts and
+the hand-off collection only. One of the project's own checks still fails: flat timing
+misses setup by 7.6 ps on run 65's layout after three attempts in this pass, and the miss
+stands in `signoff/pending` with its figure and cause. The design is not released.
 
 The figures below come from the twelfth closure pass (`runs/closure_pass_12.rst`, runs 61
-to 64, sign-off figures committed at 45dd89d) for the bank and the top, and from the
-eleventh (`runs/closure_pass_11.rst`, run 58) for the walker. The walker was rebuilt from
-its clock tree stage with 4995718. The top was rebuilt from synthesis with the walker's views
-of run 58 and the abstract of 93ebf68 (run 60). The bank's layout is the eighth pass's,
-with the tenth pass's repair rerun. The twelfth pass's two top trials were not kept, so
-the flow scripts are those that built run 60.
-Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the SRAMs'
-10% derate (their views are typical only, so every slack that touches them is an estimate)
-and 30 ps setup uncertainty. Excerpts of the whole runs are in `runs/excerpts` (`make
-excerpts`), and each run's main figures in `runs/signoff.csv`.
+to 68). The walker's layout is the eleventh pass's (`runs/closure_pass_11.rst`, run 58),
+rebuilt from its clock tree stage with 4995718. The top was rebuilt from synthesis at a616a31 with the walker's views of run 58 and the
+abstract of 93ebf68 (run 65). The bank's layout is the eighth pass's, with the tenth
+pass's repair rerun. Timing is at SS (0.63 V, 100 C) for setup and every corner for hold,
+with 5% OCV, the SRAMs' 10% derate (their views are typical only, so every slack that
+touches them is an estimate) and 30 ps setup uncertainty. Excerpts of the whole runs are in
+`runs/excerpts` (`make excerpts`), and each run's main figures in `runs/signoff.csv`.
 
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 61), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717%, 24.02 mW | none |
-| `mtt_walker` | routed (0 router violations), repaired (three rounds and a hold round), GDS, views | **SIGNOFF PASS** (run 58), setup +10.1 ps, hold +1.4 ps at FF, worst clock slew 26.6 ps; IR 0.575%, 34.82 mW | none |
-| `mtt` | routed (0 router violations), repaired (three rounds), GDS merged with the partitions | **SIGNOFF PASS** (run 62), 29 checks; setup +0.3 ps, hold +3.4 ps, worst clock slew 46.1 ps; IR 1.181%; 136.96 mW with the partitions | `own:flat_timing` (the project's own check) |
+| `mtt_bank` | routed (0 router violations), repaired (one round), GDS, views | **SIGNOFF PASS** (run 66), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.717%, 24.02 mW | none |
+| `mtt_walker` | routed (0 router violations), repaired (three rounds and a hold round), GDS, views | **SIGNOFF PASS** (run 67), setup +10.1 ps, hold +1.4 ps at FF, worst clock slew 26.6 ps; IR 0.575%, 34.82 mW | none |
+| `mtt` | routed (0 router violations), repaired (one round), GDS merged with the partitions | **SIGNOFF PASS** (run 68), 29 checks; setup +10.7 ps, hold +5.1 ps, worst clock slew 46.6 ps; IR 0.992%; 137.09 mW with the partitions | `own:flat_timing` (the project's own check) |
 
-The project's own checks on run 60's layout: SLVT share, floorplan targets, four-state,
-scan shift, idle power and the IR split (top 1.181% plus bank 0.717%, 1.898% of 3%) pass.
-Flat timing **fails**: setup -11.8 ps at slow/func on 13 endpoints, bank 0's response
-FIFO into the walker's guest port, with 330 ps of top share against 245 ps. Hold +1.4 ps,
-skew 67.0 ps.
+The project's own checks on run 65's layout: SLVT share, floorplan targets, four-state,
+scan shift, idle power, the response arbiter state copy and the IR split (top 0.992%
+plus bank 0.717%, 1.709% of 3%) pass.
+Flat timing **fails**: setup -7.6 ps at slow/func on 11 endpoints, bank 0's response FIFO
+valid through the west response arbiter's data grant into the walker's `held_entry_page`,
+with 364 to 381 ps of top share against 245 ps. Hold +1.4 ps, skew 67.4 ps.
 
 Closed in this pass:
 
-- `levels` at the top: the bank's run 61 judged the GDS that the top merges, and the top's
-  run 62 passes every check.
-- The own checks other than flat timing on run 60's layout, the IR split among them.
+- `levels` at the top: the bank's own run judged the GDS that the top merges (run 61),
+  and the partitions' runs 66 and 67 were made again at a616a31, whose RTL they read.
+- The guest response tag paths into the walker (-11.8 ps in flat timing of run 60's
+  layout): each response arbiter keeps a second, proved-equal copy of its priority state,
+  so the tag select has a grant of its own and sits by the banks' pins instead of among
+  the data bits. The top's repair now ends at +10.7 ps after one round (+0.3 ps after
+  three before).
+- Netlist freeze.
 
 Open, in order:
 
-- Flat timing at the top (own check, -11.8 ps). The west guest arbiter's tag select drives
-  103 um of wire to the walker's pins unbuffered, and the partitions' views, written with
-  an ideal clock edge, put bank 0's clock-to-output 10.5 ps early. Two attempts this pass,
-  neither kept: a 30 ps setup margin before routing with buffers at the partitions' clock
-  pins (-36.7 ps; bank 0's pin came 24 ps later) and a 60 um wire length limit (global
-  route overflow 94). The hit latency is at its limit, so no register stage can go in.
-- ECO 2 does not fit yet: its patch adds 282 cells before any repair, against the
-  specification's 300 with the repair. On run 58's walker the ECO stage ended with setup
-  -1,106.8 ps after its delay cells and 835 router violations, causes not yet found. The
-  top's ECO has not run.
-- Netlist freeze, the ECO revision's runs, the hand-off views of the top, and release 1.0.
+- Flat timing at the top (own check, -7.6 ps): the data select's grant, and the partitions'
+  views, written with an ideal clock edge, which put bank 0's clock-to-output about 10 ps
+  early at the top. Next: views written at the clock edge that the top delivers.
+- ECO 2's timing: with the reworked patch and the mended ECO stage, ECO 2 on the frozen
+  walker adds 282 instances (268 from the patch, 14 from the repair, within 300) and
+  routes with 0 router violations, but misses setup by 189.5 ps after its route, with 57
+  slew pins. No ECO sign-off has run, and the top's ECO has not run.
+- The ECO revision's runs, the top's hand-off views, and release 1.0.
 
 | target | goal | measured | run |
 |---|---|---|---|
@@ -79,12 +83,12 @@ Open, in order:
 | bench | 12 runs pass | 12 of 12 on RTL; gate-level runs on every level's final netlist pass (`gatesim`) | `make bench`, `signoff` bench and gatesim |
 | mutants | 85% of 30 and 70% of 20 | bank 90% and 95%, walker 90% and 100%, top 97% and 100% | `signoff` mutants |
 | coverage | 90% of lines and branches | walker 99.5% of lines, 99.3% of branches | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 61); walker met (+10.1 ps, hold +1.4 ps, run 58); top met (+0.3 ps, hold +3.4 ps, run 62); flat timing -11.8 ps (run 60's layout) | whole runs, `make check-flat_timing` |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 60,761, top 15,429, 156,686 on the die (fill and taps not counted) | `make check-slvt_share` on run 60's top |
+| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 66); walker met (+10.1 ps, hold +1.4 ps, run 67); top met (+10.7 ps, hold +5.1 ps, run 68); flat timing -7.6 ps (run 65's layout) | whole runs, `make check-flat_timing` |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124, walker 60,761, top 15,728, 156,985 on the die (fill and taps not counted) | `make check-slvt_share` on run 65's top |
 | partition utilization | 46% | bank 49.6%, walker 51.6% of the free core (sign-off figure, run 58) | final summaries, whole runs |
-| skew, insertion | 100 ps and 590 ps flat | skew 67.0 ps, insertion 480.7 to 547.7 ps at SS (run 60's layout; the check fails on setup) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5%, walker 16.1%, top 9.0%, die 14.1% (run 60's top) | `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.717% (run 61), walker 0.575% (run 58), top 1.181% (run 62); 1.898% through a bank | `signoff` ir, `make check-ir_split` |
+| skew, insertion | 100 ps and 590 ps flat | skew 67.4 ps, insertion 471.1 to 538.5 ps at SS (run 65's layout; the check fails on setup) | `make check-flat_timing` |
+| SLVT share | at most 32% | bank 13.5%, walker 16.1%, top 10.9%, die 14.2% (run 65's top) | `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.717% (run 66), walker 0.575% (run 67), top 0.992% (run 68); 1.709% through a bank | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 | `signoff` goals |
 
 ## Use
@@ -99,8 +103,8 @@ synthesis through global placement with its floorplan and scan checks, shows the
 stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
 inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
 check-view-slews-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit 93ebf68 with an empty `HOME` it passed all nine
-steps in about 700 s, beside a top build on the same machine.
+every level. In a clean clone of commit 3a7f004 with an empty `HOME` it passed all nine
+steps in about 620 s, beside a top sign-off run on the same machine.
 
 Other entry points:
 
@@ -113,9 +117,9 @@ Other entry points:
 | `make gds-mtt` | the top to its routed database and merged GDS |
 | `make repair-LEVEL` | a level's repair stage on its routed database (`flow/scripts/repair.tcl`), which the final stage reads |
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
-| `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the top part has not run yet |
+| `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the partitions' part ran on the signed-off bank and walker, the top's stopped at its func SDC read-back before 3cf05d5 and has not run since |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
-| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's was tried on the tenth pass's routed walker (309 instances, setup -128.3 ps), not on run 58's; the top's has not run |
+| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's ran on run 58's walker with the previous ECO 2 patch and stopped on 835 router violations, and has not run with the reworked patch; the top's has not run |
 | `make check-eco-stage-cases` | the ECO stage's bad-input cases (`tests/cases/eco_edits_*`), each of which must stop the stage with its error |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
