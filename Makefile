@@ -38,7 +38,7 @@ signoff-sources:
 
 # CI
 # Every step runs even when an earlier one fails; the closing line counts them.
-CI_STEPS = check-design-files model-test signoff-sources ci-flow check-floorplan-cases check-abstract-pins-cases check-view-slews-cases check-eco-stage-cases early-levels
+CI_STEPS = check-design-files model-test signoff-sources bench-ports ci-flow check-floorplan-cases check-abstract-pins-cases check-view-slews-cases check-eco-stage-cases early-levels
 
 .PHONY: ci early-levels
 early-levels:

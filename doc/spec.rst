@@ -178,7 +178,14 @@ The issue stage sends at most one guest-line lookup and one host-leaf lookup
 per cycle, each toward the side that holds its bank (west for banks 0 and 2,
 east for banks 1 and 3). It looks ahead over the ready slots to pair lookups for
 two different banks. Pages of one request that fall in one line share one
-lookup, and the response carries the tag of the leading slot.
+lookup, and the response carries the tag of the leading slot. A guest-line
+response also decides the host-leaf sharing of its pages. A page joins a host
+lookup led by one of the three slots before the response's leader, in the
+request's previous guest line, when its host entry lies in the same leaf line,
+and otherwise the first page of the response in its leaf line. A host-leaf
+lookup waits until the guest entries of the next three slots of its request
+have arrived, so that those pages can still join it and its response never
+meets a page joining it in the same cycle.
 
 The walker has four response ports, one per kind on each side, so a guest line
 and a host leaf line that arrive together never compete. A retry response puts
@@ -1178,7 +1185,8 @@ protocol and pipeline models, sections Results and Decisions for the
 specification). The self-checking top-level testbench was written from the
 Tongariro-MTT interface, apart from the RTL. It has an AXI memory model with
 random latency and a ring master, and it checks every descriptor against the
-reference model.
+reference model. The runs below are signoff's bench, which reads only the top's
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -1220,6 +1228,27 @@ reference model.
    * - ``+test=ring_pipelined``
      - a second ring access while one is pending, replies meeting forwarded
        flits
+
+Two more runs judge what the partitions' ports show and the top's ports hide
+(``make bench-ports``, in CI). They are built with the partition port monitor
+of ``tb/ports``, which reads the walker's and the banks' ports and so stands
+outside signoff's bench. In both runs, as in every run of that build, the
+monitor checks that no valid or ready output of a partition is high while its
+registered reset is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Checks
+   * - ``+test=reset_outputs``
+     - core resets against an INVALIDATE write that reaches the walker one
+       edge before its reset or at that edge, each followed by a request
+   * - ``+test=host_share``
+     - warm eight-page reads whose guest pages start at each position in a
+       leaf line, one host-leaf lookup per leaf line
+       (``FIGURE host_lookups_g100`` to ``g103``)
 
 Sign-off levels are ``mtt_bank``, ``mtt_walker`` and ``mtt``, each in ``func``
 and ``shift``, and the ECO revision has its own configurations with the same

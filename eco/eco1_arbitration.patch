@@ -1,4 +1,3 @@
-diff --git a/rtl/top/mtt_req_arbiter.sv b/rtl/top/mtt_req_arbiter.sv
 --- a/rtl/top/mtt_req_arbiter.sv
 +++ b/rtl/top/mtt_req_arbiter.sv
 @@ -1,4 +1,4 @@
@@ -45,43 +44,48 @@ diff --git a/rtl/top/mtt_req_arbiter.sv b/rtl/top/mtt_req_arbiter.sv
      end
    end
  
-diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
 --- a/tb/mtt_tb.sv
 +++ b/tb/mtt_tb.sv
-@@ -1925,9 +1925,8 @@
-     // G comes from a one-page request sent a number of cycles after that
-     // request, swept from 0 to 31. Before that a one-page request leaves a
+@@ -2027,10 +2027,10 @@
+     // taken them. G comes from a one-page request sent a number of cycles after
+     // that request, swept from 0 to 31. Before that a one-page request leaves a
      // host-leaf or a guest-line lookup as bank 1's last transfer, followed by idle
 -    // cycles. Where the two trials of one delay disagree, G and H met at the
 -    // arbiter, and the kind that made the last transfer must lose. At least one
--    // meeting must be seen.
+-    // meeting must be seen. G's lookup does not reach the bank at every cycle of
+-    // the sweep, so the sweep is made with H one cycle apart.
 +    // cycles. With host-leaf lookups first, the two trials of one delay must
-+    // agree, since the order never follows the last transfer.
-     static task arbiter_trial(int region, int vf, int trial, bit host_last, int delay, output bit guest_first);
++    // agree, since the order never follows the last transfer. G's lookup does not
++    // reach the bank at every cycle of the sweep, so the sweep is made with H one
++    // cycle apart.
+     static task arbiter_trial(int region, int vf, int trial, int others, bit host_last, int delay,
+                               output bit guest_first);
        int base;
-       int guest_request_page;
-@@ -1983,17 +1982,13 @@
-         for (int host_last = 0; host_last < 2; host_last++) begin
-           arbiter_trial(region, vf, 2 * delay + host_last, 1'(host_last), delay, guest_first[host_last]);
-         end
-+        // host lookups go first, whatever the kind of the last transfer
-         if (guest_first[0] != guest_first[1]) begin
-           meetings++;
--          if (guest_first[0] || !guest_first[1]) begin
--            fail($sformatf("bank 1's arbiter granted the kind of its last transfer first (delay %0d)", delay));
--          end
-+          fail($sformatf("bank 1's arbiter order followed the kind of its last transfer (delay %0d)", delay));
+@@ -2089,19 +2089,15 @@
+             arbiter_trial(region, vf, 64 * (others - 6) + 2 * delay + host_last, others, 1'(host_last), delay,
+                           guest_first[host_last]);
+           end
++          // host lookups go first, whatever the kind of the last transfer
+           if (guest_first[0] != guest_first[1]) begin
+             meetings++;
+-            if (guest_first[0] || !guest_first[1]) begin
+-              fail($sformatf("bank 1's arbiter granted the kind of its last transfer first (%0d other pages, delay %0d)",
+-                             others, delay));
+-            end
++            fail($sformatf("bank 1's arbiter order followed the kind of its last transfer (%0d other pages, delay %0d)",
++                           others, delay));
+           end
          end
        end
 -      if (meetings == 0) begin
 -        fail("bank 1's arbiter gave the same order after a host-leaf and after a guest-line transfer at every delay");
 -      end
--      $display("arbiter order: the lookups met at %0d of 32 delays", meetings);
-+      $display("arbiter order: the order followed the last transfer at %0d of 32 delays", meetings);
+-      $display("arbiter order: the lookups met at %0d of 64 delays", meetings);
++      $display("arbiter order: the order followed the last transfer at %0d of 64 delays", meetings);
      endtask
  
      // A HIT BESIDE BUSY MSHRS
-@@ -2606,8 +2601,76 @@
+@@ -2878,8 +2874,76 @@
        wait_ring_cycles(4);
      endtask
  
@@ -158,11 +162,11 @@ diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
    // MAIN
    initial begin
      string test;
-@@ -2642,6 +2705,7 @@
+@@ -2914,6 +2978,7 @@
        "ring_reset": bench::test_ring_reset();
        "idle_reset": bench::test_idle_reset();
        "ring_pipelined": bench::test_ring_pipelined();
 +      "arbitration": bench::test_arbitration();
-       default: fail($sformatf("unknown test %s", test));
-     endcase
-     bench::wait_idle();
+ `ifdef MTT_TB_PARTITION_PORTS
+       "reset_outputs": bench::test_reset_outputs();
+       "host_share": bench::test_host_share();

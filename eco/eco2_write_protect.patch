@@ -1,4 +1,3 @@
-diff --git a/model/mtt_model.py b/model/mtt_model.py
 --- a/model/mtt_model.py
 +++ b/model/mtt_model.py
 @@ -37,6 +37,7 @@
@@ -31,7 +30,6 @@ diff --git a/model/mtt_model.py b/model/mtt_model.py
  # IMAGE BUILDER
  
  class ImageBuilder:
-diff --git a/model/test_mtt_model.py b/model/test_mtt_model.py
 --- a/model/test_mtt_model.py
 +++ b/model/test_mtt_model.py
 @@ -7,7 +7,7 @@
@@ -74,7 +72,6 @@ diff --git a/model/test_mtt_model.py b/model/test_mtt_model.py
  
  class CommandLine(unittest.TestCase):
  
-diff --git a/rtl/mtt_pkg.sv b/rtl/mtt_pkg.sv
 --- a/rtl/mtt_pkg.sv
 +++ b/rtl/mtt_pkg.sv
 @@ -40,7 +40,10 @@
@@ -88,7 +85,6 @@ diff --git a/rtl/mtt_pkg.sv b/rtl/mtt_pkg.sv
  
    // RING REPLY STATUS
    localparam logic [1:0] RING_OK = 2'd0;
-diff --git a/rtl/walker/mtt_walker.sv b/rtl/walker/mtt_walker.sv
 --- a/rtl/walker/mtt_walker.sv
 +++ b/rtl/walker/mtt_walker.sv
 @@ -139,6 +139,8 @@
@@ -157,7 +153,7 @@ diff --git a/rtl/walker/mtt_walker.sv b/rtl/walker/mtt_walker.sv
    logic                   head_first;
    logic                   head_last;
    logic [SLOTS-1:0]       slot_guest;
-@@ -336,6 +346,7 @@
+@@ -339,6 +349,7 @@
      .head_done       (head_done),
      .head_page       (head_page),
      .head_status     (head_status),
@@ -165,7 +161,7 @@ diff --git a/rtl/walker/mtt_walker.sv b/rtl/walker/mtt_walker.sv
      .head_first      (head_first),
      .head_last       (head_last),
      .slot_guest      (slot_guest),
-@@ -456,16 +467,20 @@
+@@ -465,16 +476,20 @@
      .reset_next  (reset_next),
      .record_push (record_push),
      .record_data (record_data),
@@ -186,7 +182,6 @@ diff --git a/rtl/walker/mtt_walker.sv b/rtl/walker/mtt_walker.sv
      .busy        (merge_busy)
    );
  
-diff --git a/rtl/walker/mtt_walker_front.sv b/rtl/walker/mtt_walker_front.sv
 --- a/rtl/walker/mtt_walker_front.sv
 +++ b/rtl/walker/mtt_walker_front.sv
 @@ -41,6 +41,7 @@
@@ -205,7 +200,6 @@ diff --git a/rtl/walker/mtt_walker_front.sv b/rtl/walker/mtt_walker_front.sv
  
    assign input_pending = (|in_valid) | fill_q_valid;
    assign busy = (|in_valid) | stage_valid;
-diff --git a/rtl/walker/mtt_walker_merge.sv b/rtl/walker/mtt_walker_merge.sv
 --- a/rtl/walker/mtt_walker_merge.sv
 +++ b/rtl/walker/mtt_walker_merge.sv
 @@ -11,12 +11,14 @@
@@ -320,7 +314,6 @@ diff --git a/rtl/walker/mtt_walker_merge.sv b/rtl/walker/mtt_walker_merge.sv
    // RUN OUTPUT
    mtt_walker_out_queue #(
      .WIDTH (96)
-diff --git a/rtl/walker/mtt_walker_regs.sv b/rtl/walker/mtt_walker_regs.sv
 --- a/rtl/walker/mtt_walker_regs.sv
 +++ b/rtl/walker/mtt_walker_regs.sv
 @@ -35,6 +35,10 @@
@@ -345,7 +338,7 @@ diff --git a/rtl/walker/mtt_walker_regs.sv b/rtl/walker/mtt_walker_regs.sv
  
    assign start = (state == IDLE) & access_valid;
    assign leaf_read = start & known & ~access_write & is_vf & (access_field != 2'd0);
-@@ -262,7 +270,7 @@
+@@ -269,7 +277,7 @@
    always_ff @(posedge clk) begin
      if (ack) begin
        reg_status_q <= ack_status;
@@ -354,7 +347,7 @@ diff --git a/rtl/walker/mtt_walker_regs.sv b/rtl/walker/mtt_walker_regs.sv
      end
      if (inv_pulse) begin
        inv_kind <= inv_pulse_kind;
-@@ -302,6 +310,33 @@
+@@ -309,6 +317,33 @@
      end
    end
  
@@ -388,7 +381,6 @@ diff --git a/rtl/walker/mtt_walker_regs.sv b/rtl/walker/mtt_walker_regs.sv
    assign rtb_page = rtb_q;
    assign nent = nent_q;
    assign vf_enable = enable_table;
-diff --git a/rtl/walker/mtt_walker_request_queue.sv b/rtl/walker/mtt_walker_request_queue.sv
 --- a/rtl/walker/mtt_walker_request_queue.sv
 +++ b/rtl/walker/mtt_walker_request_queue.sv
 @@ -7,9 +7,11 @@
@@ -428,10 +420,9 @@ diff --git a/rtl/walker/mtt_walker_request_queue.sv b/rtl/walker/mtt_walker_requ
    assign room = count != COUNT_W'(DEPTH);
    assign nonempty = count != '0;
  
-diff --git a/rtl/walker/mtt_walker_response.sv b/rtl/walker/mtt_walker_response.sv
 --- a/rtl/walker/mtt_walker_response.sv
 +++ b/rtl/walker/mtt_walker_response.sv
-@@ -69,6 +69,7 @@
+@@ -71,6 +71,7 @@
    logic [1:0][1:0]            held_error;
    logic [1:0][1:0][3:0]       held_entry_valid;
    logic [1:0][1:0][3:0][39:0] held_entry_page;
@@ -439,7 +430,7 @@ diff --git a/rtl/walker/mtt_walker_response.sv b/rtl/walker/mtt_walker_response.
  
    mtt_walker_response_port #(
      .WALK_CONTEXTS (WALK_CONTEXTS)
-@@ -96,6 +97,7 @@
+@@ -98,6 +99,7 @@
      .held_error       (held_error[0]),
      .held_entry_valid (held_entry_valid[0]),
      .held_entry_page  (held_entry_page[0]),
@@ -447,7 +438,7 @@ diff --git a/rtl/walker/mtt_walker_response.sv b/rtl/walker/mtt_walker_response.
      .take             (take[0])
    );
  
-@@ -125,6 +127,7 @@
+@@ -127,6 +129,7 @@
      .held_error       (held_error[1]),
      .held_entry_valid (held_entry_valid[1]),
      .held_entry_page  (held_entry_page[1]),
@@ -455,15 +446,14 @@ diff --git a/rtl/walker/mtt_walker_response.sv b/rtl/walker/mtt_walker_response.
      .take             (take[1])
    );
  
-@@ -170,6 +173,7 @@
+@@ -172,6 +175,7 @@
          .error        (held_error[kind][port]),
          .entry_valid  (held_entry_valid[kind][port]),
          .entry_page   (held_entry_page[kind][port]),
 +        .entry_write  (held_entry_write[kind][port]),
          .slot_waiting ((kind == 1) ? slot_host : slot_guest),
-         .slot_lead    (slot_lead),
-         .slot_sub     (slot_sub),
-diff --git a/rtl/walker/mtt_walker_response_lanes.sv b/rtl/walker/mtt_walker_response_lanes.sv
+         .slot_open    (slot_open),
+         .slot_first   (slot_first),
 --- a/rtl/walker/mtt_walker_response_lanes.sv
 +++ b/rtl/walker/mtt_walker_response_lanes.sv
 @@ -14,6 +14,9 @@
@@ -476,7 +466,7 @@ diff --git a/rtl/walker/mtt_walker_response_lanes.sv b/rtl/walker/mtt_walker_res
  
    // SLOT STATE
    input  logic [SLOTS-1:0]       slot_waiting,   // waiting for this kind of entry
-@@ -112,13 +115,15 @@
+@@ -191,13 +194,15 @@
      // whose leader sits in the table's last line is checked here with the
      // limit the leader keeps in its sub field. The status code is written
      // whole into the slot: 7 or 5 for a bus error (7 where the selected entry
@@ -499,7 +489,7 @@ diff --git a/rtl/walker/mtt_walker_response_lanes.sv b/rtl/walker/mtt_walker_res
      for (genvar lane = 0; lane < 4; lane++) begin : g_lane
        logic [1:0]            entry;
        (* keep *) logic [3:0] entry_select;   // one-hot
-@@ -126,6 +131,8 @@
+@@ -205,6 +210,8 @@
        logic                  ok;
        (* keep *) logic       fault;          // bus error or page fault
        (* keep *) logic [2:0] status;
@@ -508,7 +498,7 @@ diff --git a/rtl/walker/mtt_walker_response_lanes.sv b/rtl/walker/mtt_walker_res
  
        assign entry = cand_page[lane];
        assign entry_select = 4'b0001 << entry;
-@@ -141,7 +148,9 @@
+@@ -220,7 +227,9 @@
  
        assign ok = entry_read[40] & ~((lane_distance[lane] != 2'd0) & leader_sub[2] & (entry >= leader_sub[1:0]));
        assign fault = error | ~ok;
@@ -519,7 +509,6 @@ diff --git a/rtl/walker/mtt_walker_response_lanes.sv b/rtl/walker/mtt_walker_res
        assign lane_page[lane] = entry_read[39:0];
        assign lane_ok[lane] = ok;
        assign lane_lead[lane] = 2'd0;
-diff --git a/rtl/walker/mtt_walker_response_port.sv b/rtl/walker/mtt_walker_response_port.sv
 --- a/rtl/walker/mtt_walker_response_port.sv
 +++ b/rtl/walker/mtt_walker_response_port.sv
 @@ -29,6 +29,7 @@
@@ -560,7 +549,6 @@ diff --git a/rtl/walker/mtt_walker_response_port.sv b/rtl/walker/mtt_walker_resp
      end
    end
  
-diff --git a/rtl/walker/mtt_walker_slots.sv b/rtl/walker/mtt_walker_slots.sv
 --- a/rtl/walker/mtt_walker_slots.sv
 +++ b/rtl/walker/mtt_walker_slots.sv
 @@ -52,6 +52,7 @@
@@ -571,7 +559,7 @@ diff --git a/rtl/walker/mtt_walker_slots.sv b/rtl/walker/mtt_walker_slots.sv
    output logic                   head_first,
    output logic                   head_last,
  
-@@ -238,6 +239,17 @@
+@@ -254,6 +255,17 @@
    assign slot_room = count != 7'(SLOTS);
    assign empty = count == 7'd0;
  
@@ -589,7 +577,6 @@ diff --git a/rtl/walker/mtt_walker_slots.sv b/rtl/walker/mtt_walker_slots.sv
    // HEAD READ
    logic [45:0] head_read;
  
-diff --git a/rtl/walker/mtt_walker_split.sv b/rtl/walker/mtt_walker_split.sv
 --- a/rtl/walker/mtt_walker_split.sv
 +++ b/rtl/walker/mtt_walker_split.sv
 @@ -16,6 +16,7 @@
@@ -645,7 +632,6 @@ diff --git a/rtl/walker/mtt_walker_split.sv b/rtl/walker/mtt_walker_split.sv
  
    assign busy = split_valid;
  
-diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
 --- a/tb/mtt_tb.sv
 +++ b/tb/mtt_tb.sv
 @@ -257,6 +257,9 @@
@@ -658,7 +644,7 @@ diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
      if (run.last) begin
        void'(pending.pop_front());
        completed_requests++;
-@@ -2729,6 +2732,52 @@
+@@ -2904,6 +2907,52 @@
        $display("FIGURE guest_contended_cycles %0d", guest_contended);
      endtask
  
@@ -711,15 +697,14 @@ diff --git a/tb/mtt_tb.sv b/tb/mtt_tb.sv
    endclass
  
    // BANK ARBITRATION MONITOR
-@@ -2804,6 +2853,7 @@
+@@ -2979,6 +3028,7 @@
        "idle_reset": bench::test_idle_reset();
        "ring_pipelined": bench::test_ring_pipelined();
        "arbitration": bench::test_arbitration();
 +      "write_protect": bench::test_write_protect();
-       default: fail($sformatf("unknown test %s", test));
-     endcase
-     bench::wait_idle();
-diff --git a/tb/mtt_tb_pkg.sv b/tb/mtt_tb_pkg.sv
+ `ifdef MTT_TB_PARTITION_PORTS
+       "reset_outputs": bench::test_reset_outputs();
+       "host_share": bench::test_host_share();
 --- a/tb/mtt_tb_pkg.sv
 +++ b/tb/mtt_tb_pkg.sv
 @@ -51,6 +51,7 @@

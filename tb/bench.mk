@@ -51,6 +51,27 @@ bench: $(BENCH_DIR)/obj/bench
 	  $$(echo "$$(date +%s.%N) - $$begin" | bc); \
 	[ $$failed -eq 0 ]
 
+# PARTITION PORT RUNS
+# The bench again with the partition port monitor of tb/ports, which reads the
+# walker's and the banks' ports. Signoff's bench reads the top's ports only, so
+# these runs stay out of it.
+BENCH_PORTS_DIR := $(BENCH_DIR)/ports
+BENCH_PORTS_TESTS := reset_outputs host_share core_reset idle_reset
+
+.PHONY: bench-ports
+
+$(BENCH_PORTS_DIR)/obj/bench: BENCH_VERILATOR += +define+MTT_TB_PARTITION_PORTS +incdir+tb/ports
+$(BENCH_PORTS_DIR)/obj/bench: $(BENCH_FILES) $(BENCH_RTL) tb/ports/mtt_tb_partition_ports.svh
+	$(call bench_build,$(BENCH_PORTS_DIR),$(BENCH_RTL))
+
+bench-ports: $(BENCH_PORTS_DIR)/obj/bench
+	@failed=0; \
+	for test in $(BENCH_PORTS_TESTS); do \
+	  ( $(call bench_run,$(BENCH_PORTS_DIR),$$test) ) || failed=$$((failed + 1)); \
+	done; \
+	printf 'bench-ports: %d of %d runs failed\n' $$failed $(words $(BENCH_PORTS_TESTS)); \
+	[ $$failed -eq 0 ]
+
 # The workload again with the walker's default WALK_CONTEXTS changed, since a bench run
 # can't override parameters. Hit throughput must not depend on it.
 BENCH_CONTEXTS ?= 16

@@ -376,6 +376,10 @@ module mtt_tb;
     core_known <= {core_known[6:0], 1'b1};
   end
 
+`ifdef MTT_TB_PARTITION_PORTS
+  `include "mtt_tb_partition_ports.svh"
+`endif
+
   // RING MASTER
   typedef struct {
     flit_t  flit;
@@ -2018,15 +2022,17 @@ module mtt_tb;
     // ARBITER ORDER
     // A host-leaf lookup H and a guest-line lookup G of bank 1 are misses on new
     // lines, so with every MSHR of the bank free the one granted first takes MSHR 0.
-    // H is the last page of a request whose six other pages look up leaf lines in
-    // bank 3, so it waits behind them on the east side until bank 3 has taken them.
-    // G comes from a one-page request sent a number of cycles after that
-    // request, swept from 0 to 31. Before that a one-page request leaves a
+    // H is the last page of a request whose six or seven other pages look up leaf
+    // lines in bank 3, so it waits behind them on the east side until bank 3 has
+    // taken them. G comes from a one-page request sent a number of cycles after
+    // that request, swept from 0 to 31. Before that a one-page request leaves a
     // host-leaf or a guest-line lookup as bank 1's last transfer, followed by idle
     // cycles. Where the two trials of one delay disagree, G and H met at the
     // arbiter, and the kind that made the last transfer must lose. At least one
-    // meeting must be seen.
-    static task arbiter_trial(int region, int vf, int trial, bit host_last, int delay, output bit guest_first);
+    // meeting must be seen. G's lookup does not reach the bank at every cycle of
+    // the sweep, so the sweep is made with H one cycle apart.
+    static task arbiter_trial(int region, int vf, int trial, int others, bit host_last, int delay,
+                              output bit guest_first);
       int base;
       int guest_request_page;
       int set;
@@ -2036,24 +2042,24 @@ module mtt_tb;
       bit [2:0] host_slot;
       bit [2:0] guest_slot;
 
-      // pages base to base + 5 look up leaf lines in bank 3 and base + 6 is H
+      // pages base to base + others - 1 look up leaf lines in bank 3 and the next is H
       base = 16 * (40 + trial) + 8;
       set = 1 + trial % 16;
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < others; k++) begin
         map_page(region, base + k, 40'(16 * (1024 + 8 * trial + k) + 12 + $urandom_range(3)), random_page());
       end
       host_lookup_page = 40'(16 * (2048 + 32 * (trial / 16) + set) + 4 + $urandom_range(3));
-      map_page(region, base + 6, host_lookup_page, random_page());
+      map_page(region, base + others, host_lookup_page, random_page());
       guest_request_page = 16 * (1024 + 32 * (trial / 16) + set) + 4;
       map_page(region, guest_request_page, 40'(16 * (4096 + trial) + $urandom_range(3)), random_page());
       host_lookup_line = leaf_line(vf, host_lookup_page);
       guest_lookup_line = guest_line(region, guest_request_page);
 
-      send_and_wait(make_request(region, base, 6));
+      send_and_wait(make_request(region, base, others));
       send_and_wait(make_request(region, host_last ? 0 : 4, 1));
       wait_cycles(30);
 
-      send(make_request(region, base, 7));
+      send(make_request(region, base, others + 1));
       wait_cycles(delay);
       send(make_request(region, guest_request_page, 1));
       wait_idle();
@@ -2077,21 +2083,25 @@ module mtt_tb;
       send_and_wait(make_request(region, 0, 1));
       send_and_wait(make_request(region, 4, 1));
       meetings = 0;
-      for (int delay = 0; delay < 32; delay++) begin
-        for (int host_last = 0; host_last < 2; host_last++) begin
-          arbiter_trial(region, vf, 2 * delay + host_last, 1'(host_last), delay, guest_first[host_last]);
-        end
-        if (guest_first[0] != guest_first[1]) begin
-          meetings++;
-          if (guest_first[0] || !guest_first[1]) begin
-            fail($sformatf("bank 1's arbiter granted the kind of its last transfer first (delay %0d)", delay));
+      for (int others = 6; others < 8; others++) begin
+        for (int delay = 0; delay < 32; delay++) begin
+          for (int host_last = 0; host_last < 2; host_last++) begin
+            arbiter_trial(region, vf, 64 * (others - 6) + 2 * delay + host_last, others, 1'(host_last), delay,
+                          guest_first[host_last]);
+          end
+          if (guest_first[0] != guest_first[1]) begin
+            meetings++;
+            if (guest_first[0] || !guest_first[1]) begin
+              fail($sformatf("bank 1's arbiter granted the kind of its last transfer first (%0d other pages, delay %0d)",
+                             others, delay));
+            end
           end
         end
       end
       if (meetings == 0) begin
         fail("bank 1's arbiter gave the same order after a host-leaf and after a guest-line transfer at every delay");
       end
-      $display("arbiter order: the lookups met at %0d of 32 delays", meetings);
+      $display("arbiter order: the lookups met at %0d of 64 delays", meetings);
     endtask
 
     // A HIT BESIDE BUSY MSHRS
@@ -2563,6 +2573,170 @@ module mtt_tb;
       end
     endtask
 
+`ifdef MTT_TB_PARTITION_PORTS
+    // RESET AGAINST AN INVALIDATION
+    // An INVALIDATE write starts on the ring and the core reset follows some cycles later.
+    // The clocks drift against each other, so the delay is steered by the edge at which
+    // the walker took the write, until it has taken it both one edge before the edge that
+    // samples its rst_n low and at that edge, twice each. The reset monitor judges the
+    // walker's outputs in each trial, and after each reset one request must complete.
+    static task test_reset_outputs();
+      int region;
+      int id;
+      int delay;
+      int kind_trials;
+      reply_t reply;
+      bit [2:0] kinds [2];
+      longint lead;
+      int ahead [2];
+      int together [2];
+      int trials;
+
+      use_vf(1);
+      region = add_region(16'h0040, 1, 20'd16);
+      map_pages(region, 0, 16, 50);
+      program_registers();
+      send_and_wait(make_request(region, 0, 2));
+
+      kinds = '{INVALIDATE_GUEST, INVALIDATE_LEAF};
+      ahead = '{0, 0};
+      together = '{0, 0};
+      trials = 0;
+      foreach (kinds[kind]) begin
+        delay = 26;
+        kind_trials = 0;
+        while (ahead[kind] < 2 || together[kind] < 2) begin
+          if (kind_trials == 40) begin
+            fail($sformatf("in 40 trials the walker took INVALIDATE %0h %0d times one edge before its reset and %0d times at its reset edge, expected two of each",
+                           kinds[kind], ahead[kind], together[kind]));
+          end
+          $display("reset trial %0d: INVALIDATE %0h, core reset %0d cycles after the ring write", trials,
+                   kinds[kind], delay);
+          walker_invalidate_edge = -1;
+          @(posedge ring_clk);
+          #1.0;
+          id = ring_request(1, REG_INVALIDATE, {29'h0, kinds[kind]});
+          wait_cycles(delay);
+          core_reset_assert();
+          ring_wait(id, reply);
+          if (reply.flit.status != RING_OK && reply.flit.status != RING_CORE_RESET) begin
+            fail($sformatf("INVALIDATE across a core reset answered with status %0d", reply.flit.status));
+          end
+          wait_ring_cycles(5);
+          core_reset_release();
+          wait_core_running();
+          wait_ring_cycles(RING_CORE_RESET_CYCLES + 1);
+
+          // lead 1: the walker took the write one edge before its reset, 0: at the same edge
+          lead = walker_invalidate_edge < 0 ? -1 : walker_reset_edge - walker_invalidate_edge;
+          if (lead < 0) begin
+            $display("reset trial %0d: reply status %0d, the walker did not take the write", trials,
+                     reply.flit.status);
+          end else begin
+            $display("reset trial %0d: reply status %0d, the walker took the write %0d edges before its reset",
+                     trials, reply.flit.status, lead);
+          end
+          if (lead == 1) begin
+            ahead[kind]++;
+          end
+          if (lead == 0) begin
+            together[kind]++;
+          end
+          if (lead <= 0) begin
+            delay++;
+          end else begin
+            delay -= int'(lead);
+          end
+          trials++;
+          kind_trials++;
+
+          program_registers();
+          send_and_wait(make_request(region, $urandom_range(12), 4));
+        end
+      end
+      $display("FIGURE reset_trials %0d", trials);
+      $display("FIGURE reset_write_one_edge_ahead %0d", ahead[0] + ahead[1]);
+      $display("FIGURE reset_write_at_reset_edge %0d", together[0] + together[1]);
+    endtask
+
+    // HOST LEAF SHARING
+    // Pages 0 to 7 of a region map to guest pages G to G + 7, for each of the four positions
+    // of G in a leaf line. Run warm, the request must make one host-leaf lookup for each
+    // leaf line among those guest pages and one guest-line lookup for each guest line.
+    static task test_host_share();
+      int region [4];
+      bit [39:0] host_page [bit [39:0]];
+      bit [39:0] previous;
+      bit [39:0] first_guest;
+      bit leaf_lines [bit [46:0]];
+      bit guest_lines [bit [46:0]];
+      request_t request;
+      int unsigned reads_before;
+      string wrong;
+
+      use_vf(2, 1, 32'd4096);
+      previous = next_host_page;
+      for (int guest = 100; guest < 103 + 64; guest++) begin
+        previous = host_page_after(previous, 50);
+        host_page[40'(guest)] = previous;
+      end
+      for (int k = 0; k < 4; k++) begin
+        region[k] = add_region(16'h0060 + 16'(k), 2, 20'd64, 1, 0);
+        for (int page = 0; page < 64; page++) begin
+          map_page(region[k], page, 40'(100 + k + page), host_page[40'(100 + k + page)]);
+        end
+      end
+      program_registers();
+
+      wrong = "";
+      for (int k = 0; k < 4; k++) begin
+        first_guest = 40'(100 + k);
+        leaf_lines.delete();
+        guest_lines.delete();
+        for (int page = 0; page < 8; page++) begin
+          leaf_lines[leaf_line(2, first_guest + 40'(page))] = 1;
+          guest_lines[guest_line(region[k], page)] = 1;
+        end
+        request = raw_request(2, regions[region[k]].key, page_va(region[k], 0), 32'h8000);
+        send_and_wait(request);
+        wait_cycles(20);
+
+        reads_before = axi_reads;
+        guest_lookups = 0;
+        host_lookups = 0;
+        lookup_retries = 0;
+        host_lookups_of.delete();
+        counting_lookups = 1;
+        send_and_wait(retagged(request));
+        wait_cycles(5);
+        counting_lookups = 0;
+        if (axi_reads != reads_before) begin
+          fail($sformatf("warm request over guest pages %0d to %0d made %0d AXI reads", first_guest, first_guest + 7,
+                         axi_reads - reads_before));
+        end
+        $display("FIGURE host_lookups_g%0d %0d", first_guest, host_lookups);
+        $display("guest pages %0d to %0d: %0d guest-line lookups", first_guest, first_guest + 7, guest_lookups);
+        if (lookup_retries != 0) begin
+          fail($sformatf("warm request over guest pages %0d to %0d got %0d retries", first_guest, first_guest + 7,
+                         lookup_retries));
+        end
+        if (host_lookups != leaf_lines.size() || guest_lookups != guest_lines.size()) begin
+          wrong = {wrong, wrong == "" ? "" : ",", $sformatf(" G=%0d %0d host and %0d guest lookups, expected %0d and %0d",
+                                    first_guest, host_lookups, guest_lookups, leaf_lines.size(), guest_lines.size())};
+          foreach (host_lookups_of[line]) begin
+            if (host_lookups_of[line] > 1) begin
+              wrong = {wrong, $sformatf(" (leaf line %012h %0d times)", line, host_lookups_of[line])};
+            end
+          end
+        end
+      end
+      if (wrong != "") begin
+        fail($sformatf("warm eight-page requests did not share lookups by line:%s", wrong));
+      end
+    endtask
+
+`endif
+
     static task send_flit(flit_t flit);
       transmit_t entry;
       entry.flit = flit;
@@ -2740,9 +2914,16 @@ module mtt_tb;
       "ring_reset": bench::test_ring_reset();
       "idle_reset": bench::test_idle_reset();
       "ring_pipelined": bench::test_ring_pipelined();
+`ifdef MTT_TB_PARTITION_PORTS
+      "reset_outputs": bench::test_reset_outputs();
+      "host_share": bench::test_host_share();
+`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
     bench::wait_idle();
+
+    // A failure ends the run only at the end of its time step.
+    bench::wait_cycles(1);
     if (ring_waiting.size() != 0 || ring_forwards.size() != 0 || ring_transmit.size() != 0) begin
       fail("ring accesses left without replies at the end of the test");
     end

@@ -291,6 +291,9 @@ module mtt_walker #(
   logic [SLOTS-1:0]       slot_guest;
   logic [SLOTS-1:0]       slot_host;
   logic [SLOTS-1:0]       slot_pending;
+  logic [SLOTS-1:0]       slot_open;
+  logic [SLOTS-1:0]       slot_held;
+  logic [SLOTS-1:0]       slot_first;
   logic [SLOTS-1:0][1:0]  slot_lead;
   logic [SLOTS-1:0][39:0] slot_page;
   logic [SLOTS-1:0][8:0]  slot_sub;
@@ -341,6 +344,9 @@ module mtt_walker #(
     .slot_guest      (slot_guest),
     .slot_host       (slot_host),
     .slot_pending    (slot_pending),
+    .slot_open       (slot_open),
+    .slot_held       (slot_held),
+    .slot_first      (slot_first),
     .slot_lead       (slot_lead),
     .slot_page       (slot_page),
     .slot_sub        (slot_sub),
@@ -361,6 +367,7 @@ module mtt_walker #(
     .slot_guest     (slot_guest),
     .slot_host      (slot_host),
     .slot_pending   (slot_pending),
+    .slot_held      (slot_held),
     .slot_page      (slot_page),
     .slot_sub       (slot_sub),
     .slot_vf        (slot_vf),
@@ -429,6 +436,8 @@ module mtt_walker #(
     .hrsp_e_data     (hrsp_e_data),
     .slot_guest         (slot_guest),
     .slot_host          (slot_host),
+    .slot_open          (slot_open),
+    .slot_first         (slot_first),
     .slot_lead          (slot_lead),
     .slot_sub           (slot_sub),
     .slot_page          (slot_page),

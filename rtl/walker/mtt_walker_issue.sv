@@ -12,6 +12,7 @@ module mtt_walker_issue #(
   input  logic [SLOTS-1:0]       slot_guest,
   input  logic [SLOTS-1:0]       slot_host,
   input  logic [SLOTS-1:0]       slot_pending,
+  input  logic [SLOTS-1:0]       slot_held,
   input  logic [SLOTS-1:0][39:0] slot_page,
   input  logic [SLOTS-1:0][8:0]  slot_sub,
   input  logic [SLOTS-1:0][4:0]  slot_vf,
@@ -207,7 +208,7 @@ module mtt_walker_issue #(
   logic                  read_advance;
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_host_request
-    assign host_request[j] = slot_host[j] & slot_pending[j];
+    assign host_request[j] = slot_host[j] & slot_pending[j] & ~slot_held[j];
     assign bank_low_of[j] = slot_page[j][2];
     assign bank_high_of[j] = slot_page[j][3];
   end

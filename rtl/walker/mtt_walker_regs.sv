@@ -241,16 +241,23 @@ module mtt_walker_regs
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      inv_valid <= 1'b0;
       desc_invalidate <= 1'b0;
     end else begin
-      inv_valid <= inv_pulse & (inv_pulse_kind != 2'd0);
       desc_invalidate <= desc_pulse;
     end
   end
 
-  // The acknowledge register is also cleared ahead of reset, so that the
-  // port is a register output and still drops in the first reset cycle.
+  // The invalidation valid and the acknowledge register are also cleared
+  // ahead of reset, so that both ports are register outputs and still drop in
+  // the first reset cycle.
+  always_ff @(posedge clk) begin
+    if (reset || reset_next) begin
+      inv_valid <= 1'b0;
+    end else begin
+      inv_valid <= inv_pulse & (inv_pulse_kind != 2'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || reset_next) begin
       reg_ack_q <= 1'b0;

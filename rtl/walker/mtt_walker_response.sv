@@ -35,6 +35,8 @@ module mtt_walker_response #(
   // SLOT STATE
   input  logic [SLOTS-1:0]       slot_guest,
   input  logic [SLOTS-1:0]       slot_host,
+  input  logic [SLOTS-1:0]       slot_open,
+  input  logic [SLOTS-1:0]       slot_first,
   input  logic [SLOTS-1:0][1:0]  slot_lead,
   input  logic [SLOTS-1:0][8:0]  slot_sub,
   input  logic [SLOTS-1:0][39:0] slot_page,
@@ -171,6 +173,8 @@ module mtt_walker_response #(
         .entry_valid  (held_entry_valid[kind][port]),
         .entry_page   (held_entry_page[kind][port]),
         .slot_waiting ((kind == 1) ? slot_host : slot_guest),
+        .slot_open    (slot_open),
+        .slot_first   (slot_first),
         .slot_lead    (slot_lead),
         .slot_sub     (slot_sub),
         .slot_page    (slot_page),

@@ -59,6 +59,9 @@ module mtt_walker_slots
   output logic [SLOTS-1:0]       slot_guest,
   output logic [SLOTS-1:0]       slot_host,
   output logic [SLOTS-1:0]       slot_pending,
+  output logic [SLOTS-1:0]       slot_open,      // host leader whose lookup has not left
+  output logic [SLOTS-1:0]       slot_held,      // host leader waiting for a later page's guest entry
+  output logic [SLOTS-1:0]       slot_first,
   output logic [SLOTS-1:0][1:0]  slot_lead,
   output logic [SLOTS-1:0][39:0] slot_page,
   output logic [SLOTS-1:0][8:0]  slot_sub,
@@ -93,6 +96,9 @@ module mtt_walker_slots
     localparam int unsigned BACK1 = (j + SLOTS - 1) % SLOTS;
     localparam int unsigned BACK2 = (j + SLOTS - 2) % SLOTS;
     localparam int unsigned BACK3 = (j + SLOTS - 3) % SLOTS;
+    localparam int unsigned AHEAD1 = (j + 1) % SLOTS;
+    localparam int unsigned AHEAD2 = (j + 2) % SLOTS;
+    localparam int unsigned AHEAD3 = (j + 3) % SLOTS;
 
     logic [1:0]  state;
     logic        pending;
@@ -207,6 +213,16 @@ module mtt_walker_slots
     assign slot_guest[j] = state == GUEST;
     assign slot_host[j] = state == HOST;
     assign slot_pending[j] = pending;
+    assign slot_open[j] = (state == HOST) & pending & (lead == 2'd0);
+    assign slot_first[j] = first;
+
+    // A later page of the request within three slots may still join this
+    // leader's host lookup when its guest entry arrives, so the lookup waits
+    // for those entries. Holding it also keeps its response from arriving in
+    // the cycle in which a page joins it.
+    assign slot_held[j] = (slot_guest[AHEAD1] & ~slot_first[AHEAD1])
+                        | (slot_guest[AHEAD2] & ~slot_first[AHEAD1] & ~slot_first[AHEAD2])
+                        | (slot_guest[AHEAD3] & ~slot_first[AHEAD1] & ~slot_first[AHEAD2] & ~slot_first[AHEAD3]);
     assign slot_lead[j] = lead;
     assign slot_page[j] = page;
     assign slot_sub[j] = sub;
