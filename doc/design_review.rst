@@ -170,14 +170,9 @@ Findings on the plan
        arrival is the target less its internal mean, and the top's register
        groups are delayed to the target.
      - flat timing script (skew, insertion, hold at FF across the hierarchy)
-     - run on the routed levels (``make check-flat_timing``, every netlist and SPEF):
-       fails. At SS the 27,517 registers arrive at 436.6 to 572.7 ps (mean 499.3 ps,
-       insertion within 590 ps), but the skew is 136.2 ps against 100: the walker's
-       registers arrive at 480.8 ps on average (its routed internal mean is 318.8 ps
-       where the top's tree took 360.9 ps from the walker's clock tree stage), and the
-       top's own at 538.9 ps (513.1 ps after the top's tree). Hold at FF fails by 20.4
-       ps (189 endpoints), worst from the walker's descriptor miss address into the AXI
-       port's pending line (doc/flat_timing.rst; runs: Top level from placement to GDS)
+     - ``make check-flat_timing`` on the routed top with every partition's netlist and
+       SPEF. The current skew, insertion and hold figures are in the README's targets
+       table, with the run that made them.
    * - B3
      - Shares of 35%, 30% and 35% filled the period and left nothing for OCV
        on the top's clock branches and the spread of pin arrivals, so the top
@@ -185,25 +180,18 @@ Findings on the plan
      - minor
      - The top keeps 27% (245 ps) and 3% is reserved.
      - flat timing script
-     - run on the routed levels: setup fails by 86.7 ps at SS (634 endpoints, 248 of
-       them across a boundary). The worst is the fill bus from the AXI port at the north
-       edge to bank 2 in the south-west corner, whose top share is 598 ps against 245;
-       partition to partition, bank 1's response into the walker's guest port misses by
-       78.9 ps with a top share of 419 ps. 2,398 endpoints exceed the top's share at SS
-       (doc/flat_timing.rst)
+     - ``make check-flat_timing``. The current setup figure and the paths that set it
+       are in the README's status section, with the run that made them.
    * - B4
      - At 1.0 to 1.2 W/mm2 with bumps on a 50 um grid the top grid drops 1.7
        to 2.0% against a 2.0% share, while a partition drops about 0.2%
        against 1.0%.
      - minor
      - 2.0% for the top's grid and 1.0% inside a partition, with the bumps
-       fed along the straps under each pad (2.5% and 0.5% until the routed
-       levels measured 1.090% at the top and 1.728% through a bank).
+       fed along the straps under each pad.
      - signoff ir at each level
-     - top 1.090% at its 520 bump feed points (pass); bank 0.637% on VDD and 0.554% on
-       VSS against 0.5% (open: 0.745% before its SRAM and core straps were made denser);
-       walker 0.425% and 0.471% (pass); the sum through a bank is 1.728% against 3.0%
-       (``make check-ir_split``)
+     - signoff ir at each level and ``make check-ir_split``. The current drops are in
+       the README's targets table, with the runs that made them.
    * - B5
      - The 12 um west mouth holds 218 pins on M4 and M6 at two-track spacing,
        ten fewer than the 228 work request and run descriptor pins.

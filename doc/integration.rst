@@ -587,9 +587,11 @@ other cells. The following rest on those views and are estimates:
 - the arcs of the partitions' SS and FF timing models that pass through an SRAM;
 - the SRAM clock pins' place at the early end of the clock window, which covers
   the macros' 50 ps hold;
-- the power of the SRAMs (2.0 mW per 64x256, 0.5 mW per 32x46 and 2.5 mW for the
-  256x128, 26.5 mW in the block) and every static drop and idle power figure
-  that includes it;
+- the power of the SRAMs, and every static drop and idle power figure that
+  includes it. No sign-off configuration sets the SRAM powers of the
+  requirements (2.0 mW per 64x256, 0.5 mW per 32x46 and 2.5 mW for the 256x128),
+  so signoff's ir check takes each SRAM's power from its Liberty view, which is
+  higher. The static drops are therefore upper bounds;
 - the GDS, in which the 25 SRAM cells are empty, so DRC and LVS do not see inside
   them.
 
@@ -597,23 +599,26 @@ other cells. The following rest on those views and are estimates:
 ECO revision
 ============
 
-The ECO revision is not built yet. It applies two changes to the base revision's
-routed databases, each adding or moving at most 300 instances. The floorplan,
-macros, pins, clock tree and power grid stay frozen, so the outline, the pins and
-the abstracts' pin shapes do not change, and new flops join existing clock
-leaves and scan chains.
+The ECO revision applies two changes to the base revision's routed databases,
+each adding or moving at most 300 instances. The floorplan, macros, pins, clock
+tree and power grid stay frozen, so the outline, the pins and the abstracts' pin
+shapes do not change, and new flops join existing clock leaves and scan chains.
+Each ECO also adds one clock gate, below an existing leaf net, for its new flops.
 
 - Crossbar arbitration (top). In each of the top's four request arbiters
   (``mtt_req_arbiter``), a host-leaf lookup wins over a guest-line lookup, but a
   guest-line lookup waits at most four cycles. This replaces round-robin. The
   count is about 75 cells, 12 flops and a clock gate.
 - Write protection (walker). An RDMA write whose host leaf entry has the write
-  bit clear ends with status 6 on its fault descriptor. FAULT (0x006) then holds
-  bit 0 set and the VF in bits 12:8, keeps the first fault until software writes
-  1 to bit 0, and is cleared by a core reset. In the base revision FAULT reads 0
-  and status 6 is never sent. The count is 231 instances (186 cells and 45
-  flops, an estimate from synthesizing the change on its own). The top does not
-  change for it.
+  bit clear ends with status 6 on its fault descriptor, and FAULT (0x006) records
+  it (Tongariro-MTT interface, registers). The top does not change for it. The
+  ECO stage's patch writer counts 268 instances (227 logic cells, 40 flops, a
+  clock gate). On the twelfth closure pass's routed walker the stage added 282 in
+  all and routed them with no violation, but setup missed by 189.5 ps after its
+  route.
+
+Neither ECO has been signed off, and ``make signoff`` builds and judges the base
+revision only. The README's status gives the current state.
 
 The ECO revision will have its own folder of views beside the base revision's,
 made by the same target from the ECO flow's results. The top's and the walker's

@@ -252,8 +252,9 @@ Run descriptor
      - bus error
      - AXI error (SLVERR or DECERR) on a read that the request needed
    * - 6
-     - reserved
-     - write-protection fault, added by a later revision
+     - reserved (base), write-protection fault (ECO revision)
+     - ECO revision only: a write whose page has a valid host entry with W
+       clear. An invalid host entry gives 4 whatever W is.
    * - 7
      - reserved
      - never sent
@@ -323,7 +324,7 @@ Both are 64 bits. A 256-bit line holds entries 0 to 3 in bits [63:0],
      - valid
    * - host leaf
      - [1]
-     - W, write permission (unused in this revision)
+     - W, write permission (read by the ECO revision only)
    * - host leaf
      - [51:12]
      - host page (HPA[51:12])
@@ -331,7 +332,8 @@ Both are 64 bits. A 256-bit line holds entries 0 to 3 in bits [63:0],
 The guest entry of virtual page p is at array_base x 4096 + 8 x (p -
 first_vpage). The host leaf entry of guest page g is at leaf_base x 4096 + 8 x g,
 where leaf_base and leaf_size are the VF's registers. The line address of a
-byte address A is A[51:5], and the line is cached in bank A[6:5].
+byte address A is A[51:5], and the line is cached in bank A[6:5], set
+A[11:7].
 
 
 Requests and checks
@@ -368,15 +370,17 @@ with a bus error (5) when a line it needed came back with an AXI error.
 A page's host byte range is [HPA + start, HPA + end). Start is va[11:0] for the
 first page and 0 otherwise. End is (va + len - 1)[11:0] + 1 for the last page
 and 4096 otherwise. Consecutive pages of one request are merged into one run
-while each page's start address equals the open run's end address. Runs never
+while each page's start address equals the open run's end address. End
+addresses are taken modulo 2^52. Runs never
 span requests. Each run leaves as one descriptor with status 0, and the last
 run of a request has ``last`` = 1.
 
 When page k is the first page in virtual order that fails, the runs of the pages
 before it are sent (the open run is closed with ``last`` = 0), followed by one
 fault descriptor with the status, ``len`` = 0 and ``last`` = 1. Its ``addr`` is
-va when k is the first page and k x 4096 otherwise. Pages after k produce
-nothing, whether they fail or not.
+va when k is the first page and k x 4096 (modulo 2^48) otherwise. Pages after
+k produce nothing, whether they fail or not. Their lookups may still be made
+and their lines read and cached.
 
 For example, a request with va = 0x1800 and len = 0x2000 covers pages 1, 2 and
 3. If page 2's host page follows page 1's and page 3's does not, it produces
@@ -404,7 +408,8 @@ sent. Requests accepted after the reply see memory as it was when the write
 took effect, or later. The drain waits on ``run_ready``, so the reply can take
 as long as the run port is held off.
 
-Let E be the ``clk`` edge at which the write lowers ``wr_ready``. The walker
+Let E be the ``clk`` edge at which the write takes effect (``wr_ready`` falls
+at E when it is high). The walker
 judges the drain only after the banks have had time to report their stale
 reads, so ``wr_ready`` stays low for at least the nine cycles after E, even
 when the block is idle.
@@ -575,11 +580,16 @@ ignore writes. Every RW register resets to 0.
    * - 0x005
      - STATUS
      - RO
-     - [0] idle (no request in flight), [1] invalidation draining
+     - [0] idle (no request in flight and no lookup outstanding), [1]
+       invalidation draining
    * - 0x006
      - FAULT
-     - RO
-     - reads 0 (reserved for write protection)
+     - RO (base), RW (ECO revision)
+     - reads 0 in the base revision. ECO revision: [0] write-protection fault,
+       [12:8] its VF. The first fault is kept until cleared. A write with bit
+       0 set clears the whole register, and a fault in the same cycle is
+       kept. A core reset clears it. A page after the request's first failing
+       page sets nothing.
    * - 0x100 + 4 x vf
      - VF_CTRL
      - RW
@@ -599,7 +609,7 @@ ignore writes. Every RW register resets to 0.
 
 vf runs from 0 to 31, so the VF registers fill 0x100 to 0x17F. An access to any
 other address gets status 3 and has no effect. A write to ID, STATUS or FAULT
-has no effect and gets status 0. A request is in flight from its work request
+(FAULT in the base revision only) has no effect and gets status 0. A request is in flight from its work request
 handshake until its last descriptor has been taken.
 
 A register write takes effect for requests accepted after its reply. A write of
@@ -658,9 +668,9 @@ for each partition and the partition's own register). ``wr_ready`` rises at the
 fifth edge after ``rst_n`` rises, so a request held on the port is taken at the
 sixth edge at the earliest. A sender may hold a request on the port from the
 first cycle after ``rst_n`` rises. Ring accesses may be answered with status 1
-for up to four ``ring_clk`` cycles after ``rst_n`` rises. After a ring reset the
-first access may be sent on the third ``ring_clk`` edge after ``ring_rst_n``
-rises, and flits sent before then may be dropped.
+for up to four ``ring_clk`` cycles after ``rst_n`` rises. After a ring reset
+the station takes flits from the fourth ``ring_clk`` edge after ``ring_rst_n``
+rises and drops those that arrive earlier.
 
 A ring reset drops the access that the station holds, and no reply is sent. The
 access may or may not have taken effect in the core. If it had already reached
@@ -679,9 +689,13 @@ Concurrent cases
      - Outcome
    * - Two pages on one line
      - Pages of one request whose entries lie in one line share one lookup
-       and one response. Whether pages of different requests share a lookup
-       is free. At the AXI port the rules of section Caching and invalidation
-       hold.
+       and one response, except that a page given its slot after the line's
+       response has arrived leads a lookup of its own. For host leaf lines
+       this holds where each page lies at most three pages after the page
+       that leads the lookup, and a page also leads a host-leaf lookup of its
+       own when its guest line's response arrives before that of the leading
+       page. Whether pages of different requests share a lookup is free. At
+       the AXI port the rules of section Caching and invalidation hold.
    * - Two lookups of one line missing in consecutive cycles
      - The second joins the MSHR that the first allocated. One read is made.
    * - A fill against lookups in stages T and D
@@ -742,7 +756,9 @@ Concurrent cases
    * - A guest-line and a host-leaf lookup for one bank in one cycle
      - The bank's arbiter in the top grants the kind that did not make the
        bank's previous transfer. Cycles without a transfer leave this choice
-       as it is. After a core reset the host-leaf lookup goes first.
+       as it is. After a core reset the host-leaf lookup goes first. In the
+       ECO revision the host-leaf lookup goes first, and a guest-line lookup
+       waits at most four cycles.
    * - Responses of one kind from both banks of a side in one cycle
      - The walker port's arbiter in the top grants the bank that did not make
        the port's previous transfer, in the same way. After a core reset bank
@@ -844,7 +860,8 @@ to 4 x ``WALK_CONTEXTS``.
    * - ``inv_valid``, ``inv_kind``
      - out
      - 1, 2
-     - invalidation pulse to all banks, [0] guest lines, [1] host leaves
+     - invalidation pulse to all banks, [0] guest lines, [1] host leaves,
+       pulsed when the write names guest lines or host leaves
    * - ``inv_busy``
      - in
      - 1
@@ -863,11 +880,16 @@ flop of the AXI port in the same way as a bank's ``miss_ready``.
 The four response readies come from registers.
 
 The walker sends the lookups of each kind oldest first. Of the lookups of one
-kind that are ready in a cycle, it sends the one for the earliest page, in the
-order of the work requests and within a request in page order. A lookup is
-passed over only while the queue of its side is full, or, for a guest-line
-lookup, while the host-leaf lookup picked just before it goes to the same bank,
-so that the two do not reach the bank together.
+kind that are ready in a cycle, it picks the one for the earliest page, in the
+order of the work requests and within a request in page order. The order is
+the pick's, and up to three guest-line and four host-leaf lookups picked
+earlier may still leave ahead of it. A lookup is passed over only while the
+queue of its side is full, or, for a guest-line lookup, while the last
+host-leaf lookup picked, which waits in the pick stage while its side's queue
+is full, goes to the same bank, so that the two do not reach the bank
+together. A host-leaf lookup is ready only once those of the next three slots
+that hold later pages of its request have their guest entries (section
+Concurrent cases, two pages on one line).
 
 The station issues one register access at a time and the next only after
 ``reg_ack``. ``reg_ack`` for INVALIDATE comes after the drain. While the walker

@@ -204,48 +204,26 @@ must fail there with a counterexample in its base case.
 Results
 =======
 
-The figures below are from the routed levels of the first full pass (bank fourth route,
-walker second route, top first route), each check run once on them with ``make
-check-NAME``. In the closure pass the bank and walker were rebuilt and the top's second
-route did not finish, so only the partition-level checks were run again: ``scan_shift``,
-``four_state`` (RTL and routed netlists) and ``slvt_share`` pass on the new bank and walker
-(SLVT 14.6% and 11.9%); the rest wait for a routed top (runs: Closure pass).
+Each check's current result is given in the README's status section and targets
+table, with the run that made it. The figures each check reports are these.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 70
 
    * - Check
      - Figure
-     - Final run
    * - ``four_state``
      - unknown control values, RTL and netlist
-     - fails: the top's routed netlist has ``m_axi_arvalid`` unknown from cycle 427
-       after reset, and its stimulus stalls; the top's RTL and the bank's and walker's
-       RTL and routed netlists pass (400 to 735 cycles)
    * - ``scan_shift``
      - every chain shifts its length, inverted as predicted
-     - pass at every level: the bank's four chains, the walker's eight and the top's
-       26 (its own two and the partitions' 24 through ``scan_out``), on the routed
-       netlists
    * - ``slvt_share``
      - SLVT share per level and over the die
-     - pass: bank 12.5%, walker 14.5%, top 6.8%
    * - ``floorplan_targets``
      - utilization per partition, channels, ratio, pins
-     - pass: channels 11.93 to 12.00 um, outline 1.38:1, every partition pin on its
-       side
    * - ``ir_split``
      - worst drop through a partition
-     - pass: top 1.090%, through the bank 1.728% and through the walker 1.562%, at most
-       3.0% (the bank's own 0.637% is open against its 0.5% in signoff's ir check)
    * - ``idle_power``
      - idle share of busy power, annotated share
-     - pass: 8.3% of the standard cells' busy power over the die (top 95.3%, banks 6.3 to
-       7.1%, walker 4.3%); an estimate, since the trace annotates only 1.4 to 11.3% of
-       the pins and the rest is propagated
    * - ``flat_timing``
      - skew, insertion, setup and hold flat
-     - fails: setup -86.7 ps at SS (634 endpoints), hold -23.1 ps at SS and -20.4 ps at
-       FF, skew 136.2 ps against 100; insertion at most 572.7 ps, within 590
-       (doc/flat_timing.rst)
