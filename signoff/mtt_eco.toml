@@ -23,8 +23,8 @@ gds = "$flow/6_final.gds"
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = []
-reason = "the flops that ECO 1 adds are new sinks of the frozen tree"
+except = ["u_req_arbiter*.guest_wait_q*", "eco_gate_*"]
+reason = "the wait count flops that ECO 1 adds in each request arbiter are new sinks of the frozen tree, and eco_gate_* is the clock gate that the ECO stage adds for them below an existing leaf net (a new cell in the frozen tree, listed in signoff/pending)"
 
 [[goal]]
 figure = "eco_instances"

@@ -19,10 +19,9 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_merge.current_write*", "u_merge.page_fault_addr*", "u_merge.protect_vf*",
-  "u_merge.u_records.flag*", "u_regs.fault_q*", "u_regs.fault_vf_q*",
-  "u_response.u_host_port.held_entry_write*", "u_split.record_write*", "eco_gate_*"]
-reason = "the flops and the clock gate that ECO 2 adds are new sinks of the frozen tree"
+except = ["u_merge.current_write*", "u_merge.u_records.flag*", "u_regs.fault_q*", "u_regs.fault_vf_q*",
+  "u_response.u_host_port.hold_write*", "u_split.split_write*", "eco_gate_*"]
+reason = "the flops that ECO 2 adds are new sinks of the frozen tree, and eco_gate_* is the clock gate that the ECO stage adds for them below an existing leaf net (a new cell in the frozen tree, listed in signoff/pending)"
 
 [[goal]]
 figure = "eco_instances"
