@@ -590,8 +590,9 @@ other cells. The following rest on those views and are estimates:
 - the power of the SRAMs, and every static drop and idle power figure that
   includes it. No sign-off configuration sets the SRAM powers of the
   requirements (2.0 mW per 64x256, 0.5 mW per 32x46 and 2.5 mW for the 256x128),
-  so signoff's ir check takes each SRAM's power from its Liberty view, which is
-  higher. The static drops are therefore upper bounds;
+  so signoff's power and ir checks take each SRAM's power from its Liberty view,
+  about 2.84 mW for each of the bank's six SRAMs (run 69), which is higher for
+  all three kinds. The static drops are therefore upper bounds;
 - the GDS, in which the 25 SRAM cells are empty, so DRC and LVS do not see inside
   them.
 

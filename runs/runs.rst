@@ -700,3 +700,23 @@ did not measure.
      - 0
      - 2,059 / 73,662
      - Closure pass, twelfth pass
+   * - 69
+     - ``mtt_bank``
+     - rebuilt from synthesis at bf56c66 on a new build machine (same sources, same 20,124 cells); SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, thirteenth pass
+   * - 70
+     - ``mtt_walker``
+     - rebuilt from synthesis at bf56c66 (6 threads): placement -14.3 ps, clock tree -55.5 ps, global route -100.0 ps, detailed route 0 violations; repair stage running at the time of this row
+     - -129.6
+     - \-
+     - -21.8
+     - 0
+     - 0
+     - \- / 19,810
+     - Closure pass, thirteenth pass
