@@ -102,7 +102,21 @@ Run 70 (``mtt_walker``, 6 threads) laid the walker out again from synthesis at b
      - 0 violations in 3,581 s (first pass 21,488); hold -21.8 / -15.4 ps at SS / FF,
        60 slew pins (eleventh pass: -134.4 ps, -10.7 / -23.1 ps)
 
-The repair stage was running at the time of this record.
+The repair stage's first round swapped 5,924 cells to SLVT (share 20.9%) and read
+setup -106.5 ps, hold -15.7 / -15.4 ps, so the round was not kept; the stage's setup
+repair then started on 1,377 endpoints, worst ``_101651__split250/ENA`` (a slot clock
+gate's enable). The eleventh pass's first round had reached -9.3 ps. The worst class is
+the one the global route report shows::
+
+    u_response.u_guest_port.held_context[56]/CLK   398.8 (clk_free through a clock gate)
+    ... lane candidate read (OAI22, OR4, AO22), lead compare (XNOR2) ...
+    _101636__split148/ENA                         1229.2, required 1129.2, slack -100.0
+
+``held_context`` now also selects the earlier-slot read (40 bits per lane), so its
+buffer tree is deeper on these enable paths. At the time of this record the stage was
+still in that repair (its ``journalRestore`` loop, as the clock tree stage had been for
+about 95 minutes). The walker has no final database, GDS or views from this pass, so
+the top was not rebuilt and no walker or top sign-off ran.
 
 A variant that gave the earlier-slot read a select register of its own (a context
 number per lane, so that synthesis could not merge it with ``held_context``) was placed

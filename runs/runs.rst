@@ -712,7 +712,7 @@ did not measure.
      - Closure pass, thirteenth pass
    * - 70
      - ``mtt_walker``
-     - rebuilt from synthesis at bf56c66 (6 threads): placement -14.3 ps, clock tree -55.5 ps, global route -100.0 ps, detailed route 0 violations; repair stage running at the time of this row
+     - rebuilt from synthesis at bf56c66 (6 threads): placement -14.3 ps, clock tree -55.5 ps, global route -100.0 ps, detailed route 0 violations; the repair stage's first round (5,924 SLVT swaps) read -106.5 ps and was not kept; the stage was still running at the time of this row
      - -129.6
      - \-
      - -21.8

@@ -28,8 +28,9 @@ mended in the RTL at bf56c66 (`inv_valid` high in the first cycle of the walker'
 and host leaf lines looked up twice when they span two guest lines of one request), and
 the walker is being laid out again from synthesis (run 70). **The base revision is not
 signed off at bf56c66**: every level was rebuilt from its committed sources on a new build
-machine in this pass, and at the time of this commit the bank is signed off (run 69) and
-the walker's new layout and the top's rebuild on it are still being made. The design is
+machine in this pass, and at the time of this commit the bank is signed off (run 69), the
+walker's new layout is in its repair stage with setup still missed, and the top has not
+been rebuilt on it. The design is
 not released. The figures of this pass are in `runs/closure_pass_13.rst` (runs 69 and
 70); those of the signed-off layouts at a616a31 (runs 61 to 68, on layouts that no longer
 match the walker's RTL) are in `runs/closure_pass_12.rst`.
@@ -41,7 +42,7 @@ estimate) and 30 ps setup uncertainty. Each run's main figures are in `runs/sign
 | level | stage reached at bf56c66 | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
 | `mtt_bank` | rebuilt from synthesis, same layout as before: routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS** (run 69), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.715%, 23.93 mW | none |
-| `mtt_walker` | laid out again from synthesis (run 70): routed with 0 router violations, setup -129.6 ps before its repair stage | not run at bf56c66 | the layout and its sign-off |
+| `mtt_walker` | laid out again from synthesis (run 70): routed with 0 router violations, setup -129.6 ps; in its repair stage at this commit, whose first round's threshold voltage swaps left -106.5 ps and were not kept | not run at bf56c66 | the layout and its sign-off |
 | `mtt` | not rebuilt at bf56c66 | not run at bf56c66 (run 68 was SIGNOFF PASS on the walker of a616a31) | `own:flat_timing` (-7.6 ps on run 65's layout) |
 | ECO revision | patches regenerated for bf56c66, eco-bench 14 of 14 | not run (`make signoff` judges the base revision only) | `own:eco_signoff`, `own:eco_clock_gate` |
 
@@ -61,8 +62,14 @@ Open, in order:
 
 - The walker's layout at bf56c66 (run 70) and its sign-off, then the top rebuilt on it,
   its sign-off and the project's own checks. The new earlier-slot read loads the guest
-  port's `held_context`, and the walker's global route read -100.0 ps (-65.9 ps in the
-  eleventh pass) before its repair stage.
+  port's `held_context`, which also feeds each lane's candidate read and, through the
+  lane's target, the slots' clock gate enables. Those enables set the walker's worst
+  paths: -255.6 ps before the clock tree stage's repair (-206.3 ps in the eighth pass),
+  -100.0 ps at global route (-65.9 ps in the eleventh pass), -129.6 ps after detailed
+  route, and -106.5 ps after the repair stage's threshold voltage swaps, which that
+  stage did not keep (the eleventh pass reached -9.3 ps there). The stage was still
+  running at this commit. A select register of its own for the earlier-slot read placed
+  worse (-52.0 ps against -14.3 ps) and was not kept.
 - Host leaf sharing is not found when a page's guest line is answered before the guest
   line of the page that would lead the lookup, or when the page is given its slot after
   that lookup has been issued, or more than three pages after its leader. The page then
