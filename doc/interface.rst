@@ -888,8 +888,10 @@ queue of its side is full, or, for a guest-line lookup, while the last
 host-leaf lookup picked, which waits in the pick stage while its side's queue
 is full, goes to the same bank, so that the two do not reach the bank
 together. A host-leaf lookup is ready only once those of the next three slots
-that hold later pages of its request have their guest entries (section
-Concurrent cases, two pages on one line).
+that hold later pages of its request have had their guest entries for two
+cycles, and a page that has just become a host leader is ready two cycles after
+its guest entry when an open host leader lies within three slots before it
+(section Concurrent cases, two pages on one line).
 
 The station issues one register access at a time and the next only after
 ``reg_ack``. ``reg_ack`` for INVALIDATE comes after the drain. While the walker

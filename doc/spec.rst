@@ -179,13 +179,20 @@ per cycle, each toward the side that holds its bank (west for banks 0 and 2,
 east for banks 1 and 3). It looks ahead over the ready slots to pair lookups for
 two different banks. Pages of one request that fall in one line share one
 lookup, and the response carries the tag of the leading slot. A guest-line
-response also decides the host-leaf sharing of its pages. A page joins a host
-lookup led by one of the three slots before the response's leader, in the
-request's previous guest line, when its host entry lies in the same leaf line,
-and otherwise the first page of the response in its leaf line. A host-leaf
-lookup waits until the guest entries of the next three slots of its request
-have arrived, so that those pages can still join it and its response never
-meets a page joining it in the same cycle.
+response also decides the host-leaf sharing of its pages: each page follows the
+first page of the response whose host entry lies in the same leaf line. In the
+two cycles after the response, a join stage reads the three slots before the
+response's leader, in the request's previous guest line. A page that leads a
+host lookup, with the pages that follow it, joins the host lookup of one of
+those slots that is still open in the same leaf line, when every page of the
+group lies within three slots of that slot. A host-leaf lookup waits while one
+of the next three slots of its request waits for its guest entry or is in the
+join stage, and a page that has just become a host leader waits out the join
+stage while an open host leader lies within three slots before it, so that no
+lookup leaves, and no response or leaf check meets a page, while a join to it
+can still land. The join stage keeps the earlier-slot read off the response's
+path into the slots, whose clock gate enables it set the walker's worst paths
+when the read was made in the response's own cycle.
 
 The walker has four response ports, one per kind on each side, so a guest line
 and a host leaf line that arrive together never compete. A retry response puts

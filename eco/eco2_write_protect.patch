@@ -145,7 +145,7 @@
      .busy           (split_busy)
    );
  
-@@ -286,6 +295,7 @@
+@@ -291,6 +300,7 @@
    logic                   head_done;
    logic [39:0]            head_page;
    logic [2:0]             head_status;
@@ -153,7 +153,7 @@
    logic                   head_first;
    logic                   head_last;
    logic [SLOTS-1:0]       slot_guest;
-@@ -339,6 +349,7 @@
+@@ -346,6 +356,7 @@
      .head_done       (head_done),
      .head_page       (head_page),
      .head_status     (head_status),
@@ -161,7 +161,7 @@
      .head_first      (head_first),
      .head_last       (head_last),
      .slot_guest      (slot_guest),
-@@ -465,16 +476,20 @@
+@@ -495,16 +506,20 @@
      .reset_next  (reset_next),
      .record_push (record_push),
      .record_data (record_data),
@@ -422,7 +422,7 @@
  
 --- a/rtl/walker/mtt_walker_response.sv
 +++ b/rtl/walker/mtt_walker_response.sv
-@@ -71,6 +71,7 @@
+@@ -72,6 +72,7 @@
    logic [1:0][1:0]            held_error;
    logic [1:0][1:0][3:0]       held_entry_valid;
    logic [1:0][1:0][3:0][39:0] held_entry_page;
@@ -430,7 +430,7 @@
  
    mtt_walker_response_port #(
      .WALK_CONTEXTS (WALK_CONTEXTS)
-@@ -98,6 +99,7 @@
+@@ -99,6 +100,7 @@
      .held_error       (held_error[0]),
      .held_entry_valid (held_entry_valid[0]),
      .held_entry_page  (held_entry_page[0]),
@@ -438,7 +438,7 @@
      .take             (take[0])
    );
  
-@@ -127,6 +129,7 @@
+@@ -128,6 +130,7 @@
      .held_error       (held_error[1]),
      .held_entry_valid (held_entry_valid[1]),
      .held_entry_page  (held_entry_page[1]),
@@ -446,14 +446,14 @@
      .take             (take[1])
    );
  
-@@ -172,6 +175,7 @@
+@@ -173,6 +176,7 @@
          .error        (held_error[kind][port]),
          .entry_valid  (held_entry_valid[kind][port]),
          .entry_page   (held_entry_page[kind][port]),
 +        .entry_write  (held_entry_write[kind][port]),
          .slot_waiting ((kind == 1) ? slot_host : slot_guest),
-         .slot_open    (slot_open),
-         .slot_first   (slot_first),
+         .slot_lead    (slot_lead),
+         .slot_sub     (slot_sub),
 --- a/rtl/walker/mtt_walker_response_lanes.sv
 +++ b/rtl/walker/mtt_walker_response_lanes.sv
 @@ -14,6 +14,9 @@
@@ -466,7 +466,7 @@
  
    // SLOT STATE
    input  logic [SLOTS-1:0]       slot_waiting,   // waiting for this kind of entry
-@@ -191,13 +194,15 @@
+@@ -112,13 +115,15 @@
      // whose leader sits in the table's last line is checked here with the
      // limit the leader keeps in its sub field. The status code is written
      // whole into the slot: 7 or 5 for a bus error (7 where the selected entry
@@ -489,7 +489,7 @@
      for (genvar lane = 0; lane < 4; lane++) begin : g_lane
        logic [1:0]            entry;
        (* keep *) logic [3:0] entry_select;   // one-hot
-@@ -205,6 +210,8 @@
+@@ -126,6 +131,8 @@
        logic                  ok;
        (* keep *) logic       fault;          // bus error or page fault
        (* keep *) logic [2:0] status;
@@ -498,7 +498,7 @@
  
        assign entry = cand_page[lane];
        assign entry_select = 4'b0001 << entry;
-@@ -220,7 +227,9 @@
+@@ -141,7 +148,9 @@
  
        assign ok = entry_read[40] & ~((lane_distance[lane] != 2'd0) & leader_sub[2] & (entry >= leader_sub[1:0]));
        assign fault = error | ~ok;
@@ -551,7 +551,7 @@
  
 --- a/rtl/walker/mtt_walker_slots.sv
 +++ b/rtl/walker/mtt_walker_slots.sv
-@@ -52,6 +52,7 @@
+@@ -56,6 +56,7 @@
    output logic                   head_done,
    output logic [39:0]            head_page,
    output logic [2:0]             head_status,
@@ -559,7 +559,7 @@
    output logic                   head_first,
    output logic                   head_last,
  
-@@ -254,6 +255,17 @@
+@@ -284,6 +285,17 @@
    assign slot_room = count != 7'(SLOTS);
    assign empty = count == 7'd0;
  

@@ -267,6 +267,11 @@ module mtt_walker #(
   logic [3:0]             guest_lane_ok;
   logic [3:0][1:0]        guest_lane_lead;
   logic [3:0][39:0]       guest_lane_page;
+  logic [1:0]             guest_taken_leader;
+  logic [3:0][1:0]        guest_taken_distance;
+  logic [3:0][WALK_CONTEXTS-1:0] guest_taken_context;
+  logic [3:0]             join_lane;
+  logic [3:0][1:0]        join_lead;
   logic [3:0]             host_lane_valid;
   logic [3:0][WALK_CONTEXTS-1:0] host_lane_context;
   logic [3:0]             host_lane_retry;
@@ -323,6 +328,8 @@ module mtt_walker #(
     .guest_lane_ok      (guest_lane_ok),
     .guest_lane_lead    (guest_lane_lead),
     .guest_lane_page    (guest_lane_page),
+    .join_lane          (join_lane),
+    .join_lead          (join_lead),
     .host_lane_valid    (host_lane_valid),
     .host_lane_context  (host_lane_context),
     .host_lane_retry    (host_lane_retry),
@@ -436,8 +443,6 @@ module mtt_walker #(
     .hrsp_e_data     (hrsp_e_data),
     .slot_guest         (slot_guest),
     .slot_host          (slot_host),
-    .slot_open          (slot_open),
-    .slot_first         (slot_first),
     .slot_lead          (slot_lead),
     .slot_sub           (slot_sub),
     .slot_page          (slot_page),
@@ -453,7 +458,32 @@ module mtt_walker #(
     .host_lane_retry    (host_lane_retry),
     .host_lane_status   (host_lane_status),
     .host_lane_page     (host_lane_page),
+    .guest_taken_leader   (guest_taken_leader),
+    .guest_taken_distance (guest_taken_distance),
+    .guest_taken_context  (guest_taken_context),
     .pending         (response_pending)
+  );
+
+  // JOIN
+  mtt_walker_join #(
+    .WALK_CONTEXTS (WALK_CONTEXTS)
+  ) u_join (
+    .clk                  (gated_clk),
+    .reset                (reset),
+    .guest_lane_valid     (guest_lane_valid),
+    .guest_lane_retry     (guest_lane_retry),
+    .guest_lane_error     (guest_lane_error),
+    .guest_lane_ok        (guest_lane_ok),
+    .guest_lane_lead      (guest_lane_lead),
+    .guest_lane_page      (guest_lane_page),
+    .guest_taken_leader   (guest_taken_leader),
+    .guest_taken_distance (guest_taken_distance),
+    .guest_taken_context  (guest_taken_context),
+    .slot_open            (slot_open),
+    .slot_first           (slot_first),
+    .slot_page            (slot_page),
+    .join_lane            (join_lane),
+    .join_lead            (join_lead)
   );
 
   // MERGE

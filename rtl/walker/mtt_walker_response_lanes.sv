@@ -17,10 +17,6 @@ module mtt_walker_response_lanes #(
 
   // SLOT STATE
   input  logic [SLOTS-1:0]       slot_waiting,   // waiting for this kind of entry
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SLOTS-1:0]       slot_open,      // read by the guest variant only
-  input  logic [SLOTS-1:0]       slot_first,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SLOTS-1:0][1:0]  slot_lead,
   input  logic [SLOTS-1:0][8:0]  slot_sub,
   input  logic [SLOTS-1:0][39:0] slot_page,
@@ -39,31 +35,28 @@ module mtt_walker_response_lanes #(
   logic [3:0][1:0] cand_lead;
   logic [3:0][2:0] cand_sub;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]      cand_first;     // guest variant only
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][1:0] cand_page;      // host entry index, host variant only
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_read
-    logic [WALK_CONTEXTS-1:0][8:0] fields;
-    logic [8:0]                    read;
+    logic [WALK_CONTEXTS-1:0][7:0] fields;
+    logic [7:0]                    read;
 
     for (genvar c = 0; c < WALK_CONTEXTS; c++) begin : g_context
-      assign fields[c] = {slot_waiting[c * 4 + lane], slot_lead[c * 4 + lane], slot_first[c * 4 + lane],
+      assign fields[c] = {slot_waiting[c * 4 + lane], slot_lead[c * 4 + lane],
                           slot_sub[c * 4 + lane][2:0], slot_page[c * 4 + lane][1:0]};
     end
 
     mtt_walker_onehot_mux #(
       .COUNT (WALK_CONTEXTS),
-      .WIDTH (9)
+      .WIDTH (8)
     ) u_read (
       .select (lane_context[lane]),
       .data   (fields),
       .out    (read)
     );
 
-    assign {cand_waiting[lane], cand_lead[lane], cand_first[lane], cand_sub[lane], cand_page[lane]} = read;
+    assign {cand_waiting[lane], cand_lead[lane], cand_sub[lane], cand_page[lane]} = read;
 
     // A retry only re-queues the leader.
     assign lane_target[lane] = valid & (retry ? (lane_distance[lane] == 2'd0)
@@ -78,85 +71,16 @@ module mtt_walker_response_lanes #(
 
   if (!HOST) begin : g_guest
     // Pages of one guest lookup hold consecutive entries of the line starting
-    // at the leader's entry, and entry order is page order. An entry joins the
-    // host lookup of one of the three slots before the leader when that slot
-    // belongs to the request, leads a host lookup that has not left, and its
-    // page falls in the same host leaf line. Otherwise it leads back to the
-    // first valid entry of the group in the same host leaf line that joined
-    // no earlier slot, or leads a lookup of its own.
-
-    // EARLIER SLOTS
-    // Lane l holds the slot four before its candidate, which lies
-    // (leader_lane - l) mod 4 slots before the leader.
-    logic [3:0]       prior_open;
-    logic [3:0]       prior_first;
-    logic [3:0][37:0] prior_line;
-    logic [3:0][1:0]  prior_back;
-    logic [3:0]       prior_usable;
-
-    for (genvar lane = 0; lane < 4; lane++) begin : g_prior
-      logic [WALK_CONTEXTS-1:0]       prior_context;
-      logic [WALK_CONTEXTS-1:0][39:0] fields;
-      logic [39:0]                    read;
-
-      assign prior_context = {lane_context[lane][0], lane_context[lane][WALK_CONTEXTS-1:1]};
-
-      for (genvar c = 0; c < WALK_CONTEXTS; c++) begin : g_context
-        assign fields[c] = {slot_open[c * 4 + lane], slot_first[c * 4 + lane], slot_page[c * 4 + lane][39:2]};
-      end
-
-      mtt_walker_onehot_mux #(
-        .COUNT (WALK_CONTEXTS),
-        .WIDTH (40)
-      ) u_prior_read (
-        .select (prior_context),
-        .data   (fields),
-        .out    (read)
-      );
-
-      assign {prior_open[lane], prior_first[lane], prior_line[lane]} = read;
-      assign prior_back[lane] = 2'(leader_lane - 2'(lane));
-    end
-
-    // A slot before the leader belongs to the request when neither the
-    // leader nor any slot between them is a first page.
-    always_comb begin
-      for (int unsigned lane = 0; lane < 4; lane++) begin
-        prior_usable[lane] = prior_open[lane] & (prior_back[lane] != 2'd0) & ~cand_first[leader_lane];
-        for (int unsigned between = 0; between < 4; between++) begin
-          if ((prior_back[between] != 2'd0) && (prior_back[between] < prior_back[lane]) && prior_first[between]) begin
-            prior_usable[lane] = 1'b0;
-          end
-        end
-      end
-    end
-
-    // ENTRY LEADS
-    logic [3:0][3:0] joins_prior;   // entry, lane of the earlier slot
-    logic [3:0]      joined;
-    logic [3:0][1:0] joined_lead;
+    // at the leader's entry, and entry order is page order. Host sharing is
+    // found in entry order: an entry leads back to the first valid entry of
+    // the group that falls in the same host leaf line.
     logic [3:0][3:0] same_leaf;
     logic [3:0][1:0] entry_lead;
 
     always_comb begin
       for (int unsigned e = 0; e < 4; e++) begin
-        for (int unsigned lane = 0; lane < 4; lane++) begin
-          joins_prior[e][lane] = prior_usable[lane] && entry_valid[e] && (2'(e) >= leader_sub[1:0])
-                                 && ({1'b0, 2'(e) - leader_sub[1:0]} + {1'b0, prior_back[lane]} <= 3'd3)
-                                 && (entry_page[e][39:2] == prior_line[lane]);
-        end
-        joined[e] = |joins_prior[e];
-        joined_lead[e] = 2'd0;
-        for (int unsigned lane = 4; lane > 0; lane--) begin
-          if (joins_prior[e][lane - 1]) begin
-            joined_lead[e] = 2'(e) - leader_sub[1:0] + prior_back[lane - 1];
-          end
-        end
-      end
-
-      for (int unsigned e = 0; e < 4; e++) begin
         for (int unsigned earlier = 0; earlier < 4; earlier++) begin
-          same_leaf[e][earlier] = (earlier < e) && entry_valid[earlier] && !joined[earlier]
+          same_leaf[e][earlier] = (earlier < e) && entry_valid[earlier]
                                   && (2'(earlier) >= leader_sub[1:0])
                                   && (entry_page[e][39:2] == entry_page[earlier][39:2]);
         end
@@ -165,9 +89,6 @@ module mtt_walker_response_lanes #(
           if (same_leaf[e][earlier - 1]) begin
             entry_lead[e] = 2'(e - (earlier - 1));
           end
-        end
-        if (joined[e]) begin
-          entry_lead[e] = joined_lead[e];
         end
       end
     end

@@ -31,6 +31,10 @@ module mtt_walker_slots
   input  logic [3:0][1:0]        guest_lane_lead,
   input  logic [3:0][39:0]       guest_lane_page,
 
+  // JOIN (mtt_walker_join), for the slots written two cycles before
+  input  logic [3:0]             join_lane,
+  input  logic [3:0][1:0]        join_lead,
+
   // HOST LANE EVENTS
   input  logic [3:0]             host_lane_valid,
   input  logic [3:0][WALK_CONTEXTS-1:0] host_lane_context,
@@ -59,8 +63,8 @@ module mtt_walker_slots
   output logic [SLOTS-1:0]       slot_guest,
   output logic [SLOTS-1:0]       slot_host,
   output logic [SLOTS-1:0]       slot_pending,
-  output logic [SLOTS-1:0]       slot_open,      // host leader whose lookup has not left
-  output logic [SLOTS-1:0]       slot_held,      // host leader waiting for a later page's guest entry
+  output logic [SLOTS-1:0]       slot_open,      // host leader whose lookup has not left and that joins nothing
+  output logic [SLOTS-1:0]       slot_held,      // host leader waiting for a later page's guest entry or a join
   output logic [SLOTS-1:0]       slot_first,
   output logic [SLOTS-1:0][1:0]  slot_lead,
   output logic [SLOTS-1:0][39:0] slot_page,
@@ -80,6 +84,7 @@ module mtt_walker_slots
   logic [SLOTS-1:0]       head_select;   // one-hot copy of head, keeps the decode off the merge path
   logic [SLOTS-1:0]       leaf_select;
   logic [SLOTS-1:0]       guest_event;
+  logic [SLOTS-1:0]       slot_fresh;    // became a host page one or two cycles ago
   logic [SLOTS-1:0][45:0] head_fields;
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_decode
@@ -117,6 +122,9 @@ module mtt_walker_slots
     logic        host_here;
     logic        leaf_lead_hit;
     logic        leaf_target;
+    logic        fresh1;        // became a host page in the previous cycle
+    logic        fresh2;        // two cycles ago: the join stage's result is for this slot
+    logic        join_here;
 
     assign alloc_here = alloc_valid & (tail == 7'(j));
     assign alloc_select[j] = alloc_here;
@@ -150,6 +158,19 @@ module mtt_walker_slots
     end
 
     assign leaf_target = leaf_lead_hit & leaf_fault & (state == HOST);
+    assign join_here = fresh2 & join_lane[LANE];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        fresh1 <= 1'b0;
+        fresh2 <= 1'b0;
+      end else begin
+        fresh1 <= guest_here & ~guest_lane_retry[LANE] & ~guest_lane_error[LANE] & guest_lane_ok[LANE];
+        fresh2 <= fresh1;
+      end
+    end
+
+    assign slot_fresh[j] = fresh1 | fresh2;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -173,6 +194,8 @@ module mtt_walker_slots
         end else begin
           state <= DONE;
         end
+      end else if (join_here) begin
+        pending <= 1'b0;
       end else if (leaf_target) begin
         state <= DONE;
       end else if (retire_here) begin
@@ -203,6 +226,8 @@ module mtt_walker_slots
       end else if (host_here && !host_lane_retry[LANE]) begin
         status <= host_lane_status[LANE];
         page <= host_lane_page[LANE];
+      end else if (join_here) begin
+        lead <= join_lead[LANE];
       end else if (leaf_target) begin
         status <= STATUS_PAGE;
       end else if (leaf_select[j]) begin
@@ -213,16 +238,21 @@ module mtt_walker_slots
     assign slot_guest[j] = state == GUEST;
     assign slot_host[j] = state == HOST;
     assign slot_pending[j] = pending;
-    assign slot_open[j] = (state == HOST) & pending & (lead == 2'd0);
+    assign slot_open[j] = (state == HOST) & pending & (lead == 2'd0) & ~join_here;
     assign slot_first[j] = first;
 
     // A later page of the request within three slots may still join this
     // leader's host lookup when its guest entry arrives, so the lookup waits
-    // for those entries. Holding it also keeps its response from arriving in
-    // the cycle in which a page joins it.
+    // for those entries and for the two cycles of the join stage after each
+    // (mtt_walker_join). A page that has just become a host leader waits
+    // those two cycles too while an open leader lies within three slots
+    // before it. Neither lookup has then left when a join lands, and no
+    // response or leaf check of it can meet the join.
     assign slot_held[j] = (slot_guest[AHEAD1] & ~slot_first[AHEAD1])
                         | (slot_guest[AHEAD2] & ~slot_first[AHEAD1] & ~slot_first[AHEAD2])
-                        | (slot_guest[AHEAD3] & ~slot_first[AHEAD1] & ~slot_first[AHEAD2] & ~slot_first[AHEAD3]);
+                        | (slot_guest[AHEAD3] & ~slot_first[AHEAD1] & ~slot_first[AHEAD2] & ~slot_first[AHEAD3])
+                        | slot_fresh[AHEAD1] | slot_fresh[AHEAD2] | slot_fresh[AHEAD3]
+                        | (slot_fresh[j] & (slot_open[BACK1] | slot_open[BACK2] | slot_open[BACK3]));
     assign slot_lead[j] = lead;
     assign slot_page[j] = page;
     assign slot_sub[j] = sub;
