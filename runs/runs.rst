@@ -712,7 +712,7 @@ did not measure.
      - Closure pass, thirteenth pass
    * - 70
      - ``mtt_walker``
-     - rebuilt from synthesis at bf56c66 (6 threads): placement -14.3 ps, clock tree -55.5 ps, global route -100.0 ps, detailed route 0 violations; the repair stage's first round (5,924 SLVT swaps) read -106.5 ps and was not kept; the stage was still running at the time of this row
+     - rebuilt from synthesis at bf56c66 (6 threads): placement -14.3 ps, clock tree -55.5 ps, global route -100.0 ps, detailed route 0 violations; the repair stage's first round (5,924 SLVT swaps) read -106.5 ps and was not kept; the stage ended with the session, in its setup repair, with no final database
      - -129.6
      - \-
      - -21.8
@@ -720,3 +720,33 @@ did not measure.
      - 0
      - \- / 19,810
      - Closure pass, thirteenth pass
+   * - 71
+     - ``mtt_bank``
+     - sign-off again at a16e9e4 (run 69's layout; the bank's sources did not change); SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, fourteenth pass
+   * - 72
+     - ``mtt_walker``
+     - rebuilt from synthesis at a16e9e4 (6 threads): 55,518 cells, placement -0.4 ps, clock tree -251.0 ps before repair; the build machine was replaced during the clock tree stage's setup repair, with no database after placement kept
+     - -251.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \- / 19,810
+     - Closure pass, fourteenth pass
+   * - 73
+     - ``mtt_bank``
+     - rebuilt from synthesis at a16e9e4 on a new build machine (4 threads; same 20,124 cells and 13.5% SLVT as run 69); SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, fourteenth pass

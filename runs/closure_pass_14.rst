@@ -1,0 +1,77 @@
+Closure pass, fourteenth pass
+=============================
+
+The walker's host-leaf sharing across guest lines, added in the thirteenth pass, put an
+earlier-slot read on the guest response's path into the slots' clock gate enables, and
+run 70 missed setup by 100 ps at global route. The read moved to a join stage of its
+own, and the walker was laid out again from synthesis (run 72). Changes:
+
+- a16e9e4: ``mtt_walker_join``; the guest response lanes back to sharing within one
+  response; slot hold rules for the join stage; ECO 2 patch regenerated.
+
+Join stage
+----------
+
+Run 70's worst paths ran from the guest port's ``held_context`` registers, on the
+free-running clock behind a clock gate (398.8 ps), through each lane's candidate read
+and lead compare into a slot clock gate's enable (required at 1129.2 ps less the gate's
+57 ps setup). ``held_context`` also selected the earlier-slot read, 40 bits per lane in
+each of the two guest ports, so its buffer tree was deeper on every such path, and the
+earlier-slot compare fed the lanes' leads in the same cycle.
+
+The guest response now shares host lookups only within its own four entries, as before
+bf56c66, and writes its slots as before. ``mtt_walker_join`` then:
+
+- at the response's cycle T registers its lanes (which became host pages, their leads
+  and page lines) and each lane's candidate context, chosen by the take alone;
+- at T+1 reads the three slots before the response's leader from those registers and
+  compares their leaf lines; a leader joins with the pages that follow it, when every
+  page of the group lies within three slots of the earlier leader;
+- at T+2 the slot ring writes the joining slots' lead and clears their pending bit.
+
+The slot ring holds a host leader while one of the next three slots waits for its guest
+entry or is in the two join cycles, and holds a fresh host leader for those two cycles
+while an open leader lies within three slots before it. A slot that joins in a cycle is
+not open to the next response's read in that cycle. So neither lookup leaves, and no
+response or leaf check meets a page, while a join to it can land.
+
+Bench at a16e9e4: 12 of 12 (workload 0.9904 pages per cycle, latency 21 cycles),
+``bench-ports`` 4 of 4 with host lookups 2, 3, 3, 3 for G = 100 to 103 (the same as
+bf56c66; 2, 4, 4, 4 before it), ``bench-contexts`` at 16 contexts 0.9898, eco-bench 14 of
+14. The ECO 2 patch was regenerated (its changed lines are the same); ECO 1's applies
+unchanged.
+
+Rebuilds and sign-off
+---------------------
+
+Run 71 (``mtt_bank``, ``-j 4``): the bank's layout is run 69's (its stamps hash only
+the bank's sources and scripts, which did not change), signed off again because its
+bench covers the whole design: **SIGNOFF PASS**, 28 checks, bench workload 0.9904.
+
+Run 72 (``mtt_walker``, 6 threads) laid the walker out again from synthesis at a16e9e4.
+The build machine was replaced while its clock tree stage was still in its setup repair,
+and nothing of the build folder was kept, so every level was built again from its
+committed sources (runs 73 to 75). Run 72's figures up to that point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - note
+   * - synthesis
+     - \-
+     - 55,518 cells (run 70: 56,351)
+   * - placement (ideal clocks)
+     - -0.4
+     - 57,657 cells, 44.0% (run 70: -14.3 ps, 60,611); worst from ``held_distance``
+       into slot page registers
+   * - clock tree, before repair
+     - -251.0
+     - clock gate enables, from the guest port's registers on the free-running clock
+       (run 70: -255.6 ps)
+
+Run 73 (``mtt_bank``, 4 threads) rebuilt the bank from synthesis at a16e9e4 on the new
+machine: the same 20,124 cells and 13.5% SLVT as run 69, detailed route in 1,740 s, the
+repair stage in 503 s. Whole run (``-j 4``): **SIGNOFF PASS**, 28 checks, setup +10.2 ps,
+hold +7.2 ps, 23.28 mW, the same figures as run 71.
