@@ -75,3 +75,42 @@ Run 73 (``mtt_bank``, 4 threads) rebuilt the bank from synthesis at a16e9e4 on t
 machine: the same 20,124 cells and 13.5% SLVT as run 69, detailed route in 1,740 s, the
 repair stage in 503 s. Whole run (``-j 4``): **SIGNOFF PASS**, 28 checks, setup +10.2 ps,
 hold +7.2 ps, 23.28 mW, the same figures as run 71.
+
+Run 74 (``mtt_walker``, 6 threads) laid the walker out again from synthesis at a16e9e4 on
+the new machine. Its stages up to the clock tree's repair gave run 72's figures, as the
+pinned thread count makes them repeat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - note
+   * - placement (ideal clocks)
+     - -0.4
+     - 57,657 cells, 44.0%, SLVT 6.8%
+   * - clock tree, before repair
+     - -251.0
+     - a ``held_distance`` path into a slot clock gate's enable, through a BUFx2 that drives
+       32 gate copies at 291 ps slew
+   * - clock tree, after repair
+     - -18.3
+     - 65,832 cells, 50.1%; skew 59.0 ps at SS; 1,513 s (run 70: -55.5 ps, 6,657 s)
+   * - global route
+     - -73.6
+     - no overflow; TNS -41.9 ns; hold -11.1 ps at FF; worst from a slot's page register,
+       an SDFHx1 driving 26.7 fF at 340 ps slew, into the join stage's ``join_lead``
+       (run 70: -100.0 ps)
+   * - detailed route
+     - -115.9
+     - 0 violations in 1,923 s (first pass 20,117); hold -9.8 / -12.9 ps at SS / FF,
+       116 slew pins (run 70: -129.6 ps)
+
+The repair stage's first round read setup -497.7 / -37.0 ps at SS / FF after its route,
+against -15.5 ps in its own estimate before the route, and was not kept, so the stage
+ended with the detailed route's database. Its log holds more than 1,000 STA-1652
+warnings (pin not found) on the SPEF it had just written: the hold delay cells and their
+nets took the same prefix, a net and a cell shared a name (``hold_delay17208``), and the
+SPEF reader took each such net's inner nodes for pins of the cell and dropped them. The
+delay cells' nets now take a prefix of their own, and the stage ran again from the
+detailed route's database.

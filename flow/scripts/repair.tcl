@@ -390,8 +390,10 @@ proc hold_delay_cells {} {
         }
       }
       if {$best eq ""} break
+      # The net's prefix differs from the cell's: SPEF read-back takes a net named like an
+      # instance for that instance, and drops the net's inner nodes (STA-1652).
       insert_buffer -load_pins $best -buffer_cell $delay_cell \
-        -buffer_name hold_delay -net_name hold_delay
+        -buffer_name hold_delay -net_name hold_delay_net
       incr cells
       set added 1
     }
