@@ -107,10 +107,21 @@ pinned thread count makes them repeat.
        116 slew pins (run 70: -129.6 ps)
 
 The repair stage's first round read setup -497.7 / -37.0 ps at SS / FF after its route,
-against -15.5 ps in its own estimate before the route, and was not kept, so the stage
-ended with the detailed route's database. Its log holds more than 1,000 STA-1652
-warnings (pin not found) on the SPEF it had just written: the hold delay cells and their
-nets took the same prefix, a net and a cell shared a name (``hold_delay17208``), and the
-SPEF reader took each such net's inner nodes for pins of the cell and dropped them. The
-delay cells' nets now take a prefix of their own, and the stage ran again from the
-detailed route's database.
+against -15.5 ps in its own estimate before the route, with 203 slew pins, and was not
+kept, so the stage ended with the detailed route's database. Its log held more than 1,000
+STA-1652 warnings (pin not found) on the SPEF it had just written: the hold delay cells
+and their nets took the same prefix, a net and a cell shared a name (``hold_delay17208``),
+and the SPEF reader took such a net's inner nodes for pins of the cell and dropped them.
+The nets took a prefix of their own at 04b2794 and the stage ran again from the detailed
+route's database: no STA-1652 warning, and the same -497.7 / -37.0 ps. The warnings were
+a fault of their own, not the cause of the miss.
+
+The round's SPEF, read against the detailed route's, shows where the time went: the nets
+that grew most are slot page registers' outputs to the join stage's reads, about 40 um
+from pin to pin, such as ``_08290_`` (6.6 fF after detailed route, 53.2 fF after the
+round) and ``_08797_`` (8.8 to 49.8 fF). The round's incremental global route of its
+3,167 changed nets had ended congested (GRT-0115, with GRT-0704 advising the upper
+layers' 10% adjustment be taken to 0%), and those nets were detoured. The stage's
+incremental route now takes no adjustment on M4 and above (the global route stage keeps
+its settings), and the walker's stage ran again. A scratch copy of the stage with M2 and
+M3 at no adjustment as well ran beside it.

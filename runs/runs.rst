@@ -750,3 +750,13 @@ did not measure.
      - 0
      - 3,250 / 9,931
      - Closure pass, fourteenth pass
+   * - 75
+     - ``mtt_bank``
+     - the repair stage again at 04b2794 (hold delay cells' nets renamed), from run 73's routed database: the same figures and final timing; SIGNOFF PASS
+     - +10.2
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, fourteenth pass

@@ -155,9 +155,15 @@ set kept [dict create round 0 figures $before added 0 resized 0 removed 0 swappe
 set routing_layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock M3-$::env(MAX_ROUTING_LAYER)]
 set_routing_layers {*}$routing_layers
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+# Layer adjustments of the incremental global route. The upper layers take none: with the
+# global route stage's 10% there, the walker's first round (run 74) ended congested
+# (GRT-0115, GRT-0704) and detoured slot page nets from about 8 fF to 53 fF.
+proc setting {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set_global_routing_layer_adjustment M2 [setting REPAIR_ADJUST_M2 0.45]
+set_global_routing_layer_adjustment M3 [setting REPAIR_ADJUST_M3 0.25]
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) [setting REPAIR_ADJUST_UPPER 0.0]
 
 # The global router merges a block's obstructions into their bounding box, so the top's
 # partitions take the class CORE while it builds its grid (flow/scripts/top_global_route.tcl).
