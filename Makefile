@@ -76,10 +76,10 @@ pictures:
 
 # REPORT EXCERPTS
 # runs/excerpts holds short excerpts of the latest whole runs, final summaries and flat timing,
-# written by flow/scripts/excerpts.py from build/.
+# written by flow/scripts/excerpts.py from build/; EXCERPT_LEVELS names some levels only.
 .PHONY: excerpts
 excerpts:
-	python3 flow/scripts/excerpts.py
+	python3 flow/scripts/excerpts.py $(EXCERPT_LEVELS)
 
 # FULL SIGN-OFF
 # Every level from its sources to GDS, the command on each level in both modes, and the

@@ -2,7 +2,9 @@ Layout pictures
 ===============
 
 The pictures are written by ``make pictures`` from each level's routed database. The top's
-picture opens the README.
+picture opens the README. The walker's is of run 74 (a16e9e4, the detailed route's
+database, no repair round kept), the bank's of run 73 (the same layout as run 69), and the
+top's pictures of run 65 (a616a31, on the walker of that commit).
 
 Walker partition (``mtt_walker``), 113.4 x 175.23 um, with the descriptor SRAM against its
 west edge:

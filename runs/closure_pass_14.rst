@@ -125,3 +125,46 @@ layers' 10% adjustment be taken to 0%), and those nets were detoured. The stage'
 incremental route now takes no adjustment on M4 and above (the global route stage keeps
 its settings), and the walker's stage ran again. A scratch copy of the stage with M2 and
 M3 at no adjustment as well ran beside it.
+
+With no adjustment on M4 and above (ae19c11), the round's incremental global route ended
+without a congestion warning, and the round read -166.5 / +71.1 ps, hold +2.5 / -0.7 ps,
+51 slew pins, 0 router violations. The scratch copy with no adjustment on M2 and M3 either
+read -154.2 / +77.7 ps, hold +2.5 / -2.2 ps, 21 slew pins. Neither was kept (each is
+worse than the detailed route's -115.9 ps), so run 74's final database is the detailed
+route's: 63,406 cells, 49.7%, SLVT 7.1%. In both rounds' SPEF the slot page nets to the
+join stage still grew, less than before: ``_05651_`` from 10.0 fF to 35.2 and 33.5 fF.
+The threshold voltage pass that opens each round read -92.7 ps and was not kept either,
+since it left 118 slew pins against 116.
+
+The nets read here all lie in one area: the join stage reads the leaf lines of three
+earlier slots for each of four lanes, through the slot ring's context rotation, and the
+pins of the grown nets (slot page registers and their loads) lie in the lower right of
+the core (x 80 to 110 um, y 36 to 83 um). No congestion map of the routed rounds was
+written, so the area's congestion is inferred from the router's warning and the grown
+nets, not read. Neither adjustment setting brings a routed round near its
+estimate. Not tried in this pass: placing the join stage's reads with a density limit or
+region of their own, reading a narrower compare (an equality of each slot's leaf line
+with its neighbours, kept in the slot ring) in place of the 38-bit lines, and a repair
+round restricted to the nets outside that area.
+
+Run 76 (``mtt_walker``, ``-j 6``) judged run 74's layout: **SIGNOFF FAIL**, 26 checks
+pass, slack and electrical fail. Setup -115.9 ps at SS on 1,710 endpoints (the guest
+port's ``held_context`` through a lane's candidate read into a slot clock gate's enable),
+hold -15.0 ps at SS and -13.3 ps at FF on input and scan paths, 116 slew pins. IR drop
+0.514%, 34.08 mW, mutants 93.3% and 95% (survivors 13, 29 and 105, the source-level run's
+three), coverage 99.5% of lines and 99.4% of branches; gatesim, equivalence, DRC and LVS
+pass.
+
+Run 77 (``mtt_bank``, ``-j 4``): the bank's repair stage ran again at ae19c11 from run
+73's routed database (the stage's script changed twice): the same final summary, and
+**SIGNOFF PASS**, 28 checks, setup +11.0 ps, hold +7.2 ps, IR 0.694%, 23.28 mW. Run 75
+had judged the stage of 04b2794 with run 73's figures.
+
+What was not run
+----------------
+
+- The top was not rebuilt on run 74's walker, and no top sign-off, flat timing or other
+  own check ran at a16e9e4; ``runs/excerpts`` keeps the top's excerpts of the twelfth
+  pass.
+- The ECO stages (``make eco-walker``, ``make eco-mtt``) did not run on the new layouts.
+- No congestion map of the repair rounds was written or read.

@@ -760,3 +760,33 @@ did not measure.
      - 0
      - 3,250 / 9,931
      - Closure pass, fourteenth pass
+   * - 74
+     - ``mtt_walker``
+     - rebuilt from synthesis at a16e9e4 on the new machine (6 threads): placement -0.4 ps, clock tree -18.3 ps, global route -73.6 ps (no overflow), detailed route 0 violations; the repair stage ran three times (a16e9e4, 04b2794, ae19c11; rounds -497.7, -497.7 and -166.5 ps after their route, a scratch copy -154.2 ps) and kept no round
+     - -115.9
+     - -67,483.4
+     - -12.9
+     - 0
+     - 0
+     - 9,148 / 19,810
+     - Closure pass, fourteenth pass
+   * - 76
+     - ``mtt_walker``
+     - sign-off of run 74's layout; SIGNOFF FAIL on slack and electrical (116 slew pins), 26 checks pass, IR 0.514%, 34.08 mW
+     - -115.9
+     - \-
+     - -15.0
+     - 0
+     - 0
+     - 9,148 / 19,810
+     - Closure pass, fourteenth pass
+   * - 77
+     - ``mtt_bank``
+     - the repair stage again at ae19c11 (no layer adjustment on M4 and above in its incremental route), from run 73's routed database; SIGNOFF PASS, IR 0.694%
+     - +11.0
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, fourteenth pass

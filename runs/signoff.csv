@@ -35,28 +35,28 @@ mtt_bank,excepted_endpoints,0
 mtt_bank,exceptions,2
 mtt_bank,hold_slack_ns,0.007167
 mtt_bank,period_ns,0.909
-mtt_bank,power_mw,23.2803
-mtt_bank,setup_slack_ns,0.010196
+mtt_bank,power_mw,23.2802
+mtt_bank,setup_slack_ns,0.011049
 mtt_bank,synth_cells,13514
 mtt_bank,timed_endpoints,20370
 mtt_bank,wire_length_um,186672
-mtt_walker,bench_busy_end_ns,5003.64
-mtt_walker,bench_busy_start_ns,2244.51
+mtt_walker,bench_busy_end_ns,5021.84
+mtt_walker,bench_busy_start_ns,2265.45
 mtt_walker,bench_hit_latency_cycles,21
-mtt_walker,bench_idle_end_ns,5596.05
-mtt_walker,bench_idle_start_ns,5050.05
-mtt_walker,bench_pages_per_cycle,0.9918
-mtt_walker,bench_random_hit_pages_per_cycle,0.6881
+mtt_walker,bench_idle_end_ns,5614.24
+mtt_walker,bench_idle_start_ns,5068.24
+mtt_walker,bench_pages_per_cycle,0.9904
+mtt_walker,bench_random_hit_pages_per_cycle,0.6869
 mtt_walker,bench_single_bank_pages_per_cycle,0.6957
-mtt_walker,cell_area_um2,8748.34
+mtt_walker,cell_area_um2,9147.67
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,0.001364
+mtt_walker,hold_slack_ns,-0.014995
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,34.8199
-mtt_walker,setup_slack_ns,0.010107
-mtt_walker,synth_cells,52296
-mtt_walker,timed_endpoints,40246
-mtt_walker,wire_length_um,478157
+mtt_walker,power_mw,34.0838
+mtt_walker,setup_slack_ns,-0.115935
+mtt_walker,synth_cells,55517
+mtt_walker,timed_endpoints,41722
+mtt_walker,wire_length_um,525088

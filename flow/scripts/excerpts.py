@@ -74,12 +74,18 @@ def flat_timing_excerpt():
 
 
 def main():
+    # Levels may be named on the command line; the flat timing excerpt comes with the top.
+    levels = sys.argv[1:] or LEVELS
+    unknown = [level for level in levels if level not in LEVELS]
+    if unknown:
+        sys.exit(f"excerpts: unknown level {' '.join(unknown)}")
     OUT.mkdir(parents=True, exist_ok=True)
     written = {}
-    for level in LEVELS:
+    for level in levels:
         written[f"{level}_signoff.txt"] = signoff_excerpt(level)
         written[f"{level}_flow.txt"] = flow_excerpt(level)
-    written["flat_timing.txt"] = flat_timing_excerpt()
+    if "mtt" in levels:
+        written["flat_timing.txt"] = flat_timing_excerpt()
     for name, text in written.items():
         (OUT / name).write_text(text)
         print(f"excerpts: runs/excerpts/{name}")

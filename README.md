@@ -24,52 +24,56 @@ partitions' layout pictures are in `doc/layout.rst`.
 ## Status
 
 The base revision was changed after its netlist freeze at a616a31: two walker faults were
-mended in the RTL at bf56c66 (`inv_valid` high in the first cycle of the walker's reset,
-and host leaf lines looked up twice when they span two guest lines of one request), and
-the walker is being laid out again from synthesis (run 70). **The base revision is not
-signed off at bf56c66**: every level was rebuilt from its committed sources on a new build
-machine in this pass, and at the time of this commit the bank is signed off (run 69), the
-walker's new layout is in its repair stage with setup still missed, and the top has not
-been rebuilt on it. The design is
-not released. The figures of this pass are in `runs/closure_pass_13.rst` (runs 69 and
-70); those of the signed-off layouts at a616a31 (runs 61 to 68, on layouts that no longer
+mended in the RTL (`inv_valid` high in the first cycle of the walker's reset, and host
+leaf lines looked up twice when they span two guest lines of one request), the second
+since a16e9e4 by a join stage of its own. **The base revision is not signed off at
+a16e9e4**: every level was rebuilt from its committed sources on a new build machine in
+this pass; the bank is signed off (run 77), the walker's new layout is routed but its
+repair stage kept no round, so it misses setup by 115.9 ps (run 76, SIGNOFF FAIL), and
+the top has not been rebuilt on it. The design is not released. The figures of this pass
+are in `runs/closure_pass_14.rst` (runs 71 to 77, at commit ae19c11 and its records);
+those of the signed-off layouts at a616a31 (runs 61 to 68, on layouts that no longer
 match the walker's RTL) are in `runs/closure_pass_12.rst`.
 
 Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the
 SRAMs' 10% derate (their views are typical only, so every slack that touches them is an
 estimate) and 30 ps setup uncertainty. Each run's main figures are in `runs/signoff.csv`.
 
-| level | stage reached at bf56c66 | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
+| level | stage reached at a16e9e4 | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | rebuilt from synthesis, same layout as before: routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS** (run 69), 28 checks, setup +10.2 ps, hold +7.2 ps; IR 0.715%, 23.93 mW | none |
-| `mtt_walker` | laid out again from synthesis (run 70): routed with 0 router violations, setup -129.6 ps; in its repair stage at this commit, whose first round's threshold voltage swaps left -106.5 ps and were not kept | not run at bf56c66 | the layout and its sign-off |
-| `mtt` | not rebuilt at bf56c66 | not run at bf56c66 (run 68 was SIGNOFF PASS on the walker of a616a31) | `own:flat_timing` (-7.6 ps on run 65's layout) |
-| ECO revision | patches regenerated for bf56c66, eco-bench 14 of 14 | not run (`make signoff` judges the base revision only) | `own:eco_signoff`, `own:eco_clock_gate` |
+| `mtt_bank` | rebuilt from synthesis, same 20,124 cells as before: routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS** (run 77), 28 checks, setup +11.0 ps, hold +7.2 ps; 23.28 mW | none |
+| `mtt_walker` | laid out again from synthesis (run 74): routed with 0 router violations, setup -115.9 ps; its repair stage kept no round, so the final database is the detailed route's | SIGNOFF FAIL (run 76): 26 checks pass, slack and electrical fail (setup -115.9 ps, hold -15.0 ps, 116 slew pins); IR 0.514%, 34.08 mW | `mtt_walker:slack`, `mtt_walker:electrical` |
+| `mtt` | not rebuilt at a16e9e4 | not run at a16e9e4 (run 68 was SIGNOFF PASS on the walker of a616a31) | `mtt:levels`, `own:flat_timing` (-7.6 ps on run 65's layout) |
+| ECO revision | patches regenerated for a16e9e4, eco-bench 14 of 14 | not run (`make signoff` judges the base revision only) | `own:eco_signoff`, `own:eco_clock_gate` |
 
 Closed in this pass:
 
 - `inv_valid` is 0 from the first cycle of the walker's reset (cleared ahead of reset like
   `reg_ack`), shown by `+test=reset_outputs` (`make bench-ports`), which fails on the
   previous RTL.
-- Pages of one request share a host-leaf lookup across their guest lines: a guest-line
-  response's pages join an open host lookup led by one of the three slots before its
-  leader, whose lookup waits for those pages' guest entries. `+test=host_share` counts 2,
-  3, 3 and 3 host lookups for the four alignments (2, 4, 4, 4 before).
-- The interface and integration notes (the STATUS bit, the sharing rules, the ECO
-  revision's registers and status, and more).
+- Pages of one request share a host-leaf lookup across their guest lines: two cycles after
+  a guest-line response, the walker's join stage reads the three slots before the
+  response's leader, and a leader whose pages all lie within three slots of an open
+  earlier leader on the same host line joins that lookup, which waits for the join.
+  `+test=host_share` counts 2, 3, 3 and 3 host lookups for the four alignments (2, 4, 4, 4
+  before). Bench 12 of 12 at a16e9e4 (workload 0.9904 pages per cycle), 16 contexts
+  0.9898.
+- The repair stage's hold delay cells and their nets no longer share names (a net named
+  like a cell lost its inner nodes when the stage read its SPEF back).
 
 Open, in order:
 
-- The walker's layout at bf56c66 (run 70) and its sign-off, then the top rebuilt on it,
-  its sign-off and the project's own checks. The new earlier-slot read loads the guest
-  port's `held_context`, which also feeds each lane's candidate read and, through the
-  lane's target, the slots' clock gate enables. Those enables set the walker's worst
-  paths: -255.6 ps before the clock tree stage's repair (-206.3 ps in the eighth pass),
-  -100.0 ps at global route (-65.9 ps in the eleventh pass), -129.6 ps after detailed
-  route, and -106.5 ps after the repair stage's threshold voltage swaps, which that
-  stage did not keep (the eleventh pass reached -9.3 ps there). The stage was still
-  running at this commit. A select register of its own for the earlier-slot read placed
-  worse (-52.0 ps against -14.3 ps) and was not kept.
+- The walker's layout at a16e9e4 (run 74), then the top rebuilt on it, its sign-off and
+  the project's own checks. Placement read -0.4 ps, the clock tree -18.3 ps, global route
+  -73.6 ps with no overflow and detailed route -115.9 ps. The repair stage's rounds,
+  whose own estimate before their route was -15.5 ps, read -497.7 ps after it (the
+  incremental global route ended congested and detoured the slot page nets that feed the
+  join stage, from about 8 fF to 53 fF), then -166.5 ps with no adjustment on M4 and
+  above, and -154.2 ps in a scratch copy with none on any layer; none was kept. The
+  worst paths run from the slots' page registers into the join stage's reads of the
+  three earlier slots, and from the guest port's `held_context` into the slots' clock
+  gate enables, all in the congested area of the slot ring (runs: Closure pass,
+  fourteenth pass).
 - Host leaf sharing is not found when a page's guest line is answered before the guest
   line of the page that would lead the lookup, or when the page is given its slot after
   that lookup has been issued, or more than three pages after its leader. The page then
@@ -83,17 +87,17 @@ Open, in order:
 
 | target | goal | measured | run |
 |---|---|---|---|
-| sustained hit throughput | at least 0.95 pages per cycle | 0.9908 at bf56c66 (0.9918 at a616a31) | `+test=workload` |
+| sustained hit throughput | at least 0.95 pages per cycle | 0.9904 at a16e9e4 (0.9918 at a616a31) | `+test=workload` |
 | single-page hit latency | at most 21 cycles | 21 | `+test=latency` |
-| bench | 12 runs pass | 12 of 12 on RTL and 4 of 4 partition port runs at bf56c66; gate-level runs pass on the bank's final netlist (run 69) and, at a616a31, on the walker's and the top's (runs 67, 68) | `make bench`, `make bench-ports`, `signoff` bench and gatesim |
-| mutants | 85% of 30 and 70% of 20 | bank 90% and 95% (run 69); at a616a31 walker 90% and 100%, top 97% and 100% (runs 67, 68); the top's pass at bf56c66 in CI | `signoff` mutants |
-| coverage | 90% of lines and branches | bank 99.2% and 99.1% (run 69); walker 99.5% and 99.3% at a616a31 (run 67) | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+10.2 ps, hold +7.2 ps, run 69); the walker and the top not yet judged at bf56c66; at a616a31 the walker (+10.1 ps, run 67) and the top (+10.7 ps, run 68) met, flat timing -7.6 ps (run 65's layout) | whole runs, `make check-flat_timing` |
-| cells | planned 155,000 flat (limits are twice each level's plan) | at a616a31: bank 20,124 (also run 69), walker 60,761, top 15,728, 156,985 on the die (fill and taps not counted) | `make check-slvt_share` on run 65's top |
-| partition utilization | 46% | bank 49.6% (run 69), walker 51.6% of the free core (run 58, a616a31) | final summaries, whole runs |
+| bench | 12 runs pass | 12 of 12 on RTL and 4 of 4 partition port runs at a16e9e4; gate-level runs pass on the bank's final netlist (run 77) and the walker's routed netlist (run 76), and at a616a31 on the top's (run 68) | `make bench`, `make bench-ports`, `signoff` bench and gatesim |
+| mutants | 85% of 30 and 70% of 20 | bank 90% and 95% (run 77), walker 93.3% and 95% (run 76); at a616a31 top 97% and 100% (run 68); the top's pass at a16e9e4 in CI | `signoff` mutants |
+| coverage | 90% of lines and branches | bank 99.2% and 99.1% (run 77); walker 99.5% and 99.4% (run 76) | `signoff` coverage |
+| core clock at 0.909 ns | met at sign-off | bank met (+11.0 ps, hold +7.2 ps, run 77); walker missed (-115.9 ps, run 76); the top not judged at a16e9e4; at a616a31 the walker (+10.1 ps, run 67) and the top (+10.7 ps, run 68) met, flat timing -7.6 ps (run 65's layout) | whole runs, `make check-flat_timing` |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124 (run 73), walker 63,406 (run 74, no repair round kept); at a616a31 walker 60,761, top 15,728, 156,985 on the die (fill and taps not counted) | final summaries; `make check-slvt_share` on run 65's top |
+| partition utilization | 46% | bank 49.6% (run 73), walker 49.7% (run 74) | final summaries, whole runs |
 | skew, insertion | 100 ps and 590 ps flat | skew 67.4 ps, insertion 471.1 to 538.5 ps at SS (run 65's layout at a616a31; the check fails on setup) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5% (run 69); at a616a31 walker 16.1%, top 10.9%, die 14.2% (run 65's top) | `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.715% (run 69); at a616a31 walker 0.575% (run 67), top 0.992% (run 68), 1.709% through a bank | `signoff` ir, `make check-ir_split` |
+| SLVT share | at most 32% | bank 13.5% (run 73), walker 7.1% (run 74); at a616a31 top 10.9%, die 14.2% (run 65's top) | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.694% (run 77), walker 0.514% (run 76); at a616a31 top 0.992% (run 68), 1.709% through a bank | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 (the outlines are frozen) | `signoff` goals |
 
 ## Use
@@ -109,8 +113,8 @@ synthesis through global placement with its floorplan and scan checks, shows the
 stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
 inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
 check-view-slews-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit dd1f0f1 with an empty `HOME` it passed all ten
-steps, run at low priority beside the walker's build.
+every level. In a clean clone of commit a16e9e4 with an empty `HOME` it passed all ten
+steps in about 23 minutes, run at low priority beside the walker's build.
 
 Other entry points:
 
@@ -126,14 +130,14 @@ Other entry points:
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
 | `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the partitions' part ran on the signed-off bank and walker, the top's stopped at its func SDC read-back before 3cf05d5 and has not run since |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
-| `eco/base_r4.patch`, `eco/base_r4b.patch` | not run by any target. `base_r4.patch` records a base change that is in the RTL since c9339f4. `base_r4b.patch`, a further base change for ECO 2 that is not applied, applies to the RTL of this commit (checked with `patch --dry-run -F0` at bf56c66) |
-| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's last ran on the twelfth pass's walker (282 instances, setup -189.5 ps after its route) and has not run on run 70's; the top's has not run. Neither is part of `make signoff` |
+| `eco/base_r4.patch`, `eco/base_r4b.patch` | not run by any target. `base_r4.patch` records a base change that is in the RTL since c9339f4. `base_r4b.patch`, a further base change for ECO 2 that is not applied, applies to the RTL of this commit (checked with `patch --dry-run -F0` at a16e9e4) |
+| `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's last ran on the twelfth pass's walker (282 instances, setup -189.5 ps after its route) and has not run on run 74's; the top's has not run. Neither is part of `make signoff` |
 | `make check-eco-stage-cases` | the ECO stage's bad-input cases (`tests/cases/eco_edits_*`), each of which must stop the stage with its error |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
 | `make early` | `signoff run --early` at every level |
 | `make pictures` | the layout pictures in `doc/images` from each level's most advanced database |
-| `make excerpts` | short excerpts of the latest whole runs, final summaries and flat timing in `runs/excerpts` |
+| `make excerpts` | short excerpts of the latest whole runs, final summaries and flat timing in `runs/excerpts` (`EXCERPT_LEVELS` names some levels only; the bank's and the walker's are from runs 73 to 77, the top's and flat timing's from the twelfth pass, at a616a31) |
 
 Sign-off is the installed `signoff` command, which the project needs, configured in
 `signoff/mtt.toml`, `signoff/mtt_walker.toml` and `signoff/mtt_bank.toml` with the locked
