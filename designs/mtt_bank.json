@@ -31,7 +31,6 @@
       "rtl/walker/mtt_walker.sv",
       "rtl/walker/mtt_walker_front.sv",
       "rtl/walker/mtt_walker_issue.sv",
-      "rtl/walker/mtt_walker_join.sv",
       "rtl/walker/mtt_walker_merge.sv",
       "rtl/walker/mtt_walker_onehot_mux.sv",
       "rtl/walker/mtt_walker_out_queue.sv",

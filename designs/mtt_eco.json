@@ -14,7 +14,6 @@
     "build/eco/src/rtl/walker/mtt_walker.sv",
     "build/eco/src/rtl/walker/mtt_walker_front.sv",
     "build/eco/src/rtl/walker/mtt_walker_issue.sv",
-    "build/eco/src/rtl/walker/mtt_walker_join.sv",
     "build/eco/src/rtl/walker/mtt_walker_merge.sv",
     "build/eco/src/rtl/walker/mtt_walker_onehot_mux.sv",
     "build/eco/src/rtl/walker/mtt_walker_out_queue.sv",

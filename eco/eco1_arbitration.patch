@@ -85,7 +85,7 @@
      endtask
  
      // A HIT BESIDE BUSY MSHRS
-@@ -2878,8 +2874,76 @@
+@@ -2981,8 +2977,76 @@
        wait_ring_cycles(4);
      endtask
  
@@ -162,7 +162,7 @@
    // MAIN
    initial begin
      string test;
-@@ -2914,6 +2978,7 @@
+@@ -3017,6 +3081,7 @@
        "ring_reset": bench::test_ring_reset();
        "idle_reset": bench::test_idle_reset();
        "ring_pipelined": bench::test_ring_pipelined();

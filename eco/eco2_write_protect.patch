@@ -145,7 +145,7 @@
      .busy           (split_busy)
    );
  
-@@ -291,6 +300,7 @@
+@@ -286,6 +295,7 @@
    logic                   head_done;
    logic [39:0]            head_page;
    logic [2:0]             head_status;
@@ -153,7 +153,7 @@
    logic                   head_first;
    logic                   head_last;
    logic [SLOTS-1:0]       slot_guest;
-@@ -346,6 +356,7 @@
+@@ -337,6 +347,7 @@
      .head_done       (head_done),
      .head_page       (head_page),
      .head_status     (head_status),
@@ -161,7 +161,7 @@
      .head_first      (head_first),
      .head_last       (head_last),
      .slot_guest      (slot_guest),
-@@ -495,16 +506,20 @@
+@@ -459,16 +470,20 @@
      .reset_next  (reset_next),
      .record_push (record_push),
      .record_data (record_data),
@@ -422,7 +422,7 @@
  
 --- a/rtl/walker/mtt_walker_response.sv
 +++ b/rtl/walker/mtt_walker_response.sv
-@@ -72,6 +72,7 @@
+@@ -69,6 +69,7 @@
    logic [1:0][1:0]            held_error;
    logic [1:0][1:0][3:0]       held_entry_valid;
    logic [1:0][1:0][3:0][39:0] held_entry_page;
@@ -430,7 +430,7 @@
  
    mtt_walker_response_port #(
      .WALK_CONTEXTS (WALK_CONTEXTS)
-@@ -99,6 +100,7 @@
+@@ -96,6 +97,7 @@
      .held_error       (held_error[0]),
      .held_entry_valid (held_entry_valid[0]),
      .held_entry_page  (held_entry_page[0]),
@@ -438,7 +438,7 @@
      .take             (take[0])
    );
  
-@@ -128,6 +130,7 @@
+@@ -125,6 +127,7 @@
      .held_error       (held_error[1]),
      .held_entry_valid (held_entry_valid[1]),
      .held_entry_page  (held_entry_page[1]),
@@ -446,7 +446,7 @@
      .take             (take[1])
    );
  
-@@ -173,6 +176,7 @@
+@@ -170,6 +173,7 @@
          .error        (held_error[kind][port]),
          .entry_valid  (held_entry_valid[kind][port]),
          .entry_page   (held_entry_page[kind][port]),
@@ -551,7 +551,7 @@
  
 --- a/rtl/walker/mtt_walker_slots.sv
 +++ b/rtl/walker/mtt_walker_slots.sv
-@@ -56,6 +56,7 @@
+@@ -52,6 +52,7 @@
    output logic                   head_done,
    output logic [39:0]            head_page,
    output logic [2:0]             head_status,
@@ -559,7 +559,7 @@
    output logic                   head_first,
    output logic                   head_last,
  
-@@ -284,6 +285,17 @@
+@@ -346,6 +347,17 @@
    assign slot_room = count != 7'(SLOTS);
    assign empty = count == 7'd0;
  
@@ -644,7 +644,7 @@
      if (run.last) begin
        void'(pending.pop_front());
        completed_requests++;
-@@ -2904,6 +2907,52 @@
+@@ -3007,6 +3010,52 @@
        $display("FIGURE guest_contended_cycles %0d", guest_contended);
      endtask
  
@@ -697,7 +697,7 @@
    endclass
  
    // BANK ARBITRATION MONITOR
-@@ -2979,6 +3028,7 @@
+@@ -3082,6 +3131,7 @@
        "idle_reset": bench::test_idle_reset();
        "ring_pipelined": bench::test_ring_pipelined();
        "arbitration": bench::test_arbitration();

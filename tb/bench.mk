@@ -56,7 +56,7 @@ bench: $(BENCH_DIR)/obj/bench
 # walker's and the banks' ports. Signoff's bench reads the top's ports only, so
 # these runs stay out of it.
 BENCH_PORTS_DIR := $(BENCH_DIR)/ports
-BENCH_PORTS_TESTS := reset_outputs host_share core_reset idle_reset
+BENCH_PORTS_TESTS := reset_outputs host_share host_share_late core_reset idle_reset
 
 .PHONY: bench-ports
 

@@ -2735,6 +2735,109 @@ module mtt_tb;
       end
     endtask
 
+    // HOST LEAF SHARING, SECOND GUEST LINE FIRST
+    // Pages 0 to 7 map to guest pages G to G + 7 as in host_share, but the guest line of
+    // pages 4 to 7 must be answered before that of pages 0 to 3. A request over pages 4
+    // to 7 leaves their guest line cached in its bank, and the line of pages 0 to 3 is
+    // never read before the request over all eight pages, so it misses while the other
+    // hits. Each alignment has a VF of its own, so its leaf lines start uncached.
+    static task test_host_share_late();
+      int region [4];
+      int vf;
+      bit [39:0] host_page;
+      bit [39:0] first_guest;
+      bit [46:0] first_line;    // guest line of pages 0 to 3
+      bit [46:0] second_line;   // guest line of pages 4 to 7
+      bit leaf_lines [bit [46:0]];
+      request_t request;
+      string wrong;
+      string unordered;
+
+      host_page = next_host_page;
+      for (int k = 0; k < 4; k++) begin
+        vf = 4 + k;
+        use_vf(vf, 1, 32'd4096);
+        region[k] = add_region(16'h0070 + 16'(k), vf, 20'd8, 1, 0);
+        for (int page = 0; page < 8; page++) begin
+          host_page = host_page_after(host_page, 50);
+          map_page(region[k], page, 40'(100 + k + page), host_page);
+        end
+      end
+      program_registers();
+
+      wrong = "";
+      unordered = "";
+      for (int k = 0; k < 4; k++) begin
+        vf = 4 + k;
+        first_guest = 40'(100 + k);
+        first_line = guest_line(region[k], 0);
+        second_line = guest_line(region[k], 4);
+        if (first_line[1:0] == second_line[1:0]) begin
+          fail($sformatf("guest lines %012h and %012h of region %0d fall in one bank", first_line, second_line, k));
+        end
+        leaf_lines.delete();
+        for (int page = 0; page < 8; page++) begin
+          leaf_lines[leaf_line(vf, first_guest + 40'(page))] = 1;
+        end
+
+        // second guest line only
+        send_and_wait(raw_request(5'(vf), regions[region[k]].key, page_va(region[k], 4), 32'h4000));
+        wait_cycles(20);
+        if (reads_of(first_line) != 0) begin
+          fail($sformatf("guest line %012h of pages 0 to 3 was read by the request over pages 4 to 7", first_line));
+        end
+
+        guest_lookups = 0;
+        host_lookups = 0;
+        lookup_retries = 0;
+        host_lookups_of.delete();
+        guest_line_of_tag.delete();
+        guest_answer_cycle.delete();
+        counting_lookups = 1;
+        request = raw_request(5'(vf), regions[region[k]].key, page_va(region[k], 0), 32'h8000);
+        send_and_wait(request);
+        wait_cycles(5);
+        counting_lookups = 0;
+
+        // The order must have arisen, or the count below proves nothing.
+        if (!guest_answer_cycle.exists(first_line) || !guest_answer_cycle.exists(second_line)) begin
+          unordered = {unordered, $sformatf(" G=%0d (line of pages %s not answered)", first_guest,
+                                            guest_answer_cycle.exists(first_line) ? "4 to 7" : "0 to 3")};
+        end else if (guest_answer_cycle[second_line] >= guest_answer_cycle[first_line]) begin
+          unordered = {unordered, $sformatf(" G=%0d (pages 0 to 3 in cycle %0d, pages 4 to 7 in cycle %0d)",
+                                            first_guest, guest_answer_cycle[first_line],
+                                            guest_answer_cycle[second_line])};
+        end else begin
+          $display("guest pages %0d to %0d: line of pages 4 to 7 answered %0d cycles before that of pages 0 to 3",
+                   first_guest, first_guest + 7, guest_answer_cycle[first_line] - guest_answer_cycle[second_line]);
+        end
+
+        $display("FIGURE host_lookups_late_g%0d %0d", first_guest, host_lookups);
+        $display("guest pages %0d to %0d: %0d guest-line lookups, %0d leaf lines", first_guest, first_guest + 7,
+                 guest_lookups, leaf_lines.size());
+        if (lookup_retries != 0) begin
+          fail($sformatf("request over guest pages %0d to %0d got %0d retries", first_guest, first_guest + 7,
+                         lookup_retries));
+        end
+        if (host_lookups != leaf_lines.size() || guest_lookups != 2) begin
+          wrong = {wrong, wrong == "" ? "" : ",", $sformatf(" G=%0d %0d host and %0d guest lookups, expected %0d and 2",
+                                    first_guest, host_lookups, guest_lookups, leaf_lines.size())};
+          foreach (host_lookups_of[line]) begin
+            if (host_lookups_of[line] > 1) begin
+              wrong = {wrong, $sformatf(" (leaf line %012h %0d times)", line, host_lookups_of[line])};
+            end
+          end
+        end
+      end
+      if (unordered != "") begin
+        fail($sformatf("the guest line of pages 4 to 7 was not answered first at:%s", unordered));
+      end
+      if (wrong != "") begin
+        fail($sformatf("eight-page requests with the second guest line answered first did not share lookups by line:%s",
+                       wrong));
+      end
+    endtask
+
 `endif
 
     static task send_flit(flit_t flit);
@@ -2917,6 +3020,7 @@ module mtt_tb;
 `ifdef MTT_TB_PARTITION_PORTS
       "reset_outputs": bench::test_reset_outputs();
       "host_share": bench::test_host_share();
+      "host_share_late": bench::test_host_share_late();
 `endif
       default: fail($sformatf("unknown test %s", test));
     endcase

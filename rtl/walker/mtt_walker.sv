@@ -267,11 +267,6 @@ module mtt_walker #(
   logic [3:0]             guest_lane_ok;
   logic [3:0][1:0]        guest_lane_lead;
   logic [3:0][39:0]       guest_lane_page;
-  logic [1:0]             guest_taken_leader;
-  logic [3:0][1:0]        guest_taken_distance;
-  logic [3:0][WALK_CONTEXTS-1:0] guest_taken_context;
-  logic [3:0]             join_lane;
-  logic [3:0][1:0]        join_lead;
   logic [3:0]             host_lane_valid;
   logic [3:0][WALK_CONTEXTS-1:0] host_lane_context;
   logic [3:0]             host_lane_retry;
@@ -296,9 +291,7 @@ module mtt_walker #(
   logic [SLOTS-1:0]       slot_guest;
   logic [SLOTS-1:0]       slot_host;
   logic [SLOTS-1:0]       slot_pending;
-  logic [SLOTS-1:0]       slot_open;
   logic [SLOTS-1:0]       slot_held;
-  logic [SLOTS-1:0]       slot_first;
   logic [SLOTS-1:0][1:0]  slot_lead;
   logic [SLOTS-1:0][39:0] slot_page;
   logic [SLOTS-1:0][8:0]  slot_sub;
@@ -328,8 +321,6 @@ module mtt_walker #(
     .guest_lane_ok      (guest_lane_ok),
     .guest_lane_lead    (guest_lane_lead),
     .guest_lane_page    (guest_lane_page),
-    .join_lane          (join_lane),
-    .join_lead          (join_lead),
     .host_lane_valid    (host_lane_valid),
     .host_lane_context  (host_lane_context),
     .host_lane_retry    (host_lane_retry),
@@ -351,9 +342,7 @@ module mtt_walker #(
     .slot_guest      (slot_guest),
     .slot_host       (slot_host),
     .slot_pending    (slot_pending),
-    .slot_open       (slot_open),
     .slot_held       (slot_held),
-    .slot_first      (slot_first),
     .slot_lead       (slot_lead),
     .slot_page       (slot_page),
     .slot_sub        (slot_sub),
@@ -458,32 +447,7 @@ module mtt_walker #(
     .host_lane_retry    (host_lane_retry),
     .host_lane_status   (host_lane_status),
     .host_lane_page     (host_lane_page),
-    .guest_taken_leader   (guest_taken_leader),
-    .guest_taken_distance (guest_taken_distance),
-    .guest_taken_context  (guest_taken_context),
     .pending         (response_pending)
-  );
-
-  // JOIN
-  mtt_walker_join #(
-    .WALK_CONTEXTS (WALK_CONTEXTS)
-  ) u_join (
-    .clk                  (gated_clk),
-    .reset                (reset),
-    .guest_lane_valid     (guest_lane_valid),
-    .guest_lane_retry     (guest_lane_retry),
-    .guest_lane_error     (guest_lane_error),
-    .guest_lane_ok        (guest_lane_ok),
-    .guest_lane_lead      (guest_lane_lead),
-    .guest_lane_page      (guest_lane_page),
-    .guest_taken_leader   (guest_taken_leader),
-    .guest_taken_distance (guest_taken_distance),
-    .guest_taken_context  (guest_taken_context),
-    .slot_open            (slot_open),
-    .slot_first           (slot_first),
-    .slot_page            (slot_page),
-    .join_lane            (join_lane),
-    .join_lead            (join_lead)
   );
 
   // MERGE

@@ -47,9 +47,6 @@ module mtt_walker_response #(
   output logic [3:0]             guest_lane_ok,
   output logic [3:0][1:0]        guest_lane_lead,
   output logic [3:0][39:0]       guest_lane_page,
-  output logic [1:0]             guest_taken_leader,    // guest response taken: leader's lane
-  output logic [3:0][1:0]        guest_taken_distance,  // per lane, slots after the leader
-  output logic [3:0][WALK_CONTEXTS-1:0] guest_taken_context,  // per lane, candidate slot's context
 
   // HOST LANE EVENTS
   output logic [3:0]             host_lane_valid,
@@ -206,13 +203,6 @@ module mtt_walker_response #(
         assign guest_lane_lead[lane] = guest_lead_of[side][lane];
         assign guest_lane_page[lane] = page_of[0][side][lane];
       end
-
-      // The join stage registers the taken response's leader lane and lane
-      // candidates, chosen by the take alone, which keeps them off the lane
-      // target path.
-      assign guest_taken_leader = held_lane[0][take[0][1]];
-      assign guest_taken_distance = held_distance[0][take[0][1]];
-      assign guest_taken_context = held_context[0][take[0][1]];
     end else begin : g_host_out
       for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic side;

@@ -31,10 +31,6 @@ module mtt_walker_slots
   input  logic [3:0][1:0]        guest_lane_lead,
   input  logic [3:0][39:0]       guest_lane_page,
 
-  // JOIN (mtt_walker_join), for the slots written two cycles before
-  input  logic [3:0]             join_lane,
-  input  logic [3:0][1:0]        join_lead,
-
   // HOST LANE EVENTS
   input  logic [3:0]             host_lane_valid,
   input  logic [3:0][WALK_CONTEXTS-1:0] host_lane_context,
@@ -63,9 +59,7 @@ module mtt_walker_slots
   output logic [SLOTS-1:0]       slot_guest,
   output logic [SLOTS-1:0]       slot_host,
   output logic [SLOTS-1:0]       slot_pending,
-  output logic [SLOTS-1:0]       slot_open,      // host leader whose lookup has not left and that joins nothing
-  output logic [SLOTS-1:0]       slot_held,      // host leader waiting for a later page's guest entry or a join
-  output logic [SLOTS-1:0]       slot_first,
+  output logic [SLOTS-1:0]       slot_held,      // host leader that must not issue yet
   output logic [SLOTS-1:0][1:0]  slot_lead,
   output logic [SLOTS-1:0][39:0] slot_page,
   output logic [SLOTS-1:0][8:0]  slot_sub,
@@ -84,7 +78,15 @@ module mtt_walker_slots
   logic [SLOTS-1:0]       head_select;   // one-hot copy of head, keeps the decode off the merge path
   logic [SLOTS-1:0]       leaf_select;
   logic [SLOTS-1:0]       guest_event;
-  logic [SLOTS-1:0]       slot_fresh;    // became a host page one or two cycles ago
+  logic [SLOTS-1:0]       slot_fresh;    // became a host page in the previous cycle
+  logic [SLOTS-1:0]       slot_open;     // host leader whose lookup has not left
+  logic [SLOTS-1:0]       slot_first;
+  logic [SLOTS-1:0]       slot_follows;  // host page waiting on another slot's lookup
+  logic [SLOTS-1:0][3:1]  back_same;     // a slot within three before it, of the same request
+  logic [SLOTS-1:0][3:1]  ahead_same;    // a slot within three after it, of the same request
+  logic [SLOTS-1:0]       join_candidate;
+  logic [SLOTS-1:0]       join_now;
+  logic [SLOTS-1:0][1:0]  join_distance;
   logic [SLOTS-1:0][45:0] head_fields;
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_decode
@@ -122,9 +124,9 @@ module mtt_walker_slots
     logic        host_here;
     logic        leaf_lead_hit;
     logic        leaf_target;
-    logic        fresh1;        // became a host page in the previous cycle
-    logic        fresh2;        // two cycles ago: the join stage's result is for this slot
-    logic        join_here;
+    logic        fresh;
+    logic        join_follow;
+    logic [1:0]  join_follow_distance;
 
     assign alloc_here = alloc_valid & (tail == 7'(j));
     assign alloc_select[j] = alloc_here;
@@ -158,19 +160,16 @@ module mtt_walker_slots
     end
 
     assign leaf_target = leaf_lead_hit & leaf_fault & (state == HOST);
-    assign join_here = fresh2 & join_lane[LANE];
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        fresh1 <= 1'b0;
-        fresh2 <= 1'b0;
+        fresh <= 1'b0;
       end else begin
-        fresh1 <= guest_here & ~guest_lane_retry[LANE] & ~guest_lane_error[LANE] & guest_lane_ok[LANE];
-        fresh2 <= fresh1;
+        fresh <= guest_here & ~guest_lane_retry[LANE] & ~guest_lane_error[LANE] & guest_lane_ok[LANE];
       end
     end
 
-    assign slot_fresh[j] = fresh1 | fresh2;
+    assign slot_fresh[j] = fresh;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -194,7 +193,7 @@ module mtt_walker_slots
         end else begin
           state <= DONE;
         end
-      end else if (join_here) begin
+      end else if (join_now[j]) begin
         pending <= 1'b0;
       end else if (leaf_target) begin
         state <= DONE;
@@ -226,8 +225,10 @@ module mtt_walker_slots
       end else if (host_here && !host_lane_retry[LANE]) begin
         status <= host_lane_status[LANE];
         page <= host_lane_page[LANE];
-      end else if (join_here) begin
-        lead <= join_lead[LANE];
+      end else if (join_now[j]) begin
+        lead <= join_distance[j];
+      end else if (join_follow) begin
+        lead <= lead + join_follow_distance;
       end else if (leaf_target) begin
         status <= STATUS_PAGE;
       end else if (leaf_select[j]) begin
@@ -238,21 +239,82 @@ module mtt_walker_slots
     assign slot_guest[j] = state == GUEST;
     assign slot_host[j] = state == HOST;
     assign slot_pending[j] = pending;
-    assign slot_open[j] = (state == HOST) & pending & (lead == 2'd0) & ~join_here;
+    assign slot_open[j] = (state == HOST) & pending & (lead == 2'd0);
+    assign slot_follows[j] = (state == HOST) & (lead != 2'd0);
     assign slot_first[j] = first;
 
-    // A later page of the request within three slots may still join this
-    // leader's host lookup when its guest entry arrives, so the lookup waits
-    // for those entries and for the two cycles of the join stage after each
-    // (mtt_walker_join). A page that has just become a host leader waits
-    // those two cycles too while an open leader lies within three slots
-    // before it. Neither lookup has then left when a join lands, and no
-    // response or leaf check of it can meet the join.
-    assign slot_held[j] = (slot_guest[AHEAD1] & ~slot_first[AHEAD1])
-                        | (slot_guest[AHEAD2] & ~slot_first[AHEAD1] & ~slot_first[AHEAD2])
-                        | (slot_guest[AHEAD3] & ~slot_first[AHEAD1] & ~slot_first[AHEAD2] & ~slot_first[AHEAD3])
-                        | slot_fresh[AHEAD1] | slot_fresh[AHEAD2] | slot_fresh[AHEAD3]
-                        | (slot_fresh[j] & (slot_open[BACK1] | slot_open[BACK2] | slot_open[BACK3]));
+    // HOST LOOKUP JOIN
+    // A host leader joins an open leader of the same leaf line up to three
+    // slots before it when every page that follows it still lies within three
+    // slots of that leader. The comparison is registered, so a slot that has
+    // just become a host page is not judged until the next cycle, and nor is
+    // a leader that would itself join in that cycle.
+    logic [3:1]  same_line;
+    logic [3:1]  line_equal;
+    logic [3:1]  joinable;
+    logic [1:0]  reach;          // farthest page that follows this leader
+
+    always_ff @(posedge clk) begin
+      line_equal[1] <= page[39:2] == slot_page[BACK1][39:2];
+      line_equal[2] <= page[39:2] == slot_page[BACK2][39:2];
+      line_equal[3] <= page[39:2] == slot_page[BACK3][39:2];
+    end
+
+    assign back_same[j][1] = ~first & ~head_select[j];
+    assign back_same[j][2] = back_same[j][1] & ~slot_first[BACK1] & ~head_select[BACK1];
+    assign back_same[j][3] = back_same[j][2] & ~slot_first[BACK2] & ~head_select[BACK2];
+    assign ahead_same[j][1] = ~slot_first[AHEAD1] & ~head_select[AHEAD1];
+    assign ahead_same[j][2] = ahead_same[j][1] & ~slot_first[AHEAD2] & ~head_select[AHEAD2];
+    assign ahead_same[j][3] = ahead_same[j][2] & ~slot_first[AHEAD3] & ~head_select[AHEAD3];
+
+    assign same_line[1] = back_same[j][1] & slot_open[BACK1] & ~slot_fresh[BACK1] & line_equal[1];
+    assign same_line[2] = back_same[j][2] & slot_open[BACK2] & ~slot_fresh[BACK2] & line_equal[2];
+    assign same_line[3] = back_same[j][3] & slot_open[BACK3] & ~slot_fresh[BACK3] & line_equal[3];
+    assign join_candidate[j] = slot_open[j] & ~slot_fresh[j] & (|same_line);
+
+    always_comb begin
+      reach = 2'd0;
+      if (slot_follows[AHEAD1] && slot_lead[AHEAD1] == 2'd1) reach = 2'd1;
+      if (slot_follows[AHEAD2] && slot_lead[AHEAD2] == 2'd2) reach = 2'd2;
+      if (slot_follows[AHEAD3] && slot_lead[AHEAD3] == 2'd3) reach = 2'd3;
+    end
+
+    assign joinable[1] = same_line[1] & ~join_candidate[BACK1] & (reach <= 2'd2);
+    assign joinable[2] = same_line[2] & ~join_candidate[BACK2] & (reach <= 2'd1);
+    assign joinable[3] = same_line[3] & ~join_candidate[BACK3] & (reach == 2'd0);
+    assign join_now[j] = slot_open[j] & ~slot_fresh[j] & (|joinable);
+    assign join_distance[j] = joinable[1] ? 2'd1 : joinable[2] ? 2'd2 : 2'd3;
+
+    // The pages that follow a joining leader move with it.
+    always_comb begin
+      case (lead)
+        2'd1: join_follow = join_now[BACK1];
+        2'd2: join_follow = join_now[BACK2];
+        default: join_follow = join_now[BACK3];
+      endcase
+      case (lead)
+        2'd1: join_follow_distance = join_distance[BACK1];
+        2'd2: join_follow_distance = join_distance[BACK2];
+        default: join_follow_distance = join_distance[BACK3];
+      endcase
+      join_follow = join_follow & slot_follows[j];
+    end
+
+    // A leader's lookup waits while a page of its request within three slots
+    // either way has no guest entry yet or has just had it, since that page
+    // may still share the lookup, and while it may join an earlier leader.
+    // Only a joining leader waits on the earlier leader, which can issue in
+    // the cycle of the join because the follower is then in place before the
+    // lookup's leaf check or response.
+    assign slot_held[j] = (ahead_same[j][1] & (slot_guest[AHEAD1] | slot_fresh[AHEAD1]))
+                        | (ahead_same[j][2] & (slot_guest[AHEAD2] | slot_fresh[AHEAD2]))
+                        | (ahead_same[j][3] & (slot_guest[AHEAD3] | slot_fresh[AHEAD3]))
+                        | (back_same[j][1] & (slot_guest[BACK1] | slot_fresh[BACK1]))
+                        | (back_same[j][2] & (slot_guest[BACK2] | slot_fresh[BACK2]))
+                        | (back_same[j][3] & (slot_guest[BACK3] | slot_fresh[BACK3]))
+                        | (slot_fresh[j] & ((back_same[j][1] & slot_open[BACK1]) | (back_same[j][2] & slot_open[BACK2])
+                                          | (back_same[j][3] & slot_open[BACK3])))
+                        | join_candidate[j];
     assign slot_lead[j] = lead;
     assign slot_page[j] = page;
     assign slot_sub[j] = sub;

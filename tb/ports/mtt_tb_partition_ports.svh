@@ -99,9 +99,27 @@
   int unsigned host_lookups = 0;
   int unsigned lookup_retries = 0;
   int unsigned host_lookups_of [bit [46:0]];
+  bit [46:0]   guest_line_of_tag [bit [6:0]];
+  longint      guest_answer_cycle [bit [46:0]];   // last answer of each guest line, not a retry
 
   always @(negedge clk) begin
     if (counting_lookups) begin
+      // guest answer order, by the tag of the lookup
+      if (dut.u_walker.grsp_w_valid && dut.u_walker.grsp_w_ready && !dut.u_walker.grsp_w_retry
+          && guest_line_of_tag.exists(dut.u_walker.grsp_w_tag)) begin
+        guest_answer_cycle[guest_line_of_tag[dut.u_walker.grsp_w_tag]] = cycle;
+      end
+      if (dut.u_walker.grsp_e_valid && dut.u_walker.grsp_e_ready && !dut.u_walker.grsp_e_retry
+          && guest_line_of_tag.exists(dut.u_walker.grsp_e_tag)) begin
+        guest_answer_cycle[guest_line_of_tag[dut.u_walker.grsp_e_tag]] = cycle;
+      end
+      if (dut.u_walker.glk_w_valid && dut.u_walker.glk_w_ready) begin
+        guest_line_of_tag[dut.u_walker.glk_w_tag] = dut.u_walker.glk_w_addr;
+      end
+      if (dut.u_walker.glk_e_valid && dut.u_walker.glk_e_ready) begin
+        guest_line_of_tag[dut.u_walker.glk_e_tag] = dut.u_walker.glk_e_addr;
+      end
+
       if (dut.u_walker.hlk_w_valid && dut.u_walker.hlk_w_ready) begin
         host_lookups_of[dut.u_walker.hlk_w_addr]++;
       end
