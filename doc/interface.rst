@@ -689,12 +689,14 @@ Concurrent cases
      - Outcome
    * - Two pages on one line
      - Pages of one request whose entries lie in one line share one lookup
-       and one response, except that a page given its slot after the line's
-       response has arrived leads a lookup of its own. For host leaf lines
-       this holds where each page lies at most three pages after the page
-       that leads the lookup, and a page also leads a host-leaf lookup of its
-       own when its guest line's response arrives before that of the leading
-       page. Whether pages of different requests share a lookup is free. At
+       and one response, in whichever order their guest lines are answered.
+       A page given its slot after its guest line's response has arrived leads
+       a guest-line lookup of its own, and one given its slot after the
+       host-leaf lookup of its line has been issued leads a host-leaf lookup of
+       its own. A host-leaf lookup is shared only by pages at most three pages
+       after the page that leads it, and pages of one guest line that share a
+       leaf line join an earlier lookup together or not at all. Whether pages
+       of different requests share a lookup is free. At
        the AXI port the rules of section Caching and invalidation hold.
    * - Two lookups of one line missing in consecutive cycles
      - The second joins the MSHR that the first allocated. One read is made.
@@ -887,10 +889,12 @@ earlier may still leave ahead of it. A lookup is passed over only while the
 queue of its side is full, or, for a guest-line lookup, while the last
 host-leaf lookup picked, which waits in the pick stage while its side's queue
 is full, goes to the same bank, so that the two do not reach the bank
-together. A host-leaf lookup is ready only once those of the next three slots
-that hold later pages of its request have had their guest entries for two
-cycles, and a page that has just become a host leader is ready two cycles after
-its guest entry when an open host leader lies within three slots before it
+together. A host-leaf lookup is ready in a cycle only when every other page of its
+request within three slots before or after its leading slot had its guest
+entry written at least two clock edges earlier, and when no earlier page of the
+request within three slots leads a host-leaf lookup of the same leaf line that
+has not been issued. While such an earlier page leads an unissued lookup of
+any line, the leading slot's own guest entry must also be two edges old
 (section Concurrent cases, two pages on one line).
 
 The station issues one register access at a time and the next only after

@@ -180,19 +180,21 @@ east for banks 1 and 3). It looks ahead over the ready slots to pair lookups for
 two different banks. Pages of one request that fall in one line share one
 lookup, and the response carries the tag of the leading slot. A guest-line
 response also decides the host-leaf sharing of its pages: each page follows the
-first page of the response whose host entry lies in the same leaf line. In the
-two cycles after the response, a join stage reads the three slots before the
-response's leader, in the request's previous guest line. A page that leads a
-host lookup, with the pages that follow it, joins the host lookup of one of
-those slots that is still open in the same leaf line, when every page of the
-group lies within three slots of that slot. A host-leaf lookup waits while one
-of the next three slots of its request waits for its guest entry or is in the
-join stage, and a page that has just become a host leader waits out the join
-stage while an open host leader lies within three slots before it, so that no
-lookup leaves, and no response or leaf check meets a page, while a join to it
-can still land. The join stage keeps the earlier-slot read off the response's
-path into the slots, whose clock gate enables it set the walker's worst paths
-when the read was made in the response's own cycle.
+first page of the response whose host entry lies in the same leaf line. Across
+guest lines the slot ring joins them. Each slot keeps, in registers, whether its
+leaf line equals that of each of the three slots before it. A page that leads a
+host lookup, with the pages that follow it, joins the lookup of an earlier page
+of its request up to three slots before it that leads an open lookup of the
+same leaf line, when every page of the group then lies within three slots of
+that page. The join lands two cycles after the later of the two guest entries,
+so it does not matter which guest line is answered first. A host-leaf lookup
+waits while a page of its request within three slots either way has no guest
+entry yet or had it in the previous cycle, and while its leader can still join
+an earlier one. The earlier leader may issue in the cycle of the join, because
+the pages that join are in place before its leaf check and its response. A page
+given its slot after the lookup has left leads a lookup of its own. Each
+comparison is local to the slot and its neighbours, so the ring needs no read
+of other slots through the walk contexts.
 
 The walker has four response ports, one per kind on each side, so a guest line
 and a host leaf line that arrive together never compete. A retry response puts
