@@ -77,9 +77,12 @@ mtt_walker_CTS_SRAM_TAPS = 1
 # sign-off at -3.2 ps at FF, under the port reference offset; the rounds were spent, and the
 # last pass makes threshold voltage swaps only. A fourth full round fixed it but moved
 # another hold endpoint to -0.9 ps and was not kept, so the walker takes a hold round
-# instead, with delay cells alone (runs: Closure pass, tenth pass).
+# instead, with delay cells alone (runs: Closure pass, tenth pass). The walker's rounds also
+# route with no layer adjustment at all, since with M2 and M3 kept at the stage's defaults a
+# round of run 74 detoured nets of the slot ring and read 12 ps worse, with 30 more slew
+# pins (runs: Closure pass, fourteenth pass).
 mtt_bank_REPAIR =
-mtt_walker_REPAIR = REPAIR_HOLD_ROUNDS=1
+mtt_walker_REPAIR = REPAIR_HOLD_ROUNDS=1 REPAIR_ADJUST_M2=0 REPAIR_ADJUST_M3=0
 
 # Power grid: the M5 strap pitch of the core grid and of the SRAM grid, in um
 # (flow/scripts/pdn.tcl). The bank's static drop was over its limit with 5.4 and 1.35; the
