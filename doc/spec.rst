@@ -181,20 +181,22 @@ two different banks. Pages of one request that fall in one line share one
 lookup, and the response carries the tag of the leading slot. A guest-line
 response also decides the host-leaf sharing of its pages: each page follows the
 first page of the response whose host entry lies in the same leaf line. Across
-guest lines the slot ring joins them. Each slot keeps, in registers, whether its
-leaf line equals that of each of the three slots before it. A page that leads a
-host lookup, with the pages that follow it, joins the lookup of an earlier page
-of its request up to three slots before it that leads an open lookup of the
-same leaf line, when every page of the group then lies within three slots of
+guest lines the slot ring joins them. Whether two slots within three of each
+other share a leaf line is found when the later of the two takes its guest
+entry: in the next cycle the slot that already holds its guest page compares it
+with that lane's page, registered from the response, and keeps the result. A
+page that leads a host lookup, with the pages that follow it, joins the lookup
+of an earlier page of its request up to three slots before it that leads an
+open lookup of the same leaf line, when every page of the group then lies within three slots of
 that page. The join lands two cycles after the later of the two guest entries,
 so it does not matter which guest line is answered first. A host-leaf lookup
 waits while a page of its request within three slots either way has no guest
 entry yet or had it in the previous cycle, and while its leader can still join
 an earlier one. The earlier leader may issue in the cycle of the join, because
 the pages that join are in place before its leaf check and its response. A page
-given its slot after the lookup has left leads a lookup of its own. Each
-comparison is local to the slot and its neighbours, so the ring needs no read
-of other slots through the walk contexts.
+given its slot after the lookup has left leads a lookup of its own. The lane
+pages reach every slot, so no slot reads the page of another, and the join
+needs no read through the walk contexts.
 
 The walker has four response ports, one per kind on each side, so a guest line
 and a host leaf line that arrive together never compete. A retry response puts
@@ -1238,10 +1240,10 @@ ports.
      - a second ring access while one is pending, replies meeting forwarded
        flits
 
-Two more runs judge what the partitions' ports show and the top's ports hide
+Three more runs judge what the partitions' ports show and the top's ports hide
 (``make bench-ports``, in CI). They are built with the partition port monitor
 of ``tb/ports``, which reads the walker's and the banks' ports and so stands
-outside signoff's bench. In both runs, as in every run of that build, the
+outside signoff's bench. In these runs, as in every run of that build, the
 monitor checks that no valid or ready output of a partition is high while its
 registered reset is set.
 
@@ -1258,6 +1260,11 @@ registered reset is set.
      - warm eight-page reads whose guest pages start at each position in a
        leaf line, one host-leaf lookup per leaf line
        (``FIGURE host_lookups_g100`` to ``g103``)
+   * - ``+test=host_share_late``
+     - the same eight-page reads with the guest line of pages 4 to 7 cached
+       and that of pages 0 to 3 not, so that the second guest line is
+       answered first (the run fails if it is not), one host-leaf lookup per
+       leaf line (``FIGURE host_lookups_late_g100`` to ``g103``)
 
 Sign-off levels are ``mtt_bank``, ``mtt_walker`` and ``mtt``, each in ``func``
 and ``shift``, and the ECO revision has its own configurations with the same
@@ -1265,5 +1272,5 @@ limits. Each level is described by ``designs/<level>.json`` (sources, bench
 runs, clocks, resets, macros and flow files), which
 ``flow/scripts/design_files.py`` generates from the ``rtl`` and ``tb`` folders.
 ``make design-files`` rewrites them, and ``make ci`` stops when they are out of
-date (``make check-design-files``). Results will be entered in the run table as the
-runs are made. No sign-off result is recorded yet.
+date (``make check-design-files``). Each run's results are entered in the run
+table.

@@ -559,7 +559,7 @@
    output logic                   head_first,
    output logic                   head_last,
  
-@@ -346,6 +347,17 @@
+@@ -384,6 +385,17 @@
    assign slot_room = count != 7'(SLOTS);
    assign empty = count == 7'd0;
  

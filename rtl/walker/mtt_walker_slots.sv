@@ -87,6 +87,17 @@ module mtt_walker_slots
   logic [SLOTS-1:0]       join_candidate;
   logic [SLOTS-1:0]       join_now;
   logic [SLOTS-1:0][1:0]  join_distance;
+  logic [SLOTS-1:0][3:1]  slot_equal_ahead;   // leaf line equal to the slot d after, found when that slot was written
+  logic [3:0][37:0]       lane_line;          // leaf line of each lane's guest entry taken last
+
+  // LANE PAGES
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_line
+    always_ff @(posedge clk) begin
+      if (guest_lane_valid[lane]) begin
+        lane_line[lane] <= guest_lane_page[lane][39:2];
+      end
+    end
+  end
   logic [SLOTS-1:0][45:0] head_fields;
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_decode
@@ -193,13 +204,11 @@ module mtt_walker_slots
         end else begin
           state <= DONE;
         end
-      end else if (join_now[j]) begin
-        pending <= 1'b0;
       end else if (leaf_target) begin
         state <= DONE;
       end else if (retire_here) begin
         state <= FREE;
-      end else if (guest_issued[j] || host_issued[j]) begin
+      end else if (guest_issued[j] || host_issued[j] || join_now[j]) begin
         pending <= 1'b0;
       end
     end
@@ -210,7 +219,6 @@ module mtt_walker_slots
         sub <= alloc_sub;
         vf <= alloc_vf;
         status <= alloc_status;
-        lead <= alloc_lead_here;
         first <= alloc_first;
         last <= alloc_last;
       end else if (guest_here && !guest_lane_retry[LANE]) begin
@@ -220,19 +228,28 @@ module mtt_walker_slots
           status <= STATUS_PAGE;
         end else begin
           page <= guest_lane_page[LANE];
-          lead <= guest_lane_lead[LANE];
         end
       end else if (host_here && !host_lane_retry[LANE]) begin
         status <= host_lane_status[LANE];
         page <= host_lane_page[LANE];
-      end else if (join_now[j]) begin
-        lead <= join_distance[j];
-      end else if (join_follow) begin
-        lead <= lead + join_follow_distance;
       end else if (leaf_target) begin
         status <= STATUS_PAGE;
       end else if (leaf_select[j]) begin
         sub[2:0] <= leaf_limit;
+      end
+    end
+
+    // A join never meets another event of the slot, so the lead has its own
+    // write and the other fields do not wait for the join.
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        lead <= alloc_lead_here;
+      end else if (guest_here && !guest_lane_retry[LANE] && !guest_lane_error[LANE] && guest_lane_ok[LANE]) begin
+        lead <= guest_lane_lead[LANE];
+      end else if (join_now[j]) begin
+        lead <= join_distance[j];
+      end else if (join_follow) begin
+        lead <= lead + join_follow_distance;
       end
     end
 
@@ -246,18 +263,36 @@ module mtt_walker_slots
     // HOST LOOKUP JOIN
     // A host leader joins an open leader of the same leaf line up to three
     // slots before it when every page that follows it still lies within three
-    // slots of that leader. The comparison is registered, so a slot that has
-    // just become a host page is not judged until the next cycle, and nor is
-    // a leader that would itself join in that cycle.
+    // slots of that leader. Whether two slots share a leaf line is found when
+    // the later of the two takes its guest entry: in the next cycle the slot
+    // that already holds its guest page compares it with that lane's page,
+    // registered from the guest response, and keeps the result. A slot's own
+    // guest entry clears what it kept, so the pair's result sits with the
+    // slot written first. The slot written second is not judged until the
+    // cycle after that, nor is a leader that would itself join in that cycle.
     logic [3:1]  same_line;
-    logic [3:1]  line_equal;
+    logic [3:1]  line_match;     // page against the lane (LANE + m) mod 4 page taken last
+    logic [3:1]  equal_back;     // with the slot d before, found when that slot was written
     logic [3:1]  joinable;
     logic [1:0]  reach;          // farthest page that follows this leader
 
+    for (genvar m = 1; m < 4; m++) begin : g_match
+      assign line_match[m] = page[39:2] == lane_line[(LANE + m) % 4];
+    end
+
     always_ff @(posedge clk) begin
-      line_equal[1] <= page[39:2] == slot_page[BACK1][39:2];
-      line_equal[2] <= page[39:2] == slot_page[BACK2][39:2];
-      line_equal[3] <= page[39:2] == slot_page[BACK3][39:2];
+      for (int unsigned d = 1; d < 4; d++) begin
+        if (slot_fresh[(j + SLOTS - d) % SLOTS]) begin
+          equal_back[d] <= line_match[4 - d];
+        end else if (fresh) begin
+          equal_back[d] <= 1'b0;
+        end
+        if (slot_fresh[(j + d) % SLOTS]) begin
+          slot_equal_ahead[j][d] <= line_match[d];
+        end else if (fresh) begin
+          slot_equal_ahead[j][d] <= 1'b0;
+        end
+      end
     end
 
     assign back_same[j][1] = ~first & ~head_select[j];
@@ -267,9 +302,12 @@ module mtt_walker_slots
     assign ahead_same[j][2] = ahead_same[j][1] & ~slot_first[AHEAD2] & ~head_select[AHEAD2];
     assign ahead_same[j][3] = ahead_same[j][2] & ~slot_first[AHEAD3] & ~head_select[AHEAD3];
 
-    assign same_line[1] = back_same[j][1] & slot_open[BACK1] & ~slot_fresh[BACK1] & line_equal[1];
-    assign same_line[2] = back_same[j][2] & slot_open[BACK2] & ~slot_fresh[BACK2] & line_equal[2];
-    assign same_line[3] = back_same[j][3] & slot_open[BACK3] & ~slot_fresh[BACK3] & line_equal[3];
+    assign same_line[1] = back_same[j][1] & slot_open[BACK1] & ~slot_fresh[BACK1]
+                        & (equal_back[1] | slot_equal_ahead[BACK1][1]);
+    assign same_line[2] = back_same[j][2] & slot_open[BACK2] & ~slot_fresh[BACK2]
+                        & (equal_back[2] | slot_equal_ahead[BACK2][2]);
+    assign same_line[3] = back_same[j][3] & slot_open[BACK3] & ~slot_fresh[BACK3]
+                        & (equal_back[3] | slot_equal_ahead[BACK3][3]);
     assign join_candidate[j] = slot_open[j] & ~slot_fresh[j] & (|same_line);
 
     always_comb begin
