@@ -890,12 +890,12 @@ queue of its side is full, or, for a guest-line lookup, while the last
 host-leaf lookup picked, which waits in the pick stage while its side's queue
 is full, goes to the same bank, so that the two do not reach the bank
 together. A host-leaf lookup is ready in a cycle only when every other page of its
-request within three slots before or after its leading slot had its guest
-entry written at least two clock edges earlier, and when no earlier page of the
-request within three slots leads a host-leaf lookup of the same leaf line that
-has not been issued. While such an earlier page leads an unissued lookup of
-any line, the leading slot's own guest entry must also be two edges old
-(section Concurrent cases, two pages on one line).
+request within three slots before or after its leading slot has its guest
+entry, and when no earlier page of the request within three slots, whose leaf
+line agrees with that of the leading slot in guest page bits 7 to 2, leads a
+host-leaf lookup that has not been issued or has been picked and not yet left
+the pick stage. A page that joins an earlier lookup does so in the cycle after
+that lookup's pick (section Concurrent cases, two pages on one line).
 
 The station issues one register access at a time and the next only after
 ``reg_ack``. ``reg_ack`` for INVALIDATE comes after the drain. While the walker

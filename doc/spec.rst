@@ -181,22 +181,19 @@ two different banks. Pages of one request that fall in one line share one
 lookup, and the response carries the tag of the leading slot. A guest-line
 response also decides the host-leaf sharing of its pages: each page follows the
 first page of the response whose host entry lies in the same leaf line. Across
-guest lines the slot ring joins them. Whether two slots within three of each
-other share a leaf line is found when the later of the two takes its guest
-entry: in the next cycle the slot that already holds its guest page compares it
-with that lane's page, registered from the response, and keeps the result. A
-page that leads a host lookup, with the pages that follow it, joins the lookup
-of an earlier page of its request up to three slots before it that leads an
-open lookup of the same leaf line, when every page of the group then lies within three slots of
-that page. The join lands two cycles after the later of the two guest entries,
-so it does not matter which guest line is answered first. A host-leaf lookup
-waits while a page of its request within three slots either way has no guest
-entry yet or had it in the previous cycle, and while its leader can still join
-an earlier one. The earlier leader may issue in the cycle of the join, because
-the pages that join are in place before its leaf check and its response. A page
-given its slot after the lookup has left leads a lookup of its own. The lane
-pages reach every slot, so no slot reads the page of another, and the join
-needs no read through the walk contexts.
+guest lines the pages join at the host pick. While a host leader waits in the
+pick stage, its leaf line is sent to every slot, and an open leader of the same
+request up to three slots after it on the same line joins that lookup with the
+pages that follow it, when every page of the group then lies within three slots
+of the picked leader. The join lands at the next edge, the earliest at which the
+picked lookup's leaf check can return. A host-leaf lookup waits while a page of
+its request within three slots either way has no guest entry yet, and while an
+earlier page within three slots whose leaf line agrees with its own in the low
+six bits sits in the pick stage or leads a lookup not yet issued. So it does not
+matter which guest line is answered first. A page given its slot after the
+lookup has been issued leads a lookup of its own. Each slot compares its whole
+leaf line only with the one line in the pick stage, and only the low line bits
+with its neighbours, so no slot reads the whole page of another.
 
 The walker has four response ports, one per kind on each side, so a guest line
 and a host leaf line that arrive together never compete. A retry response puts

@@ -145,7 +145,7 @@
      .busy           (split_busy)
    );
  
-@@ -286,6 +295,7 @@
+@@ -288,6 +297,7 @@
    logic                   head_done;
    logic [39:0]            head_page;
    logic [2:0]             head_status;
@@ -153,7 +153,7 @@
    logic                   head_first;
    logic                   head_last;
    logic [SLOTS-1:0]       slot_guest;
-@@ -337,6 +347,7 @@
+@@ -341,6 +351,7 @@
      .head_done       (head_done),
      .head_page       (head_page),
      .head_status     (head_status),
@@ -161,7 +161,7 @@
      .head_first      (head_first),
      .head_last       (head_last),
      .slot_guest      (slot_guest),
-@@ -459,16 +470,20 @@
+@@ -465,16 +476,20 @@
      .reset_next  (reset_next),
      .record_push (record_push),
      .record_data (record_data),
@@ -551,7 +551,7 @@
  
 --- a/rtl/walker/mtt_walker_slots.sv
 +++ b/rtl/walker/mtt_walker_slots.sv
-@@ -52,6 +52,7 @@
+@@ -54,6 +54,7 @@
    output logic                   head_done,
    output logic [39:0]            head_page,
    output logic [2:0]             head_status,
@@ -559,7 +559,7 @@
    output logic                   head_first,
    output logic                   head_last,
  
-@@ -384,6 +385,17 @@
+@@ -353,6 +354,17 @@
    assign slot_room = count != 7'(SLOTS);
    assign empty = count == 7'd0;
  

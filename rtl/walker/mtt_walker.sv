@@ -277,6 +277,8 @@ module mtt_walker #(
   logic [SLOTS-1:0]       alloc_select;
   logic [SLOTS-1:0]       guest_issued;
   logic [SLOTS-1:0]       host_issued;
+  logic [SLOTS-1:0]       probe;
+  logic [37:0]            probe_line;
   logic                   leaf_valid;
   logic [6:0]             leaf_tag;
   logic                   leaf_fault;
@@ -328,6 +330,8 @@ module mtt_walker #(
     .host_lane_page     (host_lane_page),
     .guest_issued    (guest_issued),
     .host_issued     (host_issued),
+    .probe           (probe),
+    .probe_line      (probe_line),
     .leaf_valid      (leaf_valid),
     .leaf_tag        (leaf_tag),
     .leaf_fault      (leaf_fault),
@@ -369,6 +373,8 @@ module mtt_walker #(
     .slot_vf        (slot_vf),
     .guest_issued   (guest_issued),
     .host_issued    (host_issued),
+    .probe          (probe),
+    .probe_line     (probe_line),
     .alloc_select   (alloc_select),
     .alloc_leader   (alloc_leader),
     .alloc_bank     (alloc_sub[3:2]),

@@ -18,6 +18,8 @@ module mtt_walker_issue #(
   input  logic [SLOTS-1:0][4:0]  slot_vf,
   output logic [SLOTS-1:0]       guest_issued,
   output logic [SLOTS-1:0]       host_issued,
+  output logic [SLOTS-1:0]       probe,          // host leader in the pick stage, one-hot
+  output logic [37:0]            probe_line,     // its leaf line
 
   // ALLOCATION
   input  logic [SLOTS-1:0]       alloc_select,
@@ -265,6 +267,8 @@ module mtt_walker_issue #(
   );
 
   assign leaf_vf = host_fields[4:0];
+  assign probe = pick_valid ? pick_grant : '0;
+  assign probe_line = host_fields[44:7];
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -41,6 +41,8 @@ module mtt_walker_slots
   // ISSUE
   input  logic [SLOTS-1:0]       guest_issued,
   input  logic [SLOTS-1:0]       host_issued,
+  input  logic [SLOTS-1:0]       probe,          // host leader in the pick stage, one-hot
+  input  logic [37:0]            probe_line,
   input  logic                   leaf_valid,
   input  logic [6:0]             leaf_tag,
   input  logic                   leaf_fault,
@@ -78,26 +80,13 @@ module mtt_walker_slots
   logic [SLOTS-1:0]       head_select;   // one-hot copy of head, keeps the decode off the merge path
   logic [SLOTS-1:0]       leaf_select;
   logic [SLOTS-1:0]       guest_event;
-  logic [SLOTS-1:0]       slot_fresh;    // became a host page in the previous cycle
   logic [SLOTS-1:0]       slot_open;     // host leader whose lookup has not left
   logic [SLOTS-1:0]       slot_first;
   logic [SLOTS-1:0]       slot_follows;  // host page waiting on another slot's lookup
   logic [SLOTS-1:0][3:1]  back_same;     // a slot within three before it, of the same request
   logic [SLOTS-1:0][3:1]  ahead_same;    // a slot within three after it, of the same request
-  logic [SLOTS-1:0]       join_candidate;
-  logic [SLOTS-1:0]       join_now;
+  logic [SLOTS-1:0]       join_next;     // joins the lookup of the probed leader at the next edge
   logic [SLOTS-1:0][1:0]  join_distance;
-  logic [SLOTS-1:0][3:1]  slot_equal_ahead;   // leaf line equal to the slot d after, found when that slot was written
-  logic [3:0][37:0]       lane_line;          // leaf line of each lane's guest entry taken last
-
-  // LANE PAGES
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_line
-    always_ff @(posedge clk) begin
-      if (guest_lane_valid[lane]) begin
-        lane_line[lane] <= guest_lane_page[lane][39:2];
-      end
-    end
-  end
   logic [SLOTS-1:0][45:0] head_fields;
 
   for (genvar j = 0; j < SLOTS; j++) begin : g_decode
@@ -135,9 +124,9 @@ module mtt_walker_slots
     logic        host_here;
     logic        leaf_lead_hit;
     logic        leaf_target;
-    logic        fresh;
     logic        join_follow;
     logic [1:0]  join_follow_distance;
+    logic [1:0]  leaf_lead;      // the lead as it stands after a join at this edge
 
     assign alloc_here = alloc_valid & (tail == 7'(j));
     assign alloc_select[j] = alloc_here;
@@ -162,7 +151,7 @@ module mtt_walker_slots
 
     // A failed leaf check at issue ends the leader and every slot waiting on it.
     always_comb begin
-      case (lead)
+      case (leaf_lead)
         2'd0: leaf_lead_hit = leaf_select[j];
         2'd1: leaf_lead_hit = leaf_select[BACK1];
         2'd2: leaf_lead_hit = leaf_select[BACK2];
@@ -171,16 +160,6 @@ module mtt_walker_slots
     end
 
     assign leaf_target = leaf_lead_hit & leaf_fault & (state == HOST);
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        fresh <= 1'b0;
-      end else begin
-        fresh <= guest_here & ~guest_lane_retry[LANE] & ~guest_lane_error[LANE] & guest_lane_ok[LANE];
-      end
-    end
-
-    assign slot_fresh[j] = fresh;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -208,7 +187,7 @@ module mtt_walker_slots
         state <= DONE;
       end else if (retire_here) begin
         state <= FREE;
-      end else if (guest_issued[j] || host_issued[j] || join_now[j]) begin
+      end else if (guest_issued[j] || host_issued[j] || join_next[j]) begin
         pending <= 1'b0;
       end
     end
@@ -246,10 +225,8 @@ module mtt_walker_slots
         lead <= alloc_lead_here;
       end else if (guest_here && !guest_lane_retry[LANE] && !guest_lane_error[LANE] && guest_lane_ok[LANE]) begin
         lead <= guest_lane_lead[LANE];
-      end else if (join_now[j]) begin
-        lead <= join_distance[j];
-      end else if (join_follow) begin
-        lead <= lead + join_follow_distance;
+      end else if (join_next[j] || join_follow) begin
+        lead <= leaf_lead;
       end
     end
 
@@ -261,39 +238,17 @@ module mtt_walker_slots
     assign slot_first[j] = first;
 
     // HOST LOOKUP JOIN
-    // A host leader joins an open leader of the same leaf line up to three
-    // slots before it when every page that follows it still lies within three
-    // slots of that leader. Whether two slots share a leaf line is found when
-    // the later of the two takes its guest entry: in the next cycle the slot
-    // that already holds its guest page compares it with that lane's page,
-    // registered from the guest response, and keeps the result. A slot's own
-    // guest entry clears what it kept, so the pair's result sits with the
-    // slot written first. The slot written second is not judged until the
-    // cycle after that, nor is a leader that would itself join in that cycle.
-    logic [3:1]  same_line;
-    logic [3:1]  line_match;     // page against the lane (LANE + m) mod 4 page taken last
-    logic [3:1]  equal_back;     // with the slot d before, found when that slot was written
+    // While a host leader waits in the pick stage, its leaf line is sent to
+    // every slot. An open leader up to three slots after it in the same
+    // request and on the same line joins its lookup, with the pages that
+    // follow it, when they all stay within three slots of it. The join is
+    // registered and lands at the next edge, which is the earliest at which
+    // the picked lookup's leaf check can come back, so that check already
+    // sees the new leads.
+    logic        same_line;
+    logic [3:1]  near_line;      // low line bits equal to those of the slot d before
     logic [3:1]  joinable;
     logic [1:0]  reach;          // farthest page that follows this leader
-
-    for (genvar m = 1; m < 4; m++) begin : g_match
-      assign line_match[m] = page[39:2] == lane_line[(LANE + m) % 4];
-    end
-
-    always_ff @(posedge clk) begin
-      for (int unsigned d = 1; d < 4; d++) begin
-        if (slot_fresh[(j + SLOTS - d) % SLOTS]) begin
-          equal_back[d] <= line_match[4 - d];
-        end else if (fresh) begin
-          equal_back[d] <= 1'b0;
-        end
-        if (slot_fresh[(j + d) % SLOTS]) begin
-          slot_equal_ahead[j][d] <= line_match[d];
-        end else if (fresh) begin
-          slot_equal_ahead[j][d] <= 1'b0;
-        end
-      end
-    end
 
     assign back_same[j][1] = ~first & ~head_select[j];
     assign back_same[j][2] = back_same[j][1] & ~slot_first[BACK1] & ~head_select[BACK1];
@@ -302,13 +257,10 @@ module mtt_walker_slots
     assign ahead_same[j][2] = ahead_same[j][1] & ~slot_first[AHEAD2] & ~head_select[AHEAD2];
     assign ahead_same[j][3] = ahead_same[j][2] & ~slot_first[AHEAD3] & ~head_select[AHEAD3];
 
-    assign same_line[1] = back_same[j][1] & slot_open[BACK1] & ~slot_fresh[BACK1]
-                        & (equal_back[1] | slot_equal_ahead[BACK1][1]);
-    assign same_line[2] = back_same[j][2] & slot_open[BACK2] & ~slot_fresh[BACK2]
-                        & (equal_back[2] | slot_equal_ahead[BACK2][2]);
-    assign same_line[3] = back_same[j][3] & slot_open[BACK3] & ~slot_fresh[BACK3]
-                        & (equal_back[3] | slot_equal_ahead[BACK3][3]);
-    assign join_candidate[j] = slot_open[j] & ~slot_fresh[j] & (|same_line);
+    assign same_line = page[39:2] == probe_line;
+    assign near_line[1] = page[7:2] == slot_page[BACK1][7:2];
+    assign near_line[2] = page[7:2] == slot_page[BACK2][7:2];
+    assign near_line[3] = page[7:2] == slot_page[BACK3][7:2];
 
     always_comb begin
       reach = 2'd0;
@@ -317,18 +269,28 @@ module mtt_walker_slots
       if (slot_follows[AHEAD3] && slot_lead[AHEAD3] == 2'd3) reach = 2'd3;
     end
 
-    assign joinable[1] = same_line[1] & ~join_candidate[BACK1] & (reach <= 2'd2);
-    assign joinable[2] = same_line[2] & ~join_candidate[BACK2] & (reach <= 2'd1);
-    assign joinable[3] = same_line[3] & ~join_candidate[BACK3] & (reach == 2'd0);
-    assign join_now[j] = slot_open[j] & ~slot_fresh[j] & (|joinable);
-    assign join_distance[j] = joinable[1] ? 2'd1 : joinable[2] ? 2'd2 : 2'd3;
+    assign joinable[1] = back_same[j][1] & probe[BACK1] & (reach <= 2'd2);
+    assign joinable[2] = back_same[j][2] & probe[BACK2] & (reach <= 2'd1);
+    assign joinable[3] = back_same[j][3] & probe[BACK3] & (reach == 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        join_next[j] <= 1'b0;
+      end else begin
+        join_next[j] <= slot_open[j] & ~join_next[j] & same_line & (|joinable);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      join_distance[j] <= joinable[1] ? 2'd1 : joinable[2] ? 2'd2 : 2'd3;
+    end
 
     // The pages that follow a joining leader move with it.
     always_comb begin
       case (lead)
-        2'd1: join_follow = join_now[BACK1];
-        2'd2: join_follow = join_now[BACK2];
-        default: join_follow = join_now[BACK3];
+        2'd1: join_follow = join_next[BACK1];
+        2'd2: join_follow = join_next[BACK2];
+        default: join_follow = join_next[BACK3];
       endcase
       case (lead)
         2'd1: join_follow_distance = join_distance[BACK1];
@@ -336,23 +298,30 @@ module mtt_walker_slots
         default: join_follow_distance = join_distance[BACK3];
       endcase
       join_follow = join_follow & slot_follows[j];
+      if (join_next[j]) begin
+        leaf_lead = join_distance[j];
+      end else if (join_follow) begin
+        leaf_lead = lead + join_follow_distance;
+      end else begin
+        leaf_lead = lead;
+      end
     end
 
-    // A leader's lookup waits while a page of its request within three slots
-    // either way has no guest entry yet or has just had it, since that page
-    // may still share the lookup, and while it may join an earlier leader.
-    // Only a joining leader waits on the earlier leader, which can issue in
-    // the cycle of the join because the follower is then in place before the
-    // lookup's leaf check or response.
-    assign slot_held[j] = (ahead_same[j][1] & (slot_guest[AHEAD1] | slot_fresh[AHEAD1]))
-                        | (ahead_same[j][2] & (slot_guest[AHEAD2] | slot_fresh[AHEAD2]))
-                        | (ahead_same[j][3] & (slot_guest[AHEAD3] | slot_fresh[AHEAD3]))
-                        | (back_same[j][1] & (slot_guest[BACK1] | slot_fresh[BACK1]))
-                        | (back_same[j][2] & (slot_guest[BACK2] | slot_fresh[BACK2]))
-                        | (back_same[j][3] & (slot_guest[BACK3] | slot_fresh[BACK3]))
-                        | (slot_fresh[j] & ((back_same[j][1] & slot_open[BACK1]) | (back_same[j][2] & slot_open[BACK2])
-                                          | (back_same[j][3] & slot_open[BACK3])))
-                        | join_candidate[j];
+    // A leader's lookup waits while a later page of its request within three
+    // slots has no guest entry, since that page may still join it when it is
+    // picked. It also waits while an earlier page within three slots has no
+    // guest entry, sits in the pick stage, or leads a lookup not yet issued
+    // whose leaf line may be the same, since this leader may join that
+    // lookup, and while its own join lands. Equal low line bits stand for the
+    // same line here, so a leader on another line rarely waits for nothing,
+    // while the probe decides the join on the whole line.
+    assign slot_held[j] = (ahead_same[j][1] & slot_guest[AHEAD1])
+                        | (ahead_same[j][2] & slot_guest[AHEAD2])
+                        | (ahead_same[j][3] & slot_guest[AHEAD3])
+                        | (back_same[j][1] & (slot_guest[BACK1] | (near_line[1] & (slot_open[BACK1] | probe[BACK1]))))
+                        | (back_same[j][2] & (slot_guest[BACK2] | (near_line[2] & (slot_open[BACK2] | probe[BACK2]))))
+                        | (back_same[j][3] & (slot_guest[BACK3] | (near_line[3] & (slot_open[BACK3] | probe[BACK3]))))
+                        | join_next[j];
     assign slot_lead[j] = lead;
     assign slot_page[j] = page;
     assign slot_sub[j] = sub;
