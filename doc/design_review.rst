@@ -295,7 +295,7 @@ Mutant survivors
 
 The mutant check of the sign-off command on the sources (``signoff run
 signoff/LEVEL.toml --only lock,design,bench,mutants``) left the mutants below,
-M1 to M15, that no bench run caught. Where the interface could state the rule
+M1 to M15 and M17 to M19, that no run of its bench caught. Where the interface could state the rule
 that a mutant breaks, the rule was added to the Tongariro-MTT interface and a
 bench check tests it. The others change nothing at the ports of ``mtt``, for the
 reasons given. A mutant is named by its level and its number in that run.
@@ -496,3 +496,31 @@ and is equivalent too.
        mutant applied by hand.
      - none needed
      - equivalent
+   * - M17
+     - ``mtt_walker`` 20 at 144b293: ``lead == 2'd0`` inverted in
+       ``slot_open``, so no host page counts as an open leader
+     - Pages of one request share a host-leaf lookup across their guest
+       lines, in either answer order (interface, Concurrent cases). With the
+       mutant no page joins an earlier lookup, and host lookups for G = 100
+       to 103 read 2, 4, 4, 4 in both sharing runs. Signoff's bench may not
+       read the walker's ports, where the lookups are counted.
+     - ``+test=host_share`` and ``+test=host_share_late``
+       (``make bench-ports``), applied by hand
+     - caught outside signoff's bench
+   * - M18
+     - ``mtt_walker`` 93 at 144b293: ``lead == 2'd0`` stuck at 1 in
+       ``slot_open``
+     - Equivalent. A slot waiting for its host entry has its pending bit set
+       only as a leader: a guest entry sets it only with lead 0, a host retry
+       re-queues only the leader, and a join clears it. So pending and the
+       host state already imply lead 0.
+     - none needed
+     - equivalent
+   * - M19
+     - ``mtt_walker`` 111 at 144b293: ``~join_next[j]`` stuck at 0 in the
+       join decision, so no page ever joins a picked lookup
+     - As M17: host lookups for G = 100 to 103 read 2, 4, 4, 4 in both
+       sharing runs.
+     - ``+test=host_share`` and ``+test=host_share_late``
+       (``make bench-ports``), applied by hand
+     - caught outside signoff's bench

@@ -790,3 +790,73 @@ did not measure.
      - 0
      - 3,250 / 9,931
      - Closure pass, fourteenth pass
+   * - 78
+     - ``mtt_walker``
+     - laid out from synthesis at 2ecf7c1 (6 threads): 60,616 cells at synthesis; placement -1.6 ps (63,104 cells, 47.5%), clock tree -1.1 ps (71,560 cells, 53.7%), global route -243.0 ps with 800,020 um of wire and no overflow after extra iterations; detailed route stopped
+     - -243.0
+     - -186,173.8
+     - -48.2
+     - 0
+     - \-
+     - 9,892 / 19,810
+     - Closure pass, fifteenth pass
+   * - 79
+     - ``mtt_bank``
+     - sign-off of run 73's layout (the repair stage of run 77) at 2ecf7c1; SIGNOFF PASS, 28 checks
+     - +11.0
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, fifteenth pass
+   * - 80
+     - ``mtt_walker``
+     - laid out from synthesis at 1d6c1ed (6 threads): 61,871 cells at synthesis; placement -7.1 ps (63,753 cells, 48.3%), clock tree -43.3 ps (71,652 cells, 54.2%), global route -194.6 ps with 804,177 um of wire; detailed route stopped
+     - -194.6
+     - -105,263.8
+     - -31.5
+     - 0
+     - \-
+     - 9,976 / 19,810
+     - Closure pass, fifteenth pass
+   * - 81
+     - ``mtt_bank``
+     - sign-off of the same layout at 1d6c1ed; SIGNOFF PASS, 28 checks
+     - +11.0
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, fifteenth pass
+   * - 82
+     - ``mtt_walker``
+     - laid out from synthesis at 144b293 (6 threads): 57,289 cells at synthesis; placement +0.1 ps (60,252 cells, 45.5%), clock tree -2.9 ps (68,486 cells, 51.8%), global route -115.1 ps (703,418 um), detailed route 0 violations at -176.0 ps, hold -19.7 ps at FF, 116 slew pins; repair round 1 -213.9 ps, not kept; stopped in round 2
+     - -176.0
+     - \-
+     - -19.7
+     - 0
+     - 0
+     - 9,532 / 19,810
+     - Closure pass, fifteenth pass
+   * - 83
+     - ``mtt_bank``
+     - sign-off of the same layout at 144b293; SIGNOFF PASS, 28 checks, 23.55 mW
+     - +11.0
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, fifteenth pass
+   * - 84
+     - ``mtt_walker``
+     - a variant of 144b293 in a worktree, not committed (leaf check held a cycle, neighbour compare registered): placement -0.1 ps (59,385 cells, 45.1%), clock tree -15.9 ps, global route -197.0 ps (722,858 um), detailed route 0 violations at -250.3 ps, 530 slew pins; stopped in its repair stage
+     - -250.3
+     - \-
+     - -66.1
+     - 0
+     - 0
+     - 9,531 / 19,810
+     - Closure pass, fifteenth pass

@@ -20,13 +20,13 @@ mtt,setup_slack_ns,0.010733
 mtt,synth_cells,7683
 mtt,timed_endpoints,12514
 mtt,wire_length_um,430522
-mtt_bank,bench_busy_end_ns,5021.84
-mtt_bank,bench_busy_start_ns,2265.45
+mtt_bank,bench_busy_end_ns,5027.3
+mtt_bank,bench_busy_start_ns,2268.18
 mtt_bank,bench_hit_latency_cycles,21
-mtt_bank,bench_idle_end_ns,5614.24
-mtt_bank,bench_idle_start_ns,5068.24
+mtt_bank,bench_idle_end_ns,5619.7
+mtt_bank,bench_idle_start_ns,5073.7
 mtt_bank,bench_pages_per_cycle,0.9904
-mtt_bank,bench_random_hit_pages_per_cycle,0.6869
+mtt_bank,bench_random_hit_pages_per_cycle,0.6889
 mtt_bank,bench_single_bank_pages_per_cycle,0.6957
 mtt_bank,cell_area_um2,3249.81
 mtt_bank,core_area_um2,9931.08
@@ -35,7 +35,7 @@ mtt_bank,excepted_endpoints,0
 mtt_bank,exceptions,2
 mtt_bank,hold_slack_ns,0.007167
 mtt_bank,period_ns,0.909
-mtt_bank,power_mw,23.2802
+mtt_bank,power_mw,23.5529
 mtt_bank,setup_slack_ns,0.011049
 mtt_bank,synth_cells,13514
 mtt_bank,timed_endpoints,20370
