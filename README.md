@@ -111,8 +111,8 @@ synthesis through global placement with its floorplan and scan checks, shows the
 stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
 inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
 check-view-slews-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit 8d3c935 with an empty `HOME` it passed all ten
-steps in about 19 minutes.
+every level. In a clean clone of commit a51cceb with an empty `HOME` it passed all ten
+steps in about 13 minutes.
 
 Other entry points:
 
