@@ -155,6 +155,14 @@ the descriptions of the review's equivalent mutants M10, M15 and M13. Survivors 
 walker's lookups. Survivor 93 is equivalent (pending implies lead 0 for a host page).
 They are M17 to M19 of the design review.
 
+A scratch copy of run 82's repair stage (not a numbered run, no database kept) allowed the
+sizes of the scan flops (``SDFH`` x2 to x4, taken out of the walker's don't-use list for
+this copy only), so that the setup repair could size up the slot flops that drive long
+nets. Its first round read -174.8 / +93.8 ps, hold +1.0 / +3.3 ps, 54 slew pins, 0 router
+violations, against -213.9 ps for run 82's round and -176.0 ps before the stage, and was
+not kept by the stage's rule. It was stopped after that round. The flops' sizes recover
+the round's loss, not the detailed route's miss.
+
 What was not run
 ----------------
 
