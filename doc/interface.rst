@@ -691,9 +691,9 @@ Concurrent cases
      - Pages of one request whose entries lie in one line share one lookup
        and one response, in whichever order their guest lines are answered.
        A page given its slot after its guest line's response has arrived leads
-       a guest-line lookup of its own, and one given its slot after the
-       host-leaf lookup of its line has been issued leads a host-leaf lookup of
-       its own. A host-leaf lookup is shared only by pages at most three pages
+       a guest-line lookup of its own, and whether one given its slot after
+       the host-leaf lookup of its line became ready shares that lookup is
+       free. A host-leaf lookup is shared only by pages at most three pages
        after the page that leads it, and pages of one guest line that share a
        leaf line join an earlier lookup together or not at all. Whether pages
        of different requests share a lookup is free. At
@@ -893,9 +893,9 @@ together. A host-leaf lookup is ready in a cycle only when every other page of i
 request within three slots before or after its leading slot has its guest
 entry, and when no earlier page of the request within three slots, whose leaf
 line agrees with that of the leading slot in guest page bits 7 to 2, leads a
-host-leaf lookup that has not been issued or has been picked and not yet left
-the pick stage. A page that joins an earlier lookup does so in the cycle after
-that lookup's pick (section Concurrent cases, two pages on one line).
+host-leaf lookup that has not yet left the pick stage. A page joins an earlier
+lookup while that lookup waits in the pick stage (section Concurrent cases, two
+pages on one line).
 
 The station issues one register access at a time and the next only after
 ``reg_ack``. ``reg_ack`` for INVALIDATE comes after the drain. While the walker

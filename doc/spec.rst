@@ -189,9 +189,10 @@ of the picked leader. The join lands at the next edge, the earliest at which the
 picked lookup's leaf check can return. A host-leaf lookup waits while a page of
 its request within three slots either way has no guest entry yet, and while an
 earlier page within three slots whose leaf line agrees with its own in the low
-six bits sits in the pick stage or leads a lookup not yet issued. So it does not
-matter which guest line is answered first. A page given its slot after the
-lookup has been issued leads a lookup of its own. Each slot compares its whole
+six bits leads a lookup that has not yet left the pick stage. So it does not
+matter which guest line is answered first. Whether a page given its slot after
+the lookup became ready shares it is free (interface, Concurrent cases, two
+pages on one line). Each slot compares its whole
 leaf line only with the one line in the pick stage, and only the low line bits
 with its neighbours, so no slot reads the whole page of another.
 

@@ -73,9 +73,10 @@ Open, in order:
   (runs: Closure pass, fifteenth pass). Next: keep each slot's control fields together
   (a placement region per lane, or the join's neighbour terms registered at the slot
   that reads them), and size the slots' flops for the wire they drive.
-- A host-leaf lookup is shared only within three slots of its leader, only by pages
-  given their slot before it was issued, and by the pages of one guest line that share a
-  leaf line together or not at all (interface, Concurrent cases).
+- A host-leaf lookup is shared only within three slots of its leader, and by the pages
+  of one guest line that share a leaf line together or not at all; whether a page given
+  its slot after the lookup became ready shares it is free (interface, Concurrent cases,
+  two pages on one line).
 - Flat timing at the top (own check, -7.6 ps on run 65's layout): the data select's grant,
   and the partitions' views, written with an ideal clock edge.
 - The ECO revision: `make signoff` builds and judges the base revision only, each ECO adds
