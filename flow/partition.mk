@@ -47,12 +47,19 @@ mtt_walker_SETTINGS_CHECK = test -n "$(WALK_CONTEXTS)" || \
   { echo "mtt_walker: no WALK_CONTEXTS default found in $(WALKER_TOP_RTL)"; exit 1; }
 mtt_walker_OUTLINE = PARTITION_WIDTH=$(WALKER_WIDTH) PARTITION_HEIGHT=$(WALKER_HEIGHT)
 
-# Timing repair at global route: see flow/scripts/global_route.tcl. The walker's global route
-# has no overflow since its pins keep clear of the M6 straps, but its setup repair there still
-# ran 25 minutes on 2,538 endpoints without finishing its first pass, so the walker is
-# repaired after routing only (flow/scripts/repair.tcl).
+# Scripts that a level's configuration names besides the flow's (flow/orfs/<level>/config.mk),
+# so that its stages run again when they change.
+mtt_bank_SCRIPTS =
+mtt_walker_SCRIPTS = $(PARTITION_SCRIPTS)/scaled_rc.tcl
+
+# Timing repair at global route: see flow/scripts/global_route.tcl. Both levels repair there,
+# on the global routes' parasitics, and the detailed router then routes the repaired netlist
+# whole. The walker was repaired after routing only for a time, since its setup repair at
+# global route once ran 25 minutes without finishing a pass; but in run 82 its repair stage's
+# first round reached -31.2 ps on placement estimates of the 2,999 nets it changed and read
+# -213.9 ps once they were routed among the others, against -176.0 ps before it.
 mtt_bank_GLOBAL_ROUTE_REPAIR = 1
-mtt_walker_GLOBAL_ROUTE_REPAIR = 0
+mtt_walker_GLOBAL_ROUTE_REPAIR = 1
 
 # Hold margin of the clock tree stage's repair, in ps. The walker does not repair at global
 # route, and its routed hold at the fast corner came out 25.6 ps below the tree stage's
@@ -136,7 +143,7 @@ define partition_level
 PARTITION_$(1) = $(PARTITION_BUILD)/$(1)
 PARTITION_CONFIG_$(1) = $(PARTITION_ROOT)/flow/orfs/$(1)/config.mk
 PARTITION_SDC_$(1) = $(PARTITION_ROOT)/flow/sdc/$(1).sdc
-PARTITION_COMMON_$(1) = $$(PARTITION_CONFIG_$(1)) $(PARTITION_SCRIPTS)/common.tcl
+PARTITION_COMMON_$(1) = $$(PARTITION_CONFIG_$(1)) $(PARTITION_SCRIPTS)/common.tcl $$($(1)_SCRIPTS)
 
 # SYNTHESIS
 $$(PARTITION_$(1))/1_synth.hash: STAMP_SETTINGS = $$($(1)_SYNTHESIS) $(PARTITION_DONT_USE)

@@ -44,3 +44,23 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY ?= 0.60
 export PLACE_REPAIR_TIMING ?= 1
+
+# WIRE ESTIMATE
+# In run 82 the routed walker's extracted wire capacitance was 1.21 to 1.30 times the
+# placement estimate on nets over 5 fF (1.18 over all signal nets; the worst path's slot
+# lead net 8.0 fF estimated, 15.6 fF routed), and paths that the placement estimate put at
+# +0.1 ps missed by 176 ps after routing. The signal wire estimate is scaled by the ratio
+# of the nets over 5 fF, so that the timing-driven placer and the repairs before routing
+# see those nets nearer their routed load (flow/scripts/scaled_rc.tcl).
+override export SET_RC_TCL = $(PROJECT_ROOT)/flow/scripts/scaled_rc.tcl
+export WIRE_RC_SCALE = 1.2
+
+# FLOP SIZES
+# Synthesis maps to DFFHQN, whose scan twins are the SDFH cells, so SDF cells stay out of
+# synthesis. The OpenROAD stages (make's run goal) may size the SDFH flops up: the slot
+# registers' x1 flops drove 15 to 22 fF across the slot ring in run 82, and a scratch
+# repair round of its routed walker with SDFHx2 to SDFHx4 allowed read -174.8 ps against
+# -213.9 ps without.
+ifneq ($(filter run,$(MAKECMDGOALS)),)
+override export DONT_USE_CELLS := $(subst SDF*,SDFL*,$(DONT_USE_CELLS))
+endif
