@@ -79,6 +79,10 @@ module mtt_walker_slots
   logic [6:0]             count;
   logic [SLOTS-1:0]       head_select;   // one-hot copy of head, keeps the decode off the merge path
   logic [SLOTS-1:0]       leaf_select;
+  logic                   leaf_held_valid;
+  logic [6:0]             leaf_held_tag;
+  logic                   leaf_held_fault;
+  logic [2:0]             leaf_held_limit;
   logic [SLOTS-1:0]       guest_event;
   logic [SLOTS-1:0]       slot_open;     // host leader whose lookup has not left
   logic [SLOTS-1:0]       slot_first;
@@ -89,8 +93,26 @@ module mtt_walker_slots
   logic [SLOTS-1:0][1:0]  join_distance;
   logic [SLOTS-1:0][45:0] head_fields;
 
+  // LEAF CHECK
+  // The result is held for a cycle before the slots take it, so that a join
+  // that lands at the earliest edge of the picked lookup's check is already in
+  // the stored leads, and the check reads no join logic.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leaf_held_valid <= 1'b0;
+    end else begin
+      leaf_held_valid <= leaf_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    leaf_held_tag <= leaf_tag;
+    leaf_held_fault <= leaf_fault;
+    leaf_held_limit <= leaf_limit;
+  end
+
   for (genvar j = 0; j < SLOTS; j++) begin : g_decode
-    assign leaf_select[j] = leaf_valid & (leaf_tag == 7'(j));
+    assign leaf_select[j] = leaf_held_valid & (leaf_held_tag == 7'(j));
   end
 
   // SLOTS
@@ -126,7 +148,7 @@ module mtt_walker_slots
     logic        leaf_target;
     logic        join_follow;
     logic [1:0]  join_follow_distance;
-    logic [1:0]  leaf_lead;      // the lead as it stands after a join at this edge
+    logic [1:0]  joined_lead;    // the lead after a join at this edge
 
     assign alloc_here = alloc_valid & (tail == 7'(j));
     assign alloc_select[j] = alloc_here;
@@ -151,7 +173,7 @@ module mtt_walker_slots
 
     // A failed leaf check at issue ends the leader and every slot waiting on it.
     always_comb begin
-      case (leaf_lead)
+      case (lead)
         2'd0: leaf_lead_hit = leaf_select[j];
         2'd1: leaf_lead_hit = leaf_select[BACK1];
         2'd2: leaf_lead_hit = leaf_select[BACK2];
@@ -159,7 +181,7 @@ module mtt_walker_slots
       endcase
     end
 
-    assign leaf_target = leaf_lead_hit & leaf_fault & (state == HOST);
+    assign leaf_target = leaf_lead_hit & leaf_held_fault & (state == HOST);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -214,7 +236,7 @@ module mtt_walker_slots
       end else if (leaf_target) begin
         status <= STATUS_PAGE;
       end else if (leaf_select[j]) begin
-        sub[2:0] <= leaf_limit;
+        sub[2:0] <= leaf_held_limit;
       end
     end
 
@@ -226,7 +248,7 @@ module mtt_walker_slots
       end else if (guest_here && !guest_lane_retry[LANE] && !guest_lane_error[LANE] && guest_lane_ok[LANE]) begin
         lead <= guest_lane_lead[LANE];
       end else if (join_next[j] || join_follow) begin
-        lead <= leaf_lead;
+        lead <= joined_lead;
       end
     end
 
@@ -242,9 +264,8 @@ module mtt_walker_slots
     // every slot. An open leader up to three slots after it in the same
     // request and on the same line joins its lookup, with the pages that
     // follow it, when they all stay within three slots of it. The join is
-    // registered and lands at the next edge, which is the earliest at which
-    // the picked lookup's leaf check can come back, so that check already
-    // sees the new leads.
+    // registered and lands at the next edge, at least a cycle before the
+    // picked lookup's leaf check reaches the slots.
     logic        same_line;
     logic [3:1]  near_line;      // low line bits equal to those of the slot d before
     logic [3:1]  joinable;
@@ -299,11 +320,11 @@ module mtt_walker_slots
       endcase
       join_follow = join_follow & slot_follows[j];
       if (join_next[j]) begin
-        leaf_lead = join_distance[j];
+        joined_lead = join_distance[j];
       end else if (join_follow) begin
-        leaf_lead = lead + join_follow_distance;
+        joined_lead = lead + join_follow_distance;
       end else begin
-        leaf_lead = lead;
+        joined_lead = lead;
       end
     end
 
