@@ -559,7 +559,7 @@
    output logic                   head_first,
    output logic                   head_last,
  
-@@ -353,6 +354,17 @@
+@@ -374,6 +375,17 @@
    assign slot_room = count != 7'(SLOTS);
    assign empty = count == 7'd0;
  
