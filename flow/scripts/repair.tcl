@@ -319,6 +319,12 @@ set setup_margin [expr {max($setup_margin, $port_setup_offset_max + $hold_margin
 puts [format "repair: setup margin %.1f ps (largest setup port reference offset %.1f ps)" \
   $setup_margin $port_setup_offset_max]
 
+# Margin of a full round's setup repair (REPAIR_SETUP_REPAIR_MARGIN, the stage's setup margin
+# above by default). A level that is repaired at global route may set 0, so that a round whose
+# threshold voltage swaps leave no setup miss changes no net for setup, and routes only the
+# nets of its slew, capacitance and hold repairs.
+set setup_repair_margin [setting REPAIR_SETUP_REPAIR_MARGIN $setup_margin]
+
 # The hold margin of a path end: the stage's margin, and the clock's port reference offset
 # where the path starts at an input port.
 proc path_hold_margin {path_end} {
@@ -547,7 +553,7 @@ for {set round 1} {$round <= $rounds + $hold_rounds + 1} {incr round} {
   proc design_is_routed {args} {
     return 0
   }
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal \
+  repair_timing -setup -setup_margin $setup_repair_margin -skip_last_gasp -skip_buffer_removal \
     -skip_vt_swap -skip_crit_vt_swap
   repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -max_buffer_percent 10
   rename design_is_routed ""
