@@ -512,10 +512,15 @@ for {set round 1} {$round <= $rounds + $hold_rounds + 1} {incr round} {
   # The design repair below sees the placement estimate, which can keep a net under the
   # slew limit that its routed wires put over it (on the bank, the scan enable's fanout
   # buffers behind one BUFx2 at 0.346 ns). Buffers that drive such a net are sized up
-  # here, while the extracted parasitics are still loaded.
+  # here, while the extracted parasitics are still loaded. A sized-up buffer loads the net
+  # before it more, which can put that net over the limit in turn (run 86: the scan
+  # enable's BUFx2 behind seven fanout buffers sized up, 358 ps after the round), so the
+  # check runs again until a pass sizes up nothing, four passes at most.
   set slew_report $reports/7_3_repair_round_slew.txt
-  report_check_types -max_slew -violators > $slew_report
   set upsized [dict create]
+  for {set slew_pass 1} {$slew_pass <= 4} {incr slew_pass} {
+  set pass_start [dict size $upsized]
+  report_check_types -max_slew -violators > $slew_report
   set report_file [open $slew_report]
   foreach line [split [read $report_file] "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin_name]} continue
@@ -542,6 +547,8 @@ for {set round 1} {$round <= $rounds + $hold_rounds + 1} {incr round} {
     }
   }
   close $report_file
+  if {[dict size $upsized] == $pass_start} break
+  }
   puts "repair: round $round, [dict size $upsized] buffers sized up on routed slew"
   est::set_parasitics_src placement
   repair_design -slew_margin 15 -cap_margin 10
