@@ -174,27 +174,29 @@ then the host page in the same field, with a status code, the byte offsets and
 a few flags. Fields of the whole request that the merge needs travel with its
 first and last slots.
 
-The issue stage sends at most one guest-line lookup and one host-leaf lookup
-per cycle, each toward the side that holds its bank (west for banks 0 and 2,
-east for banks 1 and 3). It looks ahead over the ready slots to pair lookups for
-two different banks. Pages of one request that fall in one line share one
-lookup, and the response carries the tag of the leading slot. A guest-line
-response also decides the host-leaf sharing of its pages: each page follows the
-first page of the response whose host entry lies in the same leaf line. Across
-guest lines the pages join at the host pick. While a host leader waits in the
-pick stage, its leaf line is sent to every slot, and an open leader of the same
-request up to three slots after it on the same line joins that lookup with the
-pages that follow it, when every page of the group then lies within three slots
-of the picked leader. The join lands at the next edge, the earliest at which the
-picked lookup's leaf check can return. A host-leaf lookup waits while a page of
-its request within three slots either way has no guest entry yet, and while an
-earlier page within three slots whose leaf line agrees with its own in the low
-six bits leads a lookup that has not yet left the pick stage. So it does not
+The issue stage sends at most one guest-line lookup and one host-leaf lookup per
+cycle, each toward the side that holds its bank (west for banks 0 and 2, east
+for banks 1 and 3). It looks ahead over the ready slots to pair lookups for two
+different banks. Pages of one request that fall in one line share one lookup,
+and the response carries the tag of the leading slot. A guest-line response also
+decides the host-leaf sharing of its pages: each page follows the first page of
+the response whose host entry lies in the same leaf line. Across guest lines the
+pages join at the host pick. While a host leader waits in the pick stage, its
+leaf line is sent to every slot, and an open leader of the same request up to
+three slots after it on the same line joins that lookup with the pages that
+follow it, when every page of the group then lies within three slots of the
+picked leader. The join lands at the next edge. The leaf check's result (the
+check of the page against the VF's leaf table size, made once the lookup has
+left the pick stage) is held a cycle before the slots take it, so it reaches the
+leader and every page that has joined it. A host-leaf lookup waits while a page
+of its request within three slots either way has no guest entry yet, and while
+an earlier page within three slots whose leaf line agrees with its own in the
+low six bits leads a lookup that has not yet left the pick stage. So it does not
 matter which guest line is answered first. Whether a page given its slot after
 the lookup became ready shares it is free (interface, Concurrent cases, two
-pages on one line). Each slot compares its whole
-leaf line only with the one line in the pick stage, and only the low line bits
-with its neighbours, so no slot reads the whole page of another.
+pages on one line). Each slot compares its whole leaf line only with the one
+line in the pick stage, and only the low line bits with its neighbours, so no
+slot reads the whole page of another.
 
 The walker has four response ports, one per kind on each side, so a guest line
 and a host leaf line that arrive together never compete. A retry response puts

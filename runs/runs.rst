@@ -860,3 +860,43 @@ did not measure.
      - 0
      - 9,531 / 19,810
      - Closure pass, fifteenth pass
+   * - 85
+     - ``mtt_walker``
+     - rebuilt from synthesis at 65cacdf (RTL of 144b293; signal wire estimate scaled by 1.2, SDFH flops sizable, repair at global route; 6 threads): placement -14.1 ps (61,449 cells, 46.2%), clock tree -31.7 ps, global route -62.4 ps before repair and -16.4 ps after its setup repair (702,794 um); stopped in the global route's hold repair, since run 86 was ahead
+     - -16.4
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - Closure pass, sixteenth pass
+   * - 87
+     - ``mtt_bank``
+     - sign-off at 3d37740 (run 73's layout, with run 77's repair stage), since the walker's RTL changed; SIGNOFF PASS, 28 checks
+     - +11.0
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, sixteenth pass
+   * - 86
+     - ``mtt_walker``
+     - rebuilt from synthesis at 29acf12 (held leaf check, the flow of 65cacdf; 6 threads): placement -0.5 ps (60,381 cells, 45.7%), clock tree -3.3 ps, global route -16.0 ps before repair and -3.6 ps after it (690,116 um), detailed route 0 violations at -15.9 ps, hold +1.2 / +3.2 ps, 74 slew pins; repair stage (7b065cb, one full round with no setup repair margin, the hold round, the last threshold voltage pass) setup +6.0 ps, hold +15.1 / +5.8 ps, 13 slew pins; the stage again at 4f8b084 gave the same figures
+     - +6.0
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 9,785 / 19,810
+     - Closure pass, sixteenth pass
+   * - 88
+     - ``mtt_bank``
+     - repair stage, final stage, GDS and views made again at 4f8b084 (the repair script changed; the bank's settings did not), then signed off; SIGNOFF PASS, 28 checks, IR 0.703%, 23.55 mW
+     - +11.0
+     - 0.0
+     - +7.2
+     - 0
+     - 0
+     - 3,250 / 9,931
+     - Closure pass, sixteenth pass
