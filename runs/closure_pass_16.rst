@@ -150,3 +150,42 @@ the stage stamps written again there for the same commit). Its second pass found
 violation, since the net went over the limit only once the sized-up buffers had been
 moved and routed again, and the stage repeated the first result to the figure (round 1
 setup +2.2 / +108.3 ps, hold +14.9 / +5.8 ps, 13 slew pins).
+
+Sign-off and the top
+--------------------
+
+Run 87 (``mtt_bank``, ``-j 3``) signed the bank off again at 3d37740, since the walker's
+RTL had changed: **SIGNOFF PASS**, 28 checks. Its repair script then changed (7b065cb,
+4f8b084), so run 88 made the bank's repair stage, final stage, GDS and views again at
+4f8b084 and signed it off (``-j 4``): **SIGNOFF PASS**, 28 checks, setup +11.0 ps, hold
++7.2 ps, mutants 90% and 95%, coverage 99.2% and 99.1%, IR drop 0.703%, 23.55 mW.
+
+Run 90 (``mtt_walker``, ``-j 6``) judged run 86's layout at 89a6110 in 53 minutes: **SIGNOFF
+FAIL**, 26 checks pass (among them lvs, drc, equiv, gatesim, bench, power, ir at 0.51%).
+The slack check's 36 timing items all pass (setup +6.0 ps at SS, hold +5.8 ps at FF); it
+fails only on its pending row ``mtt_walker:slack``, which nothing failed under and which
+was removed after the run. Electrical is open on the 13 slew pins, at func and at shift.
+Mutants and coverage pass; the survivors are 12, 28 and 29 (the review's equivalent
+mutants M10, M15 and M13), 20 (M17, caught by ``make bench-ports``) and 96 (M18, 93 at
+144b293, equivalent).
+
+Run 89 (``mtt``, 8 threads) built the top from synthesis on run 86's walker views (the
+views of the stage as set at 7b065cb, copied in while the stage ran again; the views that
+the stage wrote at 4f8b084 have the same SHA-256 sums, so the top's stamps take them as
+its inputs): global route +1.8 ps, hold +9.8 ps at FF; detailed route 1,421 s; repair
+stage from -51.0 ps (hold -6.6 ps at FF, 65 slew pins) to setup +15.2 ps, hold +15.9 /
++4.9 ps at SS / FF, 0 slew pins, in two rounds (1,444 s); final stage and merged GDS.
+These are the flow's own figures. The top's sign-off was not run in this pass.
+
+CI (``.ci/run``) passed all ten steps in a clean clone of 89a6110 with an empty ``HOME``,
+in about 23 minutes beside the layout runs.
+
+What was not run
+----------------
+
+- The top's sign-off, flat timing and the project's other own checks on run 89's layout.
+  The top's level check would in any case fail while the walker is not signed off.
+- A second full round of the walker's repair stage (``REPAIR_ROUNDS=2``), the next step
+  for its 13 slew pins.
+- The ECO stages and the hand-off views.
+- No congestion map was written or read in this pass either.

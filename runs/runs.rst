@@ -900,3 +900,23 @@ did not measure.
      - 0
      - 3,250 / 9,931
      - Closure pass, sixteenth pass
+   * - 89
+     - ``mtt``
+     - rebuilt from synthesis on run 86's walker views (8 threads): global route +1.8 ps, detailed route 1,421 s, repair stage -51.0 ps to +15.2 ps in two rounds (hold +15.9 / +4.9 ps, 0 slew pins), final stage and merged GDS; the flow's own figures, not signed off
+     - +15.2
+     - 0.0
+     - +4.9
+     - 0
+     - 0
+     - \-
+     - Closure pass, sixteenth pass
+   * - 90
+     - ``mtt_walker``
+     - sign-off of run 86's layout at 89a6110 (``-j 6``); SIGNOFF FAIL: slack's 36 timing items pass (the check failed only on its pending row ``mtt_walker:slack``, removed after the run), electrical open (13 slew pins), 26 checks pass (mutants 86.7% and 95%, IR 0.51%)
+     - +6.0
+     - 0.0
+     - +5.8
+     - 0
+     - 0
+     - 9,785 / 19,810
+     - Closure pass, sixteenth pass

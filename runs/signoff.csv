@@ -40,23 +40,23 @@ mtt_bank,setup_slack_ns,0.011049
 mtt_bank,synth_cells,13514
 mtt_bank,timed_endpoints,20370
 mtt_bank,wire_length_um,186672
-mtt_walker,bench_busy_end_ns,5021.84
-mtt_walker,bench_busy_start_ns,2265.45
+mtt_walker,bench_busy_end_ns,5027.3
+mtt_walker,bench_busy_start_ns,2268.18
 mtt_walker,bench_hit_latency_cycles,21
-mtt_walker,bench_idle_end_ns,5614.24
-mtt_walker,bench_idle_start_ns,5068.24
+mtt_walker,bench_idle_end_ns,5619.7
+mtt_walker,bench_idle_start_ns,5073.7
 mtt_walker,bench_pages_per_cycle,0.9904
-mtt_walker,bench_random_hit_pages_per_cycle,0.6869
+mtt_walker,bench_random_hit_pages_per_cycle,0.6889
 mtt_walker,bench_single_bank_pages_per_cycle,0.6957
-mtt_walker,cell_area_um2,9147.67
+mtt_walker,cell_area_um2,9784.77
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,-0.014995
+mtt_walker,hold_slack_ns,0.005848
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,34.0838
-mtt_walker,setup_slack_ns,-0.115935
-mtt_walker,synth_cells,55517
-mtt_walker,timed_endpoints,41722
-mtt_walker,wire_length_um,525088
+mtt_walker,power_mw,36.3499
+mtt_walker,setup_slack_ns,0.014646
+mtt_walker,synth_cells,57326
+mtt_walker,timed_endpoints,41392
+mtt_walker,wire_length_um,573236

@@ -25,54 +25,62 @@ partitions' layout pictures are in `doc/layout.rst`.
 
 The base revision was changed after its netlist freeze at a616a31: two walker faults were
 mended in the RTL (`inv_valid` high in the first cycle of the walker's reset, and host
-leaf lines looked up twice when they span two guest lines of one request). Since 144b293
-the second is mended for either order in which the two guest lines are answered, with
-the join decided at the host pick. **The base revision is not signed off at 144b293**: the
-bank is signed off on it (run 83), but no walker layout of this RTL reached its final
-stage, and the top has not been rebuilt. The walker's new layout (run 82) routes with 0
-violations and misses setup by 176.0 ps. The design is not released. The figures of this
-pass are in `runs/closure_pass_15.rst` (runs 78 to 84, at commits 2ecf7c1 to 144b293);
-those of the fourteenth pass in `runs/closure_pass_14.rst`, and those of the signed-off
-layouts at a616a31 (runs 61 to 68, on layouts that no longer match the walker's RTL) in
-`runs/closure_pass_12.rst`.
+leaf lines looked up twice when they span two guest lines of one request, now mended for
+either order in which the two guest lines are answered). **The base revision is not signed
+off at this commit.** The walker was laid out again from synthesis with a new wire
+estimate, repair at global route and a leaf check held a cycle (run 86): it meets setup
+(+6.0 ps) and hold (+15.1 / +5.8 ps at SS / FF) with 0 router violations, but 13 pins of
+its scan enable's fanout are over the 320 ps slew limit (up to 364 ps).
+Its sign-off (run 90) is SIGNOFF FAIL: every timing item of the slack check passes, and
+the check fails only on its pending row `mtt_walker:slack`, which nothing failed under and
+which was removed after the run; electrical is open on those pins; 26 checks pass.
+The top was built from synthesis on this walker (run 89: setup +15.2 ps, hold +4.9 ps
+at FF, the flow's own figures) and has not been signed off.
+The figures of this pass are in `runs/closure_pass_16.rst` (runs 85 to 90, at
+commits 65cacdf to 89a6110); those of the fifteenth pass in `runs/closure_pass_15.rst`,
+and those of the signed-off layouts at a616a31 (runs 61 to 68, on layouts that no longer
+match the walker's RTL) in `runs/closure_pass_12.rst`.
 
 Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the
 SRAMs' 10% derate (their views are typical only, so every slack that touches them is an
 estimate) and 30 ps setup uncertainty. Each run's main figures are in `runs/signoff.csv`.
 
-| level | stage reached at 144b293 | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
+| level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
-| `mtt_bank` | run 73's layout (its sources did not change): routed (0 router violations), repaired, GDS, views | **SIGNOFF PASS** (run 83), 28 checks, setup +11.0 ps, hold +7.2 ps; 23.55 mW | none |
-| `mtt_walker` | laid out again from synthesis (run 82): routed with 0 router violations, setup -176.0 ps; its repair stage's first round read -213.9 ps and was not kept, and the stage was stopped, so there is no final database, GDS or views | not run at 144b293; mutants and coverage alone on the sources pass (survivors in the design review, M17 to M19 new). The last whole run (76, at a16e9e4) was SIGNOFF FAIL on slack and electrical | `mtt_walker:slack`, `mtt_walker:electrical` |
-| `mtt` | not rebuilt since a616a31 | not run since a616a31 (run 68 was SIGNOFF PASS on the walker of a616a31) | `mtt:levels`, `own:flat_timing` (-7.6 ps on run 65's layout) |
-| ECO revision | patches regenerated for 144b293, eco-bench 14 of 14 | not run (`make signoff` judges the base revision only) | `own:eco_signoff`, `own:eco_clock_gate` |
+| `mtt_bank` | run 73's layout, its repair stage, final stage, GDS and views made again at 4f8b084 (run 88) | **SIGNOFF PASS** (run 88), 28 checks, setup +11.0 ps, hold +7.2 ps; 23.55 mW | none |
+| `mtt_walker` | from synthesis at 29acf12 (run 86): routed with 0 router violations, repaired (setup +6.0 ps, hold +15.1 / +5.8 ps at SS / FF, 13 slew pins), GDS, views | SIGNOFF FAIL (run 90): slack's 36 timing items pass (the check fails only on its pending row, removed after the run), electrical open (13 slew pins), 26 checks pass (mutants 86.7% and 95%, IR 0.51%) | `mtt_walker:electrical` |
+| `mtt` | from synthesis on run 86's walker (run 89): routed, repaired (setup +15.2 ps, hold +15.9 / +4.9 ps, 0 slew pins), merged GDS | not run since a616a31 (run 68 was SIGNOFF PASS on the walker of a616a31) | `mtt:levels`, `own:flat_timing` (-7.6 ps on run 65's layout) |
+| ECO revision | patches regenerated at 3d37740, eco-bench 14 of 14 | not run (`make signoff` judges the base revision only) | `own:eco_signoff`, `own:eco_clock_gate` |
 
 Closed in this pass:
 
+- The walker's setup and hold at 1.1 GHz after routing, in the timing items of run 90: -176.0 ps in run 82, +6.0 ps in run 86.
+  Run 82's routed wire capacitance was 1.18 times its placement estimate over all signal
+  nets and 1.21 to 1.30 times on nets over 5 fF, and its repair after routing lost slack
+  once it routed the nets it changed. The walker's signal wire estimate is now scaled by
+  1.2, its scan flops may be sized up, it is repaired at global route (so that the
+  detailed router routes the repaired netlist whole), its repair stage's full round makes
+  no setup repair once its threshold voltage swaps meet setup, and the slot ring holds the
+  leaf check's result a cycle, so that the check reads the stored leads instead of the
+  join's lead update (runs: Closure pass, sixteenth pass).
 - Pages of one request share a host-leaf lookup across their guest lines whichever line is
-  answered first. While a host leader waits in the pick stage its leaf line goes to every
-  slot, and an open leader of the same request up to three slots after it on that line
-  joins, with its followers, at the next edge. A leader waits while a page of its request
-  within three slots either way has no guest entry, and while an earlier one in that reach
-  with the same guest page bits 7 to 2 leads an unissued lookup or sits in the pick
-  stage. `+test=host_share_late` (`make bench-ports`) caches the second guest line first,
-  checks that it is answered first, and counts 2, 3, 3 and 3 host lookups for the four
-  alignments (2, 4, 4, 4 at a16e9e4); `+test=host_share` still counts 2, 3, 3, 3. Bench
-  12 of 12 (workload 0.9904 pages per cycle, latency 21 cycles), 16 contexts 0.9908.
+  answered first (`+test=host_share_late`, `make bench-ports`: 2, 3, 3, 3 host lookups for
+  the four alignments, 2, 4, 4, 4 at a16e9e4). Bench 12 of 12 (workload 0.9904 pages per
+  cycle, latency 21 cycles), 16 contexts 0.9908.
 - `inv_valid` is 0 from the first cycle of the walker's reset (since a16e9e4), shown by
   `+test=reset_outputs`.
 
 Open, in order:
 
-- The walker's layout at 144b293, then the top rebuilt on it, its sign-off and the
-  project's own checks. Run 82 read +0.1 ps at placement and -2.9 ps after the clock
-  tree, then -115.1 ps at global route and -176.0 ps after detailed route; two earlier
-  forms of the sharing (runs 78 and 80) read -243.0 and -194.6 ps at global route, and an
-  uncommitted variant (run 84) -197.0 ps. The worst nets are x1 slot flops driving 15 to
-  22 fF between slots, whose fields the placer spreads by bit over most of the core
-  (runs: Closure pass, fifteenth pass). Next: keep each slot's control fields together
-  (a placement region per lane, or the join's neighbour terms registered at the slot
-  that reads them), and size the slots' flops for the wire they drive.
+- The walker's 13 slew pins behind its scan enable's BUFx2 `fanout14123`. The repair
+  round sized up the seven fanout buffers that it drives, and once they were moved and
+  routed again its own net went over the limit. The slew step now runs again until a pass
+  sizes up nothing (4f8b084), but that second pass sees the net below the limit before the
+  round's route. Next: a second full round in the walker's repair stage
+  (`REPAIR_ROUNDS=2`), whose slew step reads the routed net, then the walker's sign-off
+  and the top's again.
+- The top's sign-off, flat timing and own checks on the top built on the new walker
+  (run 89), once the walker is signed off.
 - A host-leaf lookup is shared only within three slots of its leader, and by the pages
   of one guest line that share a leaf line together or not at all; whether a page given
   its slot after the lookup became ready shares it is free (interface, Concurrent cases,
@@ -86,17 +94,17 @@ Open, in order:
 
 | target | goal | measured | run |
 |---|---|---|---|
-| sustained hit throughput | at least 0.95 pages per cycle | 0.9904 at 144b293 (0.9918 at a616a31) | `+test=workload` |
+| sustained hit throughput | at least 0.95 pages per cycle | 0.9904 at 29acf12 and later (0.9918 at a616a31) | `+test=workload` |
 | single-page hit latency | at most 21 cycles | 21 | `+test=latency` |
-| bench | 12 runs pass | 12 of 12 on RTL and 5 of 5 partition port runs at 144b293; gate-level runs pass on the bank's final netlist (run 83), on the walker's routed netlist at a16e9e4 (run 76), and at a616a31 on the top's (run 68) | `make bench`, `make bench-ports`, `signoff` bench and gatesim |
-| mutants | 85% of 30 and 70% of 20 | at 144b293 bank 90% and 95% (run 83), walker 86.7% and 90% (sources alone, not a sign-off); walker 93.3% and 95% at a16e9e4 (run 76); at a616a31 top 97% and 100% (run 68); the top's pass on the sources in CI | `signoff` mutants |
-| coverage | 90% of lines and branches | at 144b293 bank 99.2% and 99.1% (run 83), walker 99.5% and 99.4% (sources alone); walker 99.5% and 99.4% at a16e9e4 (run 76) | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+11.0 ps, hold +7.2 ps, run 83); walker missed (-176.0 ps after detailed route in run 82, not signed off; -115.9 ps at a16e9e4, run 76); the top not judged since a616a31; at a616a31 the walker (+10.1 ps, run 67) and the top (+10.7 ps, run 68) met, flat timing -7.6 ps (run 65's layout) | whole runs, `make check-flat_timing` |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124 (run 73), walker 57,289 at synthesis and 68,486 after its clock tree (run 82); at a616a31 walker 60,761, top 15,728, 156,985 on the die (fill and taps not counted) | final summaries; `make check-slvt_share` on run 65's top |
-| partition utilization | 46% | bank 49.6% (run 73), walker 51.8% after its clock tree (run 82) | final summaries, whole runs |
+| bench | 12 runs pass | 12 of 12 on RTL and 5 of 5 partition port runs at 29acf12 and later; gate-level runs pass on the bank's final netlist (run 88) and the walker's (run 90), and at a616a31 on the top's (run 68) | `make bench`, `make bench-ports`, `signoff` bench and gatesim |
+| mutants | 85% of 30 and 70% of 20 | bank 90% and 95% (run 88), walker 86.7% and 95% (run 90); at a616a31 top 97% and 100% (run 68); the top's pass on the sources in CI | `signoff` mutants |
+| coverage | 90% of lines and branches | bank 99.2% and 99.1% (run 88), walker: the check passed in run 90 (figures in its report only) | `signoff` coverage |
+| core clock at 0.909 ns | met at sign-off | bank met (+11.0 ps, hold +7.2 ps, run 88); walker met in its sign-off's timing items (+6.0 ps, hold +5.8 ps at FF, run 90); the top met in its flow (+15.2 ps, run 89) and was not signed off; at a616a31 the top met (+10.7 ps, run 68), flat timing -7.6 ps (run 65's layout) | whole runs, `make check-flat_timing` |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124 (run 73), walker 57,326 at synthesis and 69,166 after its repair stage (run 86); at a616a31 top 15,728, 156,985 on the die (fill and taps not counted) | final summaries; `make check-slvt_share` on run 65's top |
+| partition utilization | 46% | bank 49.6% (run 73), walker 53.2% (run 86) | final summaries, whole runs |
 | skew, insertion | 100 ps and 590 ps flat | skew 67.4 ps, insertion 471.1 to 538.5 ps at SS (run 65's layout at a616a31; the check fails on setup) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5% (run 73), walker 7.1% at a16e9e4 (run 74); at a616a31 top 10.9%, die 14.2% (run 65's top) | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.703% (run 83), walker 0.514% at a16e9e4 (run 76); at a616a31 top 0.992% (run 68), 1.709% through a bank | `signoff` ir, `make check-ir_split` |
+| SLVT share | at most 32% | bank 13.5% (run 73), walker 8.9% (run 86); at a616a31 top 10.9%, die 14.2% (run 65's top) | final summaries, `make check-slvt_share` |
+| IR drop | 2.0% top, 1.0% partition | bank 0.703% (run 88), walker 0.51% (run 90); at a616a31 top 0.992% (run 68), 1.709% through a bank | `signoff` ir, `make check-ir_split` |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 (the outlines are frozen) | `signoff` goals |
 
 ## Use
@@ -112,8 +120,8 @@ synthesis through global placement with its floorplan and scan checks, shows the
 stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
 inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
 check-view-slews-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit a51cceb with an empty `HOME` it passed all ten
-steps in about 13 minutes.
+every level. In a clean clone of commit 89a6110 with an empty `HOME` it passed all ten
+steps in about 23 minutes (beside layout runs).
 
 Other entry points:
 
@@ -129,14 +137,14 @@ Other entry points:
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
 | `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the partitions' part ran on the signed-off bank and walker, the top's stopped at its func SDC read-back before 3cf05d5 and has not run since |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
-| `eco/base_r4.patch`, `eco/base_r4b.patch` | not run by any target. `base_r4.patch` records a base change that is in the RTL since c9339f4. `base_r4b.patch`, a further base change for ECO 2 that is not applied, applies to the RTL of this commit (checked with `patch --dry-run -F0` at 144b293) |
+| `eco/base_r4.patch`, `eco/base_r4b.patch` | not run by any target. `base_r4.patch` records a base change that is in the RTL since c9339f4. `base_r4b.patch`, a further base change for ECO 2 that is not applied, applies to the RTL of this commit (checked with `patch --dry-run -F0` at 3d37740) |
 | `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's last ran on the twelfth pass's walker (282 instances, setup -189.5 ps after its route) and has not run on a layout since; the top's has not run. Neither is part of `make signoff` |
 | `make check-eco-stage-cases` | the ECO stage's bad-input cases (`tests/cases/eco_edits_*`), each of which must stop the stage with its error |
 | `make signoff` | every level from the sources to GDS, `signoff run --record` on each level, and the project's own checks (hours, outside CI) |
 | `make own-checks` | the project's own checks on the current results |
 | `make early` | `signoff run --early` at every level |
 | `make pictures` | the layout pictures in `doc/images` from each level's most advanced database |
-| `make excerpts` | short excerpts of the latest whole runs, final summaries and flat timing in `runs/excerpts` (`EXCERPT_LEVELS` names some levels only; the bank's and the walker's are from runs 73 to 77, the top's and flat timing's from the twelfth pass, at a616a31) |
+| `make excerpts` | short excerpts of the latest whole runs, final summaries and flat timing in `runs/excerpts` (`EXCERPT_LEVELS` names some levels only; the bank's are from run 88, the walker's from runs 86 and 90, the top's and flat timing's from the twelfth pass, at a616a31) |
 
 Sign-off is the installed `signoff` command, which the project needs, configured in
 `signoff/mtt.toml`, `signoff/mtt_walker.toml` and `signoff/mtt_bank.toml` with the locked
