@@ -88,16 +88,18 @@ mtt_walker_CTS_SRAM_TAPS = 1
 # route with no layer adjustment at all, since with M2 and M3 kept at the stage's defaults a
 # round of run 74 detoured nets of the slot ring and read 12 ps worse, with 30 more slew
 # pins (runs: Closure pass, fourteenth pass).
-# Since the walker repairs at global route (run 86), its repair stage makes one full round
-# whose setup repair has no margin, so that it changes no net for setup once the round's
+# Since the walker repairs at global route (run 86), its repair stage makes full rounds
+# whose setup repair has no margin, so that they change no net for setup once a round's
 # threshold voltage swaps have met it: run 82's first round, which repaired setup with the
 # stage's 15 ps margin and routed the 2,999 nets it changed among the others, read
-# -213.9 ps against -176.0 ps before it. The round's slew and design repairs are needed:
+# -213.9 ps against -176.0 ps before it. The rounds' slew and design repairs are needed:
 # run 86's routed walker had 74 slew pins (the scan enable's fanout, a guest pick register
 # and a clock gate enable net), which the hold round and the threshold voltage pass do not
-# repair.
+# repair. Two full rounds: the first round's sized-up scan enable fanout buffers, once
+# legalized and routed, loaded the BUFx2 before them to 364 ps (run 90, 13 pins), which only
+# a second round's slew step reads on routed wires.
 mtt_bank_REPAIR =
-mtt_walker_REPAIR = REPAIR_ROUNDS=1 REPAIR_HOLD_ROUNDS=1 REPAIR_SETUP_REPAIR_MARGIN=0 \
+mtt_walker_REPAIR = REPAIR_ROUNDS=2 REPAIR_HOLD_ROUNDS=1 REPAIR_SETUP_REPAIR_MARGIN=0 \
   REPAIR_ADJUST_M2=0 REPAIR_ADJUST_M3=0
 
 # Power grid: the M5 strap pitch of the core grid and of the SRAM grid, in um
