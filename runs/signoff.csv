@@ -48,15 +48,15 @@ mtt_walker,bench_idle_start_ns,5073.7
 mtt_walker,bench_pages_per_cycle,0.9904
 mtt_walker,bench_random_hit_pages_per_cycle,0.6889
 mtt_walker,bench_single_bank_pages_per_cycle,0.6957
-mtt_walker,cell_area_um2,9784.77
+mtt_walker,cell_area_um2,9784.96
 mtt_walker,core_area_um2,19809.8
 mtt_walker,die_area_um2,19871.1
 mtt_walker,excepted_endpoints,0
 mtt_walker,exceptions,2
-mtt_walker,hold_slack_ns,0.005848
+mtt_walker,hold_slack_ns,0.005852
 mtt_walker,period_ns,0.909
-mtt_walker,power_mw,36.3499
-mtt_walker,setup_slack_ns,0.014646
+mtt_walker,power_mw,36.3498
+mtt_walker,setup_slack_ns,0.01429
 mtt_walker,synth_cells,57326
 mtt_walker,timed_endpoints,41392
-mtt_walker,wire_length_um,573236
+mtt_walker,wire_length_um,573230
