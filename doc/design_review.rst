@@ -497,7 +497,7 @@ and is equivalent too.
      - none needed
      - equivalent
    * - M17
-     - ``mtt_walker`` 20 at 144b293 and at 29acf12 (run 90): ``lead == 2'd0`` inverted in
+     - ``mtt_walker`` 20 at 144b293 and at 29acf12 (runs 90 and 94): ``lead == 2'd0`` inverted in
        ``slot_open``, so no host page counts as an open leader
      - Pages of one request share a host-leaf lookup across their guest
        lines, in either answer order (interface, Concurrent cases). With the
@@ -508,7 +508,7 @@ and is equivalent too.
        (``make bench-ports``), applied by hand
      - caught outside signoff's bench
    * - M18
-     - ``mtt_walker`` 93 at 144b293, 96 at 29acf12 (run 90): ``lead == 2'd0`` stuck at 1 in
+     - ``mtt_walker`` 93 at 144b293, 96 at 29acf12 (runs 90 and 94): ``lead == 2'd0`` stuck at 1 in
        ``slot_open``
      - Equivalent. A slot waiting for its host entry has its pending bit set
        only as a leader: a guest entry sets it only with lead 0, a host retry

@@ -162,7 +162,7 @@ RTL had changed: **SIGNOFF PASS**, 28 checks. Its repair script then changed (7b
 
 Run 90 (``mtt_walker``, ``-j 6``) judged run 86's layout at 89a6110 in 53 minutes: **SIGNOFF
 FAIL**, 26 checks pass (among them lvs, drc, equiv, gatesim, bench, power, ir at 0.51%).
-The slack check's 36 timing items all pass (setup +6.0 ps at SS, hold +5.8 ps at FF); it
+The slack check's 36 timing items all pass (setup +14.6 ps at SS, hold +5.8 ps at FF); it
 fails only on its pending row ``mtt_walker:slack``, which nothing failed under and which
 was removed after the run. Electrical is open on the 13 slew pins, at func and at shift.
 Mutants and coverage pass; the survivors are 12, 28 and 29 (the review's equivalent

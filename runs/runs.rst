@@ -913,10 +913,80 @@ did not measure.
    * - 90
      - ``mtt_walker``
      - sign-off of run 86's layout at 89a6110 (``-j 6``); SIGNOFF FAIL: slack's 36 timing items pass (the check failed only on its pending row ``mtt_walker:slack``, removed after the run), electrical open (13 slew pins), 26 checks pass (mutants 86.7% and 95%, IR 0.51%)
-     - +6.0
+     - +14.6
      - 0.0
      - +5.8
      - 0
      - 0
      - 9,785 / 19,810
      - Closure pass, sixteenth pass
+   * - 91
+     - ``mtt_walker``
+     - repair stage, final stage, GDS and views made again from run 86's routed database at b99b68e (two full repair rounds, 6 threads): round 1 as in run 86 (setup +2.2 ps, 13 slew pins), round 2 sized up ``fanout14123`` on routed slew and added 2 delay cells (20 nets routed again): setup +5.7 ps, hold +15.1 / +5.9 ps at SS / FF, 0 slew pins, 0 router violations, 69,166 cells, 53.2%, SLVT 8.9%; 2,268 s; the flow's own figures
+     - +5.7
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 9,785 / 19,810
+     - Closure pass, seventeenth pass
+   * - 92
+     - ``mtt``
+     - made again from its placement stage on run 91's walker views (8 threads): global route +1.8 ps, detailed route 0 violations (426,370 um, 1,379 s), repair stage -50.4 ps to +0.7 ps in one round (hold +12.6 / +3.5 ps, 0 slew pins, 467 s), final stage and merged GDS, 15,502 cells; the flow's own figures
+     - +0.7
+     - 0.0
+     - +3.5
+     - 0
+     - 0
+     - 2,042 / 73,662
+     - Closure pass, seventeenth pass
+   * - 93
+     - ``mtt_walker``
+     - sign-off of run 91's layout at b99b68e (``-j 6``), stopped after 22 checks had passed, since electrical failed only on its pending row ``mtt_walker:electrical`` (no slew pin left), which was then removed
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 9,785 / 19,810
+     - Closure pass, seventeenth pass
+   * - 94
+     - ``mtt_walker``
+     - sign-off of run 91's layout at 2d7a7f1 (``-j 6``, 38 minutes): **SIGNOFF PASS**, 28 checks (mutants 86.7% and 95%, coverage 99.5% and 99.4%, IR 0.51%, 36.35 mW)
+     - +14.3
+     - 0.0
+     - +5.9
+     - 0
+     - 0
+     - 9,785 / 19,810
+     - Closure pass, seventeenth pass
+   * - 95
+     - ``mtt``
+     - the project's own checks (``make own-checks``) on run 92's top and the partitions' final databases at 2d7a7f1: 6 pass; flat_timing fails (setup -13.1 ps at slow/func on 11 endpoints), ir_split fails (no sign-off report of the top or the walker yet: the walker's sign-off was running)
+     - -13.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Closure pass, seventeenth pass
+   * - 96
+     - ``mtt``
+     - sign-off of run 92's layout at 10562d6 (``-j 8``, 29 minutes): **SIGNOFF PASS**, 29 checks (levels on the bank's run 88 and the walker's run 94; IR 1.19%, 136.57 mW, mutants 93.3% and 100%, coverage 99.4% and 99.3%); the base revision signs off at every level
+     - +0.7
+     - 0.0
+     - +3.5
+     - 0
+     - 0
+     - 2,042 / 73,662
+     - Closure pass, seventeenth pass
+   * - 97
+     - ``mtt``
+     - ``make check-ir_split`` on runs 96, 94 and 88's reports: PASS (through a bank 1.895%, through the walker 1.701%, against 3.0%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Closure pass, seventeenth pass

@@ -1,25 +1,25 @@
 name,figure,value
-mtt,bench_busy_end_ns,5003.64
-mtt,bench_busy_start_ns,2244.51
+mtt,bench_busy_end_ns,5027.3
+mtt,bench_busy_start_ns,2268.18
 mtt,bench_hit_latency_cycles,21
-mtt,bench_idle_end_ns,5596.05
-mtt,bench_idle_start_ns,5050.05
-mtt,bench_pages_per_cycle,0.9918
-mtt,bench_random_hit_pages_per_cycle,0.6881
+mtt,bench_idle_end_ns,5619.7
+mtt,bench_idle_start_ns,5073.7
+mtt,bench_pages_per_cycle,0.9904
+mtt,bench_random_hit_pages_per_cycle,0.6889
 mtt,bench_single_bank_pages_per_cycle,0.6957
-mtt,cell_area_um2,2059.35
+mtt,cell_area_um2,2042.26
 mtt,core_area_um2,73662
 mtt,die_area_um2,73878.4
 mtt,excepted_endpoints,336
 mtt,exceptions,8
-mtt,hold_slack_ns,0.005134
+mtt,hold_slack_ns,0.00349
 mtt,max_delays_ns,0.909
 mtt,period_ns,0.909
-mtt,power_mw,137.095
-mtt,setup_slack_ns,0.010733
+mtt,power_mw,136.569
+mtt,setup_slack_ns,0.000668
 mtt,synth_cells,7683
-mtt,timed_endpoints,12514
-mtt,wire_length_um,430522
+mtt,timed_endpoints,12500
+mtt,wire_length_um,426252
 mtt_bank,bench_busy_end_ns,5027.3
 mtt_bank,bench_busy_start_ns,2268.18
 mtt_bank,bench_hit_latency_cycles,21

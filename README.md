@@ -26,20 +26,17 @@ partitions' layout pictures are in `doc/layout.rst`.
 The base revision was changed after its netlist freeze at a616a31: two walker faults were
 mended in the RTL (`inv_valid` high in the first cycle of the walker's reset, and host
 leaf lines looked up twice when they span two guest lines of one request, now mended for
-either order in which the two guest lines are answered). **The base revision is not signed
-off at this commit.** The walker was laid out again from synthesis with a new wire
-estimate, repair at global route and a leaf check held a cycle (run 86): it meets setup
-(+6.0 ps) and hold (+15.1 / +5.8 ps at SS / FF) with 0 router violations, but 13 pins of
-its scan enable's fanout are over the 320 ps slew limit (up to 364 ps).
-Its sign-off (run 90) is SIGNOFF FAIL: every timing item of the slack check passes, and
-the check fails only on its pending row `mtt_walker:slack`, which nothing failed under and
-which was removed after the run; electrical is open on those pins; 26 checks pass.
-The top was built from synthesis on this walker (run 89: setup +15.2 ps, hold +4.9 ps
-at FF, the flow's own figures) and has not been signed off.
-The figures of this pass are in `runs/closure_pass_16.rst` (runs 85 to 90, at
-commits 65cacdf to 89a6110); those of the fifteenth pass in `runs/closure_pass_15.rst`,
-and those of the signed-off layouts at a616a31 (runs 61 to 68, on layouts that no longer
-match the walker's RTL) in `runs/closure_pass_12.rst`.
+either order in which the two guest lines are answered). The walker was laid out again
+from synthesis with a new wire estimate, repair at global route and a leaf check held a
+cycle (run 86), and its repair stage made again with two full rounds (run 91); the top was
+made again on it (run 92). **The base revision signs off at every level at 10562d6**:
+the bank (run 88), the walker (run 94) and the top (run 96) are SIGNOFF PASS. The
+project's own flat timing of the top still fails (-13.1 ps), and the ECO revision is not
+signed off.
+The figures of this pass are in `runs/closure_pass_17.rst` (runs 91 to 97, at commits
+b99b68e to 10562d6); those of the sixteenth pass (the walker's new layout, runs 85 to 90)
+in `runs/closure_pass_16.rst`, and those of the layouts signed off at a616a31 (runs 61 to
+68, which no longer match the walker's RTL) in `runs/closure_pass_12.rst`.
 
 Timing is at SS (0.63 V, 100 C) for setup and every corner for hold, with 5% OCV, the
 SRAMs' 10% derate (their views are typical only, so every slack that touches them is an
@@ -48,21 +45,19 @@ estimate) and 30 ps setup uncertainty. Each run's main figures are in `runs/sign
 | level | stage reached | whole `signoff run` (both modes) | open (each in `signoff/pending`) |
 |---|---|---|---|
 | `mtt_bank` | run 73's layout, its repair stage, final stage, GDS and views made again at 4f8b084 (run 88) | **SIGNOFF PASS** (run 88), 28 checks, setup +11.0 ps, hold +7.2 ps; 23.55 mW | none |
-| `mtt_walker` | from synthesis at 29acf12 (run 86): routed with 0 router violations, repaired (setup +6.0 ps, hold +15.1 / +5.8 ps at SS / FF, 13 slew pins), GDS, views | SIGNOFF FAIL (run 90): slack's 36 timing items pass (the check fails only on its pending row, removed after the run), electrical open (13 slew pins), 26 checks pass (mutants 86.7% and 95%, IR 0.51%) | `mtt_walker:electrical` |
-| `mtt` | from synthesis on run 86's walker (run 89): routed, repaired (setup +15.2 ps, hold +15.9 / +4.9 ps, 0 slew pins), merged GDS | not run since a616a31 (run 68 was SIGNOFF PASS on the walker of a616a31) | `mtt:levels`, `own:flat_timing` (-7.6 ps on run 65's layout) |
+| `mtt_walker` | from synthesis at 29acf12 (run 86), its repair stage, final stage, GDS and views made again at b99b68e (run 91) | **SIGNOFF PASS** (run 94), 28 checks, setup +14.3 ps, hold +5.9 ps; 36.35 mW | none |
+| `mtt` | on run 91's walker, from its placement stage (run 92) | **SIGNOFF PASS** (run 96), 29 checks, setup +0.7 ps, hold +3.5 ps; 136.57 mW | `own:flat_timing` (-13.1 ps on run 92's layout) |
 | ECO revision | patches regenerated at 3d37740, eco-bench 14 of 14 | not run (`make signoff` judges the base revision only) | `own:eco_signoff`, `own:eco_clock_gate` |
 
 Closed in this pass:
 
-- The walker's setup and hold at 1.1 GHz after routing, in the timing items of run 90: -176.0 ps in run 82, +6.0 ps in run 86.
-  Run 82's routed wire capacitance was 1.18 times its placement estimate over all signal
-  nets and 1.21 to 1.30 times on nets over 5 fF, and its repair after routing lost slack
-  once it routed the nets it changed. The walker's signal wire estimate is now scaled by
-  1.2, its scan flops may be sized up, it is repaired at global route (so that the
-  detailed router routes the repaired netlist whole), its repair stage's full round makes
-  no setup repair once its threshold voltage swaps meet setup, and the slot ring holds the
-  leaf check's result a cycle, so that the check reads the stored leads instead of the
-  join's lead update (runs: Closure pass, sixteenth pass).
+- The walker and the top signed off at 1.1 GHz on the walker's new layout. The walker's
+  13 slew pins behind its scan enable's BUFx2 `fanout14123` (run 90) came from its repair
+  round, whose sized-up fanout buffers loaded that net once they were routed; the repair
+  stage now makes a second full round (b99b68e), whose slew step reads the routed net and
+  sized the buffer up: 0 slew pins, setup +5.7 ps in the stage (run 91) and +14.3 ps in
+  sign-off (run 94). The top's repair stage met every limit in its first round, at
+  +0.7 ps (run 92), and its sign-off read the same (run 96).
 - Pages of one request share a host-leaf lookup across their guest lines whichever line is
   answered first (`+test=host_share_late`, `make bench-ports`: 2, 3, 3, 3 host lookups for
   the four alignments, 2, 4, 4, 4 at a16e9e4). Bench 12 of 12 (workload 0.9904 pages per
@@ -72,21 +67,15 @@ Closed in this pass:
 
 Open, in order:
 
-- The walker's 13 slew pins behind its scan enable's BUFx2 `fanout14123`. The repair
-  round sized up the seven fanout buffers that it drives, and once they were moved and
-  routed again its own net went over the limit. The slew step now runs again until a pass
-  sizes up nothing (4f8b084), but that second pass sees the net below the limit before the
-  round's route. Next: a second full round in the walker's repair stage
-  (`REPAIR_ROUNDS=2`), whose slew step reads the routed net, then the walker's sign-off
-  and the top's again.
-- The top's sign-off, flat timing and own checks on the top built on the new walker
-  (run 89), once the walker is signed off.
+- Flat timing at the top (own check, -13.1 ps on run 92's layout, 11 endpoints): bank 0's
+  response FIFO valid through the west response arbiter's data grant into the walker's
+  `held_entry_page`, which the top's sign-off, timed with the partitions' views, reads at
+  +0.7 ps. The views are written with an ideal clock edge.
+- The top's setup margin in sign-off is +0.7 ps, on those same paths.
 - A host-leaf lookup is shared only within three slots of its leader, and by the pages
   of one guest line that share a leaf line together or not at all; whether a page given
   its slot after the lookup became ready shares it is free (interface, Concurrent cases,
   two pages on one line).
-- Flat timing at the top (own check, -7.6 ps on run 65's layout): the data select's grant,
-  and the partitions' views, written with an ideal clock edge.
 - The ECO revision: `make signoff` builds and judges the base revision only, each ECO adds
   a clock gate inside the frozen tree (both in `signoff/pending`), ECO 2 missed setup by
   189.5 ps after its route on the twelfth pass's walker, and no ECO sign-off has run.
@@ -96,15 +85,15 @@ Open, in order:
 |---|---|---|---|
 | sustained hit throughput | at least 0.95 pages per cycle | 0.9904 at 29acf12 and later (0.9918 at a616a31) | `+test=workload` |
 | single-page hit latency | at most 21 cycles | 21 | `+test=latency` |
-| bench | 12 runs pass | 12 of 12 on RTL and 5 of 5 partition port runs at 29acf12 and later; gate-level runs pass on the bank's final netlist (run 88) and the walker's (run 90), and at a616a31 on the top's (run 68) | `make bench`, `make bench-ports`, `signoff` bench and gatesim |
-| mutants | 85% of 30 and 70% of 20 | bank 90% and 95% (run 88), walker 86.7% and 95% (run 90); at a616a31 top 97% and 100% (run 68); the top's pass on the sources in CI | `signoff` mutants |
-| coverage | 90% of lines and branches | bank 99.2% and 99.1% (run 88), walker: the check passed in run 90 (figures in its report only) | `signoff` coverage |
-| core clock at 0.909 ns | met at sign-off | bank met (+11.0 ps, hold +7.2 ps, run 88); walker met in its sign-off's timing items (+6.0 ps, hold +5.8 ps at FF, run 90); the top met in its flow (+15.2 ps, run 89) and was not signed off; at a616a31 the top met (+10.7 ps, run 68), flat timing -7.6 ps (run 65's layout) | whole runs, `make check-flat_timing` |
-| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124 (run 73), walker 57,326 at synthesis and 69,166 after its repair stage (run 86); at a616a31 top 15,728, 156,985 on the die (fill and taps not counted) | final summaries; `make check-slvt_share` on run 65's top |
-| partition utilization | 46% | bank 49.6% (run 73), walker 53.2% (run 86) | final summaries, whole runs |
-| skew, insertion | 100 ps and 590 ps flat | skew 67.4 ps, insertion 471.1 to 538.5 ps at SS (run 65's layout at a616a31; the check fails on setup) | `make check-flat_timing` |
-| SLVT share | at most 32% | bank 13.5% (run 73), walker 8.9% (run 86); at a616a31 top 10.9%, die 14.2% (run 65's top) | final summaries, `make check-slvt_share` |
-| IR drop | 2.0% top, 1.0% partition | bank 0.703% (run 88), walker 0.51% (run 90); at a616a31 top 0.992% (run 68), 1.709% through a bank | `signoff` ir, `make check-ir_split` |
+| bench | 12 runs pass | 12 of 12 on RTL and 5 of 5 partition port runs at 29acf12 and later; gate-level runs pass on the final netlists of the bank (run 88), the walker (run 94) and the top (run 96) | `make bench`, `make bench-ports`, `signoff` bench and gatesim |
+| mutants | 85% of 30 and 70% of 20 | bank 90% and 95% (run 88), walker 86.7% and 95% (run 94), top 93.3% and 100% (run 96) | `signoff` mutants |
+| coverage | 90% of lines and branches | bank 99.2% and 99.1% (run 88), walker 99.5% and 99.4% (run 94), top 99.4% and 99.3% (run 96) | `signoff` coverage |
+| core clock at 0.909 ns | met at sign-off | bank +11.0 ps, hold +7.2 ps (run 88); walker +14.3 ps, hold +5.9 ps (run 94); top +0.7 ps, hold +3.5 ps (run 96); flat timing -13.1 ps (run 92's layout, own check) | whole runs, `make check-flat_timing` |
+| cells | planned 155,000 flat (limits are twice each level's plan) | bank 20,124 (run 73), walker 57,326 at synthesis and 69,166 after its repair stage (run 91), top 15,502 (run 92); 165,164 on the die (fill and taps not counted) | final summaries; `make check-slvt_share` (run 95) |
+| partition utilization | 46% | bank 49.6% (run 73), walker 53.2% (run 91) | final summaries, whole runs |
+| skew, insertion | 100 ps and 590 ps flat | skew 81.5 ps, insertion 458.3 to 539.9 ps at SS (run 92's layout; the check fails on setup) | `make check-flat_timing` (run 95) |
+| SLVT share | at most 32% | bank 13.5% (run 73), walker 8.9% (run 91), top 11.3% (run 92), die 11.4% | final summaries, `make check-slvt_share` (run 95) |
+| IR drop | 2.0% top, 1.0% partition | bank 0.703% (run 88), walker 0.51% (run 94), top 1.19% (run 96); 1.895% through a bank | `signoff` ir, `make check-ir_split` (run 97) |
 | die area | bank 9,981, walker 19,872, top 73,879 um2 | bank 9,980.2, walker 19,871.1, top 73,878.4 um2 (the outlines are frozen) | `signoff` goals |
 
 ## Use
