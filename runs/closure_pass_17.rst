@@ -101,6 +101,9 @@ yet exist.
 did not change. Its worst paths are those of the top's sign-off, read about 14 ps worse
 flat (slow/func, top share 337 to 370 ps against 245).
 
+CI (``.ci/run``) passed all ten steps in a clean clone of b99b68e with an empty ``HOME``
+beside the walker's repair stage, and again in one of a3c1d6b in about 13 minutes.
+
 What was not run
 ----------------
 

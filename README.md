@@ -109,8 +109,8 @@ synthesis through global placement with its floorplan and scan checks, shows the
 stage's own errors, the abstract pin rewrite and the timing views' merge failing on bad
 inputs (`make check-eco-stage-cases`, `make check-abstract-pins-cases`, `make
 check-view-slews-cases`), and runs `signoff run --early` at
-every level. In a clean clone of commit 89a6110 with an empty `HOME` it passed all ten
-steps in about 23 minutes (beside layout runs).
+every level. In a clean clone of commit a3c1d6b with an empty `HOME` it passed all ten
+steps in about 13 minutes.
 
 Other entry points:
 
@@ -124,7 +124,7 @@ Other entry points:
 | `make gds-mtt` | the top to its routed database and merged GDS |
 | `make repair-LEVEL` | a level's repair stage on its routed database (`flow/scripts/repair.tcl`), which the final stage reads |
 | `make units-mtt_walker` | the walker's cell count by unit from a synthesis with its hierarchy kept |
-| `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the partitions' part ran on the signed-off bank and walker, the top's stopped at its func SDC read-back before 3cf05d5 and has not run since |
+| `make handoff` | the base revision's hand-off views in `build/handoff/base` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode), described in `doc/integration.rst`; the partitions' part ran in the twelfth pass on the bank and walker signed off then, the top's stopped at its func SDC read-back before 3cf05d5 and has not run since |
 | `make eco-src`, `make eco-bench`, `make eco-count` | the ECO revision's sources (the patches in `eco/` applied to a copy), its bench, and its instance count |
 | `eco/base_r4.patch`, `eco/base_r4b.patch` | not run by any target. `base_r4.patch` records a base change that is in the RTL since c9339f4. `base_r4b.patch`, a further base change for ECO 2 that is not applied, applies to the RTL of this commit (checked with `patch --dry-run -F0` at 3d37740) |
 | `make eco-walker`, `make eco-mtt` | the ECO revision of a level on the base revision's routed database (`eco/eco_stage.mk`); the walker's last ran on the twelfth pass's walker (282 instances, setup -189.5 ps after its route) and has not run on a layout since; the top's has not run. Neither is part of `make signoff` |
@@ -133,7 +133,7 @@ Other entry points:
 | `make own-checks` | the project's own checks on the current results |
 | `make early` | `signoff run --early` at every level |
 | `make pictures` | the layout pictures in `doc/images` from each level's most advanced database |
-| `make excerpts` | short excerpts of the latest whole runs, final summaries and flat timing in `runs/excerpts` (`EXCERPT_LEVELS` names some levels only; the bank's are from run 88, the walker's from runs 86 and 90, the top's and flat timing's from the twelfth pass, at a616a31) |
+| `make excerpts` | short excerpts of the latest whole runs, final summaries and flat timing in `runs/excerpts` (`EXCERPT_LEVELS` names some levels only; the bank's are from run 88, the walker's from runs 91 and 94, the top's from runs 92 and 96, flat timing's from run 95) |
 
 Sign-off is the installed `signoff` command, which the project needs, configured in
 `signoff/mtt.toml`, `signoff/mtt_walker.toml` and `signoff/mtt_bank.toml` with the locked
