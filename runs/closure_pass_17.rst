@@ -29,7 +29,8 @@ Run 91 (6 threads) made the stage again from run 86's routed database at b99b68e
 first round repeated run 86's first round to the figure (258 cells to SLVT, 3 buffers
 sized up on routed slew, 52 delay cells, 165 nets routed again; setup +2.2 / +108.3 ps,
 hold +14.9 / +5.8 ps, 13 slew pins). The second round made 15 cells SLVT, read the 13 pins
-on the routed wires and sized up ``fanout14123`` (to BUFx12f), added 2 delay cells and
+on the routed wires and sized up one buffer (``fanout14123`` is a BUFx12f in the final
+netlist), added 2 delay cells and
 routed 20 nets again: setup +5.7 / +108.3 ps, hold +15.1 / +5.9 ps at SS / FF, 0 slew pins,
 0 capacitance pins, 0 router violations. With no miss left, the hold round and the last
 pass did not run. 69,166 cells, 53.2% utilization, SLVT 8.9%; the stage took 2,268 s.
@@ -37,7 +38,7 @@ pass did not run. 69,166 cells, 53.2% utilization, SLVT 8.9%; the stage took 2,2
 Sign-off of the walker
 ----------------------
 
-Run 93 (``-j 6``, at b99b68e) was stopped after 22 checks had passed, when electrical
+Run 93 (``-j 6``, at b99b68e) was stopped after 21 checks had passed, when electrical
 failed only because nothing failed under its pending row ``mtt_walker:electrical``; the
 row was removed (2d7a7f1).
 
@@ -66,7 +67,7 @@ placement stage. Global route read +1.8 ps and hold +9.8 ps at FF, as in run 89;
 route ended with 0 violations and 426,370 um of wire in 1,379 s; the repair stage started
 at -50.4 ps (hold -7.0 ps at FF, 64 slew pins), and its first round met every limit
 (setup +0.7 / +188.2 ps, hold +12.6 / +3.5 ps, 0 slew pins), so no second round ran
-(467 s). The worst setup paths, from bank 0 into the walker, are those of the own flat
+(467 s). The worst setup paths, from bank 0 into the walker, are of the class of the own flat
 timing check's open row. 15,502 cells, 14.6%, SLVT 11.3%. These are the flow's own figures.
 
 Sign-off of the top
@@ -76,8 +77,8 @@ The walker being signed off, the pending row ``mtt:levels`` was removed (10562d6
 (``mtt``, ``-j 8``, at 10562d6) judged run 92's layout in 29 minutes: **SIGNOFF PASS**, 29
 checks (not applicable at the top: frozen, antenna, rebuilt, faults, record), among them
 levels (the bank's run 88 and the walker's run 94), lvs, drc, equiv, gatesim and bench.
-Setup +0.7 ps at SS in func, on the paths from bank 0 into the walker through the
-partitions' views; the top's own register paths have +518.7 ps at SS. Hold +3.5 ps at FF
+Setup +0.7 ps at SS in func, from bank 0's ``rsp_valid`` into the walker's
+``grsp_w_data[47]`` through the partitions' views. Hold +3.5 ps at FF
 (``u_axi_port.pending_line_q[21]`` into ``ar_line_q[0][21]``), +12.6 ps at SS. IR drop
 1.19% (through a bank 1.895%, through the walker 1.701%, ``make check-ir_split``), 136.57
 mW, mutants 93.3% and 100%, coverage 99.4% of lines and 99.3% of branches, 15,502 cells
@@ -98,8 +99,10 @@ yet exist.
 
 ``make check-ir_split``, run again once the top's sign-off had written its report, passes
 (the figures above). flat_timing was not run again: its inputs, the three final databases,
-did not change. Its worst paths are those of the top's sign-off, read about 14 ps worse
-flat (slow/func, top share 337 to 370 ps against 245).
+did not change. Its worst paths, bank 0's response FIFO valid into the walker's
+``held_entry_page`` through the west guest response data, are the class of the top's
+sign-off's worst, which reads them about 14 ps better through the views (slow/func, top
+share 337 to 370 ps against 245).
 
 CI (``.ci/run``) passed all ten steps in a clean clone of b99b68e with an empty ``HOME``
 beside the walker's repair stage, and again in one of a3c1d6b in about 13 minutes.

@@ -942,7 +942,7 @@ did not measure.
      - Closure pass, seventeenth pass
    * - 93
      - ``mtt_walker``
-     - sign-off of run 91's layout at b99b68e (``-j 6``), stopped after 22 checks had passed, since electrical failed only on its pending row ``mtt_walker:electrical`` (no slew pin left), which was then removed
+     - sign-off of run 91's layout at b99b68e (``-j 6``), stopped after 21 checks had passed, since electrical failed only on its pending row ``mtt_walker:electrical`` (no slew pin left), which was then removed
      - \-
      - \-
      - \-
